@@ -1,0 +1,337 @@
+Seafloor-PPMRX specification
+============================
+
+Seafloor-PPMRX is the receiver and decoder die of an underwater optical
+modem. Photon events from a SPAD time-to-digital front end are binned into
+PPM slots, turned into 4-bit slot log-likelihoods and decoded by an iterative
+SCPPM decoder: an APP decoder on the inner accumulate-PPM code and a max-log
+BCJR decoder on the outer 4-state rate-1/2 convolutional code. Decoded bytes
+leave on a forwarded-clock byte port, and a host MCU configures the die over
+SPI. The die is built in IHP SG13G2 with a 118 MHz core clock, about 32,000
+standard cells, ten SRAM macros and 68 pads.
+
+The pins, registers and protocols are in ``interface.rst``. This document
+gives the function in enough detail to build the bit-accurate reference model
+(``model/ppmrx_model.py``) and the RTL from it, then the clocking, memories,
+floorplan and budgets.
+
+Data flow
+---------
+
+We keep one flat level, ``ppmrx_chip``, which holds the pad ring and
+``ppmrx_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``evt_intake``
+     - pad capture on ``evt_clk``, 16-entry asynchronous FIFO to ``clk``
+   * - ``slot_binner``
+     - time base, dead-time correction, slot boundaries, per-slot photon
+       counts, marker search and frame position
+   * - ``phase_histogram``
+     - slot-phase histogram in the 256x32 two-port macro
+   * - ``mode_control``
+     - window scan, signal and background estimates, metric scale, hit
+       threshold, erasure metric, phase correction, recommended mode, mode
+       changes at agreed frame numbers
+   * - ``slot_metric``
+     - 4-bit slot metrics, packing and writes into the metric buffer being
+       filled, buffer owner flags
+   * - ``inner_app``
+     - ``LANES`` lane slices, 2-state forward and backward recursions,
+       per-bit max trees, inner extrinsics
+   * - ``outer_bcjr``
+     - 4-state max-log BCJR, outer extrinsics, hard decisions
+   * - ``interleaver``
+     - QPP addresses for the outer decoder
+   * - ``decoder_ctrl``
+     - hand-over, iteration count, pass sequence, output pushes
+   * - ``output_port``
+     - output FIFO control, ``out_clk`` divider, byte framing, output
+       registers on the divided clock
+   * - ``spi_slave``, ``reg_file``
+     - SPI mode 0 target, registers, interrupt, soft resets
+   * - ``mbist``
+     - March C- controller and one collar at every macro
+   * - ``clock_gate``, ``clock_mux``, ``sync_bit``, ``reset_sync``, ``sram_*``
+     - wrappers of cells, synchronizers and macros
+
+Events enter ``evt_intake``, cross to ``clk`` and reach ``slot_binner``. Closed
+slots go to ``slot_metric`` and to the marker search. Photon phases go to
+``phase_histogram``, which ``mode_control`` scans at the end of each window.
+The decoder works on the metric buffer that is not being filled. Its hard
+decisions go through the output FIFO to ``output_port``.
+
+Time base
+---------
+
+All times are in 250 ps units and kept modulo 2^24. Comparisons use the
+signed 24-bit difference.
+
+The evt side writes one FIFO entry in every ``evt_clk`` cycle while the
+intake runs (``CONTROL.RUN`` set and no intake reset): ``{valid, dead,
+stamp[14:0]}``, with valid low in cycles without an event. The clk side
+pops entries in order and keeps a reference R:
+
+* Entries before the first valid event after a reset are discarded. At the
+  first valid event, R = stamp (zero-extended).
+* At every later entry R = R + 40. For a valid entry, the event time is
+  ``t = R + d``, where ``d`` is ``(stamp - R[14:0]) mod 32768`` taken as a
+  signed 15-bit number.
+* An entry without an event carries the time ``t = R - 1024``. No later event
+  can have an earlier time.
+
+If the FIFO was full when the evt side wrote, the entry is lost and the
+sticky overflow flag is set. The time base then slips by 40 units.
+
+Slot binning
+------------
+
+The binner holds the start time ``T`` of the current slot, its width ``W``
+(80 to 640 units), a 4-bit saturating photon count, and the blind interval
+``[B0, B1)`` of the latest dead-time report. When it starts (first event
+after a reset), ``T`` is the first event's time and the count is 0.
+
+For each entry with time ``t``, in order:
+
+1. While ``t - T >= W``, the slot closes: it is erased if
+   ``B0 <= T + W/2 < B1`` (integer ``W/2``), its count and erasure flag go to
+   the marker search and ``slot_metric``, ``T = T + W``, the count returns to
+   0. A pending mode change or phase correction is applied at this point
+   (see below). One slot closes a cycle, and the FIFO is not popped
+   meanwhile.
+2. A valid entry with ``t - T < 0`` is late and dropped.
+3. A photon event (dead flag 0) adds one to the count (saturating at 15) and
+   its phase ``t - T`` goes to the histogram.
+4. A dead-time report sets ``B0 = t`` and ``B1 = t + DEAD_TIME``.
+
+Phase histogram and estimates
+-----------------------------
+
+The histogram has 256 bins of 32 bits. An event's bin is its phase shifted
+right by k, with k = 0 for W up to 256, 1 for W up to 512 and 2 above. The
+bins in use are NB = ceil(W / 2^k). A window is 2^(10+HW) closed slots. At
+the end of a window the histogram stops counting, ``mode_control`` reads the
+NB bins in order and clears them, and counting restarts with the next slot
+that opens after the scan. The scan gives, with all divisions truncating:
+
+* ``H`` = sum of the bins, ``b*`` = the first bin with the largest count;
+* ``Sw`` = sum of the five bins b*-2 to b*+2, taken modulo NB;
+* ``Bw = (H - Sw) * NB / (NB - 5)``, background photons of the window;
+* ``bg = (Bw << 8) >> (10 + HW)``, background photons a slot, Q8;
+* ``sig = max(0, Sw - Bw * 5 / NB)``, signal photons of the window;
+* ``sp = (sig << (8 + m)) >> (10 + HW)``, signal photons a pulse, Q8, where
+  m is log2 of the current order;
+* the metric scale ``scale = 1 + #{i : r >= SCALE_T[i]}``, where
+  ``r = min(1023, (sp << 4) / max(bg, 1))`` and
+  ``SCALE_T = 5, 10, 17, 24, 34, 45, 58, 73, 92, 114, 141, 173, 211, 258``;
+* the hit threshold ``hit = min(15, 1 + (3 * bg) >> 8)``;
+* the erasure metric
+  ``erase = min(15, ((bg + (sp >> m)) * scale) >> 10)``;
+* the phase correction ``c = (b* << k) + 2^k / 2 - W / 2``. While unlocked it
+  is applied whole; while locked it is clamped to ``[-W/8, W/8]``. It is
+  applied by ``T = T + c`` at the next slot close, and the slot after that
+  close starts at the corrected time;
+* the recommended order: 4 if ``sp >= 4096``, else 8 if ``sp >= 2048``,
+  else 16 if ``sp >= 1024``, else 32; the recommended width: W / 2 if
+  ``bg >= 256`` and ``W >= 160``, 2W if ``bg < 26`` and ``sp < 512`` and
+  ``W <= 320``, else W.
+
+``SIGNAL`` and ``BACKGROUND`` show sp and bg. The estimates become valid at
+the end of the first window. Until then, scale is 4, hit is 1 and erase is
+0. With ``CONTROL.OVERRIDE`` set, the three values come from ``METRIC_SET``.
+
+Slot metrics
+------------
+
+A slot's metric is ``erase`` if it is erased, else
+``min(15, (count * scale) >> 2)``.
+
+Codeword sync
+-------------
+
+The marker search keeps the hit bits of the last 512 closed slots. A slot is
+a hit if it is not erased and its count is at least ``hit``. When a slot
+closes, the score is the number of hits among the slots at offsets
+``k * M + MARKER[k] mod M``, k = 0 to 15, from a marker that would start
+16M - 1 slots before the slot just closed.
+
+* In search (after the estimates are valid), a score at or above the
+  threshold in ``SYNC`` means that the slot just closed ends a marker. Lock
+  is gained, the frame number is 0, and the next slot is data slot 0.
+  Before the estimates are valid, no search is made.
+* While locked, the frame position counts slots from 0 (first marker slot)
+  to F(M) - 1. At position 16M - 1 the score is taken: below the threshold
+  counts a miss, and ``MISS_LIMIT`` misses in a row drop lock. A frame whose
+  marker was missed is still received.
+* Data slot d of a frame (position 16M + d) has its metric stored at slot d
+  of the buffer being filled.
+
+Lock is lost by a drop, by ``FORCE_SEARCH``, by an intake reset or by BIST.
+The frame being filled is then dropped.
+
+Mode changes
+------------
+
+The receiver never changes mode by itself, because the transmitter must
+change at the same frame. ``mode_control`` reports its recommendation in
+``REC_MODE``, with an interrupt when it differs from ``MODE``. The host
+agrees a frame number with the transmitter, writes ``NEXT_MODE`` and
+``APPLY_AT`` and arms. The mode applies at the slot close that starts that
+frame, so the whole frame, marker included, uses it. While unlocked, an
+armed mode applies at the next slot close.
+
+Metric buffers
+--------------
+
+There are two buffers (ping: macros A0 and A1, pong: A2 and A3), each 1,024
+words of 16 four-bit metrics. Slot d is in word d / 16, lane d mod 16.
+Lanes 0 to 7 are in the first macro of the pair and lanes 8 to 15 in the
+second, at macro address word / 2, bits ``32 * (word mod 2) + 4 * (lane mod
+8)`` upward.
+
+Each buffer has an owner flag, cleared by ``rst_n`` alone. At the first
+data slot of a frame, ``slot_metric`` takes the next buffer in turn if its
+flag is clear, else it drops the frame (``DROPPED``, interrupt). When the
+last data slot is written, the flag is set and the buffer, with the frame's
+order, width and number, is handed to the decoder. The decoder clears the
+flag when it is done with the buffer or on a decoder reset. An intake reset
+drops only the buffer being filled.
+
+Code and mapping
+----------------
+
+The model encodes as the transmitter does.
+
+* Data: 1,016 bits, u_0 to u_1015, then six zero bits u_1016 to u_1021
+  and two zero tail bits, 1,024 outer steps.
+* Outer code: 4 states, (5, 7) octal. State (s1, s2) = (u_{t-1}, u_{t-2}),
+  starting at 0. Step t gives code bits ``c_{2t} = u_t ^ s2`` and
+  ``c_{2t+1} = u_t ^ s1 ^ s2``. The two tail bits bring the state to 0.
+* Interleaver: code bit j goes to inner position
+  ``p(j) = (31 j + 64 j^2) mod 2048``. The two bits of an outer step land in
+  different four-bit words.
+* Inner code: the bits v_i (v_{p(j)} = c_j) are padded with zeros to
+  ``m * S(M)`` and accumulated, ``a_i = a_{i-1} ^ v_i`` with a_{-1} = 0.
+  Symbol n has its pulse in slot ``sum over i of a_{nm+i} * 2^(m-1-i)``:
+  the first accumulator output of the symbol is the slot's most significant
+  bit.
+
+Decoder arithmetic
+------------------
+
+All decoding is max-log with exact integer arithmetic. LLRs are 8-bit
+signed and positive for a one. Branch metrics add an a priori LLR for each
+input bit that is 1. Extrinsics are saturated to [-127, 127]. The reference
+model uses unbounded integers; the RTL must give identical results, for
+example with modulo state metrics at least 14 bits wide.
+
+Inner decoder, symbol n, slots j = 0 to M - 1 with metrics ``lam_j``, a
+priori ``La_i`` for the m bits of the symbol (0 in the first iteration, and
+-128 treated as -infinity for padding bits, which are known zero):
+
+* From state s, slot j has accumulator outputs given by the bits of j (most
+  significant first), inputs ``u_1 = j_1 ^ s``, ``u_i = j_i ^ j_{i-1}``, and
+  next state ``j mod 2``. ``g(s, j) = lam_j + sum of La_i over u_i = 1``.
+* Forward: ``A_0 = (0, -inf)``.
+  ``A_{n+1}(s') = max over s, j with j mod 2 = s' of A_n(s) + g(s, j)``.
+* Backward: ``B_S = (0, 0)`` (open end).
+  ``B_n(s) = max over j of g(s, j) + B_{n+1}(j mod 2)``.
+* Extrinsic for bit i: ``max over (s, j) with u_i = 1`` of
+  ``A_n(s) + g(s, j) + B_{n+1}(j mod 2)``, less the same over u_i = 0, less
+  ``La_i``, saturated. Padding bits give no extrinsic.
+
+Outer decoder, steps t = 0 to 1023, a priori ``Lc`` for the code bits (the
+inner extrinsics, deinterleaved):
+
+* The branch from state s with input u has the metric ``g(t, s, u)``, the
+  sum of ``Lc_{2t}`` if c_{2t} = 1 and ``Lc_{2t+1}`` if c_{2t+1} = 1.
+* Forward from state 0, backward from state 0 at t = 1024 (terminated).
+* Extrinsic for each code bit as for the inner code, saturated. Outer
+  extrinsics of the steps 1022 and 1023 (tail) are computed like the others.
+* Decision: u_t = 1 if the best path with u_t = 1 is strictly better than
+  the best with u_t = 0.
+
+Both extrinsic macros are indexed by inner position i: word i / 4, bits
+``8 * (i mod 4)`` upward. B0 holds the inner extrinsics of v_i, which the
+outer decoder reads as ``Lc_j`` at i = p(j). B1 holds the outer extrinsics of
+c_j, written at i = p(j), which the inner decoder reads as ``La`` of v_i.
+
+One iteration is: inner forward, inner backward with extrinsics, outer
+forward, outer backward with extrinsics. In the last iteration the outer
+decoder runs backward first, storing its backward metrics, and decides
+u_0 to u_1015 in order on the forward pass, so the bytes leave in order.
+
+Decoder schedule
+----------------
+
+The inner passes take ``S(M) * max(1, M / LANES)`` cycles and the outer
+passes 1,024 cycles each. For planning, an iteration is
+``I(M) = 2 * S(M) * max(1, M / LANES) + 2048 + 128`` cycles; no pass of the
+RTL may take more than its share plus 32 cycles.
+
+At hand-over the decoder takes the iteration count
+``min(ITER_MAX, max(1, floor(Tf / I(M))))``, where M is the order of the
+buffer handed over and ``Tf = (F(Mn) * Wn * 120) >> 12`` is the fill time,
+in core cycles, of the frame that starts right after the hand-over, with
+that frame's order Mn and width Wn. This keeps the decoder ahead of the
+filling buffer after an order or width change.
+
+Decoded bits are packed into 32-bit words, four bytes a word, the first
+byte in bits 31:24. Word 31 holds bytes 124 to 126 and a zero byte.
+A codeword's 32 words are pushed during its last forward pass.
+
+Clocks, resets and crossings
+----------------------------
+
+* ``clk`` enters on the south edge and runs up the centre corridor.
+  ``clock_gate`` cells (sg13g2_slgcp_1 with its test enable) stop idle
+  decoder passes.
+* ``evt_clk`` clocks only the pad capture flops and the FIFO write side.
+* ``spi_sclk`` clocks only the SPI shift logic. The shift register and bit
+  counter are cleared asynchronously while ``spi_cs_n`` is high, while
+  ``rst_n`` is low, and after ``rst_n`` rises until a synchronized
+  ``spi_cs_n`` has been seen high.
+* ``out_clk`` is a divide-by-two flop on ``clk``. The output registers are
+  clocked by the divided clock and placed at their pads.
+* Crossings: evt to clk through the Gray-pointer FIFO; SPI to clk by a
+  synchronized toggle with held data; clk to SPI read data, held stable from
+  the request until the turnaround byte ends; ``rst_n`` through a
+  ``reset_sync`` in each of ``clk`` and ``evt_clk``. Every crossing has a
+  ``set_max_delay`` bound within 8 ns and a ``set_false_path -hold``.
+* In ``test_mode`` every domain clock is switched to ``clk`` by
+  ``clock_mux``, clock gates are enabled through their test pin and
+  asynchronous resets come straight from ``rst_n``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - macro
+     - use
+   * - A0 to A3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - slot metrics, ping (A0, A1) and pong (A2, A3)
+   * - B0, B1
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - extrinsics inner to outer (B0) and outer to inner (B1), 4 LLRs a word
+   * - C0, C1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - forward metrics, 1,024 words, shared in time by the passes
+   * - H_hist
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - slot-phase histogram
+   * - H_out
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - output FIFO
+
+Every macro output goes straight into a flop, and every macro input comes
+from a flop. ``A_DLY`` and ``B_DLY`` are tied to 1. The clock pins of the
+macros are clocked about 0.8 ns early at the slow corner, on a short branch
+of the tree, to cover their input hold time.

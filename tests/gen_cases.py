@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+import channel  # noqa: E402
+import ppmrx_model as model  # noqa: E402
+
+CASES = os.path.join(HERE, "cases")
+
+
+def write_hex(path, words, digits):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write("%0*x\n" % (digits, word))
+
+
+# DECODER UNIT VECTORS
+DECODER_CASES = [
+    # name, order, iterations, signal, background, scale, erased symbols, seed
+    ("dec_o32", 32, 6, 3.5, 0.4, 8, 0.03, 232),
+    ("dec_o16", 16, 5, 3.5, 0.4, 8, 0.03, 316),
+    ("dec_o8", 8, 4, 3.5, 0.3, 8, 0.03, 208),
+    ("dec_o4", 4, 5, 3.0, 0.3, 8, 0.02, 104),
+    ("dec_o32_fail", 32, 4, 2.8, 0.4, 7, 0.05, 232),
+]
+ERASE_METRIC = 3
+
+
+def decoder_case(name, order, iterations, signal, background, scale,
+                 erased_symbols, seed, summary):
+    rng = random.Random(seed)
+    data = channel.random_bytes(rng)
+    pulses = model.encode(model.bytes_to_bits(data), order)[16:]
+    metrics = channel.slot_metrics(rng, pulses, order, signal, background, scale,
+                                   ERASE_METRIC, erased_symbols, 0.01)
+    stats = model.Stats()
+    result = model.decode(metrics, order, iterations, keep=True, stats=stats)
+    errors = sum(bin(a ^ b).count("1") for a, b in zip(result.data, data))
+
+    base = os.path.join(CASES, name)
+    write_hex(base + ".met", model.metric_words(metrics), 16)
+    write_hex(base + ".cfg", [model.ORDER_CODE[order], iterations], 4)
+    b0 = []
+    for llrs in result.b0:
+        b0 += model.llr_words(llrs)
+    write_hex(base + ".b0", b0, 8)
+    b1 = []
+    for llrs in result.b1:
+        b1 += model.llr_words(llrs)
+    write_hex(base + ".b1", b1, 8)
+    write_hex(base + ".out", model.pack_words(result.data), 8)
+
+    saturated = sum(1 for llrs in result.b0 + result.b1 for x in llrs if abs(x) == 127)
+    summary.append("%-13s order %2d  iterations %d  bit errors %4d  saturated LLRs %5d"
+                   % (name, order, iterations, errors, saturated))
+    summary.append("  spreads %s" % stats.as_dict())
+    return errors, saturated
+
+
+def decoder_cases(summary):
+    for case in DECODER_CASES:
+        errors, saturated = decoder_case(*case, summary=summary)
+        failing = case[0].endswith("_fail")
+        if failing and errors == 0:
+            raise SystemExit("%s decodes without error" % case[0])
+        if not failing and (errors or not saturated):
+            raise SystemExit("%s has %d bit errors and %d saturated LLRs"
+                             % (case[0], errors, saturated))
+
+
+# TOP-LEVEL RUNS
+# signal in photons a pulse, background in photons per 80 units
+RUNS = [
+    dict(name="workload", seed=11, order=32, width=80, frames=5, start_share=0.9,
+         signal=6.0, background=0.04, fill=True, dead_time=0),
+    dict(name="modestep", seed=12, order=32, width=80, start_share=0.6,
+         signal=6.0, background=0.04, steps=((1, 16), (3, 4)), after=3,
+         dead_time=120, report_rate=1.0 / 20000),
+    dict(name="lowlight", seed=15, order=8, width=160, frames=5, start_share=0.6,
+         signal=2.0, background=0.02, phase=(0.25, 0.25, 0.25, 0.45, 0.45),
+         dead_time=200, report_rate=1.0 / 8000),
+    dict(name="resets", seed=14, order=16, width=80, frames=7, timing=True),
+    dict(name="reset_min", seed=13, order=16, width=80, frames=7, timing=True),
+    dict(name="late_clk", seed=16, order=4, width=80, frames=12, timing=True),
+    dict(name="spi", seed=17, order=4, width=80, frames=4, timing=True),
+    dict(name="output", seed=18, order=4, width=80, frames=12, timing=True),
+    dict(name="bist", seed=19, order=16, width=80, frames=7, timing=True),
+    dict(name="softreset", seed=20, order=16, width=80, frames=7, timing=True),
+    dict(name="sync", seed=21, order=16, width=80, frames=7, timing=True),
+]
+RUN_DEFAULTS = dict(signal=6.0, background=0.04, phase=0.5, fill=False, dead_time=40,
+                    report_rate=0.0, start_share=None, iter_max=6, sync=0x020C,
+                    hist_window=0, control=1, metric_set=0x0104, steps=(), timing=False)
+TAIL_CYCLES = 100
+
+
+def stream_for(spec, modes):
+    return channel.make_stream(spec["seed"], modes, spec["signal"], spec["background"],
+                               phase=spec["phase"], report_rate=spec["report_rate"],
+                               report_length=spec["dead_time"],
+                               start_share=spec["start_share"], fill=spec["fill"])
+
+
+def config_for(spec, changes):
+    return model.Config(next_mode=model.mode_word(spec["order"], spec["width"]),
+                        iter_max=spec["iter_max"], dead_time=spec["dead_time"],
+                        sync=spec["sync"], hist_window=spec["hist_window"],
+                        control=spec["control"], metric_set=spec["metric_set"],
+                        changes=changes)
+
+
+def receive(spec, stream, changes, start_event=0):
+    events = stream.events[start_event:]
+    die = model.run_die(config_for(spec, changes), events, TAIL_CYCLES)
+    die.decode_all()
+    first_time = stream.times[start_event]
+    for handover in die.handovers:
+        handover.tx = stream.frame_at(first_time + handover.data_time)
+    return die
+
+
+def check_frames(name, die, stream):
+    for handover in die.handovers:
+        frame = stream.frames[handover.tx]
+        if handover.order != frame.order or handover.width != frame.width:
+            raise SystemExit("%s: frame %d received in the wrong mode" % (name, handover.tx))
+        if handover.data != frame.data:
+            errors = sum(bin(a ^ b).count("1") for a, b in zip(handover.data, frame.data))
+            raise SystemExit("%s: frame %d (receiver frame %d) has %d bit errors"
+                             % (name, handover.tx, handover.frame, errors))
+    if die.largest_offset >= model.IDLE_LAG:
+        raise SystemExit("%s: stamp offset %d reaches the idle lag" % (name, die.largest_offset))
+    if die.dropped:
+        raise SystemExit("%s: %d frames dropped" % (name, die.dropped))
+    for earlier, later in zip(die.handovers, die.handovers[1:]):
+        if model.time_diff(later.time, earlier.finish) < 0:
+            raise SystemExit("%s: decoder late for frame %d" % (name, later.frame))
+
+
+def run_case(spec, summary):
+    spec = dict(RUN_DEFAULTS, **spec)
+    name = spec["name"]
+    order, width = spec["order"], spec["width"]
+    changes = []
+    if spec["steps"]:
+        # locate the transmitted frame that gives lock, then place the changes
+        probe = stream_for(spec, [(order, width)] * 3)
+        lock_frame = receive(spec, probe, []).handovers[0].tx
+        modes = [(order, width)] * (lock_frame + spec["steps"][0][0])
+        for index, (apply_at, step_order) in enumerate(spec["steps"]):
+            upto = spec["steps"][index + 1][0] if index + 1 < len(spec["steps"]) else None
+            count = (upto - apply_at) if upto is not None else spec["after"]
+            modes += [(step_order, width)] * count
+            changes.append((apply_at, model.mode_word(step_order, width)))
+    else:
+        modes = [(order, width)] * spec["frames"]
+    stream = stream_for(spec, modes)
+    die = receive(spec, stream, changes)
+    check_frames(name, die, stream)
+    if spec["steps"] and die.handovers[0].tx != lock_frame:
+        raise SystemExit("%s: lock moved to frame %d" % (name, die.handovers[0].tx))
+    received = [h.tx for h in die.handovers]
+    if received != list(range(received[0], len(stream.frames))):
+        raise SystemExit("%s: frames %s received of %d" % (name, received, len(stream.frames)))
+
+    # restarts stand in for an intake reset at other points of the stream
+    restarts = []
+    if spec["timing"]:
+        for share in (0.35, 0.65):
+            index = int(share * len(stream.events))
+            again = receive(spec, stream, changes, index)
+            check_frames(name, again, stream)
+            restarts.append(again.handovers[0].tx if again.handovers else None)
+
+    expected = die.output_bytes()
+    frames = [f for f in stream.frames if f.start >= stream.start] if spec["timing"] else []
+    base = os.path.join(CASES, name)
+    words = [model.mode_word(order, width), spec["iter_max"], spec["dead_time"],
+             spec["sync"], spec["hist_window"], spec["control"], spec["metric_set"],
+             len(stream.events), len(expected), len(frames), len(changes)]
+    for apply_at, mode in changes:
+        words += [apply_at, mode]
+    words += [0] * (32 - len(words))
+    write_hex(base + ".cfg", words, 4)
+    lines = []
+    previous = 0
+    for cycle, data in stream.events:
+        gap = cycle - previous
+        if not 1 <= gap <= 0xFFFF:
+            raise SystemExit("%s: gap %d out of range" % (name, gap))
+        lines.append((gap << 16) | data)
+        previous = cycle
+    write_hex(base + ".evt", lines, 8)
+    write_hex(base + ".exp", expected, 3)
+    frm = os.path.join(CASES, name + ".frm")
+    if frames:
+        write_hex(frm, [byte for frame in frames for byte in frame.data], 2)
+    elif os.path.exists(frm):
+        os.remove(frm)
+
+    # summary
+    last = die.handovers[-1]
+    stream_cycles = stream.events[-1][0] + TAIL_CYCLES
+    core = stream_cycles * 10000 // model.CORE_PERIOD_PS + (
+        model.time_diff(last.finish, last.time) * model.UNIT_PS // model.CORE_PERIOD_PS)
+    modes_seen = []
+    for handover in die.handovers:
+        mode = "%d/%d" % (handover.order, handover.width)
+        if not modes_seen or modes_seen[-1] != mode:
+            modes_seen.append(mode)
+    events = len(stream.events)
+    photons = sum(1 for _, data in stream.events if not data >> 15)
+    summary.append(
+        "%-10s tx frames %2d  codewords %2d (tx %d..%d)  events %6d (photons %5d, "
+        "%.0f%% of %d cycles)  bytes %4d  frm %2d  iterations %s  modes %s  "
+        "core cycles ~%d%s"
+        % (name, len(stream.frames), len(die.handovers), received[0], received[-1],
+           events, photons, 100.0 * events / stream_cycles, stream_cycles, len(expected),
+           len(frames), "".join(str(h.iterations) for h in die.handovers),
+           " > ".join(modes_seen), core,
+           ("  restarts lock at tx %s" % restarts) if restarts else ""))
+    summary.append("           lock at tx %d, erased slots %d, late events %d, largest stamp offset %d"
+                   % (received[0], die.erased_slots, die.late_events, die.largest_offset))
+    summary.append("           estimates (slot, bg, sp, scale, hit, erase, correction) %s"
+                   % [(i, e.bg, e.sp, e.scale, e.hit, e.erase, e.correction)
+                      for i, e in die.estimate_log[:3]])
+    summary.append("           corrections applied (slot, value, locked) %s"
+                   % [c for c in die.correction_log if c[1]])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", action="append", help="decoder, or a run name")
+    args = parser.parse_args()
+    os.makedirs(CASES, exist_ok=True)
+    summary = []
+    start = time.time()
+    if not args.only or "decoder" in args.only:
+        decoder_cases(summary)
+    for spec in RUNS:
+        if not args.only or spec["name"] in args.only:
+            run_case(spec, summary)
+    for line in summary:
+        print(line)
+    print("generated in %.1f s" % (time.time() - start))
+
+
+if __name__ == "__main__":
+    main()
