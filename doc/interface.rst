@@ -220,7 +220,7 @@ read as 0.
    * - 0x03
      - ``MODE``
      - RO
-     - 0x0150
+     - 0x0C50
      - current mode. bits 11:10 order code (0: 4, 1: 8, 2: 16, 3: 32),
        bits 9:0 slot width in 250 ps units. Reset: order 32, 80 units
    * - 0x04
@@ -304,13 +304,13 @@ read as 0.
    * - 0x12
      - ``METRIC``
      - RO
-     - 0x0104
+     - 0x0014
      - bits 3:0 scale in use (Q2), bits 7:4 hit threshold, bits 11:8
        erasure metric
    * - 0x13
      - ``METRIC_SET``
      - RW
-     - 0x0104
+     - 0x0014
      - ``SCALE_SET`` bits 3:0, ``HIT_SET`` bits 7:4, ``ERASE_SET`` bits 11:8
    * - 0x14
      - ``PHASE``

@@ -515,7 +515,7 @@ class Estimates:
 # DIE CONFIGURATION
 class Config:
     def __init__(self, next_mode=0x0C50, iter_max=6, dead_time=0x28, sync=0x020C,
-                 hist_window=3, control=1, metric_set=0x0104, changes=(), lanes=16):
+                 hist_window=3, control=1, metric_set=0x0014, changes=(), lanes=16):
         self.next_mode = next_mode
         self.iter_max = iter_max & 0xF
         self.dead_time = dead_time & 0x3FF

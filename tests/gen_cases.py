@@ -96,7 +96,7 @@ RUNS = [
 ]
 RUN_DEFAULTS = dict(signal=6.0, background=0.04, phase=0.5, fill=False, dead_time=40,
                     report_rate=0.0, start_share=None, iter_max=6, sync=0x020C,
-                    hist_window=0, control=1, metric_set=0x0104, steps=(), timing=False)
+                    hist_window=0, control=1, metric_set=0x0014, steps=(), timing=False)
 TAIL_CYCLES = 100
 
 
