@@ -37,7 +37,7 @@ Bring-up
 2. After ``rst_n`` rises, raise ``spi_cs_n`` (it is high at rest) before the
    first frame, so the SPI logic leaves its clear state.
 3. Write ``NEXT_MODE`` with the transmitter's starting mode and arm it with
-   ``APPLY_ARM``. While unlocked it applies at once.
+   ``APPLY_ARM``. While unlocked it applies at the next slot boundary.
 4. Set ``ITER_MAX``, ``DEAD_TIME``, ``SYNC``, ``HIST_WINDOW`` and
    ``IRQ_MASK`` as needed, then write ``CONTROL.RUN``.
 5. After one histogram window the estimates are valid and the marker search

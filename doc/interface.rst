@@ -359,7 +359,7 @@ Outcomes where requests meet
   event is lost.
 * **Histogram read-modify-write.** Every photon event adds one to its bin,
   saturating at 2^32 - 1. Events that arrive during the scan at the end of a
-  window (at most 300 core cycles) are binned into slots as usual but not
+  window (NB + 160 core cycles, at most 416) are binned into slots as usual but not
   added to the histogram.
 * **Output FIFO.** The single-port macro serves a pop before a push in the
   same cycle. A pushed word waits in a one-word register. When the FIFO

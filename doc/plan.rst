@@ -116,7 +116,11 @@ right by k, with k = 0 for W up to 256, 1 for W up to 512 and 2 above. The
 bins in use are NB = ceil(W / 2^k). A window is 2^(10+HW) closed slots. At
 the end of a window the histogram stops counting, ``mode_control`` reads the
 NB bins in order and clears them, and counting restarts with the next slot
-that opens after the scan. The scan gives, with all divisions truncating:
+that opens after the scan. The scan is given NB + 160 core cycles: its
+results take effect at the first slot close whose entry time is at least
+``(NB + 160) * 8470 / 250`` units (truncated) after the time of the entry that
+ended the window. Fixing this time, rather than using the results as soon as
+they are ready, keeps the model free of cycle timing. The scan gives, with all divisions truncating:
 
 * ``H`` = sum of the bins, ``b*`` = the first bin with the largest count;
 * ``Sw`` = sum of the five bins b*-2 to b*+2, taken modulo NB;

@@ -438,7 +438,7 @@ def core_cycles_to_units(cycles):
 
 # MODE CONTROL CONSTANTS
 SCALE_T = (5, 10, 17, 24, 34, 45, 58, 73, 92, 114, 141, 173, 211, 258)
-SCAN_OVERHEAD = 20  # core cycles of a scan beyond one a bin
+SCAN_OVERHEAD = 160  # core cycles of a scan beyond one a bin
 
 
 def mode_word(order, width):

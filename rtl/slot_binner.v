@@ -1,0 +1,729 @@
+// Time base, slot binning, marker search and frame position.
+module slot_binner (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        intake_rst,
+  input  wire        fifo_valid,
+  input  wire [16:0] fifo_data,
+  input  wire        fifo_valid2,
+  input  wire [16:0] fifo_data2,
+  output wire        fifo_pop,
+  output wire        fifo_pop2,
+  input  wire [9:0]  dead_time,
+  input  wire [2:0]  hist_hw,
+  input  wire [4:0]  sync_thr,
+  input  wire [1:0]  miss_limit,
+  input  wire        force_search,
+  input  wire [3:0]  scale,
+  input  wire [3:0]  hit_thr,
+  input  wire [3:0]  erase_metric,
+  input  wire        est_valid,
+  input  wire [3:0]  scale_next,
+  input  wire [3:0]  hit_next,
+  input  wire [3:0]  erase_next,
+  input  wire        est_ready,
+  input  wire [10:0] phase_corr,
+  input  wire [13:0] scan_delay,
+  input  wire        scan_delay_valid,
+  output reg         estimates_applied,
+  input  wire        hist_resume,
+  input  wire        mode_apply,
+  input  wire [1:0]  apply_order,
+  input  wire [9:0]  apply_width,
+  input  wire [15:0] apply_frame,
+  output reg         mode_applied,
+  output reg  [1:0]  order,
+  output reg  [9:0]  width,
+  output reg  [10:0] phase_last,
+  output reg         hist_valid,
+  output reg  [7:0]  hist_bin,
+  output reg         slot_close,
+  output reg         window_end,
+  output reg  [2:0]  window_hw,
+  output reg         slot_valid,
+  output reg  [3:0]  slot_count,
+  output reg         slot_erased,
+  output reg  [3:0]  slot_scale,
+  output reg  [3:0]  slot_erase_metric,
+  output reg         slot_data,
+  output reg  [13:0] slot_index,
+  output reg         frame_start,
+  output reg         frame_end,
+  output reg  [1:0]  frame_order,
+  output reg  [9:0]  frame_width,
+  output reg  [15:0] frame_number,
+  output reg  [1:0]  next_order,
+  output reg  [9:0]  next_width,
+  output reg         frame_abort,
+  output reg         lock,
+  output reg         lock_gained,
+  output reg         lock_lost
+);
+
+  // FRAME CONSTANTS
+  function [13:0] frame_slots_last;
+    input [1:0] code;
+    case (code)
+      2'd0:    frame_slots_last = 14'd4159;
+      2'd1:    frame_slots_last = 14'd5591;
+      2'd2:    frame_slots_last = 14'd8447;
+      default: frame_slots_last = 14'd13631;
+    endcase
+  endfunction
+
+  function [13:0] marker_slots_last;
+    input [1:0] code;
+    case (code)
+      2'd0:    marker_slots_last = 14'd63;
+      2'd1:    marker_slots_last = 14'd127;
+      2'd2:    marker_slots_last = 14'd255;
+      default: marker_slots_last = 14'd511;
+    endcase
+  endfunction
+
+  function integer marker_symbol;
+    input integer k;
+    case (k)
+      0:       marker_symbol = 0;
+      1:       marker_symbol = 17;
+      2:       marker_symbol = 5;
+      3:       marker_symbol = 28;
+      4:       marker_symbol = 11;
+      5:       marker_symbol = 22;
+      6:       marker_symbol = 3;
+      7:       marker_symbol = 30;
+      8:       marker_symbol = 14;
+      9:       marker_symbol = 9;
+      10:      marker_symbol = 25;
+      11:      marker_symbol = 6;
+      12:      marker_symbol = 19;
+      13:      marker_symbol = 1;
+      14:      marker_symbol = 26;
+      default: marker_symbol = 12;
+    endcase
+  endfunction
+
+  // Position in the hit history (0 is the slot closed before the scored
+  // one) of marker symbol k's pulse at order 4 << code.
+  function integer tap_index;
+    input integer code;
+    input integer k;
+    integer symbols;
+    begin
+      symbols   = 4 << code;
+      tap_index = 16 * symbols - 2 - (k * symbols + marker_symbol(k) % symbols);
+    end
+  endfunction
+
+  // SLOT STATE
+  reg        running;
+  reg [23:0] slot_start;            // T
+  reg [23:0] slot_end;              // T + W
+  reg [23:0] slot_end_next;         // T + 2W
+  reg [23:0] slot_mid;              // T + W/2
+  reg [3:0]  count;
+  reg [23:0] blind_start;
+  reg [23:0] blind_end;
+  reg        change_ready;
+  reg        change_decided;
+  reg [23:0] change_whole;          // next start with the whole correction
+  reg [23:0] change_limited;        // next start with the locked limit
+  reg [10:0] change_whole_value;
+  reg [10:0] change_limited_value;
+  reg [23:0] change_start;
+  reg [1:0]  change_order;
+  reg [9:0]  change_width;
+  reg        change_mode;
+  reg        change_finish;
+  reg [10:0] change_correction;
+
+  // TIME BASE
+  // The FIFO shows its first two entries (A and B). R and the idle times
+  // of both are kept in flops so that no adder chain feeds the entry flops.
+  reg        started;
+  reg [23:0] reference_a;           // R of entry A
+  reg [23:0] reference_b;           // R of entry B
+  reg [23:0] idle_time_a;           // R - 1024 of entry A
+  reg [23:0] idle_time_b;
+  reg        entry_valid;
+  reg [23:0] entry_reference;       // R of the entry being binned
+  reg [23:0] entry_time;
+  reg        entry_event;
+  reg        entry_dead;
+  wire       take;
+
+  wire        event_a = fifo_data[16];
+  wire        event_b = fifo_data2[16];
+  wire [14:0] offset_a = fifo_data[14:0] - reference_a[14:0];
+  wire [14:0] offset_b = fifo_data2[14:0] - reference_b[14:0];
+  wire [23:0] time_a = event_a ? reference_a + {{9{offset_a[14]}}, offset_a} : idle_time_a;
+  wire [23:0] time_b = event_b ? reference_b + {{9{offset_b[14]}}, offset_b} : idle_time_b;
+
+  // An entry without an event can close no slot if it is no later than
+  // the entry being binned, or if it ends before the open slot while that
+  // entry is taken. Such entries are dropped, two a cycle, even while the
+  // entry being binned closes slots. Without this a sparse stream at 20 ns
+  // slots would need more than one core cycle an event clock cycle.
+  wire [23:0] a_after_entry = idle_time_a - entry_time;
+  wire [23:0] a_after_end = idle_time_a - slot_end;
+  wire [23:0] b_after_entry = idle_time_b - entry_time;
+  wire [23:0] b_after_end = idle_time_b - slot_end;
+  wire        a_idle = entry_valid & fifo_valid & ~event_a &
+                       (a_after_entry[23] | (a_after_entry == 24'd0) | (take & running & a_after_end[23]));
+  wire        b_idle = fifo_valid2 & ~event_b &
+                       (b_after_entry[23] | (b_after_entry == 24'd0) | (take & running & b_after_end[23]));
+  wire        want_entry = ~entry_valid | take;
+  wire        load_a = started & want_entry & fifo_valid & ~a_idle;
+  wire        load_b = started & want_entry & a_idle & fifo_valid2 & ~b_idle;
+
+  assign fifo_pop = fifo_valid & (~started | want_entry | a_idle);
+  assign fifo_pop2 = started & a_idle & fifo_valid2 & (b_idle | want_entry);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started         <= 1'b0;
+      reference_a     <= 24'd0;
+      reference_b     <= 24'd0;
+      idle_time_a     <= 24'd0;
+      idle_time_b     <= 24'd0;
+      entry_valid     <= 1'b0;
+      entry_reference <= 24'd0;
+      entry_time      <= 24'd0;
+      entry_event     <= 1'b0;
+      entry_dead      <= 1'b0;
+    end else if (intake_rst) begin
+      started         <= 1'b0;
+      reference_a     <= 24'd0;
+      reference_b     <= 24'd0;
+      idle_time_a     <= 24'd0;
+      idle_time_b     <= 24'd0;
+      entry_valid     <= 1'b0;
+      entry_reference <= 24'd0;
+      entry_time      <= 24'd0;
+      entry_event     <= 1'b0;
+      entry_dead      <= 1'b0;
+    end else if (!started) begin
+      // entries before the first event are discarded
+      if (fifo_valid & event_a) begin
+        started         <= 1'b1;
+        reference_a     <= {9'd0, fifo_data[14:0]} + 24'd40;
+        reference_b     <= {9'd0, fifo_data[14:0]} + 24'd80;
+        idle_time_a     <= {9'd0, fifo_data[14:0]} - 24'd984;
+        idle_time_b     <= {9'd0, fifo_data[14:0]} - 24'd944;
+        entry_valid     <= 1'b1;
+        entry_reference <= {9'd0, fifo_data[14:0]};
+        entry_time      <= {9'd0, fifo_data[14:0]};
+        entry_event     <= 1'b1;
+        entry_dead      <= fifo_data[15];
+      end
+    end else begin
+      if (fifo_pop2) begin
+        reference_a <= reference_a + 24'd80;
+        reference_b <= reference_b + 24'd80;
+        idle_time_a <= idle_time_a + 24'd80;
+        idle_time_b <= idle_time_b + 24'd80;
+      end else if (fifo_pop) begin
+        reference_a <= reference_b;
+        reference_b <= reference_b + 24'd40;
+        idle_time_a <= idle_time_b;
+        idle_time_b <= idle_time_b + 24'd40;
+      end
+
+      if (load_a) begin
+        entry_valid     <= 1'b1;
+        entry_reference <= reference_a;
+        entry_time      <= time_a;
+        entry_event     <= event_a;
+        entry_dead      <= fifo_data[15];
+      end else if (load_b) begin
+        entry_valid     <= 1'b1;
+        entry_reference <= reference_b;
+        entry_time      <= time_b;
+        entry_event     <= event_b;
+        entry_dead      <= fifo_data2[15];
+      end else if (take) begin
+        entry_valid <= 1'b0;
+      end
+    end
+  end
+
+  // WINDOW STATE
+  reg        counting;
+  reg        resume_pending;
+  reg [16:0] window_left;
+  reg        scan_waiting;
+  reg [23:0] scan_begin;
+  reg        deadline_set;
+  reg [23:0] scan_deadline;
+
+  // FRAME STATE
+  // An intake reset leaves the hit history as it is: no search is made
+  // before the first estimates, a window of at least 1,024 closes later, by
+  // which time every bit has been replaced.
+  reg [510:0] hits;
+  reg [13:0]  position;
+  reg [15:0]  frame_count;
+  reg [13:0]  data_index;
+  reg         in_data;
+  reg [1:0]   misses;
+  reg         near_frame_end;
+  reg         near_marker_end;
+
+  // CLOSE RECORD
+  reg        record_valid;
+  reg [3:0]  record_count;
+  reg        record_erased;
+  reg        record_hit;
+  reg [1:0]  record_order;
+  reg [9:0]  record_width;
+  reg [1:0]  record_next_order;
+  reg [9:0]  record_next_width;
+  reg [3:0]  record_scale;
+  reg [3:0]  record_erase;
+  reg        record_est;
+  reg        record_window_end;
+
+  // MARKER SCORE
+  // The score of a closed slot uses the hits before it only, because no
+  // marker tap falls on the slot itself. The change decision scores the
+  // slot about to close while no record is in flight.
+  wire [1:0]  score_order = record_valid ? record_order : order;
+  wire [15:0] taps;
+
+  genvar k;
+  generate
+    for (k = 0; k < 16; k = k + 1) begin : g_tap
+      localparam integer TAP4  = tap_index(0, k);
+      localparam integer TAP8  = tap_index(1, k);
+      localparam integer TAP16 = tap_index(2, k);
+      localparam integer TAP32 = tap_index(3, k);
+      assign taps[k] = (score_order == 2'd0) ? hits[TAP4] :
+                       (score_order == 2'd1) ? hits[TAP8] :
+                       (score_order == 2'd2) ? hits[TAP16] : hits[TAP32];
+    end
+  endgenerate
+
+  wire [1:0] pair0 = {1'b0, taps[0]} + {1'b0, taps[1]};
+  wire [1:0] pair1 = {1'b0, taps[2]} + {1'b0, taps[3]};
+  wire [1:0] pair2 = {1'b0, taps[4]} + {1'b0, taps[5]};
+  wire [1:0] pair3 = {1'b0, taps[6]} + {1'b0, taps[7]};
+  wire [1:0] pair4 = {1'b0, taps[8]} + {1'b0, taps[9]};
+  wire [1:0] pair5 = {1'b0, taps[10]} + {1'b0, taps[11]};
+  wire [1:0] pair6 = {1'b0, taps[12]} + {1'b0, taps[13]};
+  wire [1:0] pair7 = {1'b0, taps[14]} + {1'b0, taps[15]};
+  wire [2:0] quad0 = {1'b0, pair0} + {1'b0, pair1};
+  wire [2:0] quad1 = {1'b0, pair2} + {1'b0, pair3};
+  wire [2:0] quad2 = {1'b0, pair4} + {1'b0, pair5};
+  wire [2:0] quad3 = {1'b0, pair6} + {1'b0, pair7};
+  wire [3:0] half0 = {1'b0, quad0} + {1'b0, quad1};
+  wire [3:0] half1 = {1'b0, quad2} + {1'b0, quad3};
+  wire [4:0] score = {1'b0, half0} + {1'b0, half1};
+  wire       score_pass = (score >= sync_thr);
+
+  // CLOSE DECISION
+  wire [23:0] from_start = entry_time - slot_start;
+  wire [23:0] from_end = entry_time - slot_end;
+  wire [23:0] from_end_next = entry_time - slot_end_next;
+  wire        close_due = running & entry_valid & ~from_end[23];
+
+  // The estimates of a window take effect at the first close whose entry
+  // is scan_delay units after the entry that ended the window. Closes wait
+  // if they are not ready by then, which the delay is chosen to avoid.
+  wire [23:0] past_deadline = entry_reference - scan_deadline;
+  wire        finish_time = scan_waiting & deadline_set & ~past_deadline[23];
+  wire        finish_stall = finish_time & ~est_ready;
+
+  // A close that may change the slot grid (estimates with their phase
+  // correction, or an armed mode) takes three cycles: set-up, decision and
+  // close. The decision sees the sync state after the previous close, so it
+  // knows whether this close gains or drops lock. An armed mode blocks
+  // sharing while unlocked or near a marker or frame end, which is wider
+  // than the exact test so that the pop path stays short.
+  wire hold_mode = mode_apply & ~mode_applied & (~lock | near_frame_end | near_marker_end);
+  wire combine = ~finish_time & ~hold_mode & ~change_ready & from_end_next[23];
+  wire change_wanted = finish_time | hold_mode;
+
+  wire close_change = close_due & change_decided;
+  wire close_plain = close_due & ~change_ready & (combine | (~change_wanted & ~finish_stall));
+  wire prepare = close_due & ~change_ready & ~combine & ~finish_stall & change_wanted;
+  wire decide = change_ready & ~change_decided;
+  wire close = close_change | close_plain;
+  wire finishing = close_change & change_finish;
+
+  assign take = entry_valid & (~running | ~close_due | (close_plain & combine));
+
+  // ENTRY
+  wire       start = take & ~running;
+  wire       into_next = close & take;
+  wire       late = running & ~into_next & from_start[23];
+  wire [9:0] phase = ~running ? 10'd0 : (into_next ? from_end[9:0] : from_start[9:0]);
+  wire       photon = take & entry_event & ~entry_dead & ~late;
+  wire       dead_report = take & entry_event & entry_dead & ~late;
+
+  // WINDOW
+  wire        window_last = counting & (window_left == 17'd0);
+  wire        counting_next = finishing | (counting & ~window_last) | resume_pending;
+  wire [16:0] window_length = 17'd1024 << hist_hw;
+  wire        entry_counted = ~running ? resume_pending : (into_next ? counting_next : counting);
+
+  // PHASE CORRECTION LIMIT
+  wire signed [10:0] correction = phase_corr;
+  wire signed [10:0] limit_high = {4'd0, width[9:3]};
+  wire signed [10:0] limit_low = -limit_high;
+  wire signed [10:0] correction_limited = (correction > limit_high) ? limit_high :
+                                          (correction < limit_low) ? limit_low : correction;
+
+  // CHANGE DECISION
+  wire [13:0] last_position = frame_slots_last(order);
+  wire [13:0] marker_position = marker_slots_last(order);
+  wire [1:0]  miss_count_last = (miss_limit == 2'd0) ? 2'd0 : miss_limit - 2'd1;
+  wire        lock_after = lock ? ~((position == marker_position) & ~score_pass &
+                                    (misses == miss_count_last))
+                                : ((est_valid | change_finish) & score_pass);
+  wire [15:0] frame_following = frame_count + 16'd1;
+  wire        apply_final = mode_apply & ~mode_applied &
+                            (~lock_after | ((position == last_position) &
+                                            (frame_following == apply_frame)));
+
+  // ERASURE AND HIT
+  wire       settings_next = finishing | estimates_applied;
+  wire [3:0] hit_used = settings_next ? hit_next : hit_thr;
+  wire [23:0] mid_from_blind_start = slot_mid - blind_start;
+  wire [23:0] mid_from_blind_end = slot_mid - blind_end;
+  wire        erased = ~mid_from_blind_start[23] & mid_from_blind_end[23];
+  wire        hit = ~erased & (count >= hit_used);
+
+  wire [1:0] bin_shift = (width > 10'd512) ? 2'd2 : ((width > 10'd256) ? 2'd1 : 2'd0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running           <= 1'b0;
+      slot_start        <= 24'd0;
+      slot_end          <= 24'd0;
+      slot_end_next     <= 24'd0;
+      slot_mid          <= 24'd0;
+      count             <= 4'd0;
+      blind_start       <= 24'd0;
+      blind_end         <= 24'd0;
+      change_ready      <= 1'b0;
+      change_decided    <= 1'b0;
+      change_whole      <= 24'd0;
+      change_limited    <= 24'd0;
+      change_whole_value   <= 11'd0;
+      change_limited_value <= 11'd0;
+      change_start      <= 24'd0;
+      change_order      <= 2'd0;
+      change_width      <= 10'd0;
+      change_mode       <= 1'b0;
+      change_finish     <= 1'b0;
+      change_correction <= 11'd0;
+      counting          <= 1'b0;
+      resume_pending    <= 1'b0;
+      window_left       <= 17'd0;
+      window_hw         <= 3'd0;
+      scan_waiting      <= 1'b0;
+      scan_begin        <= 24'd0;
+      deadline_set      <= 1'b0;
+      scan_deadline     <= 24'd0;
+      hist_valid        <= 1'b0;
+      hist_bin          <= 8'd0;
+    end else if (intake_rst) begin
+      running           <= 1'b0;
+      count             <= 4'd0;
+      blind_start       <= 24'd0;
+      blind_end         <= 24'd0;
+      change_ready      <= 1'b0;
+      change_decided    <= 1'b0;
+      counting          <= 1'b0;
+      resume_pending    <= 1'b0;
+      scan_waiting      <= 1'b0;
+      deadline_set      <= 1'b0;
+      hist_valid        <= 1'b0;
+    end else begin
+      if (hist_resume)
+        resume_pending <= 1'b1;
+
+      // change set-up and decision
+      if (prepare) begin
+        change_ready  <= 1'b1;
+        change_finish <= finish_time;
+        change_whole  <= slot_end + (finish_time ? {{13{correction[10]}}, correction} : 24'd0);
+        change_limited <= slot_end + (finish_time ? {{13{correction_limited[10]}}, correction_limited} : 24'd0);
+        change_whole_value   <= correction;
+        change_limited_value <= correction_limited;
+      end else if (decide) begin
+        change_decided    <= 1'b1;
+        change_start      <= lock_after ? change_limited : change_whole;
+        change_correction <= lock_after ? change_limited_value : change_whole_value;
+        change_order      <= apply_final ? apply_order : order;
+        change_width      <= apply_final ? apply_width : width;
+        change_mode       <= apply_final;
+      end else if (close_change) begin
+        change_ready   <= 1'b0;
+        change_decided <= 1'b0;
+      end
+
+      // slot boundaries
+      if (start) begin
+        running       <= 1'b1;
+        slot_start    <= entry_time;
+        slot_end      <= entry_time + {14'd0, width};
+        slot_end_next <= entry_time + {13'd0, width, 1'b0};
+        slot_mid      <= entry_time + {15'd0, width[9:1]};
+      end else if (close_change) begin
+        slot_start    <= change_start;
+        slot_end      <= change_start + {14'd0, change_width};
+        slot_end_next <= change_start + {13'd0, change_width, 1'b0};
+        slot_mid      <= change_start + {15'd0, change_width[9:1]};
+      end else if (close_plain) begin
+        slot_start    <= slot_end;
+        slot_end      <= slot_end_next;
+        slot_end_next <= slot_end_next + {14'd0, width};
+        slot_mid      <= slot_mid + {14'd0, width};
+      end
+
+      // photon count
+      if (start | close)
+        count <= photon ? 4'd1 : 4'd0;
+      else if (photon && count != 4'd15)
+        count <= count + 4'd1;
+
+      // dead-time report
+      if (dead_report) begin
+        blind_start <= entry_time;
+        blind_end   <= entry_time + {14'd0, dead_time};
+      end
+
+      // histogram window
+      if (start) begin
+        counting <= resume_pending;
+        if (resume_pending) begin
+          resume_pending <= hist_resume;
+          window_left    <= window_length - 17'd1;
+          window_hw      <= hist_hw;
+        end
+      end else if (close) begin
+        counting <= counting_next;
+        if (finishing) begin
+          window_left <= window_length - 17'd1;
+          window_hw   <= hist_hw;
+        end else if (counting & ~window_last) begin
+          window_left <= window_left - 17'd1;
+        end else if (resume_pending) begin
+          resume_pending <= hist_resume;
+          window_left    <= window_length - 17'd1;
+          window_hw      <= hist_hw;
+        end
+      end
+
+      // scan wait
+      if (close & window_last) begin
+        scan_waiting <= 1'b1;
+        scan_begin   <= entry_reference;
+      end else if (finishing) begin
+        scan_waiting <= 1'b0;
+        deadline_set <= 1'b0;
+      end else if (scan_waiting & ~deadline_set & scan_delay_valid) begin
+        deadline_set  <= 1'b1;
+        scan_deadline <= scan_begin + {10'd0, scan_delay};
+      end
+
+      hist_valid <= photon & entry_counted;
+      case (bin_shift)
+        2'd0:    hist_bin <= phase[7:0];
+        2'd1:    hist_bin <= phase[8:1];
+        default: hist_bin <= phase[9:2];
+      endcase
+    end
+  end
+
+  // MODE
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order             <= 2'd3;
+      width             <= 10'd80;
+      mode_applied      <= 1'b0;
+      estimates_applied <= 1'b0;
+      phase_last        <= 11'd0;
+    end else begin
+      mode_applied      <= 1'b0;
+      estimates_applied <= 1'b0;
+      if (close_change & ~intake_rst) begin
+        order             <= change_order;
+        width             <= change_width;
+        mode_applied      <= change_mode;
+        estimates_applied <= change_finish;
+        if (change_finish)
+          phase_last <= change_correction;
+      end
+    end
+  end
+
+  // CLOSE RECORD
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid      <= 1'b0;
+      record_count      <= 4'd0;
+      record_erased     <= 1'b0;
+      record_hit        <= 1'b0;
+      record_order      <= 2'd0;
+      record_width      <= 10'd0;
+      record_next_order <= 2'd0;
+      record_next_width <= 10'd0;
+      record_scale      <= 4'd0;
+      record_erase      <= 4'd0;
+      record_est        <= 1'b0;
+      record_window_end <= 1'b0;
+    end else if (intake_rst) begin
+      record_valid      <= 1'b0;
+      record_window_end <= 1'b0;
+    end else begin
+      record_valid <= close;
+      if (close) begin
+        record_count      <= count;
+        record_erased     <= erased;
+        record_hit        <= hit;
+        record_order      <= order;
+        record_width      <= width;
+        record_next_order <= close_change ? change_order : order;
+        record_next_width <= close_change ? change_width : width;
+        record_scale      <= settings_next ? scale_next : scale;
+        record_erase      <= settings_next ? erase_next : erase_metric;
+        record_est        <= est_valid | settings_next;
+        record_window_end <= window_last;
+      end
+    end
+  end
+
+  // FRAME POSITION
+  wire [13:0] record_marker_last = marker_slots_last(record_order);
+  wire [13:0] record_frame_last = frame_slots_last(record_order);
+  wire        marker_missed = lock & (position == record_marker_last) & ~score_pass;
+  wire        miss_drop = marker_missed & (misses == miss_count_last);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hits           <= {511{1'b0}};
+      lock           <= 1'b0;
+      position       <= 14'd0;
+      frame_count    <= 16'd0;
+      data_index     <= 14'd0;
+      in_data        <= 1'b0;
+      misses         <= 2'd0;
+      near_frame_end <= 1'b0;
+      near_marker_end <= 1'b0;
+      lock_gained    <= 1'b0;
+      lock_lost      <= 1'b0;
+      frame_abort    <= 1'b0;
+      slot_close     <= 1'b0;
+      window_end     <= 1'b0;
+      slot_valid     <= 1'b0;
+      slot_count     <= 4'd0;
+      slot_erased    <= 1'b0;
+      slot_scale     <= 4'd0;
+      slot_erase_metric <= 4'd0;
+      slot_data      <= 1'b0;
+      slot_index     <= 14'd0;
+      frame_start    <= 1'b0;
+      frame_end      <= 1'b0;
+      frame_order    <= 2'd0;
+      frame_width    <= 10'd0;
+      frame_number   <= 16'd0;
+      next_order     <= 2'd0;
+      next_width     <= 10'd0;
+    end else if (intake_rst) begin
+      lock           <= 1'b0;
+      position       <= 14'd0;
+      frame_count    <= 16'd0;
+      data_index     <= 14'd0;
+      in_data        <= 1'b0;
+      misses         <= 2'd0;
+      near_frame_end <= 1'b0;
+      near_marker_end <= 1'b0;
+      lock_gained    <= 1'b0;
+      lock_lost      <= lock;
+      frame_abort    <= lock;
+      slot_close     <= 1'b0;
+      window_end     <= 1'b0;
+      slot_valid     <= 1'b0;
+      slot_data      <= 1'b0;
+      frame_start    <= 1'b0;
+      frame_end      <= 1'b0;
+      frame_number   <= 16'd0;
+    end else begin
+      lock_gained    <= 1'b0;
+      lock_lost      <= 1'b0;
+      frame_abort    <= 1'b0;
+      slot_close     <= record_valid;
+      window_end     <= record_valid & record_window_end;
+      slot_valid     <= record_valid;
+      slot_data      <= 1'b0;
+      frame_start    <= 1'b0;
+      frame_end      <= 1'b0;
+      near_frame_end <= lock & (position >= last_position - 14'd4);
+      near_marker_end <= lock & (position >= marker_position - 14'd4) & (position <= marker_position);
+
+      if (record_valid) begin
+        hits              <= {hits[509:0], record_hit};
+        slot_count        <= record_count;
+        slot_erased       <= record_erased;
+        slot_scale        <= record_scale;
+        slot_erase_metric <= record_erase;
+        frame_order       <= record_order;
+        frame_width       <= record_width;
+        next_order        <= record_next_order;
+        next_width        <= record_next_width;
+      end
+
+      if (force_search) begin
+        lock        <= 1'b0;
+        lock_lost   <= lock;
+        frame_abort <= lock;
+        in_data     <= 1'b0;
+      end else if (record_valid) begin
+        if (!lock) begin
+          if (record_est & score_pass) begin
+            lock         <= 1'b1;
+            lock_gained  <= 1'b1;
+            position     <= record_marker_last + 14'd1;
+            frame_count  <= 16'd0;
+            frame_number <= 16'd0;
+            data_index   <= 14'd0;
+            in_data      <= 1'b1;
+            misses       <= 2'd0;
+          end
+        end else begin
+          slot_data    <= in_data;
+          slot_index   <= data_index;
+          frame_start  <= in_data & (data_index == 14'd0);
+          frame_end    <= (position == record_frame_last);
+          frame_number <= frame_count;
+          if (in_data)
+            data_index <= data_index + 14'd1;
+          if (position == record_marker_last) begin
+            in_data <= 1'b1;
+            if (score_pass)
+              misses <= 2'd0;
+            else if (!miss_drop)
+              misses <= misses + 2'd1;
+          end
+          if (miss_drop) begin
+            lock        <= 1'b0;
+            lock_lost   <= 1'b1;
+            frame_abort <= 1'b1;
+            in_data     <= 1'b0;
+          end
+          if (position == record_frame_last) begin
+            position    <= 14'd0;
+            frame_count <= frame_following;
+            data_index  <= 14'd0;
+            in_data     <= 1'b0;
+          end else begin
+            position <= position + 14'd1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,467 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import channel  # noqa: E402
+import ppmrx_model as model  # noqa: E402
+
+BUILD = os.path.join(ROOT, "build", "frontend")
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+SOURCES = [
+    os.path.join(HERE, "tb_frontend.v"),
+    os.path.join(ROOT, "rtl", "evt_intake.v"),
+    os.path.join(ROOT, "rtl", "slot_binner.v"),
+    os.path.join(ROOT, "rtl", "phase_histogram.v"),
+    os.path.join(ROOT, "rtl", "mode_control.v"),
+    os.path.join(ROOT, "rtl", "slot_metric.v"),
+    os.path.join(ROOT, "rtl", "sync_bit.v"),
+    os.path.join(ROOT, "rtl", "reset_sync.v"),
+    os.path.join(ROOT, "rtl", "sram_2p_256x32.v"),
+    os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_2P_256x32_c2_bm_bist.v"),
+    os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
+    os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
+    os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
+]
+
+# Core cycles from a window end to the close that applies its estimates,
+# beyond one a histogram bin, as the RTL parameter of mode_control.
+SCAN_OVERHEAD = 160
+DECODER_HOLD = 1000
+TAIL_ENTRIES = 360
+
+# name, modes, stream options, register options
+CASES = [
+    ("o16_w80", [(16, 80)] * 3, dict(signal=6.0, background=0.04), dict(hist_window=0)),
+    ("o32_fill", [(32, 80)] * 3, dict(signal=6.0, background=0.04, fill=True),
+     dict(hist_window=0, dead_time=0)),
+    ("o8_w160_dead", [(8, 160)] * 4,
+     dict(signal=2.0, background=0.02, phase=(0.25, 0.25, 0.45, 0.45),
+          report_rate=1.0 / 8000, report_length=200),
+     dict(hist_window=0, dead_time=200)),
+    ("o4_w320_hw1", [(4, 320)] * 4, dict(signal=6.0, background=0.3),
+     dict(hist_window=1)),
+    ("o8_w640", [(8, 640)] * 3, dict(signal=8.0, background=0.2),
+     dict(hist_window=0)),
+    ("override", [(16, 80)] * 3, dict(signal=6.0, background=0.04),
+     dict(hist_window=0, control=3, metric_set=0x0215)),
+    ("modestep", None, dict(signal=6.0, background=0.04), dict(hist_window=0)),
+    ("drop", [(4, 80)] * 6, dict(signal=6.0, background=0.04), dict(hist_window=0)),
+    ("intake_reset", [(16, 80)] * 6, dict(signal=6.0, background=0.04), dict(hist_window=0)),
+    ("force_search", [(16, 80)] * 5, dict(signal=6.0, background=0.04), dict(hist_window=0)),
+    ("o32_background", [(32, 80)] * 3, dict(signal=6.0, background=0.5), dict(hist_window=1)),
+]
+
+# Event share at which the intake is reset or the search forced. Events after
+# an intake reset come 600 cycles later, after the histogram clear.
+RESET_SHARE = 0.55
+RESET_GAP = 600
+SEARCH_SHARE = 0.6
+
+
+class TracedDie(model.Die):
+    """The model with a record of every slot close."""
+
+    def __init__(self, config, hold_units=None):
+        super().__init__(config)
+        self.trace = []
+        self.stored = None
+        self.hold_units = hold_units
+
+    def store_metric(self, slot, metric, when):
+        self.stored = slot
+        super().store_metric(slot, metric, when)
+
+    def close_slot(self):
+        count = self.count
+        centre = (self.start_time + self.width // 2) & model.TIME_MASK
+        erased = (model.time_diff(centre, self.blind_start) >= 0
+                  and model.time_diff(centre, self.blind_end) < 0)
+        self.stored = None
+        super().close_slot()
+        scale, _, erase = self.scale_hit_erase()
+        metric = erase if erased else min(15, (count * scale) >> 2)
+        self.trace.append((count, int(erased), self.history & 1, metric,
+                           0 if self.stored is None else 1,
+                           0 if self.stored is None else self.stored))
+
+    def hand_over(self):
+        super().hand_over()
+        if self.hold_units is not None:
+            buffer = self.handovers[-1].buffer
+            self.owner_free_at[buffer] = (self.now + self.hold_units) & model.TIME_MASK
+
+
+def write_hex(path, words, digits):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write("%0*x\n" % (digits, word))
+
+
+def build_case(name, modes, stream_options, registers):
+    options = dict(registers)
+    changes = []
+    if modes is None:
+        # order 32 until one frame after lock, then 16, then 4
+        probe = channel.make_stream(12, [(32, 80)] * 3, **stream_options)
+        die = TracedDie(model.Config(next_mode=model.mode_word(32, 80), **options))
+        for valid, data in model.entries_from_events(probe.events):
+            die.entry(valid, data)
+        first = min(probe.frames, key=lambda f: abs(
+            f.data_start - probe.first_time - die.handovers[0].data_time)).index
+        modes = [(32, 80)] * (first + 1) + [(16, 80)] + [(4, 80)] * 2
+        changes = [(1, model.mode_word(16, 80)), (2, model.mode_word(4, 80))]
+        stream = channel.make_stream(12, modes, **stream_options)
+    else:
+        stream = channel.make_stream(sum(map(ord, name)), modes, **stream_options)
+    order, width = modes[0]
+    config = model.Config(next_mode=model.mode_word(order, width), changes=changes, **options)
+    hold = DECODER_HOLD
+    hold_units = None
+    if name == "drop":
+        # the decoder keeps each buffer for about a frame and a half
+        hold = 15000
+        hold_units = model.core_cycles_to_units(hold)
+    if name == "intake_reset":
+        index = int(RESET_SHARE * len(stream.events))
+        stream.events = stream.events[:index + 1] + [
+            (cycle + RESET_GAP, data) for cycle, data in stream.events[index + 1:]]
+    return stream, config, changes, hold, hold_units
+
+
+def run_model(stream, config, hold_units, events=None):
+    die = TracedDie(config, hold_units)
+    for valid, data in model.entries_from_events(stream.events if events is None else events):
+        die.entry(valid, data)
+    # the bench runs 400 event clock cycles after the last event
+    for _ in range(TAIL_ENTRIES):
+        die.entry(0)
+    return die
+
+
+def run_model_split(stream, config, index):
+    """The model up to event index, and a new model from the event after it."""
+    before = TracedDie(config)
+    for valid, data in model.entries_from_events(stream.events[:index + 1]):
+        before.entry(valid, data)
+    after = run_model(type(stream)(), config, None, stream.events[index + 1:])
+    return before, after
+
+
+def run_model_search(stream, config, index):
+    """The model with lock dropped after event index, as FORCE_SEARCH does."""
+    die = TracedDie(config)
+    for count, (valid, data) in enumerate(model.entries_from_events(stream.events)):
+        die.entry(valid, data)
+        if valid and count == search_entry(stream, index) and die.locked:
+            die.lose_lock(die.start_time)
+    for _ in range(TAIL_ENTRIES):
+        die.entry(0)
+    return die
+
+
+def search_entry(stream, index):
+    return stream.events[index][0] - stream.events[0][0]
+
+
+def write_case(base, stream, config, changes, hold, reset_at=0, search_at=0):
+    words = [config.next_mode, config.dead_time,
+             config.sync_threshold | (((config.miss_limit) & 3) << 8),
+             config.hist_window, config.control, config.metric_set,
+             len(stream.events) & 0xFFFF, len(changes), hold, reset_at, search_at,
+             0, len(stream.events) >> 16]
+    words += [0] * (16 - len(words))
+    for apply_at, mode in changes:
+        words += [apply_at, mode]
+    words += [0] * (32 - len(words))
+    write_hex(base + ".cfg", words, 4)
+    lines = []
+    previous = stream.events[0][0] - 40
+    for cycle, data in stream.events:
+        lines.append(((cycle - previous) << 16) | data)
+        previous = cycle
+    write_hex(base + ".evt", lines, 8)
+
+
+def compile_bench():
+    os.makedirs(BUILD, exist_ok=True)
+    image = os.path.join(BUILD, "tb_frontend.vvp")
+    subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL",
+                    "-DSCAN_OVERHEAD=%d" % SCAN_OVERHEAD, "-o", image] + SOURCES,
+                   check=True, stderr=subprocess.DEVNULL)
+    return image
+
+
+def run_intake_bench():
+    """The intake alone: late core clock, overflow, two-entry pops, reset."""
+    image = os.path.join(BUILD, "tb_intake.vvp")
+    sources = [os.path.join(HERE, "tb_intake.v")] + [
+        path for path in SOURCES
+        if os.path.basename(path) in ("evt_intake.v", "sync_bit.v", "reset_sync.v",
+                                      "sg13g2_udp.v", "sg13g2_stdcell.v")]
+    subprocess.run(["iverilog", "-g2012", "-o", image] + sources, check=True,
+                   stderr=subprocess.DEVNULL)
+    output = subprocess.run(["vvp", "-n", image], check=True, capture_output=True,
+                            text=True).stdout
+    failures = [line for line in output.splitlines() if line.startswith("FAIL")]
+    passed = any(line.endswith(" 0 failed") for line in output.splitlines())
+    return passed and not failures, failures
+
+
+def run_bench(image, base):
+    log = base + ".log"
+    subprocess.run(["vvp", "-n", image, "+case=" + base, "+log=" + log],
+                   check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    return log
+
+
+def parse_log(path):
+    result = dict(slots=[], estimates=[], locks=[], modes=[], handovers=[],
+                  dropped=[], overflows=[], summary=None, reset=None, search=None)
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    index = 0
+    while index < len(lines):
+        fields = lines[index].split()
+        index += 1
+        if not fields:
+            continue
+        kind = fields[0]
+        if kind == "S":
+            count, erased, scale, erase, hit, data, slot = map(int, fields[1:])
+            metric = erase if erased else min(15, (count * scale) >> 2)
+            result["slots"].append((count, erased, hit, metric, data, slot if data else 0))
+        elif kind == "E":
+            result["estimates"].append(tuple(int(x) for x in fields[1:]))
+        elif kind == "L":
+            result["locks"].append((fields[1], int(fields[2])))
+        elif kind == "M":
+            index_, order, width = map(int, fields[1:])
+            result["modes"].append((index_, model.ORDERS[order], width))
+        elif kind == "H":
+            frame, buffer, order, width, next_order, next_width = map(int, fields[1:])
+            words = []
+            for line in lines[index:index + 1024]:
+                high, low = line.split()[1:]
+                words.append((int(high, 16) << 64) | int(low, 16))
+            index += 1024
+            result["handovers"].append((frame, buffer, model.ORDERS[order], width,
+                                        model.ORDERS[next_order], next_width, words))
+        elif kind == "D":
+            result["dropped"].append(int(fields[1]))
+        elif kind == "O":
+            result["overflows"].append(int(fields[1]))
+        elif kind == "R":
+            result["reset"] = (int(fields[1]), int(fields[2]), len(result["handovers"]),
+                               len(result["estimates"]), len(result["locks"]))
+        elif kind == "F":
+            result["search"] = (int(fields[1]), int(fields[2]))
+        elif kind == "X":
+            result["summary"] = dict(zip(fields[1::2], map(int, fields[2::2])))
+    return result
+
+
+def buffer_metrics(words, count):
+    """Metrics in slot order from lines of {second macro, first macro} words.
+
+    Line w holds both macro words at address w / 2; slot d is in word d / 16,
+    lane d mod 16, bits 32 * (word mod 2) + 4 * (lane mod 8) of its macro.
+    """
+    metrics = []
+    for slot in range(count):
+        word, lane = slot // 16, slot % 16
+        line = words[word]
+        shift = 64 * (lane // 8) + 32 * (word % 2) + 4 * (lane % 8)
+        metrics.append((line >> shift) & 0xF)
+    return metrics
+
+
+def split_log(rtl):
+    """The bench log before and after an intake reset."""
+    closes, records, handovers, estimates, locks = rtl["reset"]
+    before = dict(rtl, slots=rtl["slots"][:records], handovers=rtl["handovers"][:handovers],
+                  estimates=rtl["estimates"][:estimates], locks=rtl["locks"][:locks],
+                  modes=[m for m in rtl["modes"] if m[0] <= closes], dropped=[])
+    after = dict(rtl, slots=rtl["slots"][records:], handovers=rtl["handovers"][handovers:],
+                 estimates=[(e[0] - closes,) + e[1:] for e in rtl["estimates"][estimates:]],
+                 locks=[(kind, index - records) for kind, index in rtl["locks"][locks:]
+                        if (kind, index) != ("lost", records)],
+                 modes=[(m[0] - closes,) + m[1:] for m in rtl["modes"] if m[0] > closes],
+                 dropped=[])
+    return before, after
+
+
+def compare_reset(die_before, die_after, rtl):
+    problems = []
+    if rtl["reset"] is None:
+        return ["no intake reset seen"]
+    before, after = split_log(rtl)
+    # the reset drops lock and the frame being filled, and the entries
+    # still in the FIFO, so only the closes the bench made are compared
+    die_before.trace = die_before.trace[:len(before["slots"])]
+    die_before.lock_log.append(("lost", 0, len(before["slots"])))
+    before["locks"] = before["locks"] + [("lost", len(before["slots"]))] \
+        if not before["locks"] or before["locks"][-1][0] != "lost" else before["locks"]
+    problems += ["before reset: " + p for p in compare("", die_before, before, prefix=True)]
+    # the new model arms the starting mode again, which the die already has
+    die_after.mode_log = [entry for entry in die_after.mode_log
+                          if (entry[2], entry[3]) != (die_before.order, die_before.width)]
+    problems += ["after reset: " + p for p in compare("", die_after, after, buffers=False)]
+    return problems
+
+
+def compare_search(die, rtl):
+    """Everything but the data flags of the closes near the forced search."""
+    if rtl["search"] is None:
+        return ["no FORCE_SEARCH seen"]
+    _, records = rtl["search"]
+    model_lost = [index for kind, _, index in die.lock_log if kind == "lost"]
+    if not model_lost or abs(model_lost[0] - records) > 16:
+        return ["lock lost: model %s rtl at %d" % (model_lost, records)]
+    low, high = min(model_lost[0], records) - 2, max(model_lost[0], records) + 2
+    for index in range(low, high):
+        die.trace[index] = die.trace[index][:4] + (0, 0)
+        rtl["slots"][index] = rtl["slots"][index][:4] + (0, 0)
+    die.lock_log = [(kind, 0, index) for kind, _, index in die.lock_log if kind != "lost"]
+    rtl["locks"] = [entry for entry in rtl["locks"] if entry[0] != "lost"]
+    return compare("", die, rtl)
+
+
+def compare(name, die, rtl, prefix=False, buffers=True):
+    problems = []
+    summary = rtl["summary"]
+    if summary is None:
+        return ["no summary line"]
+    for key in ("stalls", "overflows", "owned_writes"):
+        if summary[key]:
+            problems.append("%s %d" % (key, summary[key]))
+
+    # slot closes
+    model_slots = die.trace
+    rtl_slots = rtl["slots"]
+    length = min(len(model_slots), len(rtl_slots))
+    for index in range(length):
+        if model_slots[index] != rtl_slots[index]:
+            problems.append("slot %d: model %s rtl %s" % (index, model_slots[index],
+                                                          rtl_slots[index]))
+            break
+    if len(rtl_slots) < len(model_slots) and not prefix:
+        problems.append("slot closes: model %d rtl %d" % (len(model_slots), len(rtl_slots)))
+
+    # estimates
+    model_estimates = []
+    corrections = {entry[0] - 1: entry[1] for entry in die.correction_log}
+    for slot_index, estimates in die.estimate_log:
+        model_estimates.append((slot_index, estimates.scale, estimates.hit, estimates.erase,
+                                estimates.sp, estimates.bg, corrections.get(slot_index)))
+    if prefix:
+        model_estimates = model_estimates[:len(rtl["estimates"])]
+    for index, expected in enumerate(model_estimates):
+        seen = rtl["estimates"][index] if index < len(rtl["estimates"]) else None
+        if seen != expected:
+            problems.append("estimate %d: model %s rtl %s" % (index, expected, seen))
+            break
+
+    # lock and modes
+    model_locks = [(kind, index) for kind, _, index in die.lock_log]
+    if model_locks != rtl["locks"]:
+        problems.append("locks: model %s rtl %s" % (model_locks, rtl["locks"]))
+    model_modes = [(index, order, width) for index, _, order, width in die.mode_log]
+    if model_modes != rtl["modes"]:
+        problems.append("modes: model %s rtl %s" % (model_modes, rtl["modes"]))
+
+    # hand-overs and metric words
+    if len(die.handovers) != len(rtl["handovers"]):
+        problems.append("hand-overs: model %d rtl %d" % (len(die.handovers),
+                                                         len(rtl["handovers"])))
+    for handover, seen in zip(die.handovers, rtl["handovers"]):
+        frame, buffer, order, width, next_order, next_width, words = seen
+        expected = (handover.frame, handover.buffer if buffers else buffer, handover.order,
+                    handover.width, handover.next_order, handover.next_width)
+        if expected != (frame, buffer, order, width, next_order, next_width):
+            problems.append("hand-over: model %s rtl %s" % (expected, seen[:6]))
+            continue
+        metrics = buffer_metrics(words, len(handover.metrics))
+        if metrics != handover.metrics:
+            first = next(i for i, (a, b) in enumerate(zip(metrics, handover.metrics)) if a != b)
+            problems.append("frame %d metrics differ from slot %d" % (frame, first))
+    if die.dropped != len(rtl["dropped"]):
+        problems.append("dropped: model %d rtl %d" % (die.dropped, len(rtl["dropped"])))
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+    model.SCAN_OVERHEAD = SCAN_OVERHEAD
+    image = compile_bench()
+    passed = failed = 0
+    if not arguments.cases or "intake" in arguments.cases:
+        good, failures = run_intake_bench()
+        if good:
+            passed += 1
+            print("PASS intake: late core clock, overflow, pops, intake reset")
+        else:
+            failed += 1
+            print("FAIL intake")
+            for line in failures:
+                print("  " + line)
+    for name, modes, stream_options, registers in CASES:
+        if arguments.cases and name not in arguments.cases:
+            continue
+        stream, config, changes, hold, hold_units = build_case(name, modes, stream_options,
+                                                               registers)
+        base = os.path.join(BUILD, name)
+        if name == "intake_reset":
+            index = int(RESET_SHARE * len(stream.events))
+            write_case(base, stream, config, changes, hold, reset_at=index)
+            rtl = parse_log(run_bench(image, base))
+            problems = compare_reset(*run_model_split(stream, config, index), rtl=rtl)
+        elif name == "force_search":
+            index = int(SEARCH_SHARE * len(stream.events))
+            write_case(base, stream, config, changes, hold, search_at=index)
+            rtl = parse_log(run_bench(image, base))
+            problems = compare_search(run_model_search(stream, config, index), rtl)
+        else:
+            write_case(base, stream, config, changes, hold)
+            die = run_model(stream, config, hold_units)
+            rtl = parse_log(run_bench(image, base))
+            problems = compare(name, die, rtl)
+            if name == "o16_w80":
+                # the comparison must see a model that differs by one unit
+                # of scan delay
+                model.SCAN_OVERHEAD = SCAN_OVERHEAD + 1
+                wrong = run_model(stream, config, hold_units)
+                model.SCAN_OVERHEAD = SCAN_OVERHEAD
+                if compare(name, wrong, rtl):
+                    passed += 1
+                    print("PASS bench_check: a model one cycle off is reported")
+                else:
+                    failed += 1
+                    print("FAIL bench_check: a model one cycle off is not reported")
+        summary = rtl["summary"] or {}
+        figures = ("slots %d estimates %d locks %d hand-overs %d dropped %d "
+                   "scan latency %s margin %s" % (
+                       len(rtl["slots"]), len(rtl["estimates"]), len(rtl["locks"]),
+                       len(rtl["handovers"]), len(rtl["dropped"]),
+                       summary.get("scan_latency"), summary.get("ready_margin")))
+        if problems:
+            failed += 1
+            print("FAIL %s: %s" % (name, figures))
+            for problem in problems[:8]:
+                print("  " + problem)
+        else:
+            passed += 1
+            print("PASS %s: %s" % (name, figures))
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
