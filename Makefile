@@ -1,0 +1,151 @@
+# Physical flow: one target a stage, each saving build/flow/<stage>.odb.
+# Stamps hold a checksum of each stage's scripts and settings, and change
+# only when their content does, so a stage reruns when it or a stage
+# before it changed.
+
+FLOW        := build/flow
+FLOW_HOME   ?= /opt/orfs/flow
+PDK_ROOT    ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+OPENROAD    := openroad -no_init -exit
+SIGNOFF_OUT := build/signoff/ci
+
+RTL_FILES   := $(shell python3 flow/rtl_files.py 2>/dev/null)
+SDC_FILES   := $(wildcard constraints/*.sdc)
+
+.PHONY: all synth floorplan pads macros scan pdn place cts route eco report image check check-floorplan check-bad signoff-front signoff-early ci clean FORCE
+all: place
+
+# STAMPS
+# section STAGE: the settings of one stage of flow/config.tcl, with DESIGN
+section = awk '/^\# [A-Z][A-Z ]*$$/ {part = substr($$0, 3)} part == "DESIGN" || part == "$(1)"' flow/config.tcl
+
+define stamp
+$(FLOW)/stamps/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(2); $$(call section,$(3)); } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,flow/synth.tcl flow/setup.tcl flow/abc_delay.script flow/rtl_files.py $(RTL_FILES),SYNTHESIS))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/setup.tcl,FLOORPLAN))
+$(eval $(call stamp,pads,flow/pads.tcl flow/setup.tcl,PADS))
+$(eval $(call stamp,macros,flow/macros.tcl flow/setup.tcl,MACROS))
+$(eval $(call stamp,scan,flow/scan.tcl flow/setup.tcl,SCAN))
+$(eval $(call stamp,pdn,flow/pdn.tcl flow/setup.tcl,POWER))
+$(eval $(call stamp,place,flow/place.tcl flow/stitch.tcl flow/setup.tcl $(SDC_FILES),PLACEMENT))
+$(eval $(call stamp,cts,flow/cts.tcl flow/setup.tcl,CLOCK TREE))
+$(eval $(call stamp,route,flow/route.tcl flow/setup.tcl,ROUTING))
+$(eval $(call stamp,eco,flow/eco.tcl flow/setup.tcl,ROUTING))
+
+# run STAGE, COMMAND: log, time and keep the log's tail on failure
+define run
+	@mkdir -p $(FLOW)/logs
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(FLOW)/logs/$(1).log 2>&1; then \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/stage_times.txt; \
+	else \
+	  grep -v STA-0349 $(FLOW)/logs/$(1).log | tail -30; echo "$(1) failed, log in $(FLOW)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# STAGES
+$(FLOW)/rtl_files.txt: FORCE
+	@mkdir -p $(@D)
+	@python3 flow/rtl_files.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW)/synth.v: $(FLOW)/stamps/synth.sum $(FLOW)/rtl_files.txt
+	$(call run,synth,yosys -c flow/synth.tcl)
+	@python3 flow/unit_cells.py $(FLOW)/reports/synth_stat.json ppmrx_chip > $(FLOW)/reports/synth_units.txt
+
+$(FLOW)/floorplan.odb: $(FLOW)/synth.v $(FLOW)/stamps/floorplan.sum
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW)/pads.odb: $(FLOW)/floorplan.odb $(FLOW)/stamps/pads.sum
+	$(call run,pads,$(OPENROAD) flow/pads.tcl)
+
+$(FLOW)/macros.odb: $(FLOW)/pads.odb $(FLOW)/stamps/macros.sum
+	$(call run,macros,$(OPENROAD) flow/macros.tcl)
+
+$(FLOW)/scan.odb: $(FLOW)/macros.odb $(FLOW)/stamps/scan.sum
+	$(call run,scan,$(OPENROAD) flow/scan.tcl)
+
+$(FLOW)/pdn.odb: $(FLOW)/scan.odb $(FLOW)/stamps/pdn.sum
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(FLOW)/place.odb: $(FLOW)/pdn.odb $(FLOW)/stamps/place.sum
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+$(FLOW)/cts.odb: $(FLOW)/place.odb $(FLOW)/stamps/cts.sum
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW)/route.odb: $(FLOW)/cts.odb $(FLOW)/stamps/route.sum
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+$(FLOW)/eco.odb: $(FLOW)/route.odb $(FLOW)/stamps/eco.sum
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
+# REPORTS
+$(FLOW)/reports/place_summary.txt: $(FLOW)/place.odb flow/report.tcl
+	$(call run,report,$(OPENROAD) flow/report.tcl)
+	@cat $(FLOW)/reports/place_summary.txt
+
+$(FLOW)/placed.png: $(FLOW)/reports/place_summary.txt flow/image.py
+	$(call run,image,klayout -zz -rd layout=$(FLOW)/place.def -rd image=$@ -r flow/image.py)
+
+synth:     $(FLOW)/synth.v
+floorplan: $(FLOW)/floorplan.odb
+pads:      $(FLOW)/pads.odb
+macros:    $(FLOW)/macros.odb
+scan:      $(FLOW)/scan.odb
+pdn:       $(FLOW)/pdn.odb
+place:     $(FLOW)/place.odb
+cts:       $(FLOW)/cts.odb
+route:     $(FLOW)/route.odb
+eco:       $(FLOW)/eco.odb
+report:    $(FLOW)/reports/place_summary.txt
+image:     $(FLOW)/placed.png
+
+# CHECKS
+MODES := func bist shift capture
+
+check: check-floorplan $(MODES:%=check-mode-%)
+
+check-floorplan: $(FLOW)/place.odb
+	$(call run,check_floorplan,$(OPENROAD) tests/check_floorplan.tcl)
+	@grep -h "^PASS\|^FAIL\|^SKIP\|passed" $(FLOW)/logs/check_floorplan.log
+
+check-mode-%: $(FLOW)/place.odb
+	$(call run,check_$*,env CHECK_MODE=$* $(OPENROAD) tests/check_design.tcl)
+	@grep -h "^PASS\|^FAIL\|passed" $(FLOW)/logs/check_$*.log
+
+# Each check must refuse a broken input: a macro moved into the empty
+# corner, a constraint that names nothing, an open supply pin.
+check-bad: $(FLOW)/place.odb
+	@$(OPENROAD) tests/bad_floorplan.tcl > $(FLOW)/logs/bad_floorplan.log 2>&1
+	@if CHECK_DB=$(FLOW)/bad_floorplan.odb $(OPENROAD) tests/check_floorplan.tcl > $(FLOW)/logs/check_bad_floorplan.log 2>&1; then \
+	  echo "floorplan check passed a broken floorplan"; exit 1; fi
+	@grep -h "^FAIL" $(FLOW)/logs/check_bad_floorplan.log
+	@if CHECK_DB=$(FLOW)/bad_floorplan.odb CHECK_SDC=$(FLOW)/bad.sdc $(OPENROAD) tests/check_design.tcl > $(FLOW)/logs/check_bad_design.log 2>&1; then \
+	  echo "design check passed a broken design"; exit 1; fi
+	@grep -h "^FAIL" $(FLOW)/logs/check_bad_design.log
+	@echo "refusals: 2 passed, 0 failed"
+
+# SIGN-OFF
+signoff-front:
+	signoff run signoff/ppmrx_chip.toml --only lock,design,bench --out $(SIGNOFF_OUT)
+
+signoff-early: $(FLOW)/place.odb
+	signoff run signoff/ppmrx_chip.toml --early $(FLOW)/place.odb
+
+ci: signoff-front place check check-bad signoff-early report image
+	@passed=$$(cat $(FLOW)/logs/check_floorplan.log $(foreach mode,$(MODES),$(FLOW)/logs/check_$(mode).log) | grep -c '^PASS'); \
+	failed=$$(cat $(FLOW)/logs/check_floorplan.log $(foreach mode,$(MODES),$(FLOW)/logs/check_$(mode).log) | grep -c '^FAIL' || true); \
+	echo "ci: $$passed passed, $$failed failed"
+
+clean:
+	rm -rf $(FLOW)

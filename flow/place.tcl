@@ -1,0 +1,33 @@
+source flow/setup.tcl
+load_stage pdn
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set step_start [clock seconds]
+proc step_done {name} {
+  utl::info FLW 30 "$name done after [expr {[clock seconds] - $::step_start}] s"
+}
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -pad_left 1 -pad_right 1
+step_done "global placement"
+source flow/stitch.tcl
+global_connect
+save_stage gplace
+
+# TIMING REPAIR
+# Buffering moves are left out: on long side paths they string dozens of
+# rebuffer cells and then fail there.
+estimate_parasitics -placement
+repair_design
+step_done "repair_design"
+repair_timing -setup -skip_buffering -setup_margin $repair_setup_margin -repair_tns $repair_tns_percent
+step_done "repair_timing"
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+step_done "detailed placement"
+
+save_stage place

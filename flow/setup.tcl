@@ -1,0 +1,83 @@
+source flow/config.tcl
+
+# PATHS
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+}
+set kit_ref     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build_dir   build/flow
+set report_dir  $build_dir/reports
+file mkdir $report_dir
+
+# LIBRARIES
+set tech_lef    $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs   [list $platform_dir/lef/sg13g2_stdcell.lef \
+                      $platform_dir/lef/sg13g2_io.lef \
+                      $platform_dir/lef/bondpad_70x70.lef]
+set macro_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+foreach master $macro_masters {
+  lappend cell_lefs $kit_ref/sg13g2_sram/lef/$master.lef
+}
+
+# Liberty by corner: standard cells, pads, macros. The kit's pad views are
+# used because the platform's copies lack sg13g2_IOPadAnalog. The macros'
+# fast view is characterised at -55 C.
+proc corner_libs {corner} {
+  global platform_dir kit_ref macro_masters
+  switch $corner {
+    slow { set cell slow_1p08V_125C; set pad slow_1p08V_3p0V_125C;  set ram slow_1p08V_125C }
+    fast { set cell fast_1p32V_m40C; set pad fast_1p32V_3p6V_m40C;  set ram fast_1p32V_m55C }
+    typ  { set cell typ_1p20V_25C;   set pad typ_1p2V_3p3V_25C;     set ram typ_1p20V_25C }
+  }
+  set libs [list $platform_dir/lib/sg13g2_stdcell_$cell.lib $kit_ref/sg13g2_io/lib/sg13g2_io_$pad.lib]
+  foreach master $macro_masters {
+    lappend libs $kit_ref/sg13g2_sram/lib/${master}_$ram.lib
+  }
+  return $libs
+}
+
+# RTL files in the order of design.json, or the build folder's list while the
+# core is still a stand-in
+proc rtl_files {} {
+  global build_dir
+  set handle [open $build_dir/rtl_files.txt]
+  set files [split [string trim [read $handle]] "\n"]
+  close $handle
+  return $files
+}
+
+# OPENROAD SESSIONS
+proc read_physical {} {
+  global tech_lef cell_lefs
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+}
+
+proc read_timing {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+  }
+}
+
+proc load_stage {stage {corners {slow fast}}} {
+  global build_dir flow_threads flow_sdc
+  set_thread_count $flow_threads
+  read_db $build_dir/$stage.odb
+  read_timing $corners
+  read_sdc $flow_sdc
+  source $::platform_dir/setRC.tcl
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+}
