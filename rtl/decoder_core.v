@@ -168,9 +168,10 @@ module decoder_core #(
   wire [8:0]   in_b0_b_addr;
   wire [31:0]  in_b0_b_din;
   wire [3:0]   in_b0_b_be;
-  wire         in_c_en;
+  wire [1:0]   in_c_men;
   wire         in_c_wen;
-  wire [9:0]   in_c_addr;
+  wire         in_c_ren;
+  wire [8:0]   in_c_addr;
   wire [31:0]  in_c_din;
   wire [31:0]  c_q;
 
@@ -202,8 +203,9 @@ module decoder_core #(
     .b0_b_addr    (in_b0_b_addr),
     .b0_b_din     (in_b0_b_din),
     .b0_b_be      (in_b0_b_be),
-    .c_en         (in_c_en),
+    .c_men        (in_c_men),
     .c_wen        (in_c_wen),
+    .c_ren        (in_c_ren),
     .c_addr       (in_c_addr),
     .c_din        (in_c_din),
     .c_q          (c_q)
@@ -230,9 +232,10 @@ module decoder_core #(
   wire [8:0]   out_b1_b_addr;
   wire [7:0]   out_b1_b_din;
   wire [3:0]   out_b1_b_be;
-  wire         out_c_en;
+  wire [1:0]   out_c_men;
   wire         out_c_wen;
-  wire [9:0]   out_c_addr;
+  wire         out_c_ren;
+  wire [8:0]   out_c_addr;
   wire [31:0]  out_c_din;
 
   interleaver u_read_interleaver (
@@ -289,8 +292,9 @@ module decoder_core #(
     .b1_b_addr  (out_b1_b_addr),
     .b1_b_din   (out_b1_b_din),
     .b1_b_be    (out_b1_b_be),
-    .c_en       (out_c_en),
+    .c_men      (out_c_men),
     .c_wen      (out_c_wen),
+    .c_ren      (out_c_ren),
     .c_addr     (out_c_addr),
     .c_din      (out_c_din),
     .c_q        (c_q),
@@ -299,12 +303,14 @@ module decoder_core #(
   );
 
   // MACRO PORT REGISTERS
-  // Idle decoders hold their requests at zero, so the two are merged by OR.
-  // Writes are byte-masked, so one flop drives the eight mask bits of a byte,
-  // and an outer extrinsic byte is driven to all four byte lanes.
-  wire        c_en   = in_c_en | out_c_en;
+  // Both decoders register their requests and hold them at zero while idle,
+  // so the two are merged here by OR alone. Writes are byte-masked, so one
+  // flop drives the eight mask bits of a byte, and an outer extrinsic byte
+  // is driven to all four byte lanes.
+  wire [1:0]  c_men  = in_c_men | out_c_men;
   wire        c_wen  = in_c_wen | out_c_wen;
-  wire [9:0]  c_addr = in_c_addr | out_c_addr;
+  wire        c_ren  = in_c_ren | out_c_ren;
+  wire [8:0]  c_addr = in_c_addr | out_c_addr;
   wire [31:0] c_din  = in_c_din | out_c_din;
 
   reg  [3:0]  b0_a_be;
@@ -390,15 +396,15 @@ module decoder_core #(
       b1_b_byte <= out_b1_b_din;
       b1_b_be   <= out_b1_b_be;
 
-      c0_men    <= c_en & ~c_addr[9];
+      c0_men    <= c_men[0];
       c0_wen    <= c_wen;
-      c0_ren    <= c_en & ~c_wen;
-      c0_addr   <= c_addr[8:0];
+      c0_ren    <= c_ren;
+      c0_addr   <= c_addr;
       c0_din    <= c_din;
-      c1_men    <= c_en & c_addr[9];
+      c1_men    <= c_men[1];
       c1_wen    <= c_wen;
-      c1_ren    <= c_en & ~c_wen;
-      c1_addr   <= c_addr[8:0];
+      c1_ren    <= c_ren;
+      c1_addr   <= c_addr;
       c1_din    <= c_din;
     end
   end
@@ -424,8 +430,8 @@ module decoder_core #(
       c_read_high_d1 <= 1'b0;
       c_read_high_d2 <= 1'b0;
     end else begin
-      if (c_en & ~c_wen)
-        c_read_high <= c_addr[9];
+      if (c_ren)
+        c_read_high <= c_men[1];
       c_read_high_d1 <= c_read_high;
       c_read_high_d2 <= c_read_high_d1;
     end

@@ -109,9 +109,11 @@ module evt_intake (
   endgenerate
 
   // CORE SIDE READ
-  // Two output flops hold the first two entries, and up to two leave a
-  // cycle (fifo_pop2 takes the second with the first).
-  reg  [4:0] write_bin_sync;
+  // Four queue flops hold the oldest entries (fifo_data and fifo_data2 are
+  // the first two). The refill depends on the registered fill only, and the
+  // pops select among three shifted copies at the end, so the pop inputs
+  // reach neither the read pointer nor the entry store.
+  reg  [4:0]  write_bin_sync;
 
   always @(*) begin
     write_bin_sync[4] = write_gray_sync[4];
@@ -121,79 +123,98 @@ module evt_intake (
     write_bin_sync[0] = write_bin_sync[1] ^ write_gray_sync[0];
   end
 
+  reg  [2:0]  fill;                 // entries in the queue
+  reg  [16:0] queue_data2;
+  reg  [16:0] queue_data3;
+
   wire [4:0]  stored = write_bin_sync - read_bin;
   wire        stored_one = (stored != 5'd0);
   wire        stored_two = (stored[4:1] != 4'd0);
   wire [4:0]  read_bin_one = read_bin + 5'd1;
-  wire [4:0]  read_bin_two = read_bin + 5'd2;
   wire [16:0] entry_first = entry[read_bin[3:0]];
   wire [16:0] entry_second = entry[read_bin_one[3:0]];
-  wire        keep_first = fifo_valid & ~fifo_pop;
-  wire        keep_second = fifo_valid2 & ~fifo_pop2;
 
   // refill from the entry store
-  reg         load_one;
-  reg         load_two;
+  wire        load_two = stored_two & ~fill[2] & ~(fill[1] & fill[0]);
+  wire        load_one = stored_one & ~fill[2] & ~load_two;
+  wire [1:0]  loads = {load_two, load_one};
+  wire [4:0]  read_bin_next = read_bin + {3'd0, loads};
+
+  // queue with the new entries behind the old ones
+  reg  [16:0] merged [0:5];
+  integer j;
 
   always @(*) begin
-    load_one = 1'b0;
-    load_two = 1'b0;
-    if (keep_first) begin
-      load_one = ~fifo_valid2 & stored_one;
-    end else if (keep_second) begin
-      load_one = stored_one;
-    end else begin
-      load_two = stored_two;
-      load_one = stored_one & ~stored_two;
+    merged[0] = fifo_data;
+    merged[1] = fifo_data2;
+    merged[2] = queue_data2;
+    merged[3] = queue_data3;
+    merged[4] = entry_second;
+    merged[5] = entry_second;
+    for (j = 0; j < 4; j = j + 1) begin
+      if (fill == j)
+        merged[j] = entry_first;
+      else if (fill == j - 1)
+        merged[j] = entry_second;
     end
+    if (fill == 3'd4)
+      merged[4] = entry_first;
   end
 
-  wire [4:0] read_bin_next = load_two ? read_bin_two : read_bin_one;
+  // pops
+  wire [1:0]  pops = fifo_pop2 ? 2'd2 : {1'b0, fifo_pop};
+  wire [2:0]  fill_loaded = fill + {1'b0, loads};
+  wire [2:0]  fill_next = fill_loaded - {1'b0, pops};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bin    <= 5'd0;
       read_gray   <= 5'd0;
+      fill        <= 3'd0;
       fifo_valid  <= 1'b0;
       fifo_valid2 <= 1'b0;
     end else if (intake_rst) begin
       read_bin    <= 5'd0;
       read_gray   <= 5'd0;
+      fill        <= 3'd0;
       fifo_valid  <= 1'b0;
       fifo_valid2 <= 1'b0;
     end else begin
-      if (load_one | load_two) begin
-        read_bin  <= read_bin_next;
-        read_gray <= read_bin_next ^ {1'b0, read_bin_next[4:1]};
-      end
-      if (keep_first) begin
-        fifo_valid2 <= fifo_valid2 | load_one;
-      end else if (keep_second) begin
-        fifo_valid  <= 1'b1;
-        fifo_valid2 <= load_one;
-      end else begin
-        fifo_valid  <= load_one | load_two;
-        fifo_valid2 <= load_two;
-      end
+      read_bin    <= read_bin_next;
+      read_gray   <= read_bin_next ^ {1'b0, read_bin_next[4:1]};
+      fill        <= fill_next;
+      fifo_valid  <= (fill_next != 3'd0);
+      fifo_valid2 <= fill_next[2] | fill_next[1];
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_data  <= 17'd0;
-      fifo_data2 <= 17'd0;
-    end else if (keep_first) begin
-      if (load_one)
-        fifo_data2 <= entry_first;
-    end else if (keep_second) begin
-      fifo_data <= fifo_data2;
-      if (load_one)
-        fifo_data2 <= entry_first;
+      fifo_data   <= 17'd0;
+      fifo_data2  <= 17'd0;
+      queue_data2 <= 17'd0;
+      queue_data3 <= 17'd0;
     end else begin
-      if (load_one | load_two)
-        fifo_data <= entry_first;
-      if (load_two)
-        fifo_data2 <= entry_second;
+      case (pops)
+        2'd0: begin
+          fifo_data   <= merged[0];
+          fifo_data2  <= merged[1];
+          queue_data2 <= merged[2];
+          queue_data3 <= merged[3];
+        end
+        2'd1: begin
+          fifo_data   <= merged[1];
+          fifo_data2  <= merged[2];
+          queue_data2 <= merged[3];
+          queue_data3 <= merged[4];
+        end
+        default: begin
+          fifo_data   <= merged[2];
+          fifo_data2  <= merged[3];
+          queue_data2 <= merged[4];
+          queue_data3 <= merged[5];
+        end
+      endcase
     end
   end
 

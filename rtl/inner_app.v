@@ -10,27 +10,28 @@ module inner_app #(
   input              zero_apriori,
   input      [1:0]   order,
   output reg         done,
-  output             mr_en,
-  output     [8:0]   mr_addr,
+  output reg         mr_en,
+  output reg [8:0]   mr_addr,
   input      [127:0] mr_q,
-  output             b1_a_en,
-  output     [8:0]   b1_a_addr,
+  output reg         b1_a_en,
+  output reg [8:0]   b1_a_addr,
   input      [31:0]  b1_a_q,
-  output             b1_b_en,
-  output     [8:0]   b1_b_addr,
+  output reg         b1_b_en,
+  output reg [8:0]   b1_b_addr,
   input      [31:0]  b1_b_q,
-  output             b0_a_en,
-  output     [8:0]   b0_a_addr,
-  output     [31:0]  b0_a_din,
-  output     [3:0]   b0_a_be,
-  output             b0_b_en,
-  output     [8:0]   b0_b_addr,
-  output     [31:0]  b0_b_din,
-  output     [3:0]   b0_b_be,
-  output             c_en,
-  output             c_wen,
-  output     [9:0]   c_addr,
-  output     [31:0]  c_din,
+  output reg         b0_a_en,
+  output reg [8:0]   b0_a_addr,
+  output reg [31:0]  b0_a_din,
+  output reg [3:0]   b0_a_be,
+  output reg         b0_b_en,
+  output reg [8:0]   b0_b_addr,
+  output reg [31:0]  b0_b_din,
+  output reg [3:0]   b0_b_be,
+  output reg [1:0]   c_men,
+  output reg         c_wen,
+  output reg         c_ren,
+  output reg [8:0]   c_addr,
+  output reg [31:0]  c_din,
   input      [31:0]  c_q
 );
 
@@ -154,28 +155,105 @@ module inner_app #(
   endfunction
 
   // PASS SETTINGS
-  reg        dir_bwd;
-  reg        zero_la;
-  reg  [1:0] ord;
-  reg  [9:0] symbols_last;
-  reg  [1:0] psh;                             // log2 of cycles a symbol
-  reg  [1:0] gsh;                             // log2 of chunks a metric read
-  wire [2:0] m = {1'b0, ord} + 3'd2;
-  wire       wide_order = (LANES == 16) ? (ord == 2'd3) : ord[1];
+  // Every setting that the chunk issue and the lanes need is decoded once
+  // at the start of a pass, so no wide decode follows the order flops.
+  function [9:0] last_symbol;
+    input [1:0] code;
+    begin
+      case (code)
+        2'd0:    last_symbol = 10'd1023;
+        2'd1:    last_symbol = 10'd682;
+        2'd2:    last_symbol = 10'd511;
+        default: last_symbol = 10'd409;
+      endcase
+    end
+  endfunction
 
-  always @(*) begin
-    case (ord)
-      2'd0:    symbols_last = 10'd1023;
-      2'd1:    symbols_last = 10'd682;
-      2'd2:    symbols_last = 10'd511;
-      default: symbols_last = 10'd409;
-    endcase
-    if (LANES == 16) begin
-      psh = (ord == 2'd3) ? 2'd1 : 2'd0;
-      gsh = (ord == 2'd0) ? 2'd3 : (ord == 2'd1) ? 2'd2 : 2'd1;
-    end else begin
-      psh = (ord == 2'd3) ? 2'd2 : (ord == 2'd2) ? 2'd1 : 2'd0;
-      gsh = (ord == 2'd0) ? 2'd3 : 2'd2;
+  function [1:0] phase_shift;                 // log2 of cycles a symbol
+    input [1:0] code;
+    begin
+      if (LANES == 16)
+        phase_shift = (code == 2'd3) ? 2'd1 : 2'd0;
+      else
+        phase_shift = (code == 2'd3) ? 2'd2 : (code == 2'd2) ? 2'd1 : 2'd0;
+    end
+  endfunction
+
+  function [1:0] group_shift;                 // log2 of chunks a metric read
+    input [1:0] code;
+    begin
+      if (LANES == 16)
+        group_shift = (code == 2'd0) ? 2'd3 : (code == 2'd1) ? 2'd2 : 2'd1;
+      else
+        group_shift = (code == 2'd0) ? 2'd3 : 2'd2;
+    end
+  endfunction
+
+  function [11:0] last_position;              // first bit of the last symbol
+    input [1:0] code;
+    begin
+      case (code)
+        2'd0:    last_position = 12'd2046;
+        2'd1:    last_position = 12'd2046;
+        2'd2:    last_position = 12'd2044;
+        default: last_position = 12'd2045;
+      endcase
+    end
+  endfunction
+
+  wire [1:0]  start_psh   = phase_shift(order);
+  wire [1:0]  start_gsh   = group_shift(order);
+  wire [1:0]  start_pmask = (2'd1 << start_psh) - 2'd1;
+  wire [2:0]  start_size  = 3'd5 - {1'b0, start_gsh};
+
+  reg         dir_bwd;
+  reg         zero_la;
+  reg  [1:0]  ord;
+  reg  [2:0]  m;                              // bits a symbol
+  reg         wide_order;
+  reg  [9:0]  symbols_last;
+  reg  [10:0] kmax;
+  reg  [11:0] pos_end;
+  reg  [1:0]  pmask;
+  reg  [2:0]  gmask;
+  reg  [1:0]  gsel;                           // group shift 1 or 2, else 3
+  reg         pad_one;                        // order 8 or 32
+  reg         pad_two;                        // order 32
+  reg  [LANES-1:0] lane_used;
+
+  integer il;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dir_bwd      <= 1'b0;
+      zero_la      <= 1'b0;
+      ord          <= 2'd0;
+      m            <= 3'd2;
+      wide_order   <= 1'b0;
+      symbols_last <= 10'd0;
+      kmax         <= 11'd0;
+      pos_end      <= 12'd0;
+      pmask        <= 2'd0;
+      gmask        <= 3'd0;
+      gsel         <= 2'd0;
+      pad_one      <= 1'b0;
+      pad_two      <= 1'b0;
+      lane_used    <= {LANES{1'b0}};
+    end else if (start && !clear) begin
+      dir_bwd      <= backward;
+      zero_la      <= zero_apriori;
+      ord          <= order;
+      m            <= {1'b0, order} + 3'd2;
+      wide_order   <= (LANES == 16) ? (order == 2'd3) : order[1];
+      symbols_last <= last_symbol(order);
+      kmax         <= ({1'b0, last_symbol(order)} << start_psh) | {9'd0, start_pmask};
+      pos_end      <= last_position(order);
+      pmask        <= start_pmask;
+      gmask        <= (3'd1 << start_gsh) - 3'd1;
+      gsel         <= {start_gsh == 2'd2, start_gsh == 2'd1};
+      pad_one      <= order[0];
+      pad_two      <= (order == 2'd3);
+      for (il = 0; il < LANES; il = il + 1)
+        lane_used[il] <= (il < (1 << start_size));
     end
   end
 
@@ -184,39 +262,26 @@ module inner_app #(
   // one cycle. Chunks run up in a forward pass and down in a backward pass.
   reg         run;
   reg         first_issue;
+  reg         loading;                        // first cycle of a backward pass
   reg  [10:0] k;
-  wire [1:0]  pmask     = (2'd1 << psh) - 2'd1;
-  wire [2:0]  gmask     = (3'd1 << gsh) - 3'd1;
-  wire [10:0] kmax      = ({1'b0, symbols_last} << psh) | {9'd0, pmask};
-  wire [10:0] k_read    = k >> gsh;
+  wire [8:0]  k_read    = gsel[0] ? k[9:1] : gsel[1] ? k[10:2] : {1'b0, k[10:3]};
   wire [1:0]  phase     = k[1:0] & pmask;
   wire [2:0]  grp       = k[2:0] & gmask;
   wire        sym_first = dir_bwd ? (phase == pmask) : (phase == 2'd0);
   wire        sym_last  = dir_bwd ? (phase == 2'd0) : (phase == pmask);
   wire        need_read = first_issue | (dir_bwd ? (grp == gmask) : (grp == 3'd0));
   wire        end_chunk = dir_bwd ? (k == 11'd0) : (k == kmax);
-  wire        loading   = first_issue & dir_bwd & (k != kmax);
   wire        issue     = run & ~loading;
 
   // Symbol n and the inner position of its first bit, n m, follow the chunks.
   reg  [9:0]  n;
   reg  [11:0] pos;
-  reg  [11:0] pos_end;                        // first bit of the last symbol
-
-  always @(*) begin
-    case (ord)
-      2'd0:    pos_end = 12'd2046;
-      2'd1:    pos_end = 12'd2046;
-      2'd2:    pos_end = 12'd2044;
-      default: pos_end = 12'd2045;
-    endcase
-  end
 
   // Padding bits are the last bit of the last symbol at order 8 and the last
   // two at order 32.
   wire        sym_end = (n == symbols_last);
-  wire        pad0    = sym_end & ord[0];
-  wire        pad1    = sym_end & (ord == 2'd3);
+  wire        pad0    = sym_end & pad_one;
+  wire        pad1    = sym_end & pad_two;
   wire [8:0]  word0   = pos[10:2];
   wire [3:0]  span    = {2'b00, pos[1:0]} + {1'b0, m};
   wire [TW-1:0] tag = {pos[1:0], 1'b1, end_chunk, sym_first, sym_last,
@@ -226,33 +291,31 @@ module inner_app #(
     if (!rst_n) begin
       run         <= 1'b0;
       first_issue <= 1'b0;
+      loading     <= 1'b0;
       k           <= 11'd0;
       n           <= 10'd0;
       pos         <= 12'd0;
-      dir_bwd     <= 1'b0;
-      zero_la     <= 1'b0;
-      ord         <= 2'd0;
     end else if (clear) begin
       run         <= 1'b0;
       first_issue <= 1'b0;
+      loading     <= 1'b0;
       k           <= 11'd0;
       n           <= 10'd0;
       pos         <= 12'd0;
     end else if (start) begin
       run         <= 1'b1;
       first_issue <= 1'b1;
-      dir_bwd     <= backward;
-      zero_la     <= zero_apriori;
-      ord         <= order;
+      loading     <= backward;
       k           <= 11'd0;
       n           <= 10'd0;
       pos         <= 12'd0;
     end else if (run) begin
       if (loading) begin
         // the first cycle of a backward pass loads its start chunk
-        k   <= kmax;
-        n   <= symbols_last;
-        pos <= pos_end;
+        loading <= 1'b0;
+        k       <= kmax;
+        n       <= symbols_last;
+        pos     <= pos_end;
       end else begin
         first_issue <= 1'b0;
         if (end_chunk)
@@ -267,32 +330,58 @@ module inner_app #(
   end
 
   // READ REQUESTS
-  // Requests go to the macro port registers of decoder_core, so read data
-  // is in the wrappers three cycles after the issue cycle.
-  assign mr_en     = issue & need_read;
-  assign mr_addr   = issue ? k_read[8:0] : 9'd0;
-  assign b1_a_en   = issue & sym_first & ~zero_la;
-  assign b1_a_addr = b1_a_en ? word0 : 9'd0;
-  assign b1_b_en   = issue & sym_first & ~zero_la & (span > 4'd4) & (word0 != 9'd511);
-  assign b1_b_addr = b1_b_en ? word0 + 9'd1 : 9'd0;
+  // Requests are registered here and once more in the macro port registers
+  // of decoder_core, so read data is in the wrappers four cycles after the
+  // issue cycle.
+  wire la_read   = issue & sym_first & ~zero_la;
+  wire la_second = la_read & (span > 4'd4) & (word0 != 9'd511);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mr_en     <= 1'b0;
+      mr_addr   <= 9'd0;
+      b1_a_en   <= 1'b0;
+      b1_a_addr <= 9'd0;
+      b1_b_en   <= 1'b0;
+      b1_b_addr <= 9'd0;
+    end else if (clear) begin
+      mr_en     <= 1'b0;
+      mr_addr   <= 9'd0;
+      b1_a_en   <= 1'b0;
+      b1_a_addr <= 9'd0;
+      b1_b_en   <= 1'b0;
+      b1_b_addr <= 9'd0;
+    end else begin
+      mr_en     <= issue & need_read;
+      mr_addr   <= issue ? k_read : 9'd0;
+      b1_a_en   <= la_read;
+      b1_a_addr <= la_read ? word0 : 9'd0;
+      b1_b_en   <= la_second;
+      b1_b_addr <= la_second ? word0 + 9'd1 : 9'd0;
+    end
+  end
 
   reg [TW-1:0] tag_d1;
   reg [TW-1:0] tag_d2;
   reg [TW-1:0] tag_d3;
+  reg [TW-1:0] tag_d4;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_d1 <= {TW{1'b0}};
       tag_d2 <= {TW{1'b0}};
       tag_d3 <= {TW{1'b0}};
+      tag_d4 <= {TW{1'b0}};
     end else if (clear) begin
       tag_d1 <= {TW{1'b0}};
       tag_d2 <= {TW{1'b0}};
       tag_d3 <= {TW{1'b0}};
+      tag_d4 <= {TW{1'b0}};
     end else begin
       tag_d1 <= issue ? tag : {TW{1'b0}};
       tag_d2 <= tag_d1;
       tag_d3 <= tag_d2;
+      tag_d4 <= tag_d3;
     end
   end
 
@@ -316,11 +405,10 @@ module inner_app #(
     end
   endgenerate
 
-  wire [2:0] q_grp    = tag_d3[4:2];
-  wire       q_pad0   = tag_d3[T_PAD0];
-  wire       q_pad1   = tag_d3[T_PAD1];
-  wire [1:0] q_offset = tag_d3[12:11];     // first bit of the symbol in its word
-  wire [2:0] size_log = 3'd5 - {1'b0, gsh};
+  wire [2:0] q_grp    = tag_d4[4:2];
+  wire       q_pad0   = tag_d4[T_PAD0];
+  wire       q_pad1   = tag_d4[T_PAD1];
+  wire [1:0] q_offset = tag_d4[12:11];     // first bit of the symbol in its word
 
   reg  [3:0]       s0_lam [0:LANES-1];
   reg  [LANES-1:0] s0_lane_ok;
@@ -338,13 +426,13 @@ module inner_app #(
       reg [4:0] r;
       reg       ok;
       always @(*) begin
-        if (gl >= 8 || gsh == 2'd1)
+        if (gl >= 8 || gsel[0])
           r = {q_grp[0], LANE[3:0]};
-        else if (gl >= 4 || gsh == 2'd2)
+        else if (gl >= 4 || gsel[1])
           r = {q_grp[1:0], LANE[2:0]};
         else
           r = {q_grp[2:0], LANE[1:0]};
-        ok = (LANE < (5'd1 << size_log)) && !(q_pad0 && CROSS0) && !(q_pad1 && CROSS1);
+        ok = lane_used[gl] && !(q_pad0 && CROSS0) && !(q_pad1 && CROSS1);
       end
       always @(posedge clk) begin
         s0_lam[gl] <= slot_metric[r];
@@ -373,7 +461,7 @@ module inner_app #(
 
   always @(posedge clk) begin
     s0_ltop <= zero_la ? 8'd0 : window[{1'b0, q_offset}];
-    s0_d    <= c_q[MW-1:0] - c_q[2*MW-1:MW];
+    s0_d    <= c_q[MW-1:0];
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -382,7 +470,7 @@ module inner_app #(
     else if (clear)
       s0_tag <= {TW{1'b0}};
     else
-      s0_tag <= tag_d3;
+      s0_tag <= tag_d4;
   end
 
   // STAGE 1: LANE VALUES AND FIRST-BIT TERMS
@@ -677,45 +765,40 @@ module inner_app #(
   // RECURSION
   // Forward: state(s') = max over s of state(s) + G(s, s').
   // Backward: state(s) = max over s' of G(s, s') + state(s'), G transposed above.
+  // Only the difference state1 - state0 is kept, because the extrinsics and
+  // the stored forward metrics use nothing else. The four survivor pairs
+  // give four candidate differences, which are formed beside the two
+  // comparisons instead of after them.
   wire          step = s4_tag[T_VALID] & s4_tag[T_LAST];
-  reg  [MW-1:0] state0;
-  reg  [MW-1:0] state1;
-  reg  [BW-1:0] state_diff;                   // state1 - state0, for the extrinsics
+  reg  [MW-1:0] state_delta;                  // state1 - state0
 
-  wire [MW-1:0] t00    = {{(MW-GW){s4_t[0][GW-1]}}, s4_t[0]};
-  wire [MW-1:0] t01    = {{(MW-GW){s4_t[1][GW-1]}}, s4_t[1]};
-  wire [MW-1:0] t10    = {{(MW-GW){s4_t[2][GW-1]}}, s4_t[2]};
-  wire [MW-1:0] t11    = {{(MW-GW){s4_t[3][GW-1]}}, s4_t[3]};
-  wire [MW-1:0] path00 = state0 + t00;
-  wire [MW-1:0] path10 = state1 + t10;
-  wire [MW-1:0] path01 = state0 + t01;
-  wire [MW-1:0] path11 = state1 + t11;
-  wire [MW-1:0] cmp0   = path00 - path10;
-  wire [MW-1:0] cmp1   = path01 - path11;
-  wire [MW-1:0] next0  = cmp0[MW-1] ? path10 : path00;
-  wire [MW-1:0] next1  = cmp1[MW-1] ? path11 : path01;
-  wire [MW-1:0] next_diff = next1 - next0;
+  wire [MW-1:0] t00 = {{(MW-GW){s4_t[0][GW-1]}}, s4_t[0]};
+  wire [MW-1:0] t01 = {{(MW-GW){s4_t[1][GW-1]}}, s4_t[1]};
+  wire [MW-1:0] t10 = {{(MW-GW){s4_t[2][GW-1]}}, s4_t[2]};
+  wire [MW-1:0] t11 = {{(MW-GW){s4_t[3][GW-1]}}, s4_t[3]};
+  wire [MW-1:0] cmp0 = t00 - t10 - state_delta;       // path00 - path10
+  wire [MW-1:0] cmp1 = t01 - t11 - state_delta;       // path01 - path11
+  wire [MW-1:0] delta_stay  = t01 - t00;
+  wire [MW-1:0] delta_up    = t11 - t00 + state_delta;
+  wire [MW-1:0] delta_down  = t01 - t10 - state_delta;
+  wire [MW-1:0] delta_cross = t11 - t10;
+  wire [MW-1:0] next_delta  = cmp0[MW-1] ? (cmp1[MW-1] ? delta_cross : delta_down) :
+                                           (cmp1[MW-1] ? delta_up : delta_stay);
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state0     <= {MW{1'b0}};
-      state1     <= {MW{1'b0}};
-      state_diff <= {BW{1'b0}};
-    end else if (start) begin
-      state0     <= {MW{1'b0}};
-      state1     <= backward ? {MW{1'b0}} : STATE1_START;
-      state_diff <= {BW{1'b0}};
-    end else if (step) begin
-      state0     <= next0;
-      state1     <= next1;
-      state_diff <= next_diff[BW-1:0];
-    end
+    if (!rst_n)
+      state_delta <= {MW{1'b0}};
+    else if (start)
+      state_delta <= backward ? {MW{1'b0}} : STATE1_START;
+    else if (step)
+      state_delta <= next_delta;
   end
 
   // FORWARD METRIC STORE AND READ
   reg  [9:0] store_n;
   wire       store = step & ~dir_bwd;
   wire       fetch = issue & sym_first & dir_bwd;
+  wire [9:0] c_word = store ? store_n : n;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -726,13 +809,30 @@ module inner_app #(
       store_n <= store_n + 10'd1;
   end
 
-  assign c_en   = store | fetch;
-  assign c_wen  = store;
-  assign c_addr = store ? store_n : (fetch ? n : 10'd0);
-  assign c_din  = store ? {4'd0, state0, state1} : 32'd0;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_men  <= 2'b00;
+      c_wen  <= 1'b0;
+      c_ren  <= 1'b0;
+      c_addr <= 9'd0;
+      c_din  <= 32'd0;
+    end else if (clear) begin
+      c_men  <= 2'b00;
+      c_wen  <= 1'b0;
+      c_ren  <= 1'b0;
+      c_addr <= 9'd0;
+      c_din  <= 32'd0;
+    end else begin
+      c_men  <= (store | fetch) ? {c_word[9], ~c_word[9]} : 2'b00;
+      c_wen  <= store;
+      c_ren  <= fetch & ~store;
+      c_addr <= (store | fetch) ? c_word[8:0] : 9'd0;
+      c_din  <= store ? {18'd0, state_delta} : 32'd0;
+    end
+  end
 
   // EXTRINSIC STAGE 1: ADD THE BACKWARD METRIC OF THE NEXT SYMBOL
-  wire [XW-1:0] br = {{(XW-BW){state_diff[BW-1]}}, state_diff};
+  wire [XW-1:0] br = {{(XW-BW){state_delta[BW-1]}}, state_delta[BW-1:0]};
 
   reg  [XW:0]   e1_lam [0:7];                 // index 2b + u
   reg  [XW-1:0] e1_x [0:1];
@@ -881,14 +981,39 @@ module inner_app #(
     end
   endgenerate
 
-  assign b0_a_en   = |win_use[3:0];
-  assign b0_a_addr = b0_a_en ? out_pos[10:2] : 9'd0;
-  assign b0_a_din  = b0_a_en ? win_din[31:0] : 32'd0;
-  assign b0_a_be   = win_use[3:0];
-  assign b0_b_en   = |win_use[7:4];
-  assign b0_b_addr = b0_b_en ? out_pos[10:2] + 9'd1 : 9'd0;
-  assign b0_b_din  = b0_b_en ? win_din[63:32] : 32'd0;
-  assign b0_b_be   = win_use[7:4];
+  wire write_a = |win_use[3:0];
+  wire write_b = |win_use[7:4];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b0_a_en   <= 1'b0;
+      b0_a_addr <= 9'd0;
+      b0_a_din  <= 32'd0;
+      b0_a_be   <= 4'd0;
+      b0_b_en   <= 1'b0;
+      b0_b_addr <= 9'd0;
+      b0_b_din  <= 32'd0;
+      b0_b_be   <= 4'd0;
+    end else if (clear) begin
+      b0_a_en   <= 1'b0;
+      b0_a_addr <= 9'd0;
+      b0_a_din  <= 32'd0;
+      b0_a_be   <= 4'd0;
+      b0_b_en   <= 1'b0;
+      b0_b_addr <= 9'd0;
+      b0_b_din  <= 32'd0;
+      b0_b_be   <= 4'd0;
+    end else begin
+      b0_a_en   <= write_a;
+      b0_a_addr <= write_a ? out_pos[10:2] : 9'd0;
+      b0_a_din  <= write_a ? win_din[31:0] : 32'd0;
+      b0_a_be   <= win_use[3:0];
+      b0_b_en   <= write_b;
+      b0_b_addr <= write_b ? out_pos[10:2] + 9'd1 : 9'd0;
+      b0_b_din  <= write_b ? win_din[63:32] : 32'd0;
+      b0_b_be   <= win_use[7:4];
+    end
+  end
 
   // PASS END
   always @(posedge clk or negedge rst_n) begin

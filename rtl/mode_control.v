@@ -113,7 +113,27 @@ module mode_control #(
   reg [8:0]  multiplier;
   reg [5:0]  steps;
 
-  wire [23:0] bin_count = (scan_count[31:24] != 8'd0) ? 24'hFFFFFF : scan_count[23:0];
+  // SCAN INPUT FLOPS
+  // The histogram read data is taken into flops before the peak compare and
+  // sums, one cycle later than the scan control in the sequence below.
+  reg        bin_valid;
+  reg [7:0]  bin_index;
+  reg [23:0] bin_count;
+  reg        bin_done;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_valid <= 1'b0;
+      bin_index <= 8'd0;
+      bin_count <= 24'd0;
+      bin_done  <= 1'b0;
+    end else begin
+      bin_valid <= scan_valid & ~intake_rst;
+      bin_index <= scan_bin;
+      bin_count <= (scan_count[31:24] != 8'd0) ? 24'hFFFFFF : scan_count[23:0];
+      bin_done  <= scan_done & ~intake_rst;
+    end
+  end
 
   // restoring division step
   wire [23:0] remainder_shift = {remainder[22:0], acc[32]};
@@ -197,23 +217,23 @@ module mode_control #(
       else if (need_prev == 2'd1)
         peak_sum <= peak_sum + last1;
     end else begin
-      if (scan_done)
+      if (bin_done)
         scan_finished <= 1'b1;
-      if (scan_valid) begin
+      if (bin_valid) begin
         total <= total + bin_count;
         last1 <= bin_count;
         last2 <= last1;
-        if (scan_bin == 8'd0)
+        if (bin_index == 8'd0)
           first0 <= bin_count;
-        if (scan_bin == 8'd1)
+        if (bin_index == 8'd1)
           first1 <= bin_count;
-        if (scan_bin == 8'd0 || bin_count > peak_count) begin
+        if (bin_index == 8'd0 || bin_count > peak_count) begin
           peak_count <= bin_count;
-          peak_bin   <= scan_bin;
-          peak_sum   <= bin_count + ((scan_bin >= 8'd1) ? last1 : 24'd0)
-                                  + ((scan_bin >= 8'd2) ? last2 : 24'd0);
+          peak_bin   <= bin_index;
+          peak_sum   <= bin_count + ((bin_index >= 8'd1) ? last1 : 24'd0)
+                                  + ((bin_index >= 8'd2) ? last2 : 24'd0);
           need_next  <= 2'd2;
-          need_prev  <= (scan_bin == 8'd0) ? 2'd2 : ((scan_bin == 8'd1) ? 2'd1 : 2'd0);
+          need_prev  <= (bin_index == 8'd0) ? 2'd2 : ((bin_index == 8'd1) ? 2'd1 : 2'd0);
         end else if (need_next != 2'd0) begin
           peak_sum  <= peak_sum + bin_count;
           need_next <= need_next - 2'd1;

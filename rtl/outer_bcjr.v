@@ -15,24 +15,25 @@ module outer_bcjr (
   output            write_step,
   input      [10:0] write_even,
   input      [10:0] write_odd,
-  output            b0_a_en,
-  output     [8:0]  b0_a_addr,
+  output reg        b0_a_en,
+  output reg [8:0]  b0_a_addr,
   input      [31:0] b0_a_q,
-  output            b0_b_en,
-  output     [8:0]  b0_b_addr,
+  output reg        b0_b_en,
+  output reg [8:0]  b0_b_addr,
   input      [31:0] b0_b_q,
-  output            b1_a_en,
-  output     [8:0]  b1_a_addr,
-  output     [7:0]  b1_a_din,
-  output     [3:0]  b1_a_be,
-  output            b1_b_en,
-  output     [8:0]  b1_b_addr,
-  output     [7:0]  b1_b_din,
-  output     [3:0]  b1_b_be,
-  output            c_en,
-  output            c_wen,
-  output     [9:0]  c_addr,
-  output     [31:0] c_din,
+  output reg        b1_a_en,
+  output reg [8:0]  b1_a_addr,
+  output reg [7:0]  b1_a_din,
+  output reg [3:0]  b1_a_be,
+  output reg        b1_b_en,
+  output reg [8:0]  b1_b_addr,
+  output reg [7:0]  b1_b_din,
+  output reg [3:0]  b1_b_be,
+  output reg [1:0]  c_men,
+  output reg        c_wen,
+  output reg        c_ren,
+  output reg [8:0]  c_addr,
+  output reg [31:0] c_din,
   input      [31:0] c_q,
   output reg        dec_valid,
   output reg        dec_bit
@@ -64,16 +65,6 @@ module outer_bcjr (
     input       u;
     begin
       branch_next = {u, s[1]};
-    end
-  endfunction
-
-  function [MW-1:0] mmax;                    // modular maximum
-    input [MW-1:0] a;
-    input [MW-1:0] b;
-    reg   [MW-1:0] d;
-    begin
-      d    = a - b;
-      mmax = d[MW-1] ? b : a;
     end
   endfunction
 
@@ -132,27 +123,46 @@ module outer_bcjr (
   reg  [TW-1:0] tag_d1;
   reg  [TW-1:0] tag_d2;
   reg  [TW-1:0] tag_d3;
+  reg  [TW-1:0] tag_d4;
 
-  // Requests go to the macro port registers of decoder_core, so read data
-  // is in the wrappers three cycles after the issue cycle.
-  assign b0_a_en   = issue;
-  assign b0_a_addr = issue ? read_even[10:2] : 9'd0;
-  assign b0_b_en   = issue;
-  assign b0_b_addr = issue ? read_odd[10:2] : 9'd0;
+  // Requests are registered here and once more in the macro port registers
+  // of decoder_core, so read data is in the wrappers four cycles after the
+  // issue cycle.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b0_a_en   <= 1'b0;
+      b0_a_addr <= 9'd0;
+      b0_b_en   <= 1'b0;
+      b0_b_addr <= 9'd0;
+    end else if (clear) begin
+      b0_a_en   <= 1'b0;
+      b0_a_addr <= 9'd0;
+      b0_b_en   <= 1'b0;
+      b0_b_addr <= 9'd0;
+    end else begin
+      b0_a_en   <= issue;
+      b0_a_addr <= issue ? read_even[10:2] : 9'd0;
+      b0_b_en   <= issue;
+      b0_b_addr <= issue ? read_odd[10:2] : 9'd0;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_d1 <= {TW{1'b0}};
       tag_d2 <= {TW{1'b0}};
       tag_d3 <= {TW{1'b0}};
+      tag_d4 <= {TW{1'b0}};
     end else if (clear) begin
       tag_d1 <= {TW{1'b0}};
       tag_d2 <= {TW{1'b0}};
       tag_d3 <= {TW{1'b0}};
+      tag_d4 <= {TW{1'b0}};
     end else begin
       tag_d1 <= issue ? tag : {TW{1'b0}};
       tag_d2 <= tag_d1;
       tag_d3 <= tag_d2;
+      tag_d4 <= tag_d3;
     end
   end
 
@@ -163,8 +173,8 @@ module outer_bcjr (
   reg  [TW-1:0] s0_tag;
 
   always @(posedge clk) begin
-    s0_lc0  <= b0_a_q[8 * tag_d3[1:0] +: 8];
-    s0_lc1  <= b0_b_q[8 * tag_d3[3:2] +: 8];
+    s0_lc0  <= b0_a_q[8 * tag_d4[1:0] +: 8];
+    s0_lc1  <= b0_b_q[8 * tag_d4[3:2] +: 8];
     s0_word <= c_q;
   end
 
@@ -174,7 +184,7 @@ module outer_bcjr (
     else if (clear)
       s0_tag <= {TW{1'b0}};
     else
-      s0_tag <= tag_d3;
+      s0_tag <= tag_d4;
   end
 
   // STAGE 1: BRANCH METRICS AND UNPACKED METRICS
@@ -423,10 +433,26 @@ module outer_bcjr (
     for (gs = 0; gs < 6; gs = gs + 1) begin : g_best
       localparam integer KIND  = gs >> 1;
       localparam integer VALUE = gs & 1;
-      wire [MW-1:0] pair_0 = mmax(e1_total[member(KIND, VALUE, 0)], e1_total[member(KIND, VALUE, 1)]);
-      wire [MW-1:0] pair_1 = mmax(e1_total[member(KIND, VALUE, 2)], e1_total[member(KIND, VALUE, 3)]);
+      // The final comparison of the two pair winners is taken from the four
+      // cross differences, formed beside the pair comparisons.
+      wire [MW-1:0] x0  = e1_total[member(KIND, VALUE, 0)];
+      wire [MW-1:0] x1  = e1_total[member(KIND, VALUE, 1)];
+      wire [MW-1:0] x2  = e1_total[member(KIND, VALUE, 2)];
+      wire [MW-1:0] x3  = e1_total[member(KIND, VALUE, 3)];
+      wire [MW-1:0] d01 = x0 - x1;
+      wire [MW-1:0] d23 = x2 - x3;
+      wire [MW-1:0] d02 = x0 - x2;
+      wire [MW-1:0] d03 = x0 - x3;
+      wire [MW-1:0] d12 = x1 - x2;
+      wire [MW-1:0] d13 = x1 - x3;
+      wire          pick_1 = d01[MW-1];
+      wire          pick_3 = d23[MW-1];
+      wire          pair_low = pick_1 ? (pick_3 ? d13[MW-1] : d12[MW-1]) :
+                                        (pick_3 ? d03[MW-1] : d02[MW-1]);
+      wire [MW-1:0] pair_0 = pick_1 ? x1 : x0;
+      wire [MW-1:0] pair_1 = pick_3 ? x3 : x2;
       always @(posedge clk) begin
-        e2_best[gs] <= mmax(pair_0, pair_1);
+        e2_best[gs] <= pair_low ? pair_1 : pair_0;
       end
     end
   endgenerate
@@ -484,14 +510,36 @@ module outer_bcjr (
 
   assign write_step = ext_write;
 
-  assign b1_a_en   = ext_write;
-  assign b1_a_addr = ext_write ? write_even[10:2] : 9'd0;
-  assign b1_a_din  = ext_write ? ext0 : 8'd0;
-  assign b1_a_be   = ext_write ? (4'd1 << write_even[1:0]) : 4'd0;
-  assign b1_b_en   = ext_write;
-  assign b1_b_addr = ext_write ? write_odd[10:2] : 9'd0;
-  assign b1_b_din  = ext_write ? ext1 : 8'd0;
-  assign b1_b_be   = ext_write ? (4'd1 << write_odd[1:0]) : 4'd0;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b1_a_en   <= 1'b0;
+      b1_a_addr <= 9'd0;
+      b1_a_din  <= 8'd0;
+      b1_a_be   <= 4'd0;
+      b1_b_en   <= 1'b0;
+      b1_b_addr <= 9'd0;
+      b1_b_din  <= 8'd0;
+      b1_b_be   <= 4'd0;
+    end else if (clear) begin
+      b1_a_en   <= 1'b0;
+      b1_a_addr <= 9'd0;
+      b1_a_din  <= 8'd0;
+      b1_a_be   <= 4'd0;
+      b1_b_en   <= 1'b0;
+      b1_b_addr <= 9'd0;
+      b1_b_din  <= 8'd0;
+      b1_b_be   <= 4'd0;
+    end else begin
+      b1_a_en   <= ext_write;
+      b1_a_addr <= ext_write ? write_even[10:2] : 9'd0;
+      b1_a_din  <= ext_write ? ext0 : 8'd0;
+      b1_a_be   <= ext_write ? (4'd1 << write_even[1:0]) : 4'd0;
+      b1_b_en   <= ext_write;
+      b1_b_addr <= ext_write ? write_odd[10:2] : 9'd0;
+      b1_b_din  <= ext_write ? ext1 : 8'd0;
+      b1_b_be   <= ext_write ? (4'd1 << write_odd[1:0]) : 4'd0;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -506,12 +554,30 @@ module outer_bcjr (
     end
   end
 
-  wire fetch = issue & mem_read;
+  wire       fetch  = issue & mem_read;
+  wire [9:0] c_word = k2_valid ? k2_t : t;
 
-  assign c_en   = k2_valid | fetch;
-  assign c_wen  = k2_valid;
-  assign c_addr = k2_valid ? k2_t : (fetch ? t : 10'd0);
-  assign c_din  = k2_valid ? {k2_best, pack_0, pack_1, pack_2} : 32'd0;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_men  <= 2'b00;
+      c_wen  <= 1'b0;
+      c_ren  <= 1'b0;
+      c_addr <= 9'd0;
+      c_din  <= 32'd0;
+    end else if (clear) begin
+      c_men  <= 2'b00;
+      c_wen  <= 1'b0;
+      c_ren  <= 1'b0;
+      c_addr <= 9'd0;
+      c_din  <= 32'd0;
+    end else begin
+      c_men  <= (k2_valid | fetch) ? {c_word[9], ~c_word[9]} : 2'b00;
+      c_wen  <= k2_valid;
+      c_ren  <= fetch & ~k2_valid;
+      c_addr <= (k2_valid | fetch) ? c_word[8:0] : 9'd0;
+      c_din  <= k2_valid ? {k2_best, pack_0, pack_1, pack_2} : 32'd0;
+    end
+  end
 
   // PASS END
   always @(posedge clk or negedge rst_n) begin

@@ -285,40 +285,47 @@ module slot_binner (
 
   // MARKER SCORE
   // The score of a closed slot uses the hits before it only, because no
-  // marker tap falls on the slot itself. The change decision scores the
-  // slot about to close while no record is in flight.
-  wire [1:0]  score_order = record_valid ? record_order : order;
-  wire [15:0] taps;
+  // marker tap falls on the slot itself. The score test is registered for
+  // every order from the hit history of the next cycle, so the cycle that
+  // uses it only selects by order. A new SYNC threshold acts one cycle late.
+  function [4:0] ones;
+    input [15:0] bits;
+    integer n;
+    begin
+      ones = 5'd0;
+      for (n = 0; n < 16; n = n + 1)
+        ones = ones + {4'd0, bits[n]};
+    end
+  endfunction
+
+  wire        hits_shift = record_valid & ~intake_rst;
+  wire [15:0] taps_next [0:3];
+  reg  [3:0]  score_passed;         // score at or above SYNC, by order
 
   genvar k;
+  genvar code;
   generate
-    for (k = 0; k < 16; k = k + 1) begin : g_tap
-      localparam integer TAP4  = tap_index(0, k);
-      localparam integer TAP8  = tap_index(1, k);
-      localparam integer TAP16 = tap_index(2, k);
-      localparam integer TAP32 = tap_index(3, k);
-      assign taps[k] = (score_order == 2'd0) ? hits[TAP4] :
-                       (score_order == 2'd1) ? hits[TAP8] :
-                       (score_order == 2'd2) ? hits[TAP16] : hits[TAP32];
+    for (code = 0; code < 4; code = code + 1) begin : g_order
+      for (k = 0; k < 16; k = k + 1) begin : g_tap
+        localparam integer TAP = tap_index(code, k);
+        assign taps_next[code][k] = hits_shift ? hits[TAP - 1] : hits[TAP];
+      end
     end
   endgenerate
 
-  wire [1:0] pair0 = {1'b0, taps[0]} + {1'b0, taps[1]};
-  wire [1:0] pair1 = {1'b0, taps[2]} + {1'b0, taps[3]};
-  wire [1:0] pair2 = {1'b0, taps[4]} + {1'b0, taps[5]};
-  wire [1:0] pair3 = {1'b0, taps[6]} + {1'b0, taps[7]};
-  wire [1:0] pair4 = {1'b0, taps[8]} + {1'b0, taps[9]};
-  wire [1:0] pair5 = {1'b0, taps[10]} + {1'b0, taps[11]};
-  wire [1:0] pair6 = {1'b0, taps[12]} + {1'b0, taps[13]};
-  wire [1:0] pair7 = {1'b0, taps[14]} + {1'b0, taps[15]};
-  wire [2:0] quad0 = {1'b0, pair0} + {1'b0, pair1};
-  wire [2:0] quad1 = {1'b0, pair2} + {1'b0, pair3};
-  wire [2:0] quad2 = {1'b0, pair4} + {1'b0, pair5};
-  wire [2:0] quad3 = {1'b0, pair6} + {1'b0, pair7};
-  wire [3:0] half0 = {1'b0, quad0} + {1'b0, quad1};
-  wire [3:0] half1 = {1'b0, quad2} + {1'b0, quad3};
-  wire [4:0] score = {1'b0, half0} + {1'b0, half1};
-  wire       score_pass = (score >= sync_thr);
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      score_passed <= 4'd0;
+    else begin
+      score_passed[0] <= (ones(taps_next[0]) >= sync_thr);
+      score_passed[1] <= (ones(taps_next[1]) >= sync_thr);
+      score_passed[2] <= (ones(taps_next[2]) >= sync_thr);
+      score_passed[3] <= (ones(taps_next[3]) >= sync_thr);
+    end
+  end
+
+  wire [1:0] score_order = record_valid ? record_order : order;
+  wire       score_pass = score_passed[score_order];
 
   // CLOSE DECISION
   wire [23:0] from_start = entry_time - slot_start;

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import channel  # noqa: E402
 import ppmrx_model as model  # noqa: E402
 
-BUILD = os.path.join(ROOT, "build", "frontend")
+BUILD = os.environ.get("FRONTEND_BUILD", os.path.join(ROOT, "build", "frontend"))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 SOURCES = [
     os.path.join(HERE, "tb_frontend.v"),
