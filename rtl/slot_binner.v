@@ -126,8 +126,11 @@ module slot_binner (
   reg [23:0] blind_end;
   reg        change_ready;
   reg        change_decided;
-  reg [23:0] change_whole;          // next start with the whole correction
-  reg [23:0] change_limited;        // next start with the locked limit
+  reg [23:0] change_corrected;      // next start with the whole correction
+  reg [23:0] change_high;           // next start at the upper limit
+  reg [23:0] change_low;            // next start at the lower limit
+  reg        change_above;          // correction above the upper limit
+  reg        change_below;          // correction below the lower limit
   reg [10:0] change_whole_value;
   reg [10:0] change_limited_value;
   reg [23:0] change_start;
@@ -138,8 +141,10 @@ module slot_binner (
   reg [10:0] change_correction;
 
   // TIME BASE
-  // The FIFO shows its first two entries (A and B). R and the idle times
-  // of both are kept in flops so that no adder chain feeds the entry flops.
+  // The FIFO shows its first two entries (A and B). Their times are formed
+  // here and pushed into a four-entry queue of timed entries. The pops
+  // depend on the registered queue fill only, so the close decision below
+  // never reaches the intake.
   reg        started;
   reg [23:0] reference_a;           // R of entry A
   reg [23:0] reference_b;           // R of entry B
@@ -158,26 +163,106 @@ module slot_binner (
   wire [14:0] offset_b = fifo_data2[14:0] - reference_b[14:0];
   wire [23:0] time_a = event_a ? reference_a + {{9{offset_a[14]}}, offset_a} : idle_time_a;
   wire [23:0] time_b = event_b ? reference_b + {{9{offset_b[14]}}, offset_b} : idle_time_b;
+  wire [23:0] stamp_a = {9'd0, fifo_data[14:0]};
+
+  // entry pops
+  reg  [2:0]  queue_fill;
+  wire        queue_room_two = ~queue_fill[2] & ~(queue_fill[1] & queue_fill[0]);
+
+  assign fifo_pop = fifo_valid & ~queue_fill[2];
+  assign fifo_pop2 = started & fifo_valid2 & queue_room_two;
+
+  wire [1:0]  pushes = fifo_pop2 ? 2'd2 : {1'b0, fifo_pop & (started | event_a)};
+  wire [49:0] push_a = started ? {event_a, fifo_data[15], reference_a, time_a}
+                               : {1'b1, fifo_data[15], stamp_a, stamp_a};
+  wire [49:0] push_b = {event_b, fifo_data2[15], reference_b, time_b};
+
+  // queue of timed entries, {event, dead, R, t}
+  reg  [49:0] queue [0:3];
+
+  wire        head_valid = (queue_fill != 3'd0);
+  wire        next_valid = queue_fill[2] | queue_fill[1];
+  wire [23:0] head_time = queue[0][23:0];
+  wire [23:0] next_time = queue[1][23:0];
+  wire        head_event = queue[0][49];
+  wire        next_event = queue[1][49];
 
   // An entry without an event can close no slot if it is no later than
-  // the entry being binned, or if it ends before the open slot while that
-  // entry is taken. Such entries are dropped, two a cycle, even while the
-  // entry being binned closes slots. Without this a sparse stream at 20 ns
-  // slots would need more than one core cycle an event clock cycle.
-  wire [23:0] a_after_entry = idle_time_a - entry_time;
-  wire [23:0] a_after_end = idle_time_a - slot_end;
-  wire [23:0] b_after_entry = idle_time_b - entry_time;
-  wire [23:0] b_after_end = idle_time_b - slot_end;
-  wire        a_idle = entry_valid & fifo_valid & ~event_a &
-                       (a_after_entry[23] | (a_after_entry == 24'd0) | (take & running & a_after_end[23]));
-  wire        b_idle = fifo_valid2 & ~event_b &
-                       (b_after_entry[23] | (b_after_entry == 24'd0) | (take & running & b_after_end[23]));
+  // the entry being binned, or if it ends before the open slot. Such
+  // entries are dropped, two a cycle, even while the entry being binned
+  // closes slots. Without this a sparse stream at 20 ns slots would need
+  // more than one core cycle an event clock cycle. The slot end test does
+  // not wait for the take: an entry held for a close is at or past the
+  // slot end, so the first test already covers it.
+  wire [23:0] entry_after_a = entry_time - head_time;
+  wire [23:0] a_after_end = head_time - slot_end;
+  wire [23:0] entry_after_b = entry_time - next_time;
+  wire [23:0] b_after_end = next_time - slot_end;
+  wire        a_idle = entry_valid & head_valid & ~head_event &
+                       (~entry_after_a[23] | (running & a_after_end[23]));
+  wire        b_idle = next_valid & ~next_event &
+                       (~entry_after_b[23] | (running & b_after_end[23]));
   wire        want_entry = ~entry_valid | take;
-  wire        load_a = started & want_entry & fifo_valid & ~a_idle;
-  wire        load_b = started & want_entry & a_idle & fifo_valid2 & ~b_idle;
+  wire        load_a = want_entry & head_valid & ~a_idle;
+  wire        load_b = want_entry & a_idle & next_valid & ~b_idle;
+  wire        use_a = head_valid & (want_entry | a_idle);
+  wire        use_b = a_idle & next_valid & (b_idle | want_entry);
+  wire [1:0]  uses = use_b ? 2'd2 : {1'b0, use_a};
 
-  assign fifo_pop = fifo_valid & (~started | want_entry | a_idle);
-  assign fifo_pop2 = started & a_idle & fifo_valid2 & (b_idle | want_entry);
+  // new entries behind the queued ones, then the used ones shifted out
+  reg  [49:0] merged [0:5];
+  integer j;
+
+  always @(*) begin
+    merged[0] = queue[0];
+    merged[1] = queue[1];
+    merged[2] = queue[2];
+    merged[3] = queue[3];
+    merged[4] = push_b;
+    merged[5] = push_b;
+    for (j = 0; j < 4; j = j + 1) begin
+      if (queue_fill == j)
+        merged[j] = push_a;
+      else if (queue_fill == j - 1)
+        merged[j] = push_b;
+    end
+  end
+
+  wire [2:0] queue_fill_pushed = queue_fill + {1'b0, pushes};
+  wire [2:0] queue_fill_next = use_b ? queue_fill_pushed - 3'd2 :
+                               (use_a ? queue_fill_pushed - 3'd1 : queue_fill_pushed);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_fill <= 3'd0;
+      queue[0]   <= 50'd0;
+      queue[1]   <= 50'd0;
+      queue[2]   <= 50'd0;
+      queue[3]   <= 50'd0;
+    end else begin
+      queue_fill <= intake_rst ? 3'd0 : queue_fill_next;
+      case (uses)
+        2'd0: begin
+          queue[0] <= merged[0];
+          queue[1] <= merged[1];
+          queue[2] <= merged[2];
+          queue[3] <= merged[3];
+        end
+        2'd1: begin
+          queue[0] <= merged[1];
+          queue[1] <= merged[2];
+          queue[2] <= merged[3];
+          queue[3] <= merged[4];
+        end
+        default: begin
+          queue[0] <= merged[2];
+          queue[1] <= merged[3];
+          queue[2] <= merged[4];
+          queue[3] <= merged[5];
+        end
+      endcase
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,64 +271,61 @@ module slot_binner (
       reference_b     <= 24'd0;
       idle_time_a     <= 24'd0;
       idle_time_b     <= 24'd0;
-      entry_valid     <= 1'b0;
-      entry_reference <= 24'd0;
-      entry_time      <= 24'd0;
-      entry_event     <= 1'b0;
-      entry_dead      <= 1'b0;
     end else if (intake_rst) begin
       started         <= 1'b0;
       reference_a     <= 24'd0;
       reference_b     <= 24'd0;
       idle_time_a     <= 24'd0;
       idle_time_b     <= 24'd0;
+    end else if (!started) begin
+      // entries before the first event are discarded
+      if (fifo_valid & event_a) begin
+        started         <= 1'b1;
+        reference_a     <= stamp_a + 24'd40;
+        reference_b     <= stamp_a + 24'd80;
+        idle_time_a     <= stamp_a - 24'd984;
+        idle_time_b     <= stamp_a - 24'd944;
+      end
+    end else if (fifo_pop2) begin
+      reference_a <= reference_a + 24'd80;
+      reference_b <= reference_b + 24'd80;
+      idle_time_a <= idle_time_a + 24'd80;
+      idle_time_b <= idle_time_b + 24'd80;
+    end else if (fifo_pop) begin
+      reference_a <= reference_b;
+      reference_b <= reference_b + 24'd40;
+      idle_time_a <= idle_time_b;
+      idle_time_b <= idle_time_b + 24'd40;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry_valid     <= 1'b0;
       entry_reference <= 24'd0;
       entry_time      <= 24'd0;
       entry_event     <= 1'b0;
       entry_dead      <= 1'b0;
-    end else if (!started) begin
-      // entries before the first event are discarded
-      if (fifo_valid & event_a) begin
-        started         <= 1'b1;
-        reference_a     <= {9'd0, fifo_data[14:0]} + 24'd40;
-        reference_b     <= {9'd0, fifo_data[14:0]} + 24'd80;
-        idle_time_a     <= {9'd0, fifo_data[14:0]} - 24'd984;
-        idle_time_b     <= {9'd0, fifo_data[14:0]} - 24'd944;
-        entry_valid     <= 1'b1;
-        entry_reference <= {9'd0, fifo_data[14:0]};
-        entry_time      <= {9'd0, fifo_data[14:0]};
-        entry_event     <= 1'b1;
-        entry_dead      <= fifo_data[15];
-      end
-    end else begin
-      if (fifo_pop2) begin
-        reference_a <= reference_a + 24'd80;
-        reference_b <= reference_b + 24'd80;
-        idle_time_a <= idle_time_a + 24'd80;
-        idle_time_b <= idle_time_b + 24'd80;
-      end else if (fifo_pop) begin
-        reference_a <= reference_b;
-        reference_b <= reference_b + 24'd40;
-        idle_time_a <= idle_time_b;
-        idle_time_b <= idle_time_b + 24'd40;
-      end
-
-      if (load_a) begin
-        entry_valid     <= 1'b1;
-        entry_reference <= reference_a;
-        entry_time      <= time_a;
-        entry_event     <= event_a;
-        entry_dead      <= fifo_data[15];
-      end else if (load_b) begin
-        entry_valid     <= 1'b1;
-        entry_reference <= reference_b;
-        entry_time      <= time_b;
-        entry_event     <= event_b;
-        entry_dead      <= fifo_data2[15];
-      end else if (take) begin
-        entry_valid <= 1'b0;
-      end
+    end else if (intake_rst) begin
+      entry_valid     <= 1'b0;
+      entry_reference <= 24'd0;
+      entry_time      <= 24'd0;
+      entry_event     <= 1'b0;
+      entry_dead      <= 1'b0;
+    end else if (load_a) begin
+      entry_valid     <= 1'b1;
+      entry_reference <= queue[0][47:24];
+      entry_time      <= head_time;
+      entry_event     <= head_event;
+      entry_dead      <= queue[0][48];
+    end else if (load_b) begin
+      entry_valid     <= 1'b1;
+      entry_reference <= queue[1][47:24];
+      entry_time      <= next_time;
+      entry_event     <= next_event;
+      entry_dead      <= queue[1][48];
+    end else if (take) begin
+      entry_valid <= 1'b0;
     end
   end
 
@@ -377,8 +459,16 @@ module slot_binner (
   wire signed [10:0] correction = phase_corr;
   wire signed [10:0] limit_high = {4'd0, width[9:3]};
   wire signed [10:0] limit_low = -limit_high;
-  wire signed [10:0] correction_limited = (correction > limit_high) ? limit_high :
-                                          (correction < limit_low) ? limit_low : correction;
+  wire               above_limit = (correction > limit_high);
+  wire               below_limit = (correction < limit_low);
+  wire signed [10:0] correction_limited = above_limit ? limit_high : (below_limit ? limit_low : correction);
+
+  // The clamp is only selected in the decision cycle, so the set-up cycle
+  // forms the three candidate starts in parallel with the compares.
+  // The slot end holds from the set-up to the change close, so it stands
+  // in for the next start when no correction is applied.
+  wire [23:0] change_whole = change_finish ? change_corrected : slot_end;
+  wire [23:0] change_limited = change_above ? change_high : (change_below ? change_low : change_whole);
 
   // CHANGE DECISION
   wire [13:0] last_position = frame_slots_last(order);
@@ -414,8 +504,11 @@ module slot_binner (
       blind_end         <= 24'd0;
       change_ready      <= 1'b0;
       change_decided    <= 1'b0;
-      change_whole      <= 24'd0;
-      change_limited    <= 24'd0;
+      change_corrected  <= 24'd0;
+      change_high       <= 24'd0;
+      change_low        <= 24'd0;
+      change_above      <= 1'b0;
+      change_below      <= 1'b0;
       change_whole_value   <= 11'd0;
       change_limited_value <= 11'd0;
       change_start      <= 24'd0;
@@ -454,8 +547,11 @@ module slot_binner (
       if (prepare) begin
         change_ready  <= 1'b1;
         change_finish <= finish_time;
-        change_whole  <= slot_end + (finish_time ? {{13{correction[10]}}, correction} : 24'd0);
-        change_limited <= slot_end + (finish_time ? {{13{correction_limited[10]}}, correction_limited} : 24'd0);
+        change_corrected <= slot_end + {{13{correction[10]}}, correction};
+        change_high   <= slot_end + {17'd0, width[9:3]};
+        change_low    <= slot_end - {17'd0, width[9:3]};
+        change_above  <= finish_time & above_limit;
+        change_below  <= finish_time & below_limit;
         change_whole_value   <= correction;
         change_limited_value <= correction_limited;
       end else if (decide) begin
