@@ -8,7 +8,9 @@ proc step_done {name} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Timing-driven: without it the binner's cells spread over the wide channels
+# and its compare chains drove 0.1 pF wires (run P3 in runs/).
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 step_done "global placement"
 source flow/stitch.tcl
 global_connect
