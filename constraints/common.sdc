@@ -149,10 +149,4 @@ if {!$test_clocking} {
   set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to [get_clocks spi_sclk]
   # Hold has no meaning between unrelated clocks.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
-
-  # spi_cs_n also reaches a clk synchronizer as a level. Its 22 ns budget is
-  # against spi_sclk, so this bound starts at the pad output to keep that
-  # input delay out of the crossing.
-  set_max_delay -ignore_clock_latency 8.0 -from [get_pins u_pad_e08_spi_cs_n/p2c] \
-    -to [get_pins -hierarchical *u_cs_sync.sync_stage1*/D]
 }
