@@ -5,7 +5,8 @@ The plan was reviewed twice against the requirements before design work,
 each time by working concrete cases through it. Each finding below has its
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Runs named ``test=...`` are runs of the top-level
-testbench. Status gives what has been run so far.
+testbench. The results of those runs and the open items are in
+``runs/`` and ``signoff/pending``.
 
 First review
 ------------

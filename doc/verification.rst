@@ -43,6 +43,53 @@ previous change has applied: it writes ``NEXT_MODE``, ``APPLY_AT`` and
 ``APPLY_ARM``. The generator places the transmitter's mode change at the
 same frame.
 
+Testbench
+---------
+
+The testbench sees the die at its pads only. ``clk`` takes its period from
+``+period_ns``. ``evt_clk`` starts at a random phase with a period of 10.001
+to 10.005 ns, so its phase against ``clk`` drifts through every value in a
+run. SPI frames run at 20 MHz with ``spi_sclk`` low at rest, start at a random
+phase against ``clk`` and keep ``spi_cs_n`` high for at least 50 ns between
+frames. ``spi_mosi`` carries random bits wherever the die must ignore it.
+
+The stream follows these rules, which the generator shares:
+
+* ``NEXT_MODE`` is written and armed before the other registers, and
+  ``CONTROL`` last. The first gap counts from the first ``evt_clk`` edge after
+  ``spi_cs_n`` rises at the end of the ``CONTROL`` write.
+* Before that write, and while ``rst_n`` is low, the bus carries random
+  events, which the die must ignore.
+* ``RUN`` is cleared by a write whose last clock comes about 95 ``evt_clk``
+  cycles after the last event. This stands for the model's 100 empty
+  entries after the stream (``TAIL_CYCLES``), which close the last frame.
+* The first access after ``rst_n`` is a frame whose ``spi_cs_n`` falls 25 ns
+  after ``rst_n`` rises, with its first rising edge 25 ns later.
+
+The output port is sampled on the falling edge of ``out_clk``, which gives
+the values that a host takes at the next rising edge, since every change of
+``out_valid``, ``out_frame`` or ``out_data`` must come at a rising edge of
+``out_clk``. Every run checks, besides its own steps:
+
+* ``out_clk`` is two ``clk`` cycles long, runs while ``rst_n`` is low and
+  during soft resets and BIST, and the output pins change only at its rising
+  edge.
+* A codeword is 127 consecutive valid bytes with ``out_frame`` on the first
+  alone. Only a chip reset, an output soft reset or BIST may cut one.
+* ``out_valid``, ``lock``, ``irq`` and ``spi_miso`` are low 1 ns after
+  ``rst_n`` falls and stay low while it is low.
+* ``spi_miso`` is low at every sample outside the 16 data bits of a read,
+  and 20 ns after ``spi_cs_n`` rises.
+* ``STATUS`` shows no event FIFO overflow at the end.
+
+The workload, ``modestep``, ``lowlight``, ``late_clk`` and ``spi`` runs
+compare every byte with ``RUN.exp``. The runs with resets compare each
+received codeword with ``RUN.frm``: it must equal a frame later than the
+previous codeword's, and the next one unless a reset, BIST or lock gain came
+between them. Where a step decides which frame comes next, the bench checks
+that frame exactly. In these runs lock may fall only on a reset, BIST or a
+forced search.
+
 Runs
 ----
 
@@ -50,36 +97,131 @@ Runs
    :header-rows: 1
 
    * - run
-     - what it shows
+     - steps and checks
+     - frames
    * - ``test=workload``
-     - order 32, 20 ns slots, an event in every ``evt_clk`` cycle, high
-       background, six iterations. Exact bytes. Prints
-       ``FIGURE iteration_cycles``, ``FIGURE codeword_cycles`` and
-       ``FIGURE iterations``; gives the activity for power
+     - order 32, 20 ns slots, an event in every ``evt_clk`` cycle, six
+       iterations. Photons come from 6 signal photons a pulse and 0.04
+       background photons a slot; every other cycle carries a dead-time
+       report of zero length (``DEAD_TIME`` 0). Exact bytes, ``DROPPED`` 0, ``DECODED``
+       equal to the codewords received. Prints the figures below and gives
+       the activity for power
+     - 5
    * - ``test=modestep``
-     - order 32 to 16 to 4 at 20 ns slots through agreed frame numbers,
-       every codeword against the model, no buffer written while decoded
+     - order 32 to 16 to 4 at 20 ns slots through agreed frame numbers. Each
+       change is armed after lock and after the previous one, with
+       ``STATUS`` bit 10, ``APPLY_ARM``, ``FRAME`` and ``MODE`` checked. Exact
+       bytes
+     - as generated
    * - ``test=resets``
-     - each reset alone in mid-traffic, the first access after each
+     - an output reset on a codeword on the port (lost), a decoder reset just
+       after the next hand-over (lost, ``STATUS`` idle with no buffer owned),
+       an intake reset while the decoder is busy (its codeword still sent,
+       ``lock`` low within 12 cycles, estimates invalid, ``FRAME`` 0,
+       ``MODE`` kept), then ``rst_n`` for 200 ns while decoding, with every
+       reset value read in the first frames after it. Lock after each start
+       no sooner than one histogram window and no later than a window, a
+       frame and a marker
+     - 11
    * - ``test=reset_min``
-     - resets at their minimum length, alone and together, from a random
-       state and in each cycle of a transfer between clocks
+     - ``rst_n`` held with the clocks stopped and released 50 ns after both
+       run; twelve 50 ns pulses in traffic, swept across the ``evt_clk``
+       cycle; ``rst_n`` during the three soft resets and during BIST; all
+       soft resets as the first access after ``rst_n``; twelve soft resets
+       swept across the ``evt_clk`` cycle with the stream running; then lock
+       and two codewords in sequence
+     - 7
    * - ``test=late_clk``
-     - ``clk`` starts after ``rst_n`` rises while events stream
+     - ``clk`` starts 3 to 4 us after ``rst_n`` rises while random events
+       stream. ``out_clk`` idle and outputs low meanwhile, SPI writes made
+       while ``clk`` is stopped have no effect, the first frame 25 ns after
+       the first ``clk`` edge is served. Exact bytes
+     - as generated
    * - ``test=spi``
-     - registers, a read at 20 MHz from its first bit, the first frame
-       after ``rst_n``, an aborted frame then a good one, ``rst_n`` rising
-       inside a frame
+     - every reset value, unused addresses, write and read back of every
+       field with the first data bit set, writes to read-only and unused
+       addresses, frames cut after 0 to 23 clocks, frames with extra clocks,
+       an armed mode held while no slot closes, ``irq`` within 9 core cycles
+       of the 24th edge of an ``IRQ_MASK`` or W1C write (with ``spi_cs_n``
+       rising 5 ns after that edge) and not after a 23-clock frame, ``rst_n``
+       rising before the first clock, after the fifth and in the turnaround
+       byte of a frame. Then the stream with reads during decoding, exact
+       bytes
+     - as generated
    * - ``test=output``
-     - output framing and timing, a full output FIFO, output reset in
-       mid-push
+     - an output reset with an empty FIFO (nothing lost), one in the last
+       forward pass (the codeword lost when the reset ends 60 to 900 cycles
+       before it is decoded) and one just after a codeword is decoded (lost)
+     - 9
    * - ``test=bist``
-     - memory BIST started and ended with events streaming
+     - BIST started on a codeword on the port, started twice, and again
+       while decoding. ``BIST_CONTROL`` 1, ``STATUS`` busy, ``lock`` and
+       ``out_valid`` low until done; ``irq`` at done, ``BIST_STATUS`` 0x8000,
+       W1C; the same length with the second start; lock and a codeword after
+       each
+     - 10
    * - ``test=softreset``
-     - each soft reset alone in mid-codeword, output against the model
+     - an output reset on a codeword on the port, a decoder reset in the
+       last forward pass of the next codeword (lost, no decoded interrupt)
+       and an intake reset while decoding (that codeword sent)
+     - 10
    * - ``test=sync``
-     - start and intake reset in mid-stream, lock at the next marker, no
-       codeword from a misaligned buffer
+     - lock no sooner than one window after the first event, ``IRQ_STATUS``
+       lock gained; ``FORCE_SEARCH`` drops lock within 12 cycles, reads 0,
+       sets lock lost, keeps the estimates and locks again within a frame;
+       an intake reset at a random time, lock within its bounds
+     - 9
    * - ``test=lowlight``
      - order 8 at 40 ns, low signal and background, dead-time reports,
-       phase correction
+       phase correction. Exact bytes, estimates valid at the end
+     - as generated
+
+The workload is not a high-background case. With one
+event a cycle and a 10 ns detector dead time, a background that fills every
+cycle leaves about 0.5 signal photons a pulse visible, and the model then
+locks falsely and decodes about half of the bits wrong. The model decodes
+order 32 up to about 0.05 to 0.1 background photons a slot, so the workload
+uses that background and fills the bus with dead-time reports, which toggle
+the intake, FIFO and time base as events do but count no photon. Its power
+is therefore that of a full bus and a decoding die, with little histogram
+activity from background photons.
+
+The frames column is the number of transmitted frames that a run with
+resets needs at order 16 (order 4 for ``output``), counting the frame in
+which the stream starts.
+
+A full output FIFO cannot be reached from the pins. The port sends a
+codeword in 254 core cycles and the decoder needs several thousand for one,
+so the FIFO never holds more than one codeword and the decoder never waits
+for room. We test instead the pushes that an output reset cuts; the wait
+for room is tested in the decoder's unit testbench, which holds
+``out_room`` low for 500 cycles. The soft
+reset bits read 1 for only 16 core cycles, shorter than an SPI read, so that
+is not checked either.
+
+Figures
+-------
+
+The workload run measures the decoder at the pins. ``IRQ_MASK`` enables the
+codeword-decoded interrupt. After each codeword leaves the port, the bench
+reads ``STATUS`` back to back (one read every 1.7 us) until decoder busy is
+set. The hand-over is taken halfway between the last read that saw the
+decoder idle and the first that saw it busy, each read being dated to the
+middle of its turnaround byte, so it is known to about 130 core cycles.
+Decoding ends at the rising edge of ``irq``, when the last word of the
+codeword is in the output FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measurement
+   * - ``codeword_cycles``
+     - the longest time from hand-over to the decoded interrupt over the
+       timed codewords, in ``clk`` cycles
+   * - ``iterations``
+     - ``ITERATIONS``, read after each hand-over
+   * - ``iteration_cycles``
+     - ``codeword_cycles`` divided by ``iterations``. Every pass of the
+       codeword is counted, so the figure is an upper bound on one
+       iteration

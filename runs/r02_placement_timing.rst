@@ -24,9 +24,13 @@ Two causes:
 * ``spi_cs_n`` carries the 22 ns input budget of the SPI against
   ``spi_sclk`` and also feeds a ``clk`` synchronizer, whose crossing is
   bounded at 8 ns. The timer counted the 22 ns input delay into that bound.
-  The bound now starts at the pad's output pin (``constraints/common.sdc``),
-  which keeps the port budget for the SPI flops and bounds the crossing
-  alone. The path then has +7.58 ns.
+  A bound that starts at the pad's output pin gives +7.58 ns, but
+  ``signoff run --early`` then finds no bound on the path from the port
+  (``crossings/func: spi_sclk to clk: no bound on the paths to
+  ...u_cs_sync.sync_stage1/D``) and OpenSTA's ``check_setup`` lists the
+  flop as unconstrained, so that bound was withdrawn. The miss stays listed
+  in ``signoff/pending`` until the chip-select level reaches ``clk``
+  another way.
 * 373 ``clk`` endpoints failed, 282 of them in ``slot_binner`` and 45 in
   ``evt_intake``, on paths of about 30 cells: mode-dependent frame lengths,
   24-bit time compares and the FIFO pop feeding the entry registers. The
@@ -86,6 +90,10 @@ recovery                  +2.915
 Standard cells take 905,377 um2, 51.4% of the rows that macros, halos and
 the corner leave. This meets the trial goal of a placed worst slack better
 than -0.42 ns.
+
+P4 is P3A's flow with the port-based bound restored: the ``spi_cs_n``
+crossing misses by 15.464 ns, which is also the TNS, so every other path
+meets, the ``clk`` group with +0.098 ns.
 
 Not run: the fast corner, hold, the clock tree and routing. The worst clk
 paths now sit in ``mode_control`` (peak search), with 0.04 ns to spare, so

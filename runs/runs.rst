@@ -79,3 +79,13 @@ DRC stay empty until the clock tree and routing run.
      - not run
      - 904,703
      - ``r02_placement_timing.rst``
+   * - P4
+     - fb830ca
+     - detailed placement
+     - -15.464 (clk group +0.098)
+     - -15.5
+     - not run
+     - not routed
+     - not run
+     - 905,729
+     - ``r02_placement_timing.rst``

@@ -101,6 +101,8 @@ module ppmrx_tb;
     $finish;
   endfunction
 
+  bit verbose = 1'b0;
+
   function automatic void note(input string message);
     $display("note: %s (at %0.3f us)", message, $realtime / 1000.0);
   endfunction
@@ -265,10 +267,6 @@ module ppmrx_tb;
   realtime first_event_time = -1.0;
   realtime last_event_time = -1.0;
 
-  function automatic longint stream_remaining();
-    return stream_total - stream_elapsed;
-  endfunction
-
   // Events are launched just after a rising edge and sampled at the next one.
   always @(posedge evt_clk) begin
     if (stream_state == STREAM_ARMED) begin
@@ -418,14 +416,17 @@ module ppmrx_tb;
                      what, address, value, expected, mask));
   endtask
 
-  // Stop the intake a few cycles after the last event, as the model does
-  // at the end of its stream, so that no later frame is completed from
-  // empty entries.
+  // The model takes 100 empty entries after the last event, which close the
+  // last frame, and then stops. RUN is cleared to match: the write's last
+  // clock comes about 95 evt_clk cycles after the last event, and the
+  // write acts within 8 core cycles and the evt_clk synchronizer.
+  localparam int STOP_LEAD = 22;
+
   initial begin : stream_stop
     wait (stream_state == STREAM_RUNNING);
-    wait (stream_total - stream_elapsed <= 400);
+    wait (stream_total - stream_elapsed <= 300);
     spi_reserved = 1'b1;
-    wait (stream_total - stream_elapsed <= 112);
+    wait (stream_total - stream_elapsed <= STOP_LEAD);
     spi_acquire(1'b1);
     stream_stopped = 1'b1;
     spi_jitter = 1'b0;
@@ -462,7 +463,6 @@ module ppmrx_tb;
   int serial_at_last_codeword = 0;
   int expected_next_frame = -1;
   realtime codeword_start_time = 0.0;
-  realtime codeword_end_time = 0.0;
 
   function automatic bit frame_matches(input int index);
     for (int b = 0; b < CODEWORD_BYTES; b++)
@@ -507,8 +507,10 @@ module ppmrx_tb;
       end
     end
     serial_at_last_codeword = reset_serial;
+    if (verbose)
+      note($sformatf("codeword %0d (frame %0d) received from %0.3f us", codewords_received, found,
+                     codeword_start_time / 1000.0));
     codewords_received++;
-    codeword_end_time = $realtime;
   endfunction
 
   // Outputs launched at a rising edge of out_clk hold until the next one,
@@ -715,6 +717,8 @@ module ppmrx_tb;
     cut_allowed++;
     reset_serial++;
     reg_write(SOFT_RESET, {13'h0000, units});
+    if (verbose)
+      note($sformatf("soft reset %03b written", units));
     fork
       begin
         #(cycles_ns(40.0));
@@ -933,7 +937,7 @@ module ppmrx_tb;
     iterations = 0;
     wait_lock(window_ns(cfg[0]) + 2.0 * longest_frame_ns() + 100000.0, "after the start");
     wait_codewords(1, "after lock");
-    while (stream_state != STREAM_DONE && stream_remaining() > 40000) begin
+    while (codewords_received < expected_count / CODEWORD_BYTES) begin
       reg_write(IRQ_STATUS, 16'h003F);
       check_irq_after_write(1'b0, "clearing the codeword interrupt");
       wait_decoder_busy(handover, bracketed);
@@ -1023,12 +1027,9 @@ module ppmrx_tb;
 
   task automatic run_late_clk();
     logic [15:0] value;
-    int rises;
     evt_enable = 1'b1;
     #(300.0);
     rst_n = 1'b1;
-    rst_rise_time = $realtime;
-    rises = 0;
     // writes while clk is stopped find the SPI logic held clear
     reg_write(IRQ_MASK, 16'h003F);
     reg_write(CONTROL, 16'h0001);
@@ -1078,7 +1079,7 @@ module ppmrx_tb;
     reg_expect(SIGNAL, 16'h0000, 16'hFFFF, "reset value");
     reg_expect(BACKGROUND, 16'h0000, 16'hFFFF, "reset value");
     reg_expect(METRIC, 16'h0014, 16'hFFFF, "reset value (scale 4, hit 1, erase 0)");
-    reg_expect(METRIC_SET, 16'h0104, 16'hFFFF, "reset value");
+    reg_expect(METRIC_SET, 16'h0014, 16'hFFFF, "reset value");
     reg_expect(PHASE, 16'h0000, 16'hFFFF, "reset value");
     reg_expect(ITERATIONS, 16'h0000, 16'hFFFF, "reset value");
     foreach (read_only[i])
@@ -1309,7 +1310,7 @@ module ppmrx_tb;
     int cuts_before;
     wait_codeword_start("before the output reset");
     lost = last_frame + 1;
-    #($urandom_range(0, 700) * 1.0);
+    #($urandom_range(0, 600) * 1.0);
     cuts_before = cuts;
     soft_reset(RESET_OUTPUT);
     #(cycles_ns(40.0));
@@ -1344,7 +1345,7 @@ module ppmrx_tb;
     if (value != 16'h5052)
       fail($sformatf("first frame after rst_n %s reads ID 0x%04h", what, value));
     check_reset_values({"after rst_n ", what});
-    configure(1'b0, 16'h0000);
+    configure(1'b0, 16'h0021);
     wait_relock(spi_last_edge, {"after rst_n ", what});
     wait_codewords(1, {"after rst_n ", what});
   endtask
@@ -1353,7 +1354,7 @@ module ppmrx_tb;
     realtime handover;
     bit bracketed;
     int lost;
-    start_frm_run(16'h0000);
+    start_frm_run(16'h0021);
 
     // output reset on a codeword in flight, then a decoder reset just after
     // the next hand-over
@@ -1482,20 +1483,33 @@ module ppmrx_tb;
     drain();
   endtask
 
-  task automatic bist_while_streaming(input bit second_start, output realtime duration);
-    logic [15:0] value;
+  // Starts BIST on a codeword in flight on the port, or at once.
+  task automatic bist_while_streaming(input bit on_port, input bit second_start, output realtime duration);
     realtime start;
     int rises;
     realtime low;
     realtime high;
+    int cuts_before;
+    int received_before;
     reg_write(IRQ_STATUS, 16'h003F);
+    if (on_port) begin
+      wait_codeword_start("before BIST");
+      #($urandom_range(0, 600) * 1.0);
+    end
     rises = irq_rises;
+    cuts_before = cuts;
+    received_before = codewords_received;
     cut_allowed++;
     reset_serial++;
     allow_lock_drop(5000.0);
     reg_write(BIST_CONTROL, 16'h0001);
     start = spi_last_edge;
+    if (verbose)
+      note("BIST started");
     #(cycles_ns(14.0));
+    if (on_port && cuts == cuts_before)
+      fail(codewords_received == received_before ? "BIST did not stop the codeword on the port"
+                                                 : "the codeword on the port ended before BIST; bench timing");
     quiet_required = 1'b1;
     lock_low_required = 1'b1;
     if (lock !== 1'b0)
@@ -1530,13 +1544,11 @@ module ppmrx_tb;
     start_frm_run(IRQ_BIST);
 
     // BIST with a codeword on the port, started twice
-    wait_codeword_start("before BIST");
-    #($urandom_range(0, 800) * 1.0);
-    bist_while_streaming(1'b1, first);
+    bist_while_streaming(1'b1, 1'b1, first);
 
     // BIST in mid-codeword of the decoder
     wait_decoder_busy(handover, bracketed);
-    bist_while_streaming(1'b0, second);
+    bist_while_streaming(1'b0, 1'b0, second);
     if (first - second > cycles_ns(12.0) || second - first > cycles_ns(12.0))
       fail($sformatf("a second start changed the BIST length: %0.0f and %0.0f clk cycles",
                      first / clk_period, second / clk_period));
@@ -1544,7 +1556,6 @@ module ppmrx_tb;
   endtask
 
   task automatic run_sync();
-    logic [15:0] value;
     realtime since;
     start_frm_run(16'h0000);
     reg_expect(IRQ_STATUS, 16'h0001, 16'h0001, "lock gained");
@@ -1681,6 +1692,7 @@ module ppmrx_tb;
     foreach (test_name[i])
       seed = seed * 31 + test_name[i];
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     evt_high = 5.001 + $urandom_range(0, 3) / 1000.0;
     load_case();
