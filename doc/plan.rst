@@ -339,3 +339,77 @@ Every macro output goes straight into a flop, and every macro input comes
 from a flop. ``A_DLY`` and ``B_DLY`` are tied to 1. The clock pins of the
 macros are clocked about 0.8 ns early at the slow corner, on a short branch
 of the tree, to cover their input hold time.
+
+Timing budgets
+--------------
+
+* ``clk``: 8.47 ns less 0.25 ns of setup uncertainty leaves 8.22 ns. With
+  the 5% late derate on cells and nets, about 7.8 ns remain for
+  clock-to-output, logic and setup. The SRAM read (about 6.5 ns at the slow
+  corner) therefore ends in a flop at the macro's pins with no logic.
+* Output port: the host samples one ``out_clk`` period (16.94 ns) after the
+  launch, and the 8.0 ns output budget leaves 8.94 ns for the output
+  register's clock-to-output, the pad and the clock skew between the
+  divided clock and the forwarded ``out_clk``.
+* SPI: ``spi_miso`` is launched by the rising edge after the one at which the
+  host sampled, so it has a whole 50 ns period less the 22 ns budget.
+  ``spi_mosi`` and ``spi_cs_n`` have 50 - 22 = 28 ns to their flops.
+* Crossings: every path between clocks and from ``rst_n`` is bounded at
+  8 ns, under one core period.
+
+Floorplan
+---------
+
+The trial die is 2,600 um square. Each edge holds the seal ring (70 um),
+the bond pads (70 um), the pad cells (180 um) and a 40 um margin for the core
+ring, so the core starts 360 um in and is 1,879.68 x 1,874.88 um (rows on
+their grid). The southeast corner, one third of the die each way, holds no
+rows and no cells: in die coordinates x from 1,733 um and y up to 867 um,
+which is 506 x 504 um of the core. The core is therefore an L.
+
+Macro rows run east to west with their pin edges facing logic channels
+(R0: pins down, MX: pins up). The positions below are the lower left corners
+in die coordinates.
+
+========  =======  ======  ==================  ===============================
+macro     x (um)   y (um)  orientation         faces
+========  =======  ======  ==================  ===============================
+H_hist    399.8    2097.9  R0                  north channel
+H_out     1823.0   2116.8  R0                  north channel, output pads
+A0        399.8    1753.9  R0                  lane channel
+A1        1284.5   1753.9  R0                  lane channel
+A2        399.8    1262.5  MX                  lane channel
+A3        1284.5   1262.5  MX                  lane channel
+B0        399.8    1020.6  R0                  decoder band
+B1        399.8    362.9   MX                  decoder band, south arm
+C0        1296.0   362.9   MX                  decoder band, south arm
+C1        1823.0   888.3   MX                  decoder band, above the corner
+========  =======  ======  ==================  ===============================
+
+Rows and columns, with the 20 um halo as clearance:
+
+* A rows: 40 + 784.5 + 100.2 (corridor) + 784.5 + 170.7 = 1,879.7 um, the
+  core width.
+* Right column above the corner (867 to 2,238 um, 1,371 um): C1 191.3, decoder
+  band 182.9, A3 191.3, lane channel 300.1, A1 191.3, north channel 171.5,
+  H_out 118.8, clearances 23.9.
+* Left column (363 to 2,238 um, 1,875 um): B1 219.8, decoder band 437.9, B0
+  219.8, gap 22.2, A2 191.3, lane channel 300.1, A0 191.3, north channel
+  152.6, H_hist 137.0, clearance 2.9.
+* The lane channel (300 um) carries the lane slices, max trees and
+  recursions between the ping and pong rows. The decoder band carries the
+  intake, binner and metric writer at its west end, the outer decoder and
+  interleaver in the middle, and SPI, registers and the BIST controller in
+  the east arm.
+
+Area and utilization at the trial outline (run P4 in ``runs/``): the core is
+3.524 mm2, the empty corner 0.255 mm2 and the macros with their halos take
+the rest down to 1.762 mm2 of rows. Standard cells take 0.906 mm2 after
+placement and timing repair, 51.4% of those rows, against the 52% rule.
+
+The outline for RTL freeze follows from the same rule: the rows must be the
+standard-cell area divided by 0.52. At placement that is 1.742 mm2, within
+1.2% of the trial's rows, so the trial outline holds the rule today. The
+clock tree, hold repair and spare cells still add area (15 to 20% is usual
+on this kit), and the freeze outline will be derived from the cell area
+measured after them.

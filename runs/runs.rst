@@ -89,3 +89,23 @@ DRC stay empty until the clock tree and routing run.
      - not run
      - 905,729
      - ``r02_placement_timing.rst``
+   * - B1
+     - ba444e2
+     - testbench, 7 of 16 items
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r03_bench.rst``
+   * - B2
+     - c07c5ee
+     - testbench, 16 of 16 items
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r03_bench.rst``
