@@ -137,7 +137,7 @@ check-bad: $(FLOW)/place.odb
 
 # SIGN-OFF
 signoff-front:
-	signoff run signoff/ppmrx_chip.toml --only lock,design,bench --out $(SIGNOFF_OUT)
+	signoff run signoff/ppmrx_chip.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)
 
 signoff-early: $(FLOW)/place.odb
 	signoff run signoff/ppmrx_chip.toml --early $(FLOW)/place.odb

@@ -19,8 +19,10 @@ corner kept for the SPAD bias regulator.
 
 ## Status
 
-The RTL is complete at full size and the flow runs through placement. The
-design is not signed off: there is no routed database or GDS yet, and the
+The RTL is complete at full size, the testbench passes all eleven runs
+against the reference model, and the flow runs through placement with
+setup met on every path but one. The design is not signed off: there is no
+clock tree, routed database or GDS yet, RTL freeze is not declared, and the
 open items are listed in `signoff/pending`.
 
 Figures are from the commit that carries this README unless a run is
@@ -37,6 +39,7 @@ named; run names refer to `runs/runs.rst`.
 | setup, slow corner, placed, with OCV | better than -0.42 ns | +0.098 ns on every path but one; -15.464 ns on the `spi_cs_n` crossing (see pending) | run P4 |
 | utilization of the free core | 52% at freeze | 51.4% at the 2.6 mm trial outline | run P4 |
 | scan | 8 chains within one flop | 8 chains of 909 and 910 flops | run P4, floorplan check |
+| mutants caught | 85% of 30, 70% of 20 in control | 50% and 60% (listed in `signoff/pending`) | `signoff --only mutants` at 8cb2f7a |
 | hold at slow and fast, clock tree, routing, IR drop, antennas, DRC, LVS | clean | not run yet | |
 
 ## Layout of the repository
@@ -68,7 +71,7 @@ The test command, which CI runs on a clean checkout, is:
     make ci
 
 It runs the model and unit tests, `signoff run signoff/ppmrx_chip.toml
---only lock,design,bench`, the flow through placement, the floorplan and
+--only lock,design,bench,mutants`, the flow through placement, the floorplan and
 design checks with their refusal of a broken database, and
 `signoff run --early` on the placed database. Single stages are
 `make synth`, `make place`, `make report` and `make image`. `make cases`
