@@ -139,13 +139,13 @@ if {!$test_clocking} {
   # Hold has no meaning between unrelated clocks.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks evt_clk]
 
-  # SPI: the write toggle with its held data, the read request and the
-  # spi_cs_n level cross to clk through sync_bit.
+  # SPI: the write toggle with its held data and the read request cross to
+  # clk through sync_bit.
   set_max_delay -ignore_clock_latency 8.0 -from [get_clocks spi_sclk] -to [get_clocks clk]
   # Hold has no meaning between unrelated clocks.
   set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
   # Read data is held stable from the request to the end of the turnaround
-  # byte, and the chip-select level is synchronized into clk.
+  # byte.
   set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to [get_clocks spi_sclk]
   # Hold has no meaning between unrelated clocks.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]

@@ -162,6 +162,9 @@ Second review
      - ``rst_n`` rising inside an SPI frame restarts the bit counter and
        filler bits can be taken as a write.
      - serious
-     - After ``rst_n`` the SPI clear is held from ``clk`` until ``spi_cs_n``
-       has been seen high.
+     - After ``rst_n`` the SPI clear is held until ``spi_cs_n`` has been
+       high, by a flop that ``rst_n`` resets and a high ``spi_cs_n`` sets
+       asynchronously. An earlier version sampled ``spi_cs_n`` in ``clk``,
+       which put the 22 ns SPI input budget inside the 8 ns crossing bound
+       (-15.464 ns at placement, run P4).
      - ``test=spi``: ``rst_n`` rising inside a frame.

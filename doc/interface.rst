@@ -173,7 +173,7 @@ Registers are 16 bits wide and addressed by 7 bits.
   point, and the next frame starts from bit 0.
 * ``spi_cs_n`` must be high for at least 50 ns between frames.
 * While ``rst_n`` is low, and after ``rst_n`` rises until ``spi_cs_n`` has been
-  seen high (synchronized to the core clock), the SPI logic is held clear.
+  high, the SPI logic is held clear.
   A frame that is in progress when ``rst_n`` rises is therefore ignored as a
   whole.
 * A write to a read-only address or an unused address has no effect. A read

@@ -297,8 +297,10 @@ Clocks, resets and crossings
 * ``evt_clk`` clocks only the pad capture flops and the FIFO write side.
 * ``spi_sclk`` clocks only the SPI shift logic. The shift register and bit
   counter are cleared asynchronously while ``spi_cs_n`` is high, while
-  ``rst_n`` is low, and after ``rst_n`` rises until a synchronized
-  ``spi_cs_n`` has been seen high.
+  ``rst_n`` is low, and after ``rst_n`` rises until ``spi_cs_n`` has been
+  high. The last condition is a flop (``frames_enabled``) that ``rst_n``
+  resets and a high ``spi_cs_n`` sets asynchronously, so ``spi_cs_n`` is
+  timed against ``spi_sclk`` only and never enters a ``clk`` flop.
 * ``out_clk`` is a divide-by-two flop on ``clk``. The output registers are
   clocked by the divided clock and placed at their pads.
 * Crossings: evt to clk through the Gray-pointer FIFO; SPI to clk by a

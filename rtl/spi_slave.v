@@ -17,25 +17,26 @@ module spi_slave (
 
   // CLEAR AFTER RESET
   // The frame logic stays clear after rst_n rises until spi_cs_n has been
-  // seen high in clk, so a frame that is open when rst_n rises is ignored.
-  wire cs_n_sync;
-  reg  frames_enabled;
+  // high, so a frame that is open when rst_n rises is ignored. A high
+  // spi_cs_n sets frames_enabled asynchronously and only rst_n clears it, so
+  // no clk flop samples spi_cs_n and the pin stays in the spi_sclk domain.
+  wire frames_enabled;
+  wire frame_set_n;
   wire frame_active;
   wire frame_rst_n;
 
-  sync_bit u_cs_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (spi_cs_n),
-    .q     (cs_n_sync)
-  );
+  assign frame_set_n = ~(spi_cs_n & rst_n);
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      frames_enabled <= 1'b0;
-    else if (cs_n_sync)
-      frames_enabled <= 1'b1;
-  end
+  sg13g2_sdfbbp_1 u_frames_enabled (
+    .CLK     (spi_sclk),
+    .D       (frames_enabled),
+    .SCD     (1'b0),
+    .SCE     (1'b0),
+    .SET_B   (frame_set_n),
+    .RESET_B (rst_n),
+    .Q       (frames_enabled),
+    .Q_N     ()
+  );
 
   // frames_enabled and not spi_cs_n, built on a mux cell that takes
   // frames_enabled as select and as low input. Unlike an AND with a high

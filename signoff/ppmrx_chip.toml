@@ -83,7 +83,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 modes = ["func", "bist"]
-reason = "the SPI frame logic and held requests are cleared by rst_n and leave reset before spi_sclk runs, which is only during frames; the frame logic also waits for spi_cs_n seen high in clk"
+reason = "the SPI frame logic and held requests are cleared by rst_n and leave reset before spi_sclk runs, which is only during frames; the frame logic also stays clear until spi_cs_n has been high"
 
 [[crossing]]
 scheme = "reset"
@@ -108,8 +108,8 @@ reason = "ready and overflow levels"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_spi_slave.write_toggle*", "u_core.u_spi_slave.read_toggle*", "spi_cs_n"]
-reason = "SPI write and read request toggles; chip select level into clk"
+from = ["u_core.u_spi_slave.write_toggle*", "u_core.u_spi_slave.read_toggle*"]
+reason = "SPI write and read request toggles"
 
 [[crossing]]
 scheme = "qualified"
@@ -120,11 +120,6 @@ reason = "request data held from its toggle until the next frame, sampled when t
 scheme = "other"
 from = ["u_core.u_reg_file.rd_data*"]
 reason = "read handshake: read data is loaded within 8 clk cycles of the synchronized request and held until the turnaround byte ends, when spi_sclk takes it"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_spi_slave.frames_enabled*"]
-reason = "enables the SPI frame logic once after reset, while spi_cs_n is high and spi_sclk is stopped"
 
 # POWER
 [power]
