@@ -3,7 +3,8 @@
 # only when their content does, so a stage reruns when it or a stage
 # before it changed.
 
-FLOW        := build/flow
+FLOW        ?= build/flow
+export FLOW_DIR := $(FLOW)
 FLOW_HOME   ?= /opt/orfs/flow
 PDK_ROOT    ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
@@ -15,7 +16,7 @@ SIGNOFF_OUT := build/signoff/ci
 RTL_FILES   := $(shell python3 flow/rtl_files.py 2>/dev/null)
 SDC_FILES   := $(wildcard constraints/*.sdc)
 
-.PHONY: cases unit all synth floorplan pads macros scan pdn place cts route eco report image check check-floorplan check-bad signoff-front signoff-early ci clean FORCE
+.PHONY: cases unit all synth floorplan pads macros scan pdn place spares cts hold route eco final report image check check-floorplan check-bad signoff-front signoff-early ci clean FORCE
 all: place
 
 # STAMPS
@@ -36,7 +37,9 @@ $(eval $(call stamp,macros,flow/macros.tcl flow/setup.tcl,MACROS))
 $(eval $(call stamp,scan,flow/scan.tcl flow/setup.tcl,SCAN))
 $(eval $(call stamp,pdn,flow/pdn.tcl flow/setup.tcl,POWER))
 $(eval $(call stamp,place,flow/place.tcl flow/stitch.tcl flow/setup.tcl $(SDC_FILES),PLACEMENT))
+$(eval $(call stamp,spares,flow/spares.tcl flow/setup.tcl,SPARES))
 $(eval $(call stamp,cts,flow/cts.tcl flow/setup.tcl,CLOCK TREE))
+$(eval $(call stamp,hold,flow/hold.tcl flow/setup.tcl,CLOCK TREE))
 $(eval $(call stamp,route,flow/route.tcl flow/setup.tcl,ROUTING))
 $(eval $(call stamp,eco,flow/eco.tcl flow/setup.tcl,ROUTING))
 
@@ -80,14 +83,26 @@ $(FLOW)/pdn.odb: $(FLOW)/scan.odb $(FLOW)/stamps/pdn.sum
 $(FLOW)/place.odb: $(FLOW)/pdn.odb $(FLOW)/stamps/place.sum
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
-$(FLOW)/cts.odb: $(FLOW)/place.odb $(FLOW)/stamps/cts.sum
+$(FLOW)/spares.odb: $(FLOW)/place.odb $(FLOW)/stamps/spares.sum
+	$(call run,spares,$(OPENROAD) flow/spares.tcl)
+
+$(FLOW)/cts.odb: $(FLOW)/spares.odb $(FLOW)/stamps/cts.sum
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
-$(FLOW)/route.odb: $(FLOW)/cts.odb $(FLOW)/stamps/route.sum
+$(FLOW)/hold_fast.odb: $(FLOW)/cts.odb $(FLOW)/stamps/hold.sum
+	$(call run,hold_fast,env HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)
+
+$(FLOW)/hold_slow.odb: $(FLOW)/hold_fast.odb $(FLOW)/stamps/hold.sum
+	$(call run,hold_slow,env HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
+
+$(FLOW)/route.odb: $(FLOW)/hold_slow.odb $(FLOW)/stamps/route.sum
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
 $(FLOW)/eco.odb: $(FLOW)/route.odb $(FLOW)/stamps/eco.sum
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/final.odb: $(FLOW)/eco.odb flow/final.tcl
+	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 # REPORTS
 $(FLOW)/reports/place_summary.txt: $(FLOW)/place.odb flow/report.tcl
@@ -104,9 +119,12 @@ macros:    $(FLOW)/macros.odb
 scan:      $(FLOW)/scan.odb
 pdn:       $(FLOW)/pdn.odb
 place:     $(FLOW)/place.odb
+spares:    $(FLOW)/spares.odb
 cts:       $(FLOW)/cts.odb
+hold:      $(FLOW)/hold_slow.odb
 route:     $(FLOW)/route.odb
 eco:       $(FLOW)/eco.odb
+final:     $(FLOW)/final.odb
 report:    $(FLOW)/reports/place_summary.txt
 image:     $(FLOW)/placed.png
 
@@ -141,6 +159,54 @@ signoff-front:
 
 signoff-early: $(FLOW)/place.odb
 	signoff run signoff/ppmrx_chip.toml --early $(FLOW)/place.odb
+
+# NETLIST SIMULATIONS
+# Scan shift, memory BIST and the four-state output check on a gate-level
+# netlist, the flow's final one unless NETLIST names another. A netlist of an
+# earlier stage is written by make netsim-netlist STAGE=route, into
+# build/netsim/route.v.
+NETLIST     ?= $(FLOW)/final.v
+SCAN_CHAINS ?= $(FLOW)/reports/scan_chains.txt
+
+.PHONY: netsim-netlist netsim scan-sim bist-sim xsim netsim-bad scan-sim-bad scan-sim-swap scan-sim-cut bist-sim-bad xsim-bad
+
+# No prerequisite, so that writing a netlist never starts the flow
+netsim-netlist:
+	@mkdir -p build/netsim
+	NETLIST_DB=$(FLOW)/$(STAGE).odb NETLIST_OUT=build/netsim/$(STAGE).v $(OPENROAD) tests/netlist/write_netlist.tcl > build/netsim/$(STAGE).log 2>&1
+
+netsim: scan-sim bist-sim xsim
+
+scan-sim:
+	@python3 tests/netlist/scan_sim.py $(NETLIST) --chains $(SCAN_CHAINS)
+
+bist-sim:
+	@python3 tests/netlist/bist_sim.py $(NETLIST)
+
+xsim:
+	@python3 tests/netlist/xsim.py $(NETLIST)
+
+# Each run must refuse a broken input: two scan flops swapped, a chain cut,
+# a macro data bit stuck at 1, an X driven into the irq pad.
+netsim-bad: scan-sim-bad bist-sim-bad xsim-bad
+
+scan-sim-bad: scan-sim-swap scan-sim-cut
+
+scan-sim-swap:
+	@if python3 tests/netlist/scan_sim.py $(NETLIST) --chains $(SCAN_CHAINS) --swap 3:400 --build build/netsim/bad_swap; then \
+	  echo "scan-sim passed a netlist with two flops swapped"; exit 1; fi
+
+scan-sim-cut:
+	@if python3 tests/netlist/scan_sim.py $(NETLIST) --chains $(SCAN_CHAINS) --cut 5:600 --build build/netsim/bad_cut; then \
+	  echo "scan-sim passed a netlist with a cut chain"; exit 1; fi
+
+bist-sim-bad:
+	@if python3 tests/netlist/bist_sim.py $(NETLIST) --fault a2:17 --build build/netsim/bad_fault; then \
+	  echo "bist-sim passed a stuck macro bit"; exit 1; fi
+
+xsim-bad:
+	@if python3 tests/netlist/xsim.py $(NETLIST) --force-x irq --build build/netsim/bad_x; then \
+	  echo "xsim passed an unknown irq"; exit 1; fi
 
 # TEST CASES
 # Generated by the reference model and committed with it.

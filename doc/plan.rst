@@ -415,3 +415,69 @@ standard-cell area divided by 0.52. At placement that is 1.742 mm2, within
 clock tree, hold repair and spare cells still add area (15 to 20% is usual
 on this kit), and the freeze outline will be derived from the cell area
 measured after them.
+
+Power grid
+----------
+
+The core supply enters through five VDD and five VSS pads. Each of them has
+its own strap from its inner pin to the core ring: TopMetal1 on the north
+and south edges, TopMetal2 on the east and west edges, split where the
+other net's core straps end at the ring. The ring (TopMetal1 and
+TopMetal2, 10 um wide, 5 um apart) also meets the rails of the pad ring in
+the east and west pad cells, which every pad cell needs for its own core
+supply.
+
+* Metal1 rails follow the rows (0.44 um).
+* TopMetal1 and TopMetal2 straps cross the core at a 75.6 um pitch, 2.2 um
+  wide. They stop at the ring, and they also cross the empty corner, which
+  holds no cells.
+* The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are upright
+  Metal4 stripes, which the core grid does not reach. Metal5 stripes, 2 um
+  wide at a 40 um pitch, cross them over each macro and join the TopMetal1
+  straps.
+* Every line on TopMetal2 that is wider than 5 um keeps 5 um to its
+  neighbours (TM2.bR), which sets the 5 um ring spacing.
+
+Clock tree
+----------
+
+``clk`` is built as one tree from its pad, with clusters of at most eight
+sinks (the Liberty fanout limit) and buffers every 100 um on the trunk.
+``clock_gate`` cells are sinks of that tree and get trees of their own.
+Two kinds of pins are then hung on the ungated part of the tree by hand,
+each group on a buffer of its own, fed from the tree net whose arrival is
+nearest a target:
+
+* The clock pins of each macro, 0.8 ns ahead of the mean arrival at the
+  ``clk`` registers (slow corner). The SRAM input hold is about 1 ns at
+  slow, more than a flop's clock-to-output, so the macros are clocked early
+  instead of delaying their inputs. The read path gains the same time.
+* The test input of each ``clock_mux``, so that in test mode the
+  ``evt_clk``, ``spi_sclk`` and ``out_clk`` registers arrive with the
+  ``clk`` registers, and scan chains that cross domains shift without hold
+  repair.
+
+Hold is repaired after the tree in two sessions, fast corner first, each
+with one corner loaded, because with both corners loaded the forwarded
+``out_clk`` takes the slow latency at the fast corner too.
+
+Spare cells
+-----------
+
+Spare groups of four ``sg13g2_inv_1``, four ``sg13g2_nand2_1``, four
+``sg13g2_nor2_1``, two ``sg13g2_mux2_1`` and two ``sg13g2_sdfrbpq_1``, with
+their inputs on ``sg13g2_tielo`` cells (at most eight inputs a tie), stand
+on a 240 um grid over the core, moved to the nearest row where a grid point
+falls on a macro or the empty corner. The grid alone would keep every cell
+within 170 um of a group; the measured distance is in ``runs/``. The spare gates are kept out of timing repair; the spare flops are
+not, because the tree builder stops on a fixed flop.
+
+Decap and fill
+--------------
+
+Before detailed routing every gap in the rows that takes a
+``sg13g2_decap_4`` gets ``sg13g2_decap_8`` or ``sg13g2_decap_4`` cells, and
+the rest gets ``sg13g2_fill_2`` and ``sg13g2_fill_1``. Each SRAM input and
+each gate that an SRAM output drives gets an ``sg13g2_antennanp`` diode,
+because the SRAM abstracts carry no antenna data and the router's antenna
+repair cannot see those nets.

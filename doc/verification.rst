@@ -225,3 +225,120 @@ codeword is in the output FIFO.
      - ``codeword_cycles`` divided by ``iterations``. Every pass of the
        codeword is counted, so the figure is an upper bound on one
        iteration
+
+Netlist simulations
+-------------------
+
+Three short Icarus runs check the gate-level netlist of ``ppmrx_chip`` with
+the kit's cell, pad and SRAM models (``-DFUNCTIONAL``, no timing). They take
+the flow's ``build/flow/final.v`` unless ``NETLIST`` names another netlist, and
+each prints one result line and exits non-zero on a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+   * - ``make scan-sim``
+     - ``test_mode`` and ``scan_en`` high, a 25 MHz ``clk``, chain i from the
+       ``evt_data[i]`` pad to the ``out_data[i]`` pad. The eight chains shift
+       together: zeros, a single one, then 0011 through twice the longest
+       chain. Each chain's length is measured from the arrival of the one.
+       At every shift, every flop is compared with a model of the chain in
+       the order of the stitching report (``scan_chains.txt``), and the pad
+       with the model's last stage
+   * - ``make bist-sim``
+     - a 100 ns ``rst_n``, the ``ID`` read, then ``BIST_CONTROL`` written over
+       SPI and ``BIST_STATUS`` polled every 10 us until done. It must read
+       0x8000, with ``irq``, ``IRQ_STATUS`` bit 4, ``BIST_CONTROL`` and
+       ``STATUS`` busy as the Registers section of the interface note gives
+       them, and ``out_valid`` and ``lock`` low throughout
+   * - ``make xsim``
+     - four-state, on the RTL and on the netlist. ``rst_n`` falls at 0.5 ns
+       and rises 50 ns later with both clocks running. Then come an ``ID``
+       read, an ``IRQ_MASK`` write and read, and 3,000 cycles with ``RUN``
+       set and random events on the bus. All 14 outputs are watched at
+       every change and every falling ``clk`` edge. ``out_clk`` joins four
+       ``clk`` cycles after ``rst_n`` rises, because its divider has no
+       reset, and the others 1 ns after ``rst_n`` falls
+
+A flop of the kit's models changes Q in the same time step as its clock, so
+in a netlist with a buffered clock tree a flop can take its neighbour's new
+value. The scripts therefore give every flop and latch output of the models
+100 ps, in a copy in the build folder. Without it, six of the eight chains
+lost bits in the shift run on the routed netlist.
+
+The chain report is the reference order, since tester patterns would be
+written against it. A swap of two flops leaves the pad-to-pad shift intact,
+so only the check at every flop finds it. Spare scan flops, whose clock is
+tied, are counted but are on no chain. Any other scan flop that is on no chain
+fails the run.
+
+``make netsim-bad`` runs each script on a broken input and fails if one of
+them passes: two adjacent flops of chain 3 swapped (``--swap 3:400``), chain 5
+cut at flop 600 (``--cut 5:600``), bit 17 of macro A2 held at 1
+(``--fault a2:17``) and an X driven into the ``irq`` pad (``--force-x
+irq``). For a netlist of an earlier stage, ``make netsim-netlist
+STAGE=route`` writes ``build/netsim/route.v`` from ``build/flow/route.odb``.
+
+Results
+~~~~~~~
+
+We ran the scripts on netlists written from two layout databases, since the
+flow had not written ``final.v`` yet. The placed database has the older RTL.
+The globally routed one has the clock tree, hold buffers and spare cells.
+Its spare tie cells and their nets share names (``spare_0_tie_0``), which is
+illegal in Verilog, so Icarus refuses the netlist with 275 errors. The run
+below used a copy with those nets renamed, and the final netlist needs the
+same fix in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - result
+     - time
+   * - ``scan-sim``
+     - placed
+     - pass. Chains of 909, 910, 910, 910, 909, 910, 910 and 910 flops
+       (7,278), 3,664 shifts
+     - 2 min 51 s
+   * - ``scan-sim``
+     - routed
+     - pass. Chains of 909, 909, 910, 909, 909, 910, 909 and 910 flops
+       (7,275), 110 spare scan flops, 3,664 shifts
+     - 2 min 39 s
+   * - ``bist-sim``
+     - placed, routed
+     - pass. ``BIST_STATUS`` 0x8000, seen done at the poll 5,934 core
+       cycles after the start
+     - 38 s
+   * - ``xsim``
+     - RTL, placed, routed
+     - pass. No unknown output in 7,858 samples of each view
+     - 3 s (RTL), 39 s (netlist)
+   * - ``--swap 3:400``
+     - routed
+     - fail as required. Chain 3 measured 909 long, flop 400 wrong in 716
+       shifts
+     - 3 min 2 s
+   * - ``--cut 5:600``
+     - routed
+     - fail as required. Chain 5 never delivers the one, 2,443 mismatches
+     - 3 min 5 s
+   * - ``--fault a2:17``
+     - routed
+     - fail as required. ``BIST_STATUS`` 0x8004 (A2)
+     - 44 s
+   * - ``--force-x irq``
+     - RTL, routed
+     - fail as required. ``irq`` unknown in 7,844 of 7,859 samples
+     - 52 s
+
+The refusal runs went four at a time, which slows each a little. The runs
+are functional only. Timing is covered by static analysis, and the
+SRAM models are the kit's behavioural ones, so the BIST run says nothing
+about the macros' timing. The shift run does not check capture, because
+that needs patterns from an ATPG tool, which the project does not have. The
+BIST run covers only a fault-free pass and one stuck bit.

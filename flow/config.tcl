@@ -59,6 +59,7 @@ set strap_offset     13.6
 set macro_stripe_width  2.0
 set macro_stripe_pitch  40.0
 set macro_stripe_offset 8.0
+set pad_strap_clearance 5.0              ;# to the other net's core straps
 
 # SCAN
 set scan_chain_count   8
@@ -71,6 +72,13 @@ set max_routing_layer  Metal5
 set repair_setup_margin 0.0
 set repair_tns_percent 100
 
+# SPARES
+# A 240 um grid keeps every cell within 170 um of a group. Groups of 16
+# cells at about 57 points come to about 2% of the instances.
+set spare_pitch    240.0
+set spare_group    {sg13g2_inv_1 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_mux2_1 2 sg13g2_sdfrbpq_1 2}
+set max_tie_fanout 8
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree as well.
 set cts_cluster_size  8
@@ -78,7 +86,17 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  100
 set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin       0.05
+# Macro clock pins arrive this far ahead of the clk registers' mean at slow
+set macro_clock_early  0.8
+set macro_clock_buffer sg13g2_buf_8
+set clock_mux_delay    0.15
 
 # ROUTING
+set route_threads    8
+set diode_cell       sg13g2_antennanp
+set antenna_margin   10
+set filler_cells     {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set droute_end_iter  64
+set eco_hold_margin  0.02
 # Adjustments as measured on this kit: Metal2 is the crowded layer.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

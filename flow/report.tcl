@@ -23,9 +23,14 @@ set block [ord::get_db_block]
 set units {}
 set cell_area 0.0
 set dbu [$block getDbUnitsPerMicron]
+set fill_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore]} continue
+  if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+    set fill_area [expr {$fill_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    continue
+  }
   set name [$inst getName]
   set path [lrange [split $name .] 0 end-1]
   if {[lindex $path 0] eq "u_core" && [llength $path] > 1} {
@@ -35,6 +40,14 @@ foreach inst [$block getInsts] {
     set unit "core glue"
   } elseif {[regexp {^(fanout|rebuffer|split|clone|wire|input|output|max_cap|max_length|load_slew)} $name]} {
     set unit "repair buffers"
+  } elseif {[regexp {^(clkbuf|clkload|clknet)} $name] || [string match *_clkbuf $name]} {
+    set unit "clock tree"
+  } elseif {[regexp {^hold} $name]} {
+    set unit "hold buffers"
+  } elseif {[regexp {^spare_} $name]} {
+    set unit "spare groups"
+  } elseif {[regexp {^(macro_diode|ANTENNA)} $name]} {
+    set unit "antenna diodes"
   } else {
     set unit "chip top and ties"
   }
@@ -48,6 +61,7 @@ foreach row [$block getRows] {
 }
 puts $report [format "standard cells %d, area %.0f um2, %.1f%% of %.0f um2 of rows" \
   [tcl::mathop::+ {*}[dict values $units]] $cell_area [expr {100.0 * $cell_area / $row_area}] $row_area]
+puts $report [format "decap and fill %.0f um2" $fill_area]
 foreach unit [lsort [dict keys $units]] {
   puts $report [format "  %-28s %7d" $unit [dict get $units $unit]]
 }

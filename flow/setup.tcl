@@ -8,6 +8,7 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 }
 set kit_ref     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build_dir   build/flow
+if {[info exists ::env(FLOW_DIR)]} { set build_dir $::env(FLOW_DIR) }
 set report_dir  $build_dir/reports
 file mkdir $report_dir
 

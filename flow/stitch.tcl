@@ -6,7 +6,7 @@
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

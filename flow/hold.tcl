@@ -1,0 +1,27 @@
+source flow/setup.tcl
+
+# One corner a session: with slow and fast loaded together, the forwarded
+# clock's latency comes from the slow corner at the fast one too, and hold
+# repair chases misses that sign-off does not see.
+set corner $::env(HOLD_CORNER)
+set previous [dict get {fast cts slow hold_fast} $corner]
+load_stage $previous $corner
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# HOLD REPAIR
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+if {$corner eq "slow"} {
+  repair_timing -setup -skip_buffering -repair_tns $repair_tns_percent
+}
+detailed_placement
+global_connect
+check_placement -verbose
+report_worst_slack -min
+report_worst_slack -max
+
+save_stage hold_$corner
