@@ -72,7 +72,8 @@
       "+test=bist",
       "+test=softreset",
       "+test=sync",
-      "+test=lowlight"
+      "+test=lowlight",
+      "+test=estimates"
     ]
   },
   "spec": "doc/plan.rst",

@@ -145,7 +145,11 @@ control.
   codeword only when the whole codeword is in the output FIFO.
 * ``out_valid`` is low while ``rst_n`` is low, during the output soft reset,
   during memory BIST, and whenever no complete codeword is waiting.
-* ``out_clk`` runs during resets and BIST.
+* ``out_clk`` runs during resets and BIST. Its phase is set at the third
+  ``clk`` rising edge after ``rst_n`` rises, once the core reset has passed
+  its synchronizer, so the one ``out_clk`` period that starts at the first
+  ``clk`` edge after ``rst_n`` rises can be three ``clk`` cycles long. Every
+  other period is two ``clk`` cycles. No byte is sent in that period.
 
 The output FIFO holds 8 codewords (256 words of 32 bits, 32 words a
 codeword). When it has fewer than 32 free words at the start of a codeword's

@@ -24,7 +24,11 @@ Every file is read with ``$readmemh``, one hexadecimal word a line.
        ``CONTROL`` (written last, sets ``RUN``), 6 ``METRIC_SET``, 7 number of
        events, 8 number of expected bytes, 9 number of frames in ``RUN.frm``,
        10 number of mode changes N (at most 4), then N pairs from word 11:
-       ``APPLY_AT``, ``NEXT_MODE``. The rest are 0
+       ``APPLY_AT``, ``NEXT_MODE``. Word 19 flags which estimate registers
+       follow (bit 0 at the end of the stream, bit 1 the first estimates):
+       ``SIGNAL``, ``BACKGROUND``, ``METRIC``, ``REC_MODE`` and ``PHASE`` at the
+       end in words 20 to 24, and as the first estimates make them valid in
+       words 25 to 29. The rest are 0
    * - ``RUN.evt``
      - one line an event: ``{gap[15:0], data[15:0]}``, where gap is the
        number of ``evt_clk`` cycles from the previous event (from the first
@@ -73,7 +77,9 @@ the values that a host takes at the next rising edge, since every change of
 
 * ``out_clk`` is two ``clk`` cycles long, runs while ``rst_n`` is low and
   during soft resets and BIST, and the output pins change only at its rising
-  edge.
+  edge. After each release of ``rst_n`` the one period that starts at the
+  first ``clk`` edge may be three cycles long. If ``rst_n`` rises in the same
+  time step as a ``clk`` edge, that period may start at either edge.
 * A codeword is 127 consecutive valid bytes with ``out_frame`` on the first
   alone. Only a chip reset, an output soft reset or BIST may cut one.
 * ``out_valid``, ``lock``, ``irq`` and ``spi_miso`` are low 1 ns after
@@ -82,8 +88,11 @@ the values that a host takes at the next rising edge, since every change of
   and 20 ns after ``spi_cs_n`` rises.
 * ``STATUS`` shows no event FIFO overflow at the end.
 
-The workload, ``modestep``, ``lowlight``, ``late_clk`` and ``spi`` runs
-compare every byte with ``RUN.exp``. The runs with resets compare each
+The workload, ``modestep``, ``lowlight``, ``late_clk``, ``spi`` and
+``estimates`` runs compare every byte with ``RUN.exp``, and at the end read
+the five estimate registers, which must equal the model's. The generator
+checks that those values do not change if ``RUN`` clears 40 cycles earlier or
+later. The runs with resets compare each
 received codeword with ``RUN.frm``: it must equal a frame later than the
 previous codeword's, and the next one unless a reset, BIST or lock gain came
 between them. Where a step decides which frame comes next, the bench checks
@@ -138,7 +147,9 @@ Runs
        the first ``clk`` edge is served. Exact bytes
      - as generated
    * - ``test=spi``
-     - every reset value, unused addresses, write and read back of every
+     - test mode first (see below): zeros shifted into the chains, then
+       ``out_data`` 0, and ``ID`` read over SPI clocked by ``clk``. Then
+       every reset value, unused addresses, write and read back of every
        field with the first data bit set, writes to read-only and unused
        addresses, frames cut after 0 to 23 clocks, frames with extra clocks,
        an armed mode held while no slot closes, ``irq`` within 9 core cycles
@@ -175,6 +186,28 @@ Runs
      - order 8 at 40 ns, low signal and background, dead-time reports,
        phase correction. Exact bytes, estimates valid at the end
      - as generated
+   * - ``test=estimates``
+     - order 4 at 80 ns, ``HIST_WINDOW`` 1, ``ITER_MAX`` 2, ``SYNC`` 0x010E.
+       Events come without detector dead time, several to a pulse. The first
+       estimates are read as soon as ``STATUS`` shows them valid. The first
+       two codewords are decoded near the decoding threshold (17 and 13 bit
+       errors against the transmitted data), the second after a decoder
+       reset made while the decoder is idle. The third frame is filled under
+       5.5 background photons a slot, which saturates the hit threshold, so
+       its marker is missed and lock drops. Exact bytes, ``lock`` low and
+       ``IRQ_STATUS`` lock gained and lost at the end
+     - as generated
+
+In test mode every clock is ``clk`` and every asynchronous reset comes
+from ``rst_n``, so ``spi_cs_n`` clears nothing and the SPI frame logic counts
+``clk`` edges from the release of ``rst_n``. The ``spi`` run therefore holds
+``rst_n`` high with ``scan_en`` high for 1,100 cycles while ``evt_data[7:0]``
+is 0, which flushes chains of up to 910 flops, and checks that ``out_data``
+is 0 for 16 cycles. On the RTL the chain ends are tied low, and on the final
+netlist the check assumes chains that do not invert. It then reads ``ID`` in
+one frame that starts at the first ``clk`` rising edge after ``rst_n`` rises,
+with ``spi_mosi`` set at falling edges. The bench checks on pins are off
+during test mode.
 
 The workload is not a high-background case. With one
 event a cycle and a 10 ns detector dead time, a background that fills every

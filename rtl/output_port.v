@@ -2,7 +2,7 @@
 module output_port (
   input             clk,
   input             rst_n,
-  input             reset_release,      // cycle before rst_n rises
+  input             reset_release,      // first cycle after the core reset ends
   input             test_mode,
   input             decoder_rst,
   input             output_rst,
@@ -27,10 +27,10 @@ module output_port (
 
   // DIVIDED CLOCK
   // The divider has no reset, so out_clk keeps running while rst_n is low.
-  // It is set to a known phase at the edge that releases rst_n, which is
-  // where a 4-state simulation first gets a defined value for it. That
-  // edge comes right after the reset pin rises, so a stretched out_clk
-  // cycle can only start inside the reset.
+  // It is set to a known phase one edge after the core reset ends, which is
+  // where a 4-state simulation first gets a defined value for it. A
+  // stretched out_clk cycle can therefore only start in the first cycle
+  // after the reset, when no codeword can be waiting.
   // Every clk-side signal that the output registers sample changes only at
   // the clk edge where out_clk falls, so each capture has one clk period of
   // setup and the clk edge that coincides with the capture edge launches

@@ -25,7 +25,9 @@ module spi_slave (
   wire frame_active;
   wire frame_rst_n;
 
-  assign frame_set_n = ~(spi_cs_n & rst_n);
+  // In test mode rst_n clears the frame logic directly, and the set is held
+  // off so that spi_cs_n from the tester reaches no asynchronous pin.
+  assign frame_set_n = ~(spi_cs_n & rst_n & ~test_mode);
 
   sg13g2_sdfbbp_1 u_frames_enabled (
     .CLK     (spi_sclk),

@@ -116,6 +116,7 @@ module ppmrx_tb;
   realtime clk_first_edge = -1.0;
   realtime evt_first_edge = -1.0;
   longint clk_cycles = 0;
+  realtime clk_edge_time = -1.0;
 
   always begin
     if (!clk_enable)
@@ -133,6 +134,7 @@ module ppmrx_tb;
 
   always @(posedge clk) begin
     clk_cycles++;
+    clk_edge_time = $realtime;
     if (clk_first_edge < 0.0)
       clk_first_edge = $realtime;
   end
@@ -263,6 +265,7 @@ module ppmrx_tb;
   longint stream_total = 0;
   longint stream_elapsed = 0;
   bit junk_enable = 1'b1;
+  bit scan_zero = 1'b0;             // scan_in[7:0] held low
   bit stream_stopped = 1'b0;
   realtime first_event_time = -1.0;
   realtime last_event_time = -1.0;
@@ -295,7 +298,7 @@ module ppmrx_tb;
       end
     end else if (junk_enable) begin
       evt_valid <= 1'($urandom);
-      evt_data <= 16'($urandom);
+      evt_data <= 16'($urandom) & (scan_zero ? 16'hFF00 : 16'hFFFF);
     end else begin
       evt_valid <= 1'b0;
       evt_data <= 16'($urandom);
@@ -570,13 +573,26 @@ module ppmrx_tb;
   bit out_period_known = 1'b0;
   int out_rises_in_reset = 0;
   longint clk_at_reset = 0;
+  longint first_clk_after_release = -1;
+  bit release_on_edge = 1'b0;         // rst_n rose with a clk edge
+  longint out_period;
+
+  // The divider takes its phase at the third clk edge after rst_n rises, so
+  // the one period that starts at the first of those edges may last three
+  // cycles. If rst_n rose together with a clk edge, either edge may count as
+  // the first.
+  function automatic bit stretch_allowed(input longint start_clk, input longint cycles);
+    return cycles == 3 && (start_clk == first_clk_after_release
+                           || (release_on_edge && start_clk == first_clk_after_release - 1));
+  endfunction
 
   always @(posedge out_clk) begin
     out_rise_time = $realtime;
     if (!rst_n)
       out_rises_in_reset++;
-    if (checks_on && out_period_known && clk_cycles - out_rise_clk != 2)
-      fail($sformatf("out_clk period of %0d clk cycles", clk_cycles - out_rise_clk));
+    out_period = clk_cycles - out_rise_clk;
+    if (checks_on && out_period_known && out_period != 2 && !stretch_allowed(out_rise_clk, out_period))
+      fail($sformatf("out_clk period of %0d clk cycles", out_period));
     out_rise_clk = clk_cycles;
     out_period_known = rst_n;
   end
@@ -605,6 +621,11 @@ module ppmrx_tb;
     rst_rise_time = $realtime;
     if (checks_on && clk_cycles - clk_at_reset >= 6 && out_rises_in_reset == 0)
       fail("out_clk stopped while rst_n was low");
+
+    // count the edges after every process of this time step has run
+    #(0.001);
+    first_clk_after_release = clk_cycles + 1;
+    release_on_edge = clk_edge_time == rst_rise_time;
   end
 
   always @(posedge out_valid or posedge lock or posedge irq)
@@ -851,6 +872,20 @@ module ppmrx_tb;
       fail({"STATUS reports an event FIFO overflow ", what});
   endtask
 
+  // SIGNAL, BACKGROUND, METRIC, REC_MODE and PHASE against the case file,
+  // from cfg word first on. Word 19 flags the final (bit 0) and the first
+  // (bit 1) estimates.
+  task automatic check_estimates(input int first, input string what);
+    logic [6:0] address [0:4] = '{SIGNAL, BACKGROUND, METRIC, REC_MODE, PHASE};
+    foreach (address[i])
+      reg_expect(address[i], 16'(cfg[first + i]), 16'hFFFF, what);
+  endtask
+
+  task automatic check_final_estimates();
+    if (cfg[19][0])
+      check_estimates(20, "estimates at the end of the stream");
+  endtask
+
   // Waits until the decoder holds no buffer, then for a quiet interval.
   task automatic drain();
     logic [15:0] value;
@@ -983,6 +1018,7 @@ module ppmrx_tb;
     reg_read(DROPPED, value);
     if (value != 0)
       note($sformatf("DROPPED reads %0d", value));
+    check_final_estimates();
   endtask
 
   task automatic run_exact();
@@ -1012,17 +1048,47 @@ module ppmrx_tb;
   endtask
 
   task automatic run_lowlight();
-    logic [15:0] value;
     run_exact();
     reg_expect(STATUS, 16'h0002, 16'h0002, "estimates valid");
-    reg_read(SIGNAL, value);
-    note($sformatf("SIGNAL 0x%04h", value));
-    reg_read(BACKGROUND, value);
-    note($sformatf("BACKGROUND 0x%04h", value));
-    reg_read(PHASE, value);
-    note($sformatf("PHASE %0d", $signed(value)));
-    reg_read(METRIC, value);
-    note($sformatf("METRIC 0x%04h", value));
+  endtask
+
+  // Order 4 at 80 ns slots. The first estimates are read as soon as they
+  // are valid, a decoder reset is made while the decoder is idle, and the
+  // codewords, decoded in two iterations near the decoding threshold, must
+  // equal the model's bit for bit. The last frame is filled under a high
+  // background whose estimates saturate the hit threshold, so its marker is
+  // missed and lock drops with MISS_LIMIT 1.
+  task automatic run_estimates();
+    logic [15:0] value;
+    realtime deadline;
+    power_up();
+    configure(1'b1, 16'h0000);
+
+    // first estimates
+    wait (first_event_time >= 0.0);
+    deadline = first_event_time + 2.0 * window_ns(cfg[0]) + 100000.0;
+    forever begin
+      reg_read(STATUS, value);
+      if (value[1])
+        break;
+      if ($realtime > deadline)
+        fatal("estimates not valid two windows after the first event");
+    end
+    if (cfg[19][1])
+      check_estimates(25, "first estimates");
+
+    // decoder reset between codewords
+    wait_codewords(1, "before the decoder reset");
+    reg_expect(STATUS, 16'h0000, 16'h0304, "decoder idle before its reset");
+    reg_write(SOFT_RESET, {13'h0000, RESET_DECODER});
+    #(cycles_ns(40.0));
+    reg_expect(ITERATIONS, 16'(cfg[1]), 16'hFFFF, "iterations of the last hand-over");
+    drain();
+    end_checks_exact();
+    if (lock !== 1'b0)
+      fail("lock still high after a missed marker with MISS_LIMIT 1");
+    reg_expect(STATUS, 16'h0002, 16'h0003, "unlocked with the estimates kept");
+    reg_expect(IRQ_STATUS, 16'h0003, 16'h0003, "lock gained and lost");
   endtask
 
   task automatic run_late_clk();
@@ -1057,12 +1123,69 @@ module ppmrx_tb;
     reg_expect(address, value & mask, 16'hFFFF, "write and read back");
   endtask
 
+  // TEST MODE
+  // With test_mode high every clock is clk and every asynchronous reset is
+  // rst_n, so the SPI frame logic counts clk edges from the release of
+  // rst_n and spi_cs_n clears nothing. A read frame therefore starts at the
+  // first clk edge after rst_n rises, with spi_mosi set at falling edges.
+  task automatic test_mode_read(input logic [6:0] address, output logic [15:0] value);
+    logic [7:0] command;
+    command = {1'b1, address};
+    spi_cs_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int k = 1; k <= 32; k++) begin
+      if (k >= 17)
+        value[32 - k] = spi_miso;
+      spi_mosi = (k <= 8) ? command[8 - k] : 1'b0;
+      @(negedge clk);
+    end
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+    cs_rise_time = $realtime;
+    #(100.0);
+  endtask
+
+  // Shifts zeros into every scan chain and reads ID over SPI clocked by
+  // clk. Starts and ends with rst_n low and the clocks running.
+  task automatic test_mode_checks();
+    logic [15:0] value;
+    checks_on = 1'b0;
+    spi_mosi = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_zero = 1'b1;
+    #(100.0);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (1100)
+      @(negedge clk);
+    for (int k = 0; k < 16; k++) begin
+      if (out_data !== 8'h00) begin
+        fail($sformatf("out_data 0x%02h in test mode after zeros were shifted into every chain", out_data));
+        break;
+      end
+      @(negedge clk);
+    end
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_zero = 1'b0;
+    #(100.0);
+    test_mode_read(ID, value);
+    if (value != 16'h5052)
+      fail($sformatf("ID reads 0x%04h over SPI clocked by clk in test mode", value));
+    test_mode = 1'b0;
+    #(100.0);
+    checks_on = 1'b1;
+  endtask
+
   task automatic run_spi();
     logic [15:0] value;
     realtime start;
     logic [6:0] read_only [0:13];
     int short_frames [0:8] = '{0, 1, 7, 8, 9, 15, 16, 17, 23};
     start_clocks();
+    test_mode_checks();
     #(100.0);
     release_reset();
     first_access_read(ID, value);
@@ -1713,6 +1836,7 @@ module ppmrx_tb;
       "bist":      run_bist();
       "softreset": run_softreset();
       "sync":      run_sync();
+      "estimates": run_estimates();
       default:     fatal({"unknown test ", test_name});
     endcase
 

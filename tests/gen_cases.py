@@ -78,33 +78,107 @@ def decoder_cases(summary):
 # signal in photons a pulse, background in photons per 80 units
 RUNS = [
     dict(name="workload", seed=11, order=32, width=80, frames=5, start_share=0.9,
-         signal=6.0, background=0.04, fill=True, dead_time=0),
+         signal=6.0, background=0.04, fill=True, dead_time=0, end_registers=True),
     dict(name="modestep", seed=12, order=32, width=80, start_share=0.6,
          signal=6.0, background=0.04, steps=((1, 16), (3, 4)), after=3,
-         dead_time=120, report_rate=1.0 / 20000),
+         dead_time=120, report_rate=1.0 / 20000, end_registers=True),
     dict(name="lowlight", seed=15, order=8, width=160, frames=5, start_share=0.6,
          signal=2.0, background=0.02, phase=(0.25, 0.25, 0.25, 0.45, 0.45),
-         dead_time=200, report_rate=1.0 / 8000),
+         dead_time=200, report_rate=1.0 / 8000, end_registers=True),
     dict(name="resets", seed=14, order=16, width=80, frames=12, timing=True),
     dict(name="reset_min", seed=13, order=16, width=80, frames=7, timing=True),
-    dict(name="late_clk", seed=16, order=4, width=80, frames=12, timing=True),
-    dict(name="spi", seed=17, order=4, width=80, frames=4, timing=True),
+    dict(name="late_clk", seed=16, order=4, width=80, frames=12, timing=True, end_registers=True),
+    dict(name="spi", seed=17, order=4, width=80, frames=4, timing=True, end_registers=True),
     dict(name="output", seed=18, order=4, width=80, frames=12, timing=True),
     dict(name="bist", seed=19, order=16, width=80, frames=10, timing=True),
     dict(name="softreset", seed=20, order=16, width=80, frames=10, timing=True),
     dict(name="sync", seed=21, order=16, width=80, frames=10, timing=True),
+    dict(name="estimates", seed=22, order=4, width=320, frames=5, stream="burst", start_slot=20,
+         end_slot=16800, profile=((0, 1.6, 0.1), (12510, 4.5, 5.5)), phase=0.3, iter_max=2,
+         hist_window=1, sync=0x010E, bit_errors=True, first_estimates=True, end_registers=True,
+         lock_lost=True),
 ]
 RUN_DEFAULTS = dict(signal=6.0, background=0.04, phase=0.5, fill=False, dead_time=40,
                     report_rate=0.0, start_share=None, iter_max=6, sync=0x020C,
-                    hist_window=0, control=1, metric_set=0x0014, steps=(), timing=False)
+                    hist_window=0, control=1, metric_set=0x0014, steps=(), timing=False,
+                    stream="channel", bit_errors=False, first_estimates=False,
+                    end_registers=False, lock_lost=False)
 TAIL_CYCLES = 100
+TAIL_SPREAD = 40                # the bench stops RUN within this many cycles of the model's tail
+FIRST_READ_UNITS = 200000       # 50 us for the bench to read the first estimates
 
 
 def stream_for(spec, modes):
+    if spec["stream"] == "burst":
+        return burst_stream(spec["seed"], modes, spec["start_slot"], spec["end_slot"],
+                            spec["profile"], spec["phase"])
     return channel.make_stream(spec["seed"], modes, spec["signal"], spec["background"],
                                phase=spec["phase"], report_rate=spec["report_rate"],
                                report_length=spec["dead_time"],
                                start_share=spec["start_share"], fill=spec["fill"])
+
+
+# Photons without detector dead time, so that a pulse can bring several
+# events. Each event takes the first free evt_clk cycle after its time plus
+# the latency, and an event that would wait past the allowed delay spread
+# is lost, as in a front end whose queue is full. profile holds (first
+# slot, photons a pulse, background photons a slot) from the stream start.
+def burst_stream(seed, modes, start_slot, end_slot, profile, phase, latency=200, spread=900):
+    layout = random.Random("%s-layout" % seed)
+    stream = channel.Stream()
+    time = 0
+    for index, (order, width) in enumerate(modes):
+        data = channel.random_bytes(random.Random("%s-data-%d" % (seed, index)))
+        frame = channel.TxFrame(index, order, width, time, data)
+        stream.frames.append(frame)
+        time = frame.end
+    width = modes[0][1]
+    start = start_slot * width
+    end = end_slot * width
+
+    def level(at):
+        chosen = profile[0][1:]
+        for first, signal, background in profile:
+            if at >= start + first * width:
+                chosen = (signal, background)
+        return chosen
+
+    photons = []
+    for frame in stream.frames:
+        rng = random.Random("%s-signal-%d" % (seed, frame.index))
+        for n, pulse in enumerate(frame.pulses):
+            slot_start = frame.start + (n * frame.order + pulse) * frame.width
+            signal = level(slot_start)[0]
+            for _ in range(channel.poisson(rng, signal)):
+                at = slot_start + phase * frame.width - 2.0 + 4.0 * rng.random()
+                if start <= at < end:
+                    photons.append(at)
+    rng = random.Random("%s-background" % seed)
+    at = start
+    while at < end:
+        at += rng.expovariate(level(at)[1] / width)
+        if at < end:
+            photons.append(at)
+    photons.sort()
+    stream.photons = len(photons)
+
+    kept = []
+    for at in photons:
+        cycle = int((at + latency) // model.CYCLE_UNITS) + 1
+        if kept and cycle <= kept[-1][0]:
+            cycle = kept[-1][0] + 1
+        if cycle * model.CYCLE_UNITS - at > latency + spread:
+            stream.lost += 1
+            continue
+        kept.append((cycle, at))
+    offset = layout.randrange(1 << 15)
+    base = kept[0][0]
+    stream.events = [(cycle - base + 40, (int(at) + offset) & model.STAMP_MASK) for cycle, at in kept]
+    stream.times = [int(at) for _, at in kept]
+    stream.first_time = stream.times[0]
+    stream.start = start
+    stream.end = end
+    return stream
 
 
 def config_for(spec, changes):
@@ -125,12 +199,34 @@ def receive(spec, stream, changes, start_event=0):
     return die
 
 
-def check_frames(name, die, stream):
+# SIGNAL, BACKGROUND, METRIC, REC_MODE and PHASE as the die shows them
+def estimate_registers(die):
+    scale, hit, erase = die.scale_hit_erase()
+    metric = (erase << 8) | (hit << 4) | scale
+    phase = die.phase & 0xFFFF
+    estimates = die.estimates
+    if estimates is None:
+        return [0, 0, metric, 0x0C50, phase]
+    return [min(estimates.sp, 0xFFFF), min(estimates.bg, 0xFFFF), metric,
+            model.mode_word(estimates.rec_order, estimates.rec_width), phase]
+
+
+def first_estimate_registers(die):
+    estimates = die.estimate_log[0][1]
+    corrections = [value for _, value, _ in die.correction_log]
+    scale, hit, erase = die.scale_hit_erase() if die.config.override else (
+        estimates.scale, estimates.hit, estimates.erase)
+    return [min(estimates.sp, 0xFFFF), min(estimates.bg, 0xFFFF),
+            (erase << 8) | (hit << 4) | scale,
+            model.mode_word(estimates.rec_order, estimates.rec_width), corrections[0] & 0xFFFF]
+
+
+def check_frames(name, die, stream, bit_errors=False):
     for handover in die.handovers:
         frame = stream.frames[handover.tx]
         if handover.order != frame.order or handover.width != frame.width:
             raise SystemExit("%s: frame %d received in the wrong mode" % (name, handover.tx))
-        if handover.data != frame.data:
+        if handover.data != frame.data and not bit_errors:
             errors = sum(bin(a ^ b).count("1") for a, b in zip(handover.data, frame.data))
             raise SystemExit("%s: frame %d (receiver frame %d) has %d bit errors"
                              % (name, handover.tx, handover.frame, errors))
@@ -162,12 +258,31 @@ def run_case(spec, summary):
         modes = [(order, width)] * spec["frames"]
     stream = stream_for(spec, modes)
     die = receive(spec, stream, changes)
-    check_frames(name, die, stream)
+    check_frames(name, die, stream, spec["bit_errors"])
     if spec["steps"] and die.handovers[0].tx != lock_frame:
         raise SystemExit("%s: lock moved to frame %d" % (name, die.handovers[0].tx))
     received = [h.tx for h in die.handovers]
-    if received != list(range(received[0], len(stream.frames))):
-        raise SystemExit("%s: frames %s received of %d" % (name, received, len(stream.frames)))
+    complete = sum(1 for frame in stream.frames if frame.end <= stream.end)
+    if received != list(range(received[0], complete)):
+        raise SystemExit("%s: frames %s received of %d" % (name, received, complete))
+    changes_of_lock = [event for event, _, _ in die.lock_log]
+    if changes_of_lock != (["gained", "lost"] if spec["lock_lost"] else ["gained"]):
+        raise SystemExit("%s: lock %s" % (name, changes_of_lock))
+
+    # estimate registers at the end, which must not depend on when RUN clears
+    registers = []
+    if spec["end_registers"]:
+        registers = estimate_registers(die)
+        for tail in (TAIL_CYCLES - TAIL_SPREAD, TAIL_CYCLES + TAIL_SPREAD):
+            if estimate_registers(model.run_die(config_for(spec, changes), stream.events, tail)) != registers:
+                raise SystemExit("%s: estimate registers change within %d cycles of the stream end"
+                                 % (name, TAIL_SPREAD))
+    first = []
+    if spec["first_estimates"]:
+        first = first_estimate_registers(die)
+        gap = die.estimate_log[1][0] - die.estimate_log[0][0] if len(die.estimate_log) > 1 else None
+        if gap is not None and gap * width < FIRST_READ_UNITS:
+            raise SystemExit("%s: the second estimates follow the first after %d slots" % (name, gap))
 
     # restarts stand in for an intake reset at other points of the stream
     restarts = []
@@ -186,6 +301,10 @@ def run_case(spec, summary):
              len(stream.events), len(expected), len(frames), len(changes)]
     for apply_at, mode in changes:
         words += [apply_at, mode]
+    words += [0] * (19 - len(words))
+    words += [(1 if registers else 0) | (2 if first else 0)]
+    words += registers or [0] * 5
+    words += first or [0] * 5
     words += [0] * (32 - len(words))
     write_hex(base + ".cfg", words, 4)
     lines = []

@@ -209,20 +209,26 @@ module tb_output_port;
   end
 
   // out_clk runs in every reset, and its period is two clk cycles from the
-  // second rise after the reset pin rose
+  // third rise after the reset pin rose
   integer rises_in_reset = 0;
+  integer rises_after_reset = 0;
   integer clk_count = 0;
   integer last_rise_clk = -1;
   reg     period_known = 1'b0;
   always @(posedge clk) clk_count = clk_count + 1;
-  always @(negedge rst_pad_n) period_known = 1'b0;
+  always @(negedge rst_pad_n) begin
+    period_known = 1'b0;
+    rises_after_reset = 0;
+  end
   always @(posedge out_clk) begin
     if (!rst_pad_n)
       rises_in_reset = rises_in_reset + 1;
     if (period_known && clk_count - last_rise_clk != 2)
       fail("out_clk period not two clk cycles");
     last_rise_clk = clk_count;
-    period_known = rst_pad_n;
+    if (rst_pad_n)
+      rises_after_reset = rises_after_reset + 1;
+    period_known = rises_after_reset >= 2;
   end
 
   task wait_sent(input integer n, input integer limit);
