@@ -16,7 +16,7 @@ SIGNOFF_OUT := build/signoff/ci
 RTL_FILES   := $(shell python3 flow/rtl_files.py 2>/dev/null)
 SDC_FILES   := $(wildcard constraints/*.sdc)
 
-.PHONY: cases unit all synth floorplan pads macros scan pdn place spares cts hold route eco final report image check check-floorplan check-bad signoff-front signoff-early ci clean FORCE
+.PHONY: signoff views gds cases unit all synth floorplan pads macros scan pdn place spares cts hold route eco final report image check check-floorplan check-bad signoff-front signoff-early ci clean FORCE
 all: place
 
 # STAMPS
@@ -39,7 +39,7 @@ $(eval $(call stamp,pdn,flow/pdn.tcl flow/setup.tcl,POWER))
 $(eval $(call stamp,place,flow/place.tcl flow/stitch.tcl flow/setup.tcl $(SDC_FILES),PLACEMENT))
 $(eval $(call stamp,spares,flow/spares.tcl flow/setup.tcl,SPARES))
 $(eval $(call stamp,cts,flow/cts.tcl flow/setup.tcl,CLOCK TREE))
-$(eval $(call stamp,hold,flow/hold.tcl flow/setup.tcl,CLOCK TREE))
+$(eval $(call stamp,hold,flow/hold.tcl flow/setup.tcl constraints/shift.sdc,CLOCK TREE))
 $(eval $(call stamp,route,flow/route.tcl flow/setup.tcl,ROUTING))
 $(eval $(call stamp,eco,flow/eco.tcl flow/setup.tcl,ROUTING))
 
@@ -90,12 +90,18 @@ $(FLOW)/cts.odb: $(FLOW)/spares.odb $(FLOW)/stamps/cts.sum
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
 $(FLOW)/hold_fast.odb: $(FLOW)/cts.odb $(FLOW)/stamps/hold.sum
-	$(call run,hold_fast,env HOLD_CORNER=fast $(OPENROAD) flow/hold.tcl)
+	$(call run,hold_fast,env HOLD_STAGE=fast $(OPENROAD) flow/hold.tcl)
 
 $(FLOW)/hold_slow.odb: $(FLOW)/hold_fast.odb $(FLOW)/stamps/hold.sum
-	$(call run,hold_slow,env HOLD_CORNER=slow $(OPENROAD) flow/hold.tcl)
+	$(call run,hold_slow,env HOLD_STAGE=slow $(OPENROAD) flow/hold.tcl)
 
-$(FLOW)/route.odb: $(FLOW)/hold_slow.odb $(FLOW)/stamps/route.sum
+$(FLOW)/hold_shift_slow.odb: $(FLOW)/hold_slow.odb $(FLOW)/stamps/hold.sum
+	$(call run,hold_shift_slow,env HOLD_STAGE=shift_slow $(OPENROAD) flow/hold.tcl)
+
+$(FLOW)/hold_shift_fast.odb: $(FLOW)/hold_shift_slow.odb $(FLOW)/stamps/hold.sum
+	$(call run,hold_shift_fast,env HOLD_STAGE=shift_fast $(OPENROAD) flow/hold.tcl)
+
+$(FLOW)/route.odb: $(FLOW)/hold_shift_fast.odb $(FLOW)/stamps/route.sum
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
 $(FLOW)/eco.odb: $(FLOW)/route.odb $(FLOW)/stamps/eco.sum
@@ -121,7 +127,7 @@ pdn:       $(FLOW)/pdn.odb
 place:     $(FLOW)/place.odb
 spares:    $(FLOW)/spares.odb
 cts:       $(FLOW)/cts.odb
-hold:      $(FLOW)/hold_slow.odb
+hold:      $(FLOW)/hold_shift_fast.odb
 route:     $(FLOW)/route.odb
 eco:       $(FLOW)/eco.odb
 final:     $(FLOW)/final.odb
@@ -155,10 +161,19 @@ check-bad: $(FLOW)/place.odb
 
 # SIGN-OFF
 signoff-front:
-	signoff run signoff/ppmrx_chip.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)
+	signoff run signoff/ppmrx_chip.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)
 
 signoff-early: $(FLOW)/place.odb
 	signoff run signoff/ppmrx_chip.toml --early $(FLOW)/place.odb
+
+# Whole sign-off on the final database and GDS, then the project's own
+# netlist simulations and physical checks, each with its refusal of a bad
+# input. Every part runs even when an earlier one fails.
+signoff: $(FLOW)/final.odb $(FLOW)/final.gds views
+	@status=0; \
+	signoff run signoff/ppmrx_chip.toml -D flow=$(FLOW) || status=1; \
+	$(MAKE) -k netsim netsim-bad check-physical check-physical-bad || status=1; \
+	exit $$status
 
 # NETLIST SIMULATIONS
 # Scan shift, memory BIST and the four-state output check on a gate-level
@@ -207,6 +222,57 @@ bist-sim-bad:
 xsim-bad:
 	@if python3 tests/netlist/xsim.py $(NETLIST) --force-x irq --build build/netsim/bad_x; then \
 	  echo "xsim passed an unknown irq"; exit 1; fi
+
+# PHYSICAL TARGETS
+# Targets of the specification that sign-off does not measure, on the final
+# database and GDS. Each -bad target breaks a copy and must see its check
+# refuse it.
+PHYSICAL    := $(FLOW)/physical
+POWER_TABLE ?= build/signoff/ppmrx_chip/power/instances.tsv
+export POWER_TABLE
+
+.PHONY: check-physical check-physical-bad check-util check-spares check-decap check-tm2 check-ir \
+        check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-ir-bad
+
+check-physical: check-util check-spares check-decap check-tm2 check-ir
+check-physical-bad: check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-ir-bad
+
+check-util check-spares check-decap check-ir: check-%: $(FLOW)/final.odb
+	$(call run,check_$*,$(OPENROAD) tests/physical/check_$*.tcl)
+	@grep -h "^PASS" $(FLOW)/logs/check_$*.log
+
+check-tm2: $(FLOW)/final.gds
+	$(call run,check_tm2,python3 tests/physical/check_tm2.py $<)
+	@grep -h -A10 "^PASS" $(FLOW)/logs/check_tm2.log
+
+check-util-bad check-spares-bad check-decap-bad: check-%-bad: $(FLOW)/final.odb
+	@mkdir -p $(PHYSICAL) $(FLOW)/logs
+	@BAD_DB=$(PHYSICAL)/bad_$*.odb $(OPENROAD) tests/physical/bad_$*.tcl > $(FLOW)/logs/bad_$*.log 2>&1
+	@if CHECK_DB=$(PHYSICAL)/bad_$*.odb $(OPENROAD) tests/physical/check_$*.tcl > $(FLOW)/logs/check_bad_$*.log 2>&1; then \
+	  echo "check_$* passed a bad input"; exit 1; fi
+	@grep -h "^FAIL" $(FLOW)/logs/check_bad_$*.log
+
+check-tm2-bad: $(FLOW)/final.gds
+	@mkdir -p $(PHYSICAL) $(FLOW)/logs
+	@python3 tests/physical/bad_tm2.py $< $(PHYSICAL)/bad_tm2.gds > $(FLOW)/logs/bad_tm2.log 2>&1
+	@if python3 tests/physical/check_tm2.py $(PHYSICAL)/bad_tm2.gds > $(FLOW)/logs/check_bad_tm2.log 2>&1; then \
+	  echo "check_tm2 passed a bad input"; exit 1; fi
+	@grep -h -A10 "^FAIL" $(FLOW)/logs/check_bad_tm2.log
+
+# Without the workload's power table the bad grid is judged at the stand-in
+# power, given as the table, so that only its drop can fail it.
+check-ir-bad: $(FLOW)/final.odb
+	@mkdir -p $(PHYSICAL) $(FLOW)/logs
+	@BAD_DB=$(PHYSICAL)/bad_ir.odb $(OPENROAD) tests/physical/bad_ir.tcl > $(FLOW)/logs/bad_ir.log 2>&1
+	@table=$(POWER_TABLE); \
+	if [ ! -f $$table ]; then \
+	  table=$(PHYSICAL)/bad_ir/uniform_instances.tsv; \
+	  POWER_OUT=$$table $(OPENROAD) tests/physical/uniform_power.tcl > $(FLOW)/logs/uniform_power.log 2>&1; \
+	fi; \
+	if CHECK_DB=$(PHYSICAL)/bad_ir.odb CHECK_OUT=$(PHYSICAL)/bad_ir POWER_TABLE=$$table \
+	  $(OPENROAD) tests/physical/check_ir.tcl > $(FLOW)/logs/check_bad_ir.log 2>&1; then \
+	  echo "check_ir passed a bad input"; exit 1; fi
+	@grep -h "^FAIL" $(FLOW)/logs/check_bad_ir.log
 
 # TEST CASES
 # Generated by the reference model and committed with it.

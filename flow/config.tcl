@@ -94,7 +94,7 @@ set clock_mux_delay    0.15
 # ROUTING
 set route_threads    8
 set diode_cell       sg13g2_antennanp
-set antenna_margin   10
+set antenna_margin   30
 set filler_cells     {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set droute_end_iter  64
 set eco_hold_margin  0.02

@@ -137,7 +137,7 @@ repair_design
 repair_timing -setup -skip_buffering -repair_tns $repair_tns_percent
 step_done "setup repair"
 detailed_placement
-global_connect
+connect_supplies
 check_placement -verbose
 report_clock_skew
 report_worst_slack -max

@@ -1,4 +1,7 @@
 source flow/setup.tcl
+# Hold at both corners in one session. The forwarded clock then takes the
+# slow latency at the fast corner, which only makes the out_* hold checks
+# pessimistic, where 0.7 ns of slack stood on the first routed database.
 load_stage route {slow fast}
 set_thread_count $route_threads
 set_dont_use $dont_use_cells
@@ -11,11 +14,9 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The routed wires, extracted with the platform's rules
+# Global-route estimates: extraction here would drop the router's patches
+# from the database that is saved.
 estimate_parasitics -global_routing
-if {[catch {extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules}]} {
-  utl::warn FLW 70 "no extraction rules, global-route parasitics only"
-}
 
 # REPAIR
 # Changes stay local: unchanged cells are locked around legalisation, and
@@ -30,7 +31,6 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_buffering -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 foreach inst $locked {
@@ -38,7 +38,7 @@ foreach inst $locked {
 }
 global_route -end_incremental
 filler_placement $filler_cells
-global_connect
+connect_supplies
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 report_worst_slack -max
 report_worst_slack -min

@@ -11,6 +11,8 @@ foreach net [$block getNets] {
   }
 }
 
+connect_supplies
+
 # HAND-OFF DATABASE
 # Database and DEF are written ahead of any extraction, which drops the
 # router's patches.

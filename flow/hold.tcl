@@ -2,9 +2,18 @@ source flow/setup.tcl
 
 # One corner a session: with slow and fast loaded together, the forwarded
 # clock's latency comes from the slow corner at the fast one too, and hold
-# repair chases misses that sign-off does not see.
-set corner $::env(HOLD_CORNER)
-set previous [dict get {fast cts slow hold_fast} $corner]
+# repair chases misses that sign-off does not see. The flow's SDC leaves
+# test clocking out, so scan shift gets sessions of its own: the tester
+# drives the chain inputs against clk at the pads, which arrive well ahead
+# of clk through its tree.
+set stage $::env(HOLD_STAGE)
+lassign [dict get {
+  fast       {cts             fast constraints/flow.sdc}
+  slow       {hold_fast       slow constraints/flow.sdc}
+  shift_slow {hold_slow       slow constraints/shift.sdc}
+  shift_fast {hold_shift_slow fast constraints/shift.sdc}
+} $stage] previous corner sdc
+set flow_sdc $sdc
 load_stage $previous $corner
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -15,13 +24,13 @@ estimate_parasitics -placement
 
 # HOLD REPAIR
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
-if {$corner eq "slow"} {
+if {$stage eq "slow"} {
   repair_timing -setup -skip_buffering -repair_tns $repair_tns_percent
 }
 detailed_placement
-global_connect
+connect_supplies
 check_placement -verbose
 report_worst_slack -min
 report_worst_slack -max
 
-save_stage hold_$corner
+save_stage hold_$stage

@@ -2,16 +2,7 @@ source flow/setup.tcl
 load_stage scan {slow}
 
 # SUPPLY CONNECTIONS
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-add_global_connection -net VDD -pin_pattern {^vdd$}
-add_global_connection -net VSS -pin_pattern {^vss$}
-add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
-add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
@@ -41,18 +32,24 @@ add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
 pdngen
 
 # SUPPLY PAD STRAPS
-# The ring meets the pad ring's rails in the east and west pad cells only,
-# so each of the ten core supply pads gets a strap of its own from its
-# inner pin to its ring: TopMetal1 on the north and south edges, TopMetal2
-# on the east and west edges. The strap is split around the other net's
-# core straps, and joined to the ring by an array of TopVia2 cuts.
+# The ring meets the pad ring's rails in the east and west pad cells only
+# (pdngen's -connect_to_pads), so each of the ten core supply pads gets a
+# strap of its own from its ring to its rail in the pad cell. The pad cells
+# carry vdd on TopMetal2 (141.5 to 156.5 um from the bond edge) and vss on
+# TopMetal1 (160 to 178 um), and no vss on TopMetal2. VDD straps are
+# therefore TopMetal2 throughout; VSS straps are TopMetal1 on the north and
+# south edges and TopMetal2 on the east and west edges, where TopVia2 cuts
+# drop them onto the vss rail. Straps are split around the other net's
+# lines, and cut arrays join them to a ring on the other layer.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set tech  [[ord::get_db] getTech]
 set via   [$tech findVia TopVia2EWNS]
-set clearance [expr {round($pad_strap_clearance * $dbu)}]
-set cut_pitch [expr {round(1.96 * $dbu)}]
+set core  [$block getCoreArea]
+set clearance  [expr {round($pad_strap_clearance * $dbu)}]
+set cut_pitch  [expr {round(1.96 * $dbu)}]
 set cut_margin [expr {round(1.0 * $dbu)}]
+set pad_depth  [expr {round(180.0 * $dbu)}]
 
 # Boxes of a net on a layer
 proc net_boxes {net layer} {
@@ -66,6 +63,20 @@ proc net_boxes {net layer} {
   return $boxes
 }
 
+# Cut array over a strap piece, between two positions across it
+proc add_cuts {swire vertical low high from to} {
+  global via cut_pitch cut_margin
+  for {set a [expr {$low + $cut_margin}]} {$a <= $high - $cut_margin} {incr a $cut_pitch} {
+    for {set b [expr {$from + $cut_margin}]} {$b <= $to - $cut_margin} {incr b $cut_pitch} {
+      if {$vertical} {
+        odb::dbSBox_create $swire $via $a $b STRIPE
+      } else {
+        odb::dbSBox_create $swire $via $b $a STRIPE
+      }
+    }
+  }
+}
+
 set straps 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -76,47 +87,62 @@ foreach inst [$block getInsts] {
   set edge  [string index [lindex [split [$inst getName] _] 2] 0]
   set box   [$inst getBBox]
   set vertical [expr {$edge in {n s}}]
-  set strap_layer [expr {$vertical ? "TopMetal1" : "TopMetal2"}]
-  set ring_layer  [expr {$vertical ? "TopMetal2" : "TopMetal1"}]
-
-  # Along: the pin's span on the pad edge. Across: from the ring to the pad.
-  if {$vertical} {
-    set along [list [expr {[$box xMin] + 5 * $dbu}] [expr {[$box xMax] - 5 * $dbu}]]
+  set ring_layer [expr {$vertical ? "TopMetal2" : "TopMetal1"}]
+  if {$net_name eq "VDD"} {
+    set strap_layer TopMetal2
+    set rail [list 141.5 156.5]
+    set inset 7.5
   } else {
-    set along [list [expr {[$box yMin] + 5 * $dbu}] [expr {[$box yMax] - 5 * $dbu}]]
+    set strap_layer [expr {$vertical ? "TopMetal1" : "TopMetal2"}]
+    set rail [list 160.0 178.0]
+    set inset 5.0
+  }
+
+  # Along: the rail's span in the pad. Across: from the ring to the rail's
+  # far edge, counted from the pad's core edge (180 um from its bond edge).
+  if {$vertical} {
+    set along [list [expr {[$box xMin] + round($inset * $dbu)}] [expr {[$box xMax] - round($inset * $dbu)}]]
+  } else {
+    set along [list [expr {[$box yMin] + round($inset * $dbu)}] [expr {[$box yMax] - round($inset * $dbu)}]]
   }
   set ring {}
   foreach candidate [net_boxes $net $ring_layer] {
     lassign $candidate x0 y0 x1 y1
     if {$vertical && $x0 <= [lindex $along 0] && $x1 >= [lindex $along 1] && ($y1 - $y0) < 20 * $dbu} {
-      if {$edge eq "n" && $y0 > [[$block getCoreArea] yMax]} { set ring [list $y0 $y1] }
-      if {$edge eq "s" && $y1 < [[$block getCoreArea] yMin]} { set ring [list $y0 $y1] }
+      if {$edge eq "n" && $y0 > [$core yMax]} { set ring [list $y0 $y1] }
+      if {$edge eq "s" && $y1 < [$core yMin]} { set ring [list $y0 $y1] }
     }
     if {!$vertical && $y0 <= [lindex $along 0] && $y1 >= [lindex $along 1] && ($x1 - $x0) < 20 * $dbu} {
-      if {$edge eq "e" && $x0 > [[$block getCoreArea] xMax]} { set ring [list $x0 $x1] }
-      if {$edge eq "w" && $x1 < [[$block getCoreArea] xMin]} { set ring [list $x0 $x1] }
+      if {$edge eq "e" && $x0 > [$core xMax]} { set ring [list $x0 $x1] }
+      if {$edge eq "w" && $x1 < [$core xMin]} { set ring [list $x0 $x1] }
     }
   }
   if {$ring eq {}} {
     utl::error FLW 80 "no $net_name ring segment in front of [$inst getName]"
   }
+  set rail_near [expr {round((180.0 - [lindex $rail 1]) * $dbu)}]
+  set rail_far  [expr {round((180.0 - [lindex $rail 0]) * $dbu)}]
   switch $edge {
-    n { set across [list [lindex $ring 0] [expr {[$box yMin] + 3 * $dbu}]] }
-    s { set across [list [expr {[$box yMax] - 3 * $dbu}] [lindex $ring 1]] }
-    e { set across [list [lindex $ring 0] [expr {[$box xMin] + 3 * $dbu}]] }
-    w { set across [list [expr {[$box xMax] - 3 * $dbu}] [lindex $ring 1]] }
+    n { set across [list [lindex $ring 0] [expr {[$box yMin] + $rail_far}]]
+        set rail_box [list [expr {[$box yMin] + $rail_near}] [expr {[$box yMin] + $rail_far}]] }
+    s { set across [list [expr {[$box yMax] - $rail_far}] [lindex $ring 1]]
+        set rail_box [list [expr {[$box yMax] - $rail_far}] [expr {[$box yMax] - $rail_near}]] }
+    e { set across [list [lindex $ring 0] [expr {[$box xMin] + $rail_far}]]
+        set rail_box [list [expr {[$box xMin] + $rail_near}] [expr {[$box xMin] + $rail_far}]] }
+    w { set across [list [expr {[$box xMax] - $rail_far}] [lindex $ring 1]]
+        set rail_box [list [expr {[$box xMax] - $rail_far}] [expr {[$box xMax] - $rail_near}]] }
   }
 
-  # Pieces along the pad that keep clear of the other net's straps
+  # Pieces along the pad that keep clear of the other net's lines
   set pieces [list $along]
   foreach blocker [net_boxes $other $strap_layer] {
     lassign $blocker x0 y0 x1 y1
     if {$vertical} {
       set blocked [list $x0 $x1]
-      set crosses [expr {$y1 > [lindex $across 0] && $y0 < [lindex $across 1]}]
+      set crosses [expr {$y1 > [lindex $across 0] - $clearance && $y0 < [lindex $across 1] + $clearance}]
     } else {
       set blocked [list $y0 $y1]
-      set crosses [expr {$x1 > [lindex $across 0] && $x0 < [lindex $across 1]}]
+      set crosses [expr {$x1 > [lindex $across 0] - $clearance && $x0 < [lindex $across 1] + $clearance}]
     }
     if {!$crosses} continue
     set cut_low  [expr {[lindex $blocked 0] - $clearance}]
@@ -141,15 +167,11 @@ foreach inst [$block getInsts] {
     } else {
       odb::dbSBox_create $swire $layer [lindex $across 0] $low [lindex $across 1] $high STRIPE
     }
-    # Cuts where the strap crosses the ring
-    for {set a [expr {$low + $cut_margin}]} {$a <= $high - $cut_margin} {incr a $cut_pitch} {
-      for {set b [expr {[lindex $ring 0] + $cut_margin}]} {$b <= [lindex $ring 1] - $cut_margin} {incr b $cut_pitch} {
-        if {$vertical} {
-          odb::dbSBox_create $swire $via $a $b STRIPE
-        } else {
-          odb::dbSBox_create $swire $via $b $a STRIPE
-        }
-      }
+    if {$strap_layer ne $ring_layer} {
+      add_cuts $swire $vertical $low $high [lindex $ring 0] [lindex $ring 1]
+    }
+    if {$net_name eq "VSS" && !$vertical} {
+      add_cuts $swire $vertical $low $high [lindex $rail_box 0] [lindex $rail_box 1]
     }
     incr straps
   }

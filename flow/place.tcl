@@ -13,7 +13,7 @@ proc step_done {name} {
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 step_done "global placement"
 source flow/stitch.tcl
-global_connect
+connect_supplies
 save_stage gplace
 
 # TIMING REPAIR
@@ -29,7 +29,7 @@ step_done "repair_timing"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-global_connect
+connect_supplies
 step_done "detailed placement"
 
 save_stage place

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
     if {$unit eq "u_decoder_core" && [llength $path] > 2} { set unit "u_decoder_core.[lindex $path 2]" }
   } elseif {[lindex $path 0] eq "u_core"} {
     set unit "core glue"
-  } elseif {[regexp {^(fanout|rebuffer|split|clone|wire|input|output|max_cap|max_length|load_slew)} $name]} {
+  } elseif {[regexp {^(fanout|rebuffer|split|clone|wire|input|output|max_cap|max_length|load_slew|place|repair)} $name]} {
     set unit "repair buffers"
   } elseif {[regexp {^(clkbuf|clkload|clknet)} $name] || [string match *_clkbuf $name]} {
     set unit "clock tree"

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage hold_slow {slow}
+load_stage hold_shift_fast {slow}
 set_thread_count $route_threads
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 50 "$diodes diodes at macro pins"
 detailed_placement
-global_connect
+connect_supplies
 step_done "macro diodes"
 
 # GLOBAL ROUTE
@@ -54,9 +54,24 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion
 step_done "global route"
+
+# REPAIR ON GLOBAL ROUTES
+# Detours and the macro diodes load nets beyond the placement estimate: the
+# first full pass left 230 pins over the slew limit, on the BIST and
+# metric buses to the macros, and 5 clock pins over 150 ps at typical on
+# one long trunk net.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_clock_nets
+repair_design
+repair_timing -setup -skip_buffering -repair_tns $repair_tns_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+connect_supplies
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+step_done "repair on global routes"
 save_stage groute
 
 # ANTENNAS
@@ -69,7 +84,7 @@ step_done "antenna repair"
 # Decap goes into every gap that takes one, ahead of detailed routing, so
 # Metal1 spacing to the decap stays clean. Fill cells close the rest.
 filler_placement $filler_cells
-global_connect
+connect_supplies
 step_done "decap and filler"
 
 # DETAILED ROUTE

@@ -78,6 +78,21 @@ proc load_stage {stage {corners {slow fast}}} {
   source $::platform_dir/setRC.tcl
 }
 
+# Supply pins of every cell, macro and pad, on their nets. Called after
+# each step that adds cells, because the rules are not kept in the database.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  add_global_connection -net VDD -pin_pattern {^vdd$}
+  add_global_connection -net VSS -pin_pattern {^vss$}
+  add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+  add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+  global_connect
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb

@@ -95,6 +95,6 @@ foreach inst [$block getInsts] {
 
 detailed_placement
 check_placement -verbose
-global_connect
+connect_supplies
 
 save_stage spares

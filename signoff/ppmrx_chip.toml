@@ -1,10 +1,13 @@
 include = "signoff/ppmrx_chip.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # PAD VIEWS
 # The kit's pad Liberty, which also holds sg13g2_IOPadAnalog
@@ -80,10 +83,10 @@ reason = "test mode drives every asynchronous reset from rst_n, held static by t
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
+from = ["u_core.u_clk_reset.rst_stage2"]
 to = ["u_core.u_spi_slave.*"]
 modes = ["func", "bist"]
-reason = "the SPI frame logic and held requests are cleared by rst_n and leave reset before spi_sclk runs, which is only during frames; the frame logic also stays clear until spi_cs_n has been high"
+reason = "the SPI frame logic and held requests are cleared by the core reset and leave it before spi_sclk runs, which is only during frames; the frame logic also stays clear until spi_cs_n has been high"
 
 [[crossing]]
 scheme = "reset"
@@ -93,8 +96,8 @@ reason = "chip reset and intake soft reset, released through reset_sync in clk a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_evt_intake.write_gray*", "u_core.u_evt_intake.read_gray*"]
-reason = "event FIFO Gray pointers, one bit changes a step"
+from = ["u_core.u_evt_intake.g_pointer_sync[*].u_read_sync.d", "u_core.u_evt_intake.g_pointer_sync[*].u_write_sync.d"]
+reason = "event FIFO Gray pointers, one bit changes a step; the pointer registers take the name of the synchronizer input that they drive"
 
 [[crossing]]
 scheme = "qualified"
@@ -108,8 +111,8 @@ reason = "ready and overflow levels"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_spi_slave.write_toggle*", "u_core.u_spi_slave.read_toggle*"]
-reason = "SPI write and read request toggles"
+from = ["u_core.u_spi_slave.u_write_sync.d", "u_core.u_spi_slave.read_toggle*"]
+reason = "SPI write and read request toggles; the write toggle register takes the name of its synchronizer input"
 
 [[crossing]]
 scheme = "qualified"
