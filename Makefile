@@ -107,8 +107,35 @@ $(FLOW)/route.odb: $(FLOW)/hold_shift_fast.odb $(FLOW)/stamps/route.sum
 $(FLOW)/eco.odb: $(FLOW)/route.odb $(FLOW)/stamps/eco.sum
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
-$(FLOW)/final.odb: $(FLOW)/eco.odb flow/final.tcl
+$(FLOW)/final.odb: $(FLOW)/route.odb flow/final.tcl
 	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+# LAYOUT FINISH
+# Stream, seal ring and fill after the routed database
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_UM      := $(shell awk '$$2 == "die_size" {print $$3}' flow/config.tcl)
+
+$(FLOW)/stream.gds: $(FLOW)/final.def flow/stream.py
+	$(call run,stream,klayout -b -r flow/stream.py -rd def_in=$< -rd gds_out=$@)
+
+$(FLOW)/sealed.gds: $(FLOW)/stream.gds
+	$(call run,seal,env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd input=$< -rd output=$@)
+
+$(FLOW)/final.gds: $(FLOW)/sealed.gds flow/fill.py
+	$(call run,fill,klayout -b -r flow/fill.py -rd gds_in=$< -rd gds_out=$@)
+
+# HAND-OFF VIEWS
+# One OpenROAD session a corner
+VIEWS := $(FLOW)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+$(VIEWS)/ppmrx_chip.lef: $(FLOW)/final.odb flow/views.tcl
+	$(call run,views,$(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/ppmrx_chip_%.lib: $(FLOW)/final.odb flow/views_timing.tcl
+	$(call run,views_$*,env VIEWS_CORNER=$(firstword $(subst _, ,$*)) $(OPENROAD) flow/views_timing.tcl)
+
+views: $(VIEWS)/ppmrx_chip.lef $(VIEW_CORNERS:%=$(VIEWS)/ppmrx_chip_%.lib)
 
 # REPORTS
 $(FLOW)/reports/place_summary.txt: $(FLOW)/place.odb flow/report.tcl
@@ -133,6 +160,7 @@ eco:       $(FLOW)/eco.odb
 final:     $(FLOW)/final.odb
 report:    $(FLOW)/reports/place_summary.txt
 image:     $(FLOW)/placed.png
+gds:       $(FLOW)/final.gds
 
 # CHECKS
 MODES := func bist shift capture

@@ -44,8 +44,8 @@ First review
      - serious
      - Output registers are clocked by the divided clock and placed at
        their pads.
-     - ``out_*`` timing in ``func`` and ``bist`` at slow and fast, from the
-       placed design now and from sign-off at the first full pass.
+     - ``out_*`` timing in ``func`` and ``bist`` at slow, typical and fast:
+       met in sign-off run F3 on the routed database of run R3 (``runs/``).
    * - R4
      - MISO changing on the falling edge leaves 2.75 ns for the whole output
        path, and a read has no time to cross to ``clk`` and back.
@@ -53,7 +53,7 @@ First review
      - MISO is launched after the rising edge, and read frames have a
        turnaround byte.
      - ``test=spi`` reads at 20 MHz from the first bit; ``spi_miso`` output
-       budget in STA.
+       budget met in sign-off run F3 at every corner.
    * - R5
      - A reset released through an SCLK synchronizer holds the SPI logic for
        the first edges of the first frame, and an aborted frame leaves the
@@ -86,15 +86,20 @@ First review
      - B1 and C0 on the south edge of the south arm, C1 on the corner's top
        edge, single-port output FIFO; row and column checks in the die
        derivation.
-     - First placement at the trial outline; floorplan check in CI.
+     - First placement at the trial outline; floorplan check in CI; run R3
+       routed with no global-route overflow and no router marker, and the
+       ``placement`` and ``macros`` checks pass in F3.
    * - R9
      - SRAM input hold (1.0 ns at slow) exceeds a flop's clock-to-output, so
        thousands of delay cells would be needed.
      - serious
      - Macro clock pins are clocked about 0.8 ns early on a short branch of
        the tree.
-     - Hold on every macro pin at slow and fast after the tree; the
-       hold-buffer count in ``runs/``.
+     - Hold on every macro pin met at slow, typical and fast in F3 (the
+       remaining hold misses are on flop inputs). Macro clock pins arrive
+       1.06 to 1.30 ns ahead of the registers' mean at slow, 0.65 to 0.85
+       ns at typical and 0.44 to 0.61 ns at fast (``flow/clock_report.tcl``
+       on R3); 583 hold buffers in R3.
    * - R10
      - The size limit of 64,000 cells lets a netlist of 96,000 pass.
      - moderate

@@ -409,12 +409,32 @@ Area and utilization at the trial outline (run P4 in ``runs/``): the core is
 the rest down to 1.762 mm2 of rows. Standard cells take 0.906 mm2 after
 placement and timing repair, 51.4% of those rows, against the 52% rule.
 
-The outline for RTL freeze follows from the same rule: the rows must be the
-standard-cell area divided by 0.52. At placement that is 1.742 mm2, within
-1.2% of the trial's rows, so the trial outline holds the rule today. The
-clock tree, hold repair and spare cells still add area (15 to 20% is usual
-on this kit), and the freeze outline will be derived from the cell area
-measured after them.
+RTL freeze outline
+~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the commit that carries this section. The outline
+follows from the utilization rule: the rows left by the macros, their halos
+and the empty corner must be the standard-cell area divided by 0.52. The
+cell area is measured on the routed database of run R3 and counts every
+standard cell but decap and fill, including the clock tree, hold and repair
+buffers, spare groups and antenna diodes (``flow/report.tcl``). The die edge
+is then solved by ``flow/outline.py``, which keeps the 360 um edge, the
+corner at one third of the die each way, and the area that macros, halos
+and cut rows take at the trial outline.
+
+==================================  =============
+standard-cell area (R3)             1,027,500 um2
+free rows needed (area / 0.52)      1,975,962 um2
+macros, halos and cut rows          1,515,282 um2
+free rows at 2,600 um               1,762,407 um2 (58.3% used)
+die edge from the rule              2,661.4 um
+die area from the rule              7,083,169 um2
+==================================  =============
+
+The layout of this pass still uses the 2,600 um trial outline, so it is 6.3
+points over the rule (``utilization`` in ``signoff/pending``). The next
+floorplan moves to the derived outline, with the macro rows and columns
+above in the same order.
 
 Power grid
 ----------

@@ -317,57 +317,30 @@ STAGE=route`` writes ``build/netsim/route.v`` from ``build/flow/route.odb``.
 Results
 ~~~~~~~
 
-We ran the scripts on netlists written from two layout databases, since the
-flow had not written ``final.v`` yet. The placed database has the older RTL.
-The globally routed one has the clock tree, hold buffers and spare cells.
-Its spare tie cells and their nets share names (``spare_0_tie_0``), which is
-illegal in Verilog, so Icarus refuses the netlist with 275 errors. The run
-below used a copy with those nets renamed, and the final netlist needs the
-same fix in the flow.
+On the final netlist of run R3 (``make netsim netsim-bad FLOW=build/flow3``).
+``flow/final.tcl`` renames the nets that share a name with a spare tie cell,
+which Verilog does not allow.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - netlist
      - result
-     - time
    * - ``scan-sim``
-     - placed
-     - pass. Chains of 909, 910, 910, 910, 909, 910, 910 and 910 flops
-       (7,278), 3,664 shifts
-     - 2 min 51 s
-   * - ``scan-sim``
-     - routed
-     - pass. Chains of 909, 909, 910, 909, 909, 910, 909 and 910 flops
-       (7,275), 110 spare scan flops, 3,664 shifts
-     - 2 min 39 s
+     - pass. Chains of 909 and 910 flops (7,276 on chains, 110 spare scan
+       flops), 3,664 shifts matched at every flop and scan-out pad
    * - ``bist-sim``
-     - placed, routed
-     - pass. ``BIST_STATUS`` 0x8000, seen done at the poll 5,934 core
-       cycles after the start
-     - 38 s
+     - pass. ``BIST_STATUS`` 0x8000 by core cycle 5,934, no failing macro
    * - ``xsim``
-     - RTL, placed, routed
-     - pass. No unknown output in 7,858 samples of each view
-     - 3 s (RTL), 39 s (netlist)
+     - pass. No unknown output in 7,857 samples, RTL and netlist
    * - ``--swap 3:400``
-     - routed
-     - fail as required. Chain 3 measured 909 long, flop 400 wrong in 716
-       shifts
-     - 3 min 2 s
+     - fail as required. Flop 400 of chain 3 wrong in 716 shifts
    * - ``--cut 5:600``
-     - routed
      - fail as required. Chain 5 never delivers the one, 2,443 mismatches
-     - 3 min 5 s
    * - ``--fault a2:17``
-     - routed
      - fail as required. ``BIST_STATUS`` 0x8004 (A2)
-     - 44 s
    * - ``--force-x irq``
-     - RTL, routed
-     - fail as required. ``irq`` unknown in 7,844 of 7,859 samples
-     - 52 s
+     - fail as required. ``irq`` unknown in 7,844 of 7,858 samples
 
 The refusal runs went four at a time, which slows each a little. The runs
 are functional only. Timing is covered by static analysis, and the
@@ -375,3 +348,45 @@ SRAM models are the kit's behavioural ones, so the BIST run says nothing
 about the macros' timing. The shift run does not check capture, because
 that needs patterns from an ATPG tool, which the project does not have. The
 BIST run covers only a fault-free pass and one stuck bit.
+
+Physical checks
+---------------
+
+Targets of the requirements that the sign-off command does not measure are
+checked by short scripts in ``tests/physical/`` on the final database and
+GDS (``make check-physical``). ``make check-physical-bad`` breaks a copy for
+each and fails if a check passes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+     - R3
+     - refused input
+   * - ``check-util``
+     - standard cells, spares and diodes included, 52% of the core left by
+       macros, halos and the corner, within 1 point
+     - fail, 57.76% at the trial outline
+     - 10% more cell area
+   * - ``check-spares``
+     - 1.5 to 2.5% of the cells in spare groups with every kind, inputs
+       tied; every cell within 200 um of every kind of one group
+     - fail, 1.76%, farthest cell 211.5 um
+     - groups near the middle removed
+   * - ``check-decap``
+     - no empty gap that fits ``sg13g2_decap_4``
+     - pass, 0 gaps, 56,291 decap cells
+     - 10 decap cells removed
+   * - ``check-tm2``
+     - TM2.bR on the GDS: 5 um beside a TopMetal2 line wider than 5 um over
+       more than 50 um, rings and straps included
+     - pass, 0 places in 247 shapes
+     - a 2 um line added 3 um from a strap
+   * - ``check-ir``
+     - static drop under 24 mV on VDD and VSS at 1.25 times each
+       instance's workload power, fed at the ten supply pads
+     - see ``runs/``
+     - layer resistances times ten
+
+The SDC sets no clock-path slew limit, so there is no script for it.

@@ -23,7 +23,7 @@ foreach pin [get_pins -hierarchical */CLK] {
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set report [open $report_dir/clock_${stage}_$corner.txt w]
 puts $report [format "%s corner, %d clk registers: min %.3f, mean %.3f, max %.3f ns" $corner \
-  [llength $arrivals] [tcl::mathop::min {*}$arrivals] $mean [tcl::mathop::max {*}$arrivals]]
+  [llength $arrivals] [lindex [lsort -real $arrivals] 0] $mean [lindex [lsort -real $arrivals] end]]
 
 # MACRO CLOCK PINS
 puts $report "macro pin, arrival ns, ahead of the mean ns"

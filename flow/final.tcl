@@ -1,5 +1,7 @@
 source flow/setup.tcl
-load_stage eco {slow}
+# The hold ECO (flow/eco.tcl) is not in the chain: its first run stopped on
+# DPL-0036 (run E1 in runs/), so the routed database is the final one.
+load_stage route {slow}
 
 # NET NAMES
 # A spare tie cell and its net share a name in the database, which Verilog
@@ -11,7 +13,18 @@ foreach net [$block getNets] {
   }
 }
 
+# SUPPLY PINS
+# global_connect passes over dont_touch cells, which left the spare groups'
+# supply pins on no net (run F3), so their flag is lifted around it.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
 connect_supplies
+foreach inst $kept { $inst setDoNotTouch 1 }
 
 # HAND-OFF DATABASE
 # Database and DEF are written ahead of any extraction, which drops the

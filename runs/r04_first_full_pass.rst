@@ -37,7 +37,10 @@ the supply pad straps.
 Sign-off on R2 (F1)
 -------------------
 
-Setup passed in every mode at every corner. The other results:
+Setup missed at the slow corner in ``func`` and ``bist``: -1.997 ns on 39
+endpoints in ``slot_binner`` (``entry_time`` to ``entry_reference``), where
+the global-route estimate had shown -0.82 ns elsewhere (``mode_control``).
+Setup passed at typical and fast and in the test modes. The other results:
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +57,14 @@ Setup passed in every mode at every corner. The other results:
        from ``rst_n``
      - third flop in ``reset_sync``; entries renamed; the SPI entry names
        ``u_clk_reset.rst_stage2``
+   * - rtl
+     - 5 of 6
+     - 258 of 8,179 registers' next states differ from the RTL, all in
+       ``inner_app`` (``e1_lam``); 46 RTL registers (``s0_lam``) and 59
+       netlist registers (``e1_lam[0][14]`` and up) have no partner. Not
+       diagnosed; ``equiv`` (final against synthesized) and ``gatesim``
+       (all runs on the final netlist) pass
+     - open
    * - slack
      - 68 of 84
      - hold in ``shift`` and ``capture`` from the tester inputs to the
@@ -61,7 +72,8 @@ Setup passed in every mode at every corner. The other results:
        from ``spi_cs_n`` (-0.53 ns), hold -0.0001 ns at fast on one macro
        input
      - hold repair in the ``shift`` mode at slow and fast; the set of
-       ``u_frames_enabled`` is held off in test mode; hold ECO
+       ``u_frames_enabled`` is held off in test mode; setup repair on
+       global routes
    * - electrical
      - 13 of 37
      - 230 pins over the slew limit at slow, on the BIST and metric buses
@@ -88,5 +100,93 @@ Setup passed in every mode at every corner. The other results:
        open (``signoff/pending``)
 
 Passed in F1: size, placement, structure, equiv, parasitics, corners,
-macros, power, exceptions, constrained, sdc and gatesim. DRC and LVS were
+macros, power (94.4 mW on the workload), exceptions, constrained, sdc and
+gatesim. The ``rtl`` check took 7,057 s. DRC and LVS were
 not run on R2, because the GDS of R2 was not streamed.
+
+Routing with the fixes (R3)
+---------------------------
+
+R3 repeated the flow from synthesis with the fixes above. After the repair
+on global routes the estimate read -0.00 ns of setup; detailed routing
+converged to no marker in 67 minutes (16,003 violations after the first
+iteration). The final database has 65,538 standard cells of 1,027,500 um2
+(3,293 antenna diodes, 1,677 clock buffers, 583 hold buffers, 1,155 spare
+cells), and the GDS is streamed, sealed and filled (``make gds``, 7 minutes
+of fill).
+
+Hold ECO (E1)
+-------------
+
+``flow/eco.tcl`` repaired hold with the slow and fast corners in one session
+on the routed database. The forwarded clock then took the slow latency at
+the fast corner, the repair saw -4.673 ns on ``out_data[6]`` that sign-off
+does not see, and legalisation with every old cell locked stopped:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 99 endpoints with hold violations.
+   0 | ... | -4.673 | -110.480 | out_data[6]
+   [ERROR DPL-0036] Detailed placement failed.
+
+The ECO is not in the chain: ``final.tcl`` takes the routed database. A
+working ECO needs one corner a session, as ``flow/hold.tcl`` does, and room
+left by removing decap next to the new cells.
+
+Sign-off on R3 (F3)
+-------------------
+
+Crossings now pass (15 of 15), and so do size, placement, structure, equiv,
+parasitics, corners, macros, constrained, exceptions, sdc, power (94.3 mW)
+and gatesim. Still open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - F1
+     - F3
+   * - setup, slow
+     - -1.997 ns, 39 endpoints (slot_binner)
+     - -1.156 ns, 32 endpoints (inner_app lane sums)
+   * - hold, func and bist
+     - -0.0001 ns, 1 endpoint
+     - -0.067 ns, 1 to 6 endpoints (outer_bcjr scan inputs)
+   * - hold, shift and capture
+     - -2.804 ns, 35 endpoints
+     - -2.759 ns, 14 endpoints
+   * - removal, shift and capture
+     - -0.528 ns
+     - met
+   * - electrical
+     - 13 of 37 (230 pins over at slow)
+     - 21 of 37 (114 pins over at slow, from the ``test_mode`` pad)
+   * - clocks
+     - 5 pins at 324 ps at typical
+     - 5 pins at 292 ps at typical
+   * - antenna
+     - 7 nets, ratio up to 515
+     - 11 nets, ratio up to 211
+
+The spare cells' supply pins were still on no net in F3, because
+``global_connect`` passes over ``dont_touch`` cells. ``final.tcl`` now lifts
+the flag around it, and F4 was run on that database.
+
+Macro clock arrival (R3)
+------------------------
+
+``flow/clock_report.tcl`` on the final database, one corner a session,
+global-route parasitics:
+
+.. code-block:: text
+
+   slow corner, 6877 clk registers: min 1.714, mean 3.151, max 3.657 ns
+   u_core.u_a0.u_macro/A_CLK           1.878  1.273
+   u_core.u_out.u_macro/A_CLK          2.091  1.060
+   typ corner, 6877 clk registers: min 1.135, mean 2.074, max 2.574 ns
+   fast corner, 6877 clk registers: min 0.799, mean 1.463, max 1.962 ns
+   u_core.u_out.u_macro/A_CLK          1.027  0.436
+
+Every macro is clocked 1.06 to 1.30 ns ahead of the registers' mean at
+slow, more than the 0.8 ns target, because the ungated tree nets near the
+macros arrive earlier than the target. No macro pin misses hold in F3.

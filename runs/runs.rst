@@ -2,9 +2,11 @@ Runs
 ====
 
 One line a run. Slack is setup at the slow corner (1.08 V, 125 C) with 5%
-OCV derates and 0.25 ns uncertainty, on placement parasitics with ideal
-clocks. Area is standard-cell area without fill. Hold, routing overflow and
-DRC stay empty until the clock tree and routing run.
+OCV derates and 0.25 ns uncertainty: on placement parasitics with ideal
+clocks up to P4, from sign-off's extraction with propagated clocks in the
+F runs. Hold is the worst hold slack over every mode and corner. Area is
+standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
+``build/flow2`` and ``build/flow3``; F runs are sign-off runs on them.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +111,73 @@ DRC stay empty until the clock tree and routing run.
      - 
      - 
      - ``r03_bench.rst``
+   * - R1
+     - f55ad94
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r04_first_full_pass.rst``
+   * - R2
+     - f55ad94
+     - detailed route
+     - -0.72 at global route
+     - 
+     - 
+     - 0
+     - 0 router markers
+     - 1,025,051
+     - ``r04_first_full_pass.rst``
+   * - F1
+     - f55ad94, on R2
+     - sign-off without DRC and LVS
+     - -1.997
+     - -18.96
+     - -2.804 (shift)
+     - 0
+     - not run
+     - 1,025,051
+     - ``r04_first_full_pass.rst``
+   * - R3
+     - 248d98b
+     - detailed route, final database, filled GDS
+     - -0.00 at global route
+     - 
+     - 
+     - 0
+     - 0 router markers
+     - 1,027,500
+     - ``r04_first_full_pass.rst``
+   * - E1
+     - 248d98b, on R3
+     - hold ECO, stopped on DPL-0036
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r04_first_full_pass.rst``
+   * - F3
+     - 248d98b, on R3
+     - sign-off without DRC, LVS, rtl and the RTL checks
+     - -1.156
+     - -19.74
+     - -2.759 (shift)
+     - 0
+     - see F4
+     - 1,027,500
+     - ``r04_first_full_pass.rst``
+   * - F4
+     - 248d98b, on R3 with the spare supply fix
+     - lock, design, bench, goals, placement, grid, routing, antenna, power, IR, DRC, LVS
+     - 
+     - 
+     - 
+     - 
+     - see record
+     - 1,027,500
+     - ``r04_first_full_pass.rst``

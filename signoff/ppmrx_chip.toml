@@ -128,7 +128,7 @@ reason = "read handshake: read data is loaded within 8 clk cycles of the synchro
 [power]
 workload = "test=workload"
 # Feed points on the straps of the ten core supply pads, at the pad end
-sources.VDD = [["TopMetal2", 320.0, 1186.0], ["TopMetal1", 670.0, 320.0], ["TopMetal1", 1370.0, 320.0],
-               ["TopMetal1", 608.0, 2280.0], ["TopMetal2", 2280.0, 1059.0]]
+sources.VDD = [["TopMetal2", 300.0, 1185.0], ["TopMetal2", 670.0, 300.0], ["TopMetal2", 1370.0, 300.0],
+               ["TopMetal2", 608.0, 2300.0], ["TopMetal2", 2300.0, 1058.0]]
 sources.VSS = [["TopMetal2", 320.0, 1446.0], ["TopMetal1", 525.0, 320.0], ["TopMetal1", 1070.0, 320.0],
                ["TopMetal1", 739.0, 2280.0], ["TopMetal2", 2280.0, 1303.0]]

@@ -11,36 +11,46 @@ leave on a forwarded-clock byte port, and a host MCU configures the die over
 SPI. The die is built in IHP SG13G2 with a 118 MHz core clock, ten SRAM
 macros and 68 pads, as one flat level `ppmrx_chip`.
 
-![placed die](runs/placed.png)
+![routed die](runs/routed.png)
 
-The picture is the placed die of run P3A (see `runs/runs.rst`): macro rows
-facing their logic channels, the centre corridor, and the empty southeast
-corner kept for the SPAD bias regulator.
+The picture is the routed die of run R3 (see `runs/runs.rst`): macro rows
+facing their logic channels, the centre corridor, the pad ring with its
+bond pads, and the empty southeast corner kept for the SPAD bias regulator.
 
 ## Status
 
-The RTL is complete at full size, the testbench passes all eleven runs
-against the reference model, and the flow runs through placement with
-setup met on every path but one. The design is not signed off: there is no
-clock tree, routed database or GDS yet, RTL freeze is not declared, and the
-open items are listed in `signoff/pending`.
+The RTL is frozen (see "RTL freeze outline" in `doc/plan.rst`). The flow
+runs from RTL to a filled GDS with seal ring, and `make signoff` runs the
+whole sign-off and the project's own checks on it. The design is not
+signed off: the misses of the last full pass (runs R3 and F3, F4) stand in
+`signoff/pending`, each with its figure. Setup at the slow corner, hold in
+every mode, the clock and signal slew limits, eleven antenna nets, the
+mutant score and the utilization rule are the main ones.
 
-Figures are from the commit that carries this README unless a run is
-named; run names refer to `runs/runs.rst`.
+Figures name their run; the runs are listed in `runs/runs.rst`, with
+records of the ones that decided something.
 
-| target | required | measured | where |
+| target | required | measured | run |
 |---|---|---|---|
-| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,743 | `test=workload`, bench |
-| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,453 | `test=workload`, bench |
-| iterations at order 32, 20 ns slots | at least 6 | 6 | `test=workload`, bench |
-| decoder against the model | bit-exact | B0, B1 and output words equal at every order, 16 and 8 lanes | `tests/unit/decoder` |
-| front end against the model | bit-exact | every slot, estimate and hand-over equal in 13 cases | `tests/unit/frontend` |
-| logic cells (planned 32,000, limit 96,000) | about 32,000 | 46,184 (LANES 16) | run S1 |
-| setup, slow corner, placed, with OCV | better than -0.42 ns | +0.098 ns on every path but one; -15.464 ns on the `spi_cs_n` crossing (see pending) | run P4 |
-| utilization of the free core | 52% at freeze | 51.4% at the 2.6 mm trial outline | run P4 |
-| scan | 8 chains within one flop | 8 chains of 909 and 910 flops | run P4, floorplan check |
-| mutants caught | 85% of 30, 70% of 20 in control | 50% and 60% (listed in `signoff/pending`) | `signoff --only mutants` at 8cb2f7a |
-| hold at slow and fast, clock tree, routing, IR drop, antennas, DRC, LVS | clean | not run yet | |
+| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,745 | bench, front3 |
+| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,465 | bench, front3 |
+| iterations at order 32, 20 ns slots | at least 6 | 6 | bench, front3 |
+| decoder and front end against the model | bit-exact | equal in every unit case | `make unit` |
+| logic cells (planned 32,000) | about 32,000 | 49,187 (LANES 16) | F3 |
+| setup, slow corner, with OCV | 0 ns or better | -1.156 ns on 32 endpoints (func, bist) | F3 |
+| hold, slow and fast | 0 ns or better | -0.067 ns (func), -2.759 ns (shift, capture) | F3 |
+| clock-pin slew at typical | at most 150 ps | 291.6 ps on 5 pins | F3 |
+| utilization of the free core | 52% | 57.8% at the 2.6 mm trial outline; rule outline 2,661.4 um, 7,083,169 um2 | R3 |
+| scan | 8 chains within one flop | 909 and 910 flops; shift simulation passes on the final netlist | R3, `make scan-sim` |
+| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro | R3, `make bist-sim` |
+| control outputs after reset, 4-state | none unknown | 0 unknown of 7,857 samples, RTL and netlist | R3, `make xsim` |
+| spare groups | about 2%, every cell within 200 um | 1.76%, farthest cell 211.5 um | R3, `make check-spares` |
+| decap in every gap that fits one | no gap left | 0 gaps | R3, `make check-decap` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 places | R3, `make check-tm2` |
+| power on the workload | | 94.3 mW | F3 |
+| antennas | none | 11 nets at ratios 207 to 211 (limit 200) | F3 |
+| coverage | 90% of lines and branches | 99.1% and 97.8% | front3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 67% and 80% | front3 |
 
 ## Layout of the repository
 
@@ -71,9 +81,21 @@ The test command, which CI runs on a clean checkout, is:
     make ci
 
 It runs the model and unit tests, `signoff run signoff/ppmrx_chip.toml
---only lock,design,bench,mutants`, the flow through placement, the floorplan and
-design checks with their refusal of a broken database, and
-`signoff run --early` on the placed database. Single stages are
-`make synth`, `make place`, `make report` and `make image`. `make cases`
-regenerates the test cases from the reference model
-(`python3 tests/gen_cases.py`).
+--only lock,design,bench,mutants,coverage`, the flow through placement, the
+floorplan and design checks with their refusal of a broken database, and
+`signoff run --early` on the placed database.
+
+`make signoff` builds the whole layout from the committed files (synthesis,
+floorplan, pads, macros, scan, power grid, placement, spares, clock tree,
+hold repair, routing, the final database, GDS with seal ring and fill, and
+the hand-off views), runs `signoff run signoff/ppmrx_chip.toml` on it, and
+then the project's own checks: `make netsim` (scan shift, memory BIST and
+the four-state output check on the final netlist) and `make check-physical`
+(utilization, spare distance, decap, TopMetal2 spacing and IR drop at 1.25
+times the workload's power), each with its refusal of a bad input
+(`netsim-bad`, `check-physical-bad`). It takes several hours. The flow
+writes to `build/flow`, or to the folder that `FLOW=` names.
+
+Single stages are `make synth`, `make place`, `make cts`, `make route`,
+`make final`, `make gds` and `make views`. `make cases` regenerates the test
+cases from the reference model (`python3 tests/gen_cases.py`).
