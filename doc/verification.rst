@@ -386,7 +386,7 @@ each and fails if a check passes it.
    * - ``check-ir``
      - static drop under 24 mV on VDD and VSS at 1.25 times each
        instance's workload power, fed at the ten supply pads
-     - see ``runs/``
+     - pass, VDD 23.5 mV, VSS 15.6 mV (81.6 mW at 1.25 times)
      - layer resistances times ten
 
 The SDC sets no clock-path slew limit, so there is no script for it.

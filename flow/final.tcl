@@ -13,6 +13,20 @@ foreach net [$block getNets] {
   }
 }
 
+# RESERVED PADS
+# The three reserved analog pads have no port yet, so their pad pins and
+# bond pads were on no net, and LVS saw each bond pad shorted to an
+# unconnected pin (run F4). A net of their own joins the two.
+foreach inst [$block getInsts] {
+  if {![string match u_pad_*_reserved* [$inst getName]]} continue
+  set pad_pin [$inst findITerm pad]
+  set bond [$block findInst IO_BOND_[$inst getName]]
+  if {[$pad_pin getNet] ne "NULL" || $bond eq "NULL"} continue
+  set net [odb::dbNet_create $block [$inst getName]_bond]
+  $pad_pin connect $net
+  [$bond findITerm pad] connect $net
+}
+
 # SUPPLY PINS
 # global_connect passes over dont_touch cells, which left the spare groups'
 # supply pins on no net (run F3), so their flag is lifted around it.

@@ -194,8 +194,10 @@ if {!$stitched} {
   }
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
+  # Every scan flop but the SPI frame enable (sg13g2_sdfbbp_1, set by
+  # spi_cs_n), which stays off the chains.
   set flop_count 0
-  foreach inst $cells { if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr flop_count } }
+  foreach inst $cells { if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { incr flop_count } }
   if {[tcl::mathop::+ {*}$lengths] != $flop_count} { lappend problems "chains hold [tcl::mathop::+ {*}$lengths] of $flop_count scan flops" }
   verdict scan_chains [expr {[llength $lengths] == $scan_chain_count && $longest - $shortest <= 1 && [llength $problems] == 0}] \
     "lengths $lengths [lrange $problems 0 4]"

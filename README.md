@@ -48,6 +48,7 @@ records of the ones that decided something.
 | decap in every gap that fits one | no gap left | 0 gaps | R3, `make check-decap` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 places | R3, `make check-tm2` |
 | power on the workload | | 94.3 mW | F3 |
+| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 23.5 mV, VSS 15.6 mV | R3, `make check-ir` |
 | antennas | none | 11 nets at ratios 207 to 211 (limit 200) | F3 |
 | coverage | 90% of lines and branches | 99.1% and 97.8% | front3 |
 | mutants caught | 85% of 30, 70% of 20 in control | 67% and 80% | front3 |
