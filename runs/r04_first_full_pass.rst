@@ -190,3 +190,35 @@ global-route parasitics:
 Every macro is clocked 1.06 to 1.30 ns ahead of the registers' mean at
 slow, more than the 0.8 ns target, because the ungated tree nets near the
 macros arrive earlier than the target. No macro pin misses hold in F3.
+
+Sign-off on the final database (F4, F5)
+---------------------------------------
+
+F4 ran lock, design, bench, goals, placement, grid, routing, antenna,
+power, IR, DRC and LVS on R3 with the spare supply fix; F5 ran LVS again
+after ``final.tcl`` joined the three reserved pads to their bond pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - grid
+     - pass, 11 of 11
+   * - routing
+     - 5 of 6: no short, open or router marker; the 39 signal ports sit on
+       their bond pads' TopMetal2 (``top_layer``)
+   * - power, IR
+     - pass: 94.3 mW on the workload, 7.8 mV (0.65%) of static drop, fed at
+       the ten supply pads (limit 1.6%)
+   * - LVS
+     - F4: 28 of 29, the reserved pads' bond pads shorted to unconnected
+       pins; F5: 29 of 29
+   * - bench, goals
+     - pass: 3,745 cycles an iteration, 22,465 a codeword, 6 iterations
+
+The project's IR script (``make check-ir``) reads 23.5 mV on VDD and 15.6
+mV on VSS at 1.25 times the workload's core power, under the 24 mV target.
+It is about twice sign-off's figure scaled by 1.25, because it takes the
+technology LEF's 20 ohm a cut for every via and adds the pad ring's rail as
+wires.

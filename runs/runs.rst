@@ -172,12 +172,22 @@ standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
      - 1,027,500
      - ``r04_first_full_pass.rst``
    * - F4
-     - 248d98b, on R3 with the spare supply fix
-     - lock, design, bench, goals, placement, grid, routing, antenna, power, IR, DRC, LVS
+     - c88c8bf, on R3 with the spare supply fix
+     - lock, design, bench, goals, placement, grid, routing, antenna, power, IR, LVS; DRC unfinished
+     - 
+     - 
+     - 
+     - 0
+     - not finished
+     - 1,027,500
+     - ``r04_first_full_pass.rst``
+   * - F5
+     - 842869d, on R3 with the reserved pads joined
+     - LVS, 29 of 29
      - 
      - 
      - 
      - 
-     - see record
+     - 
      - 1,027,500
      - ``r04_first_full_pass.rst``

@@ -25,7 +25,9 @@ whole sign-off and the project's own checks on it. The design is not
 signed off: the misses of the last full pass (runs R3 and F3, F4) stand in
 `signoff/pending`, each with its figure. Setup at the slow corner, hold in
 every mode, the clock and signal slew limits, eleven antenna nets, the
-mutant score and the utilization rule are the main ones.
+mutant score and the utilization rule are the main ones. LVS passes on the
+filled GDS (run F5); the DRC deck had not finished when this was written, so
+DRC has no result yet.
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
 records of the ones that decided something.
@@ -50,6 +52,8 @@ records of the ones that decided something.
 | power on the workload | | 94.3 mW | F3 |
 | static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 23.5 mV, VSS 15.6 mV | R3, `make check-ir` |
 | antennas | none | 11 nets at ratios 207 to 211 (limit 200) | F3 |
+| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items pass | F5 |
+| DRC on the filled GDS | clean | not finished | F4 |
 | coverage | 90% of lines and branches | 99.1% and 97.8% | front3 |
 | mutants caught | 85% of 30, 70% of 20 in control | 67% and 80% | front3 |
 
