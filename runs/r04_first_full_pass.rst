@@ -222,3 +222,20 @@ mV on VSS at 1.25 times the workload's core power, under the 24 mV target.
 It is about twice sign-off's figure scaled by 1.25, because it takes the
 technology LEF's 20 ohm a cut for every via and adds the pad ring's rail as
 wires.
+
+DRC (F4) took 5,574 s and fails 6 of its 9 items, all new in this pass:
+
+.. code-block:: text
+
+   rule/Slt.c.TM1: 3 of 'Max. TopMetal1 width without requiring a slit = 30.00'
+   rule/Slt.c.TM2: 4 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+   rule/TV2.a: 178 of 'TV2.a : Min. and max. TopVia2 width: 0.9 um'
+   rule/TV2.b: 626 of 'TV2.b : Min. TopVia2 space: 1.06 um'
+   rule/M2.j: 1 of 'Min. global Metal2 density [%]: 35.00.'
+   rule/M2Fil.h: 2 of 'Min. Metal2 and Metal2:filler coverage ratio ... 25.00'
+
+The first four are the supply pad straps of ``flow/pdn.tcl``: straps of 40
+to 65 um need slits or must be split under 30 um, and the cut arrays on the
+east and west straps land on pdngen's own cuts. The last two ask the fill
+for more Metal2. These are the next work, with the setup, hold and slew
+misses above.

@@ -173,12 +173,12 @@ standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
      - ``r04_first_full_pass.rst``
    * - F4
      - c88c8bf, on R3 with the spare supply fix
-     - lock, design, bench, goals, placement, grid, routing, antenna, power, IR, LVS; DRC unfinished
+     - lock, design, bench, goals, placement, grid, routing, antenna, power, IR, DRC, LVS
      - 
      - 
      - 
      - 0
-     - not finished
+     - 6 rules, 817 markers
      - 1,027,500
      - ``r04_first_full_pass.rst``
    * - F5

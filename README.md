@@ -26,8 +26,9 @@ signed off: the misses of the last full pass (runs R3 and F3, F4) stand in
 `signoff/pending`, each with its figure. Setup at the slow corner, hold in
 every mode, the clock and signal slew limits, eleven antenna nets, the
 mutant score and the utilization rule are the main ones. LVS passes on the
-filled GDS (run F5); the DRC deck had not finished when this was written, so
-DRC has no result yet.
+filled GDS (run F5); DRC (run F4) finds the supply pad straps too wide
+without slits, overlapping TopVia2 cuts on the east and west straps, and too
+little Metal2 density.
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
 records of the ones that decided something.
@@ -53,7 +54,7 @@ records of the ones that decided something.
 | static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 23.5 mV, VSS 15.6 mV | R3, `make check-ir` |
 | antennas | none | 11 nets at ratios 207 to 211 (limit 200) | F3 |
 | LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items pass | F5 |
-| DRC on the filled GDS | clean | not finished | F4 |
+| DRC on the filled GDS | clean | 6 rules: strap slits, TopVia2 cuts, Metal2 density | F4 |
 | coverage | 90% of lines and branches | 99.1% and 97.8% | front3 |
 | mutants caught | 85% of 30, 70% of 20 in control | 67% and 80% | front3 |
 
