@@ -30,31 +30,25 @@ def drawn(layers, skipped=()):
     return region.merged()
 
 
-def grid(area, width, height, pitch_x, pitch_y):
-    # Boxes on a fixed die grid, flattened from an array instance, which is
-    # far quicker than inserting them one by one
+def place(allowed, width, height, space):
+    # Boxes go wherever they fit, aligned polygon by polygon. Boxes of
+    # neighbouring parts are aligned apart and can overlap or come closer than
+    # the space: overlapping ones are dropped, and one box of each close pair.
     scratch = db.Layout()
     scratch.dbu = dbu
-    cell = scratch.create_cell("box")
+    box = scratch.create_cell("box")
     layer = scratch.layer(1, 0)
-    cell.shapes(layer).insert(db.Box(0, 0, um(width), um(height)))
-    holder = scratch.create_cell("array")
-    step_x, step_y = um(pitch_x), um(pitch_y)
-    left = area.left // step_x * step_x
-    bottom = area.bottom // step_y * step_y
-    columns = (area.right - left) // step_x + 1
-    rows = (area.top - bottom) // step_y + 1
-    holder.insert(db.CellInstArray(cell.cell_index(), db.Trans(db.Vector(left, bottom)),
-                                   db.Vector(step_x, 0), db.Vector(0, step_y), columns, rows))
-    boxes = db.Region()
-    boxes.insert(holder.begin_shapes_rec(layer))
-    return boxes
-
-
-def place(allowed, width, height, pitch_x, pitch_y):
-    # A box left whole by the AND lies inside the allowed area.
-    pieces = grid(allowed.bbox(), width, height, pitch_x, pitch_y) & allowed
-    return pieces.with_area(um(width) * um(height), None, False)
+    box.shapes(layer).insert(db.Box(0, 0, um(width), um(height)))
+    holder = scratch.create_cell("fill")
+    holder.fill_region(allowed, box.cell_index(), db.Box(0, 0, um(width), um(height)),
+                       db.Vector(um(width + space), 0), db.Vector(0, um(height + space)),
+                       None, None, db.Vector(), None, db.Box())
+    placed = db.Region()
+    placed.insert(holder.begin_shapes_rec(layer))
+    area = um(width) * um(height)
+    placed = placed.merged().with_area(area, area + 1, False)
+    placed = placed.not_interacting(placed.space_check(um(space)).first_edges())
+    return placed.snapped(um(0.005), um(0.005))
 
 
 def drawn_area(number):
@@ -104,8 +98,8 @@ cells.merge()
 # extent of every cell, which covers AFil.c, AFil.d, AFil.i, GFil.d and
 # GFil.e against the shapes inside.
 front = inside - cells.sized(um(1.5))
-poly = place(front, 4.1, 4.1, 5.0, 5.0)                                 # space 0.9 against GFil.c 0.8
-poly += place(front - poly.sized(um(0.9)), 1.7, 1.7, 2.6, 2.6)
+poly = place(front, 4.1, 4.1, 0.9)                                      # GFil.c 0.8
+poly += place(front - poly.sized(um(0.9)), 1.7, 1.7, 0.9)
 activ = poly.sized(-um(0.25))
 top.shapes(layout.layer(5, 22)).insert(poly)
 top.shapes(layout.layer(1, 22)).insert(activ)
@@ -113,11 +107,12 @@ report("GatPoly", poly)
 report("Activ", activ)
 
 # METAL1 TO METAL5
-# Metal5 also fills over the macros, whose layout ends at Metal4. Where a
-# layer would pass 48% of the die (between the 35% of M1.j and Mn.j and the
-# 60% of M1.k and Mn.k), the coarse squares shrink, but not below 2.3 um, so
-# that an open area stays a third covered against MFil.h (25% in any 800 um
-# window).
+# Metal5 also fills over the macros, whose layout ends at Metal4. Coarse
+# squares cover 77% of an open area, and 1.2 um and 1.0 um squares take the
+# gaps between routes. Where a layer would pass 48% of the die (between the
+# 35% of M1.j and Mn.j and the 60% of M1.k and Mn.k), the coarse squares
+# shrink, but not below 2.3 um, so that an open area stays a third covered
+# against MFil.h (25% in any 800 um window).
 metals = [
     ("Metal1", 8, pads + macros),
     ("Metal2", 10, pads + macros),
@@ -128,16 +123,17 @@ metals = [
 for name, number, keepout in metals:
     wires = drawn([(number, 0), (number, 2), (number, 22)], opaque)
     allowed = inside - keepout.sized(um(1.0)) - wires.sized(um(0.45))   # MFil.c 0.42
-    coarse = place(allowed, 3.0, 3.0, 4.0, 4.0)                        # MFil.b 0.42, MFil.a2 5 um
-    fine = place(allowed - coarse.sized(um(0.45)), 1.2, 1.2, 1.7, 1.7)  # MFil.a1 1 um
+    coarse = place(allowed, 3.6, 3.6, 0.5)                             # MFil.a2 5 um
+    fine = place(allowed - coarse.sized(um(0.45)), 1.2, 1.2, 0.45)      # MFil.b 0.42
+    fine += place(allowed - (coarse + fine).sized(um(0.45)), 1.0, 1.0, 0.45)   # MFil.a1 1 um
 
     present = drawn_area(number)
     room = max(0.0, 0.48 * die_area - present - fine.area())
-    side = max(2.3, 3.0 * min(1.0, room / max(coarse.area(), 1)) ** 0.5)
-    shrink = round((3.0 - side) / 2 / 0.005) * um(0.005)               # on the 5 nm grid
+    side = max(2.3, 3.6 * min(1.0, room / max(coarse.area(), 1)) ** 0.5)
+    shrink = round((3.6 - side) / 2 / 0.005) * um(0.005)               # on the 5 nm grid
     fill = coarse.sized(-shrink) + fine
     top.shapes(layout.layer(number, 22)).insert(fill)
-    print(f"{name:10s} drawn {100 * present / die_area:4.1f}% of the die, coarse squares {3.0 - 2 * shrink * dbu:.2f} um")
+    print(f"{name:10s} drawn {100 * present / die_area:4.1f}% of the die, coarse squares {3.6 - 2 * shrink * dbu:.2f} um")
     report(name, fill)
 
 # TOPMETAL1 AND TOPMETAL2
@@ -146,7 +142,7 @@ for name, number, keepout in metals:
 for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
     wires = drawn([(number, 0), (number, 2), (number, 22)], opaque)
     allowed = inside - pads.sized(um(3.1)) - wires.sized(um(3.1))
-    fill = place(allowed, 5.0, 10.0, 8.1, 13.1)
+    fill = place(allowed, 5.0, 10.0, 3.1)
     top.shapes(layout.layer(number, 22)).insert(fill)
     report(name, fill)
 

@@ -237,5 +237,8 @@ DRC (F4) took 5,574 s and fails 6 of its 9 items, all new in this pass:
 The first four are the supply pad straps of ``flow/pdn.tcl``: straps of 40
 to 65 um need slits or must be split under 30 um, and the cut arrays on the
 east and west straps land on pdngen's own cuts. The last two ask the fill
-for more Metal2. These are the next work, with the setup, hold and slew
+for more Metal2. ``flow/fill.py`` now places its boxes to fit each gap; on
+the routed database of R3 the kit's density deck then reads 37.7% Metal2
+(31.3% with the grid fill of F4) and no failing 800 um window, but that GDS
+has not been through the full deck. These are the next work, with the setup, hold and slew
 misses above.
