@@ -39,9 +39,9 @@ $(eval $(call stamp,pdn,flow/pdn.tcl flow/setup.tcl,POWER))
 $(eval $(call stamp,place,flow/place.tcl flow/stitch.tcl flow/setup.tcl $(SDC_FILES),PLACEMENT))
 $(eval $(call stamp,spares,flow/spares.tcl flow/setup.tcl,SPARES))
 $(eval $(call stamp,cts,flow/cts.tcl flow/setup.tcl,CLOCK TREE))
-$(eval $(call stamp,hold,flow/hold.tcl flow/setup.tcl constraints/shift.sdc,CLOCK TREE))
+$(eval $(call stamp,hold,flow/hold.tcl flow/setup.tcl $(SDC_FILES),CLOCK TREE))
 $(eval $(call stamp,route,flow/route.tcl flow/setup.tcl,ROUTING))
-$(eval $(call stamp,eco,flow/eco.tcl flow/setup.tcl,ROUTING))
+$(eval $(call stamp,eco,flow/eco.tcl flow/setup.tcl $(SDC_FILES),ROUTING))
 
 # run STAGE, COMMAND: log, time and keep the log's tail on failure
 define run
@@ -104,10 +104,14 @@ $(FLOW)/hold_shift_fast.odb: $(FLOW)/hold_shift_slow.odb $(FLOW)/stamps/hold.sum
 $(FLOW)/route.odb: $(FLOW)/hold_shift_fast.odb $(FLOW)/stamps/route.sum
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-$(FLOW)/eco.odb: $(FLOW)/route.odb $(FLOW)/stamps/eco.sum
-	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+# Hold ECO on the routed database, one corner a session
+$(FLOW)/eco_slow.odb: $(FLOW)/route.odb $(FLOW)/stamps/eco.sum
+	$(call run,eco_slow,env ECO_CORNER=slow $(OPENROAD) flow/eco.tcl)
 
-$(FLOW)/final.odb: $(FLOW)/route.odb flow/final.tcl
+$(FLOW)/eco_fast.odb: $(FLOW)/eco_slow.odb $(FLOW)/stamps/eco.sum
+	$(call run,eco_fast,env ECO_CORNER=fast $(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/final.odb: $(FLOW)/eco_fast.odb flow/final.tcl
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 # LAYOUT FINISH
@@ -125,9 +129,11 @@ $(FLOW)/final.gds: $(FLOW)/sealed.gds flow/fill.py
 	$(call run,fill,klayout -b -r flow/fill.py -rd gds_in=$< -rd gds_out=$@)
 
 # HAND-OFF VIEWS
+# GDS, LEF, netlists, Liberty and SPEF a corner, SDC a mode, in one folder.
 # One OpenROAD session a corner
 VIEWS := $(FLOW)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+MODES := func bist shift capture
 
 $(VIEWS)/ppmrx_chip.lef: $(FLOW)/final.odb flow/views.tcl
 	$(call run,views,$(OPENROAD) flow/views.tcl)
@@ -135,7 +141,15 @@ $(VIEWS)/ppmrx_chip.lef: $(FLOW)/final.odb flow/views.tcl
 $(VIEWS)/ppmrx_chip_%.lib: $(FLOW)/final.odb flow/views_timing.tcl
 	$(call run,views_$*,env VIEWS_CORNER=$(firstword $(subst _, ,$*)) $(OPENROAD) flow/views_timing.tcl)
 
-views: $(VIEWS)/ppmrx_chip.lef $(VIEW_CORNERS:%=$(VIEWS)/ppmrx_chip_%.lib)
+$(VIEWS)/ppmrx_chip_%.sdc: $(FLOW)/final.odb flow/views_sdc.tcl constraints/%.sdc constraints/common.sdc
+	$(call run,views_sdc_$*,env VIEWS_MODE=$* $(OPENROAD) flow/views_sdc.tcl)
+
+$(VIEWS)/ppmrx_chip.gds: $(FLOW)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEWS)/ppmrx_chip.lef $(VIEW_CORNERS:%=$(VIEWS)/ppmrx_chip_%.lib) $(MODES:%=$(VIEWS)/ppmrx_chip_%.sdc) \
+       $(VIEWS)/ppmrx_chip.gds
 
 # REPORTS
 $(FLOW)/reports/place_summary.txt: $(FLOW)/place.odb flow/report.tcl
@@ -156,14 +170,13 @@ spares:    $(FLOW)/spares.odb
 cts:       $(FLOW)/cts.odb
 hold:      $(FLOW)/hold_shift_fast.odb
 route:     $(FLOW)/route.odb
-eco:       $(FLOW)/eco.odb
+eco:       $(FLOW)/eco_fast.odb
 final:     $(FLOW)/final.odb
 report:    $(FLOW)/reports/place_summary.txt
 image:     $(FLOW)/placed.png
 gds:       $(FLOW)/final.gds
 
 # CHECKS
-MODES := func bist shift capture
 
 check: check-floorplan $(MODES:%=check-mode-%)
 
@@ -204,14 +217,15 @@ signoff: $(FLOW)/final.odb $(FLOW)/final.gds views
 	exit $$status
 
 # NETLIST SIMULATIONS
-# Scan shift, memory BIST and the four-state output check on a gate-level
-# netlist, the flow's final one unless NETLIST names another. A netlist of an
-# earlier stage is written by make netsim-netlist STAGE=route, into
-# build/netsim/route.v.
-NETLIST     ?= $(FLOW)/final.v
-SCAN_CHAINS ?= $(FLOW)/reports/scan_chains.txt
+# Scan shift and capture, memory BIST and the four-state output check on a
+# gate-level netlist, the flow's final one unless NETLIST names another. A
+# netlist of an earlier stage is written by make netsim-netlist STAGE=route,
+# into build/netsim/route.v.
+NETLIST      ?= $(FLOW)/final.v
+SCAN_CHAINS  ?= $(FLOW)/reports/scan_chains.txt
+NETSIM_BUILD ?= build/netsim
 
-.PHONY: netsim-netlist netsim scan-sim bist-sim xsim netsim-bad scan-sim-bad scan-sim-swap scan-sim-cut bist-sim-bad xsim-bad
+.PHONY: netsim-netlist netsim scan-sim bist-sim xsim netsim-bad scan-sim-bad scan-sim-swap scan-sim-cut scan-sim-capture bist-sim-bad xsim-bad
 
 # No prerequisite, so that writing a netlist never starts the flow
 netsim-netlist:
@@ -221,34 +235,43 @@ netsim-netlist:
 netsim: scan-sim bist-sim xsim
 
 scan-sim:
-	@python3 tests/netlist/scan_sim.py $(NETLIST) --chains $(SCAN_CHAINS)
+	@python3 tests/netlist/scan_sim.py $(NETLIST) --chains $(SCAN_CHAINS) --build $(NETSIM_BUILD)
 
 bist-sim:
-	@python3 tests/netlist/bist_sim.py $(NETLIST)
+	@python3 tests/netlist/bist_sim.py $(NETLIST) --build $(NETSIM_BUILD)
 
 xsim:
-	@python3 tests/netlist/xsim.py $(NETLIST)
+	@python3 tests/netlist/xsim.py $(NETLIST) --build $(NETSIM_BUILD)
 
 # Each run must refuse a broken input: two scan flops swapped, a chain cut,
-# a macro data bit stuck at 1, an X driven into the irq pad.
+# a wrong bit taken at the capture clock, a stuck cell in one macro's SRAM
+# model (which must fail that macro alone), an X driven into the irq pad.
 netsim-bad: scan-sim-bad bist-sim-bad xsim-bad
 
-scan-sim-bad: scan-sim-swap scan-sim-cut
+scan-sim-bad: scan-sim-swap scan-sim-cut scan-sim-capture
 
 scan-sim-swap:
-	@if python3 tests/netlist/scan_sim.py $(NETLIST) --chains $(SCAN_CHAINS) --swap 3:400 --build build/netsim/bad_swap; then \
+	@if python3 tests/netlist/scan_sim.py $(NETLIST) --chains $(SCAN_CHAINS) --swap 3:400 --build $(NETSIM_BUILD)/bad_swap; then \
 	  echo "scan-sim passed a netlist with two flops swapped"; exit 1; fi
 
 scan-sim-cut:
-	@if python3 tests/netlist/scan_sim.py $(NETLIST) --chains $(SCAN_CHAINS) --cut 5:600 --build build/netsim/bad_cut; then \
+	@if python3 tests/netlist/scan_sim.py $(NETLIST) --chains $(SCAN_CHAINS) --cut 5:600 --build $(NETSIM_BUILD)/bad_cut; then \
 	  echo "scan-sim passed a netlist with a cut chain"; exit 1; fi
 
+scan-sim-capture:
+	@if python3 tests/netlist/scan_sim.py $(NETLIST) --chains $(SCAN_CHAINS) --force-capture 2:300 --build $(NETSIM_BUILD)/bad_capture; then \
+	  echo "scan-sim passed a wrong captured bit"; exit 1; fi
+
 bist-sim-bad:
-	@if python3 tests/netlist/bist_sim.py $(NETLIST) --fault a2:17 --build build/netsim/bad_fault; then \
-	  echo "bist-sim passed a stuck macro bit"; exit 1; fi
+	@mkdir -p $(NETSIM_BUILD)/bad_fault
+	@python3 tests/netlist/bist_sim.py $(NETLIST) --fault a2:37:17 --build $(NETSIM_BUILD)/bad_fault \
+	  > $(NETSIM_BUILD)/bad_fault/result.txt; status=$$?; cat $(NETSIM_BUILD)/bad_fault/result.txt; \
+	if [ $$status -eq 0 ]; then echo "bist-sim passed a stuck cell in macro A2"; exit 1; fi; \
+	if ! grep -q "^bist-sim fault located in a2 alone" $(NETSIM_BUILD)/bad_fault/result.txt; then \
+	  echo "bist-sim did not flag macro A2 alone"; exit 1; fi
 
 xsim-bad:
-	@if python3 tests/netlist/xsim.py $(NETLIST) --force-x irq --build build/netsim/bad_x; then \
+	@if python3 tests/netlist/xsim.py $(NETLIST) --force-x irq --build $(NETSIM_BUILD)/bad_x; then \
 	  echo "xsim passed an unknown irq"; exit 1; fi
 
 # PHYSICAL TARGETS
@@ -256,16 +279,14 @@ xsim-bad:
 # database and GDS. Each -bad target breaks a copy and must see its check
 # refuse it.
 PHYSICAL    := $(FLOW)/physical
-POWER_TABLE ?= build/signoff/ppmrx_chip/power/instances.tsv
-export POWER_TABLE
 
-.PHONY: check-physical check-physical-bad check-util check-spares check-decap check-tm2 check-ir \
-        check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-ir-bad
+.PHONY: check-physical check-physical-bad check-util check-spares check-decap check-tm2 check-top-layer \
+        check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad
 
-check-physical: check-util check-spares check-decap check-tm2 check-ir
-check-physical-bad: check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-ir-bad
+check-physical: check-util check-spares check-decap check-tm2 check-top-layer
+check-physical-bad: check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad
 
-check-util check-spares check-decap check-ir: check-%: $(FLOW)/final.odb
+check-util check-spares check-decap: check-%: $(FLOW)/final.odb
 	$(call run,check_$*,$(OPENROAD) tests/physical/check_$*.tcl)
 	@grep -h "^PASS" $(FLOW)/logs/check_$*.log
 
@@ -287,20 +308,20 @@ check-tm2-bad: $(FLOW)/final.gds
 	  echo "check_tm2 passed a bad input"; exit 1; fi
 	@grep -h -A10 "^FAIL" $(FLOW)/logs/check_bad_tm2.log
 
-# Without the workload's power table the bad grid is judged at the stand-in
-# power, given as the table, so that only its drop can fail it.
-check-ir-bad: $(FLOW)/final.odb
+# Signal wires stay on Metal1 to Metal5; bond pads are cells, not wires.
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+check-top-layer: $(FLOW)/final.odb
+	$(call run,check_top_layer,python3 tests/physical/check_top_layer.py $(FLOW)/final.def --lef $(TECH_LEF))
+	@grep -h "^PASS" $(FLOW)/logs/check_top_layer.log
+
+check-top-layer-bad: $(FLOW)/final.odb
 	@mkdir -p $(PHYSICAL) $(FLOW)/logs
-	@BAD_DB=$(PHYSICAL)/bad_ir.odb $(OPENROAD) tests/physical/bad_ir.tcl > $(FLOW)/logs/bad_ir.log 2>&1
-	@table=$(POWER_TABLE); \
-	if [ ! -f $$table ]; then \
-	  table=$(PHYSICAL)/bad_ir/uniform_instances.tsv; \
-	  POWER_OUT=$$table $(OPENROAD) tests/physical/uniform_power.tcl > $(FLOW)/logs/uniform_power.log 2>&1; \
-	fi; \
-	if CHECK_DB=$(PHYSICAL)/bad_ir.odb CHECK_OUT=$(PHYSICAL)/bad_ir POWER_TABLE=$$table \
-	  $(OPENROAD) tests/physical/check_ir.tcl > $(FLOW)/logs/check_bad_ir.log 2>&1; then \
-	  echo "check_ir passed a bad input"; exit 1; fi
-	@grep -h "^FAIL" $(FLOW)/logs/check_bad_ir.log
+	@python3 tests/physical/bad_top_layer.py $(FLOW)/final.def $(PHYSICAL)/bad_top_layer.def > $(FLOW)/logs/bad_top_layer.log 2>&1
+	@if python3 tests/physical/check_top_layer.py $(PHYSICAL)/bad_top_layer.def --lef $(TECH_LEF) > $(FLOW)/logs/check_bad_top_layer.log 2>&1; then \
+	  echo "check_top_layer passed a bad input"; exit 1; fi
+	@grep -h "^FAIL" $(FLOW)/logs/check_bad_top_layer.log
+
 
 # TEST CASES
 # Generated by the reference model and committed with it.
@@ -322,3 +343,10 @@ ci: unit signoff-front place check check-bad signoff-early report image
 
 clean:
 	rm -rf $(FLOW)
+
+# PAD TABLE
+# Pads and the empty corner of the integration notes, from the final DEF.
+.PHONY: pad-table
+
+pad-table: $(FLOW)/final.def flow/pad_table.py
+	python3 flow/pad_table.py $< doc/pads.rst

@@ -1,7 +1,7 @@
 # Sourced by the mode files after they set sdc_mode (func, bist, shift, capture,
-# or flow for the layout flow, which leaves scan_en free so that its net is
-# buffered and the shift paths are repaired).
-set test_clocking [expr {$sdc_mode in {shift capture}}]
+# or flow and flow_test for the layout flow, which leave scan_en free so that
+# its net is buffered and both shift and capture paths are repaired).
+set test_clocking [expr {$sdc_mode in {shift capture flow_test}}]
 
 # CORE CLOCK
 if {$test_clocking} {
@@ -36,6 +36,10 @@ switch $sdc_mode {
   flow {
     # Layout flow: functional clocking, tied low on the board.
     set_case_analysis 0 [get_ports test_mode]
+  }
+  flow_test {
+    # Layout flow in test mode: all domains on clk, pads carry the chains.
+    set_case_analysis 1 [get_ports test_mode]
   }
   func -
   bist {

@@ -1,71 +1,357 @@
-Integration notes
-=================
+Seafloor-PPMRX integration notes
+================================
 
-Seafloor-PPMRX sits between the SPAD time-to-digital front end and the host
-MCU of the modem. These notes are for the board and firmware engineers who
-connect it.
+Seafloor-PPMRX (``ppmrx_chip``) is a die of 68 pads with seal ring. It sits between the SPAD time-to-digital front end, which drives the
+event bus on the west edge, and the host MCU, which takes the decoded bytes
+on the north edge and configures the die over SPI on the east edge. The core
+clock enters on the south edge. The southeast corner of the die is kept
+empty for the SPAD bias regulator of the next revision.
 
-Board
------
+These notes give what chip integration needs to place, bond, supply and test
+the die. The behaviour at the ports and the registers is in "Seafloor-PPMRX
+interface", and the function and floorplan are in "Seafloor-PPMRX
+specification".
 
-* Core supply 1.2 V on the ten core supply pads, I/O supply 3.3 V on the
-  sixteen I/O supply pads. Every supply pad must be bonded.
-* ``scan_en`` and ``test_mode`` are tied low on the board. They are for the
-  production tester only.
-* The three reserved pads on the south edge, next to the empty corner, are
-  left unconnected. They are kept for the SPAD bias regulator of a later
-  revision.
-* The southeast corner of the die holds no logic, so a later analog block
-  can be placed there without moving the core.
+Pads
+----
+
+The pad table is generated from the final DEF of the flow by
+``make pad-table`` (``flow/pad_table.py``), so every coordinate follows the
+outline of the layout it was made from. The layout is being rebuilt from
+the 2,600 um trial outline to the 2,661.4 um outline that the utilization
+rule gives ("RTL freeze outline" in the specification), and the table must
+be generated again from that database before the pads are bonded.
+
+Pad instances are named ``u_pad_<edge><order>_<function>``, and the script
+refuses a DEF in which a pad sits elsewhere than its name says. The bond
+pads are 70 x 70 um on TopMetal2, and the port pins of the DEF are drawn on
+them.
+
+.. include:: pads.rst
+   :start-after: .. pad-table-start
+   :end-before: .. pad-table-end
+
+Pads by edge and kind:
+
+.. include:: pads.rst
+   :start-after: .. pad-count-start
+   :end-before: .. pad-count-end
+
+Supply
+------
+
+* The core supply is 1.2 V on five ``VDD`` and five ``VSS`` pads
+  (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``). Each has its own strap into the
+  core ring, so every one of them must be bonded. The IR figures below
+  assume all ten.
+* The I/O supply is 3.3 V on eight ``IOVDD`` and eight ``IOVSS`` pads. They
+  feed the pad ring only.
+* The three reserved pads (``sg13g2_IOPadAnalog``) next to the empty corner
+  are joined to their bond pads and to nothing else. They are left unbonded
+  in this revision.
+* ``scan_en`` and ``test_mode`` must be tied low on the board. They are for
+  the production tester only.
 
 Clocks
 ------
 
-* ``clk`` (118 MHz) must run whenever the die is used. The event clock may
-  start before or after it: the intake accepts events only once the core
-  side is out of reset.
-* ``evt_clk`` (100 MHz) is forwarded by the front end and must be the
-  reference of its time stamps, 40 units of 250 ps a cycle.
-* ``spi_sclk`` runs only during frames, at up to 20 MHz.
-* ``out_clk`` is forwarded by the die at 59 MHz. The host samples the output
-  port on its rising edge.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pad
+     - frequency
+     - notes
+   * - ``clk``
+     - south
+     - 118 MHz (8.47 ns)
+     - core clock. Must run whenever the die is used. 25 MHz (40 ns) in
+       scan shift and capture
+   * - ``evt_clk``
+     - west
+     - 100 MHz (10 ns)
+     - forwarded by the front end with the event bus, free running, the
+       reference of the time stamps (40 units of 250 ps a cycle).
+       Asynchronous to ``clk``
+   * - ``spi_sclk``
+     - east
+     - up to 20 MHz (50 ns)
+     - SPI mode 0, low at rest, runs only during frames. Asynchronous to
+       ``clk``
+   * - ``out_clk``
+     - north
+     - 59 MHz (16.94 ns)
+     - forwarded by the die, ``clk`` divided by two. The host samples the
+       output port on its rising edge
+
+``evt_clk`` and ``clk`` may start in either order. The intake accepts
+events only after the core side is out of reset and ``CONTROL.RUN`` is set.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - started by
+     - minimum length
+   * - chip reset
+     - ``rst_n`` low (asynchronous assertion, released through a
+       synchronizer in each of ``clk`` and ``evt_clk``)
+     - 50 ns. The clocks need not run while it is low. After ``rst_n``
+       rises, the core leaves reset after two ``clk`` cycles, and the event
+       side one ``clk`` cycle and two ``evt_clk`` cycles later
+   * - intake, decoder and output soft resets
+     - a write of ``SOFT_RESET``
+     - fixed by the die, 16 ``clk`` cycles
+   * - memory BIST
+     - a write of ``BIST_CONTROL``
+     - fixed by the die, 5,660 ``clk`` cycles (48 us), with the three soft
+       resets held for the whole test
+   * - SPI frame logic
+     - ``spi_cs_n`` high
+     - 50 ns between frames. After ``rst_n`` rises, ``spi_cs_n`` must stay
+       high for 25 ns before the first frame
 
 Bring-up
---------
+~~~~~~~~
 
-1. Hold ``rst_n`` low for at least 50 ns with both clocks running.
-2. After ``rst_n`` rises, raise ``spi_cs_n`` (it is high at rest) before the
-   first frame, so the SPI logic leaves its clear state.
-3. Write ``NEXT_MODE`` with the transmitter's starting mode and arm it with
+1. Hold ``rst_n`` low for at least 50 ns.
+2. Keep ``spi_cs_n`` high for at least 25 ns after ``rst_n`` rises, so the
+   SPI logic leaves its clear state before the first frame.
+3. Read ``ID`` (0x5052) to check the SPI connection.
+4. Write ``NEXT_MODE`` with the transmitter's starting mode and arm it with
    ``APPLY_ARM``. While unlocked it applies at the next slot boundary.
-4. Set ``ITER_MAX``, ``DEAD_TIME``, ``SYNC``, ``HIST_WINDOW`` and
-   ``IRQ_MASK`` as needed, then write ``CONTROL.RUN``.
-5. After one histogram window the estimates are valid and the marker search
+5. Set ``ITER_MAX``, ``DEAD_TIME``, ``SYNC``, ``HIST_WINDOW`` and
+   ``IRQ_MASK`` as needed, then write ``CONTROL`` with ``RUN`` set.
+6. After one histogram window the estimates are valid and the marker search
    starts. ``lock`` rises at the end of the first marker found.
 
+A ``CONTROL`` write sets ``RUN`` and ``OVERRIDE`` every time, so a forced
+search while receiving is written as 0x0005 (with ``RUN``), not 0x0004.
+
 Changing mode
--------------
+~~~~~~~~~~~~~
 
 The die never changes order or slot width by itself, because the
-transmitter would not follow. When ``REC_MODE`` differs from ``MODE`` the
-die raises the recommended-mode interrupt. The firmware agrees a frame
-number with the far end over the uplink, then writes ``NEXT_MODE``,
+transmitter would not follow. When ``REC_MODE`` starts to differ from
+``MODE``, the die raises the recommended-mode interrupt. The firmware agrees
+a frame number with the far end over the uplink, then writes ``NEXT_MODE``,
 ``APPLY_AT`` (in the numbering of ``FRAME``) and ``APPLY_ARM``. Both ends
 switch at the first slot of that frame.
 
-Output port
------------
+Port budgets by mode
+--------------------
 
-The port has no flow control. The host must take every byte at the
-``out_clk`` rate while ``out_valid`` is high, 127 bytes a codeword, and may
-use ``out_frame`` to find codeword starts. The die holds up to eight
-decoded codewords, so a host that reads in bursts must read at least one
-codeword in each codeword time of the link.
+The port timing is set in ``constraints/common.sdc``, which every mode file
+(``func.sdc``, ``bist.sdc``, ``shift.sdc``, ``capture.sdc``) sources. The
+``bist`` mode is timed exactly as ``func``. Delays are at the pads, in ns,
+maximum and minimum.
 
-Memory BIST
------------
+.. list-table::
+   :header-rows: 1
 
-Write ``BIST_CONTROL`` bit 0. The test takes about 6,000 core cycles, stops
-reception for its length and raises the BIST-done interrupt at the end.
-``BIST_STATUS`` then gives a fail bit for each macro. Reception starts again
-by itself, beginning with a new search for lock.
+   * - ports
+     - func and bist
+     - shift and capture
+   * - ``evt_valid``, ``evt_data[15:0]``
+     - input 5.0 and 0.0 against ``evt_clk`` (10 ns), rising edge
+     - input 10.0 and 0.0 against ``clk`` (40 ns)
+   * - ``out_valid``, ``out_frame``, ``out_data[7:0]``
+     - output 8.0 and 0.0 against ``out_clk`` at its pad (16.94 ns). Data
+       is launched at a rising edge of ``out_clk`` and sampled at the next
+     - output 10.0 and 0.0 against ``clk``
+   * - ``spi_cs_n``, ``spi_mosi``
+     - input 22.0 and 0.0 against ``spi_sclk`` (50 ns), rising edge
+     - input 10.0 and 0.0 against ``clk``
+   * - ``spi_miso``
+     - output 22.0 and 0.0 against ``spi_sclk``. Launched after the rising
+       edge at which the host sampled the previous bit
+     - output 10.0 and 0.0 against ``clk``
+   * - ``scan_en``
+     - case 0
+     - input 10.0 and 0.0 against ``clk``; case 1 in shift, 0 in capture
+   * - ``test_mode``
+     - case 0
+     - case 1
+   * - ``rst_n``
+     - at most 8.0 from the pad to every register it reaches, no hold
+       relation
+     - the same
+   * - ``irq``, ``lock``
+     - at most 8.0 from their registers to the pad, no hold relation. They
+       are levels with no clock from the die
+     - the same
+
+Every input is driven by an ``sg13g2_buf_4`` and every output drives 5 pF.
+A board whose loads or drivers differ must be timed again with its own
+figures. Every mode is timed with 0.25 ns setup and 0.05 ns hold
+uncertainty and 5% derate on cells and nets.
+
+Test mode
+---------
+
+In ``shift`` and ``capture`` the tester drives ``test_mode`` high. Every
+domain clock is then ``clk``, the clock gates are enabled through their test
+pins, and ``rst_n`` drives every asynchronous reset directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - use in test mode
+   * - ``clk``
+     - scan clock, 25 MHz
+   * - ``test_mode``
+     - high for the whole test
+   * - ``scan_en``
+     - high to shift, low to capture
+   * - ``evt_data[7:0]``
+     - ``scan_in[7:0]``, the heads of chains 0 to 7
+   * - ``out_data[7:0]``
+     - ``scan_out[7:0]``, the tails of chains 0 to 7, selected by
+       ``test_mode`` alone
+   * - ``rst_n``
+     - held high while shifting, since it clears the flops directly
+   * - ``evt_clk``, ``spi_sclk``
+     - not used, both replaced by ``clk``
+   * - ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - the SPI frame logic runs on ``clk`` and counts its edges from the
+       release of ``rst_n``. ``spi_cs_n`` clears nothing
+
+There are eight chains, balanced within one flop and stitched by location
+after placement. In run R3 they hold 909 and 910 flops (7,276 in all). The
+flop order of each chain is written by the flow to
+``build/flow/reports/scan_chains.txt``, and the tester patterns must be
+built from that file of the database that is taped out.
+
+Memory BIST over SPI
+--------------------
+
+Every macro is tested with March C- through its BIST ports, all ten at once,
+with a last read pass through port B of the two-port macros.
+
+1. Optionally set ``IRQ_MASK`` bit 4 (BIST done).
+2. Write 0x0001 to ``BIST_CONTROL``. ``BIST_CONTROL`` bit 0 and ``STATUS``
+   bit 3 read 1 while the test runs.
+3. Wait for ``irq`` or poll ``BIST_STATUS`` until bit 15 (done) is set,
+   about 48 us later.
+4. Read the fail flags in ``BIST_STATUS`` bits 9:0. A set bit is a failing
+   macro. Clear the interrupt by writing 0x0010 to ``IRQ_STATUS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - macro
+     - instance
+   * - 0 to 3
+     - slot metrics A0 to A3 (1P 512x64)
+     - ``u_core.u_a0`` to ``u_core.u_a3``
+   * - 4, 5
+     - extrinsics B0, B1 (2P 512x32)
+     - ``u_core.u_b0``, ``u_core.u_b1``
+   * - 6, 7
+     - forward metrics C0, C1 (1P 512x32)
+     - ``u_core.u_c0``, ``u_core.u_c1``
+   * - 8
+     - slot-phase histogram (2P 256x32)
+     - ``u_core.u_hist``
+   * - 9
+     - output FIFO (1P 256x32)
+     - ``u_core.u_out``
+
+The test stops reception for its length. The frame being received and the
+codeword being decoded are lost, the output port sends nothing, and lock is
+lost. Reception starts again by itself with a new search for lock, and the
+RW registers keep their values. On the final netlist of run R3 the test read
+``BIST_STATUS`` 0x8000 (``make bist-sim``), and with a data bit of A2 held
+at 1 it read 0x8004.
+
+Empty corner
+------------
+
+The southeast third of the die each way is kept for the SPAD bias regulator
+of the next revision. The core is an L around it. The figures below come
+from the same DEF as the pad table.
+
+.. include:: pads.rst
+   :start-after: .. corner-start
+   :end-before: .. corner-end
+
+What may be in the core part of the corner:
+
+* No standard cell, macro, spare group or row. The floorplan removes the
+  rows and sets a placement blockage, and the floorplan check of CI fails a
+  macro placed there.
+* No signal wire. The floorplan sets routing blockages on Metal1 to Metal5
+  over the core part, and the pads in front of the corner reach the core
+  through the margin between the core and the pad ring.
+* Only the ``VDD`` and ``VSS`` straps on TopMetal1 and TopMetal2, which cross
+  the core at a 75.6 um pitch, pass over it.
+
+The last rows of the table give what the DEF holds there. The layout of run
+R3 was routed before the routing blockages were set, and its DEF carries 36
+signal nets over the corner on Metal2 to Metal5.
+
+IR drop
+-------
+
+.. note::
+
+   The figures in this table are those of run F4 (sign-off on the final
+   database of run R3, at the 2,600 um trial outline). They must be replaced
+   by those of the run on the rebuilt outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - limit
+     - source
+   * - static drop at the workload power (94.3 mW at typical, 29.1 mW of it
+       in the pads)
+     - 7.77 mV (0.65%)
+     - 5.47 mV (0.46%)
+     - 1.6%
+     - ``signoff`` ir check, run F4
+   * - static drop at 1.25 times the workload's core power (81.6 mW after
+       scaling)
+     - 23.5 mV (1.96%)
+     - 15.6 mV (1.30%)
+     - 24 mV (2%)
+     - ``make check-ir``, run F4
+
+Both figures run from the ten core supply pads to the cells. The package,
+bond wires and board are not included. The die takes the whole 24 mV
+itself, so their drop must be budgeted outside it. The project's
+script reads about twice sign-off's figure scaled by 1.25, because it takes
+20 ohm a via cut from the technology LEF and adds the pad ring's rails. The
+I/O supply was not analysed, and the pads' own current is left out of both.
+
+Known limits
+------------
+
+* The output port has no flow control. The host must take every byte at the
+  ``out_clk`` rate while ``out_valid`` is high, 127 bytes a codeword.
+* A full output FIFO cannot be reached from the pins. The port sends a
+  codeword in 254 core cycles and the decoder needs several thousand for
+  one, so the FIFO never holds more than one codeword and the decoder never
+  waits for room at the pins. The wait is tested only in the decoder's unit
+  testbench.
+* The ``SOFT_RESET`` bits read 1 for 16 core cycles, shorter than any SPI
+  frame, so a host always reads them as 0.
+* Clearing ``CONTROL.RUN`` stops the event intake, but the time base keeps
+  its reference. Before ``RUN`` is set again, the intake must be reset with
+  ``SOFT_RESET`` bit 0. Setting ``RUN`` again without that reset has not been
+  simulated.
+* In the layout of run R3, signal wires cross the empty corner (see "Empty
+  corner"). The rebuilt layout must show none there.
+* The die is not signed off. Setup at the slow corner (-1.156 ns in run
+  F3), hold in every mode, signal and clock slew, eleven antenna nets and DRC on the
+  supply pad straps and Metal2 density are open, each with its figure in
+  ``signoff/pending``. The timing figures of runs F3 and F4 are at the
+  2,600 um trial outline.

@@ -2,8 +2,9 @@ Seafloor-PPMRX interface
 ========================
 
 This note gives what a user of the die sees at its pads and through its
-registers. The decoding algorithm behind the ports is in the specification
-(``plan.rst``). Every figure that a testbench needs is stated here once.
+registers. The decoding algorithm behind the ports is in "Seafloor-PPMRX
+specification", and the pad positions are in "Seafloor-PPMRX integration
+notes". Every figure that a testbench needs is stated here once.
 
 Pads
 ----
@@ -50,7 +51,8 @@ All signal pads are 3.3 V I/O cells of the sg13g2 I/O library. Inputs use
    * - north
      - ``out_data[7:0]``
      - out
-     - decoded byte. ``scan_out[7:0]`` in test mode
+     - decoded byte, 0 while ``out_valid`` is low. ``scan_out[7:0]``
+       whenever ``test_mode`` is high
    * - east
      - ``spi_sclk``
      - in
@@ -108,10 +110,25 @@ The event bus is sampled on the rising edge of ``evt_clk``. Each cycle with
 * Nothing is sent on the bus while the front end has no event: there is no
   idle word.
 
-The bus has no flow control. The intake accepts one event every cycle. The
-die ignores ``evt_valid`` while ``rst_n`` is low, while the core clock side of
-the intake is in reset (chip reset, intake soft reset, memory BIST), and
-for the synchronizer delay after that, at most 4 ``evt_clk`` cycles.
+The bus has no flow control. The intake accepts one event every cycle
+while it runs. It ignores ``evt_valid`` while ``CONTROL.RUN`` is clear, while
+``rst_n`` is low, during an intake soft reset or memory BIST, and for the
+synchronizer delay after each of these ends. Within the bounds below, which
+events near a start or an end are taken is not specified.
+
+* A ``CONTROL`` write that sets ``RUN``: events are taken from 120 ns after
+  the 24th rising edge of its frame at the latest.
+* A ``SOFT_RESET`` write with bit 0 set: events are ignored from 9 ``clk``
+  cycles after the 24th rising edge of its frame at the latest, and taken
+  again from 280 ns after that edge at the latest.
+* Memory BIST: events are taken again from 80 ns after ``BIST_STATUS`` bit 15
+  is set at the latest.
+* A chip reset clears ``RUN``, so events are taken only after it is written
+  again.
+
+Clearing ``RUN`` stops the intake within the same delay. The time base is
+restarted only by a reset, so an intake soft reset must come before ``RUN``
+is set again.
 
 Transmitted frame
 -----------------
@@ -144,7 +161,9 @@ control.
 * A codeword is sent as 127 consecutive valid bytes. The port starts a
   codeword only when the whole codeword is in the output FIFO.
 * ``out_valid`` is low while ``rst_n`` is low, during the output soft reset,
-  during memory BIST, and whenever no complete codeword is waiting.
+  during memory BIST, and whenever no complete codeword is waiting. A
+  codeword on the port when one of these starts is cut off at the next
+  ``out_clk`` rising edge, so the host sees fewer than 127 bytes.
 * ``out_clk`` runs during resets and BIST. Its phase is set at the third
   ``clk`` rising edge after ``rst_n`` rises, once the core reset has passed
   its synchronizer, so the one ``out_clk`` period that starts at the first
@@ -153,8 +172,11 @@ control.
 
 The output FIFO holds 8 codewords (256 words of 32 bits, 32 words a
 codeword). When it has fewer than 32 free words at the start of a codeword's
-last decoder iteration, the decoder waits. If a frame ends meanwhile and no
-metric buffer is free, that frame is dropped and counted in ``DROPPED``.
+last decoder iteration, the decoder waits, and a frame that starts while
+the metric buffer next in turn is still held is then dropped and counted in
+``DROPPED``. The port sends a codeword in 254 core cycles, far sooner than
+the next one is decoded, so the FIFO never holds more than one codeword and
+this wait cannot be reached from the pins.
 
 SPI
 ---
@@ -177,11 +199,18 @@ Registers are 16 bits wide and addressed by 7 bits.
   point, and the next frame starts from bit 0.
 * ``spi_cs_n`` must be high for at least 50 ns between frames.
 * While ``rst_n`` is low, and after ``rst_n`` rises until ``spi_cs_n`` has been
-  high, the SPI logic is held clear.
-  A frame that is in progress when ``rst_n`` rises is therefore ignored as a
-  whole.
+  high, the SPI logic is held clear. The hold ends at the first time that
+  ``spi_cs_n`` is high once the core reset is released, two ``clk`` cycles
+  after ``rst_n`` rises, so ``spi_cs_n`` must stay high for 25 ns after
+  ``rst_n`` rises. A frame that is in progress when ``rst_n`` rises is
+  ignored as a whole, and SPI frames sent while ``clk`` is stopped after a
+  chip reset have no effect.
+* In test mode ``spi_sclk`` is replaced by ``clk``, ``rst_n`` clears the
+  frame logic directly and ``spi_cs_n`` clears nothing, so the frame logic
+  counts ``clk`` edges from the release of ``rst_n``.
 * A write to a read-only address or an unused address has no effect. A read
-  of an unused address returns 0.
+  of an unused address returns 0. A read has no side effect on any
+  register.
 * An SPI access during decoding is always allowed. A write to a mode or
   threshold register changes only the frames, codewords or windows that start
   after it, as stated for each register.
@@ -189,9 +218,10 @@ Registers are 16 bits wide and addressed by 7 bits.
 Registers
 ---------
 
-Reset values are taken at ``rst_n``. Soft resets do not change registers.
-RW is read and write, RO read only, W1C write one to clear. Bits not named
-read as 0.
+Reset values are taken at ``rst_n``. Soft resets and BIST do not change the
+RW and W1C registers. The RO registers show the state of the units, which
+the resets change as given under "Resets". RW is read and write, RO read
+only, W1C write one to clear. Bits not named read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -213,14 +243,16 @@ read as 0.
      - bit 0 ``RUN``: the intake accepts events. bit 1 ``OVERRIDE``: use
        ``SCALE_SET``, ``HIT_SET`` and ``ERASE_SET`` in place of the
        estimates. bit 2 ``FORCE_SEARCH``: write 1 to drop lock and search
-       again (reads 0)
+       again (reads 0). Every write sets ``RUN`` and ``OVERRIDE``, so a
+       forced search while running is written with ``RUN`` set
    * - 0x02
      - ``SOFT_RESET``
      - RW
      - 0x0000
      - bit 0 intake, bit 1 decoder, bit 2 output. Writing 1 to a bit starts a
-       reset of that unit 16 core cycles long; the bit reads 1 until it ends.
-       Writing 0 has no effect
+       reset of that unit 16 core cycles long, and the bit reads 1 until it
+       ends. Writing 0 has no effect. A reset always ends before the next SPI
+       frame can reach the register, so a host reads 0
    * - 0x03
      - ``MODE``
      - RO
@@ -232,7 +264,7 @@ read as 0.
      - RW
      - 0x0C50
      - mode to apply, same fields as ``MODE``. A width outside 80 to 640 is
-       taken as the nearest limit
+       stored and read back as the nearest limit
    * - 0x05
      - ``APPLY_AT``
      - RW
@@ -242,9 +274,11 @@ read as 0.
      - ``APPLY_ARM``
      - RW
      - 0x0000
-     - bit 0: write 1 to arm. While unlocked, an armed mode applies at the
-       next slot boundary. While locked, it applies at the first slot of
-       frame ``APPLY_AT``. The bit clears when the mode applies
+     - bit 0: write 1 to arm, with the values of ``NEXT_MODE`` and
+       ``APPLY_AT`` at that write. While unlocked, an armed mode applies at
+       the next slot boundary. While locked, it applies at the first slot of
+       frame ``APPLY_AT``. The bit reads 1 until the mode applies. Writing 0
+       has no effect
    * - 0x07
      - ``FRAME``
      - RO
@@ -254,7 +288,8 @@ read as 0.
      - ``ITER_MAX``
      - RW
      - 0x0006
-     - bits 3:0 most decoder iterations a codeword (0 is taken as 1)
+     - bits 3:0 most decoder iterations a codeword (0 is taken as 1 and
+       reads back as 0)
    * - 0x09
      - ``DEAD_TIME``
      - RW
@@ -265,7 +300,8 @@ read as 0.
      - RW
      - 0x020C
      - bits 4:0 marker score threshold (of 16), bits 9:8 ``MISS_LIMIT``,
-       markers missed in a row that drop lock (0 is taken as 1)
+       markers missed in a row that drop lock (0 is taken as 1 and reads back
+       as 0)
    * - 0x0B
      - ``HIST_WINDOW``
      - RW
@@ -276,20 +312,25 @@ read as 0.
      - RO
      - 0x0000
      - bit 0 lock, bit 1 estimates valid, bit 2 decoder busy, bit 3 BIST
-       busy, bit 4 FIFO overflow seen (sticky until rst_n or intake reset),
-       bits 9:8 buffer owner flags, bit 10 mode armed
+       busy, bit 4 event FIFO overflow seen (sticky until ``rst_n``, an
+       intake reset or BIST), bit 8 owner flag of the ping buffer (A0, A1),
+       bit 9 of the pong buffer (A2, A3), bit 10 mode armed (as
+       ``APPLY_ARM``)
    * - 0x0D
      - ``IRQ_STATUS``
      - W1C
      - 0x0000
-     - bit 0 lock gained, bit 1 lock lost, bit 2 recommended mode differs
-       from the current one, bit 3 frame dropped, bit 4 BIST done, bit 5
-       codeword decoded
+     - set by events, cleared by writing 1: bit 0 lock gained, bit 1 lock
+       lost (drop, ``FORCE_SEARCH``, intake reset or BIST while locked), bit
+       2 ``REC_MODE`` starts to differ from ``MODE`` while the estimates are
+       valid, bit 3 a frame found no free metric buffer, bit 4 BIST done,
+       bit 5 a codeword decoded (its last word is in the output FIFO)
    * - 0x0E
      - ``IRQ_MASK``
      - RW
      - 0x0000
-     - ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_MASK`` is set
+     - bits 5:0. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_MASK``
+       is set, one core cycle after the bit
    * - 0x0F
      - ``REC_MODE``
      - RO
@@ -320,17 +361,20 @@ read as 0.
      - ``PHASE``
      - RO
      - 0x0000
-     - last phase correction applied, signed, 250 ps units
+     - last phase correction applied, 250 ps units, two's complement
+       (11 bits, sign-extended)
    * - 0x15
      - ``DROPPED``
      - RO
      - 0x0000
-     - frames dropped, saturating; cleared by rst_n
+     - frames that found no free metric buffer, saturating at 0xFFFF,
+       cleared by ``rst_n`` only. A frame cut by a loss of lock is not
+       counted
    * - 0x16
      - ``DECODED``
      - RO
      - 0x0000
-     - codewords decoded, wrapping; cleared by rst_n
+     - codewords decoded, wrapping, cleared by ``rst_n`` only
    * - 0x17
      - ``ITERATIONS``
      - RO
@@ -340,19 +384,77 @@ read as 0.
      - ``BIST_CONTROL``
      - RW
      - 0x0000
-     - bit 0: write 1 to start memory BIST (reads 1 while it runs)
+     - bit 0: write 1 to start memory BIST (reads 1 while it runs). Writing
+       0, or 1 while a test runs, has no effect
    * - 0x19
      - ``BIST_STATUS``
      - RO
      - 0x0000
-     - bit 15 done, bits 9:0 fail flag of each macro (see below)
+     - bit 15 done, bits 9:0 fail flag of each macro (see below). All are
+       cleared when a test starts and valid once bit 15 is set
 
 BIST fail bits: 0 to 3 slot-metric macros A0 to A3, 4 and 5 extrinsic
 macros B0 and B1, 6 and 7 forward-metric macros C0 and C1, 8 histogram,
 9 output FIFO.
 
+Memory BIST
+-----------
+
+A test runs March C- on all ten macros at once through their BIST ports,
+then reads every word of the two-port macros through port B. It lasts
+5,660 core cycles, with ``BIST_CONTROL`` bit 0 and ``STATUS`` bit 3 reading 1
+throughout. It leaves every macro word at 0.
+
+* The intake, decoder and output soft resets are held from the start of
+  the test until it ends, so the codeword being decoded and the frame being
+  received are lost, lock is lost, and the output port sends nothing.
+* Every functional memory enable is low from one cycle before each macro's
+  ``BIST_EN`` rises until one cycle after it falls, so no functional access
+  meets a BIST access on a macro.
+* After the test the intake searches for lock again. The RW registers keep
+  their values, and ``IRQ_STATUS`` bit 4 is set when ``BIST_STATUS`` bit 15
+  rises.
+
 Outcomes where requests meet
 ----------------------------
+
+Register requests
+~~~~~~~~~~~~~~~~~
+
+Every register is in the ``clk`` domain. An SPI write changes a register at
+one ``clk`` edge, and a unit that samples the register in the same cycle
+takes the old value. A read takes the value of the cycle in which its
+request arrives, before that cycle's update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests in one cycle
+     - outcome
+   * - ``IRQ_STATUS`` write of 1 and an event of the same bit
+     - the event wins, the bit stays set
+   * - ``APPLY_ARM`` write while a mode is armed
+     - the new mode and frame replace the armed ones, unless the write takes
+       effect in the last two cycles of the slot close that applies the armed
+       mode. The armed mode then applies and the new arm is lost
+       (``APPLY_ARM`` reads 0). A host that arms again only after
+       ``APPLY_ARM`` reads 0 never meets this case
+   * - ``NEXT_MODE`` or ``APPLY_AT`` write while a mode is armed
+     - no effect on the armed mode
+   * - ``SOFT_RESET`` write of 1 while that unit's reset runs
+     - the reset is not restarted. Two SPI writes are at least one frame
+       (1.2 us) apart, so this cannot happen from the pins
+   * - ``BIST_CONTROL`` write of 1 while a test runs
+     - no effect, the running test goes on
+   * - ``FORCE_SEARCH`` and a marker found
+     - the search wins, lock stays low, no lock-gained interrupt
+   * - ``ITER_MAX`` write and a hand-over
+     - the hand-over takes the old value
+   * - event FIFO overflow and an intake reset
+     - the reset wins, ``STATUS`` bit 4 stays clear
+
+Memories and buffers
+~~~~~~~~~~~~~~~~~~~~
 
 * **Two-port same address.** The extrinsic and histogram macros have no
   collision logic, and a read and a write of one address in one cycle give an
@@ -363,23 +465,32 @@ Outcomes where requests meet
   event is lost.
 * **Histogram read-modify-write.** Every photon event adds one to its bin,
   saturating at 2^32 - 1. Events that arrive during the scan at the end of a
-  window (NB + 160 core cycles, at most 416) are binned into slots as usual but not
-  added to the histogram.
-* **Output FIFO.** The single-port macro serves a pop before a push in the
-  same cycle. A pushed word waits in a one-word register. When the FIFO
-  has fewer than 32 free words, the decoder waits before its last
-  iteration, as above.
-* **SPI during decoding.** Allowed at any time. ``ITER_MAX`` is read at each
-  hand-over. ``METRIC_SET`` and ``OVERRIDE`` act on slots that close after
-  the write. ``SYNC`` acts on the next marker score. ``DEAD_TIME`` acts on the
-  next dead-time report. ``HIST_WINDOW`` acts on the next window.
-* **BIST entry.** Writing ``BIST_CONTROL`` bit 0 asserts the intake, decoder
-  and output soft resets for the whole test. The codeword being decoded and
-  the frame being received are lost, and the output port sends nothing more
-  until the test ends. Every functional memory enable is low from one cycle
-  before each macro's ``BIST_EN`` rises until one cycle after it falls.
-  After the test, the intake searches for lock again. A second start while
-  BIST runs has no effect.
+  window (NB + 160 core cycles, at most 416) are binned into slots as usual
+  but not added to the histogram.
+* **Metric buffers.** The writer and the decoder never use one macro in one
+  cycle. A buffer whose owner flag is set is never written, and a frame
+  whose turn falls on such a buffer is dropped (``DROPPED``).
+* **Output FIFO.** The single-port macro takes one access a cycle. A pushed
+  word waits in a one-word register and is written in a cycle without a
+  pop, so a pop goes first. When that register is full and another push
+  arrives, the held word is written first and the pop waits one cycle, so no
+  push is lost. The port fetches each word before its first byte is due, so
+  the wait never shows at the pins. When the FIFO has fewer than 32 free
+  words, the decoder waits before the last iteration of a codeword.
+* **Push and resets.** Pushes are refused during a decoder or output reset.
+  After an output reset, pushes are discarded until the first word of the
+  next codeword. A decoder reset removes the words of the codeword being
+  pushed and keeps every codeword whose last word was already pushed.
+* **Hand-over and decoder reset.** A buffer handed over while the decoder is
+  in reset is released at once. Its codeword is lost and counted nowhere.
+
+SPI during decoding
+~~~~~~~~~~~~~~~~~~~
+
+An SPI access is allowed at any time. ``ITER_MAX`` is read at each
+hand-over. ``METRIC_SET`` and ``OVERRIDE`` act on slots that close after the
+write. ``SYNC`` acts on the next marker score. ``DEAD_TIME`` acts on the next
+dead-time report. ``HIST_WINDOW`` acts on the next window.
 
 Resets
 ------
@@ -393,26 +504,30 @@ Resets
    * - ``rst_n`` low
      - everything: registers to their reset values, all units, both FIFO
        sides, SPI logic, buffer owner flags. ``out_valid`` low, ``lock``
-       low, ``irq`` low
-     - 50 ns, with ``clk`` and ``evt_clk`` running; any length without them,
-       as long as it lasts 50 ns after both clocks start
+       low, ``irq`` low, ``spi_miso`` low, within 1 ns of the fall
+     - 50 ns. The clocks need not run while it is low. After it rises the
+       core leaves reset at the second ``clk`` rising edge (third if ``rst_n``
+       rises at an edge), and nothing is accepted before
    * - intake soft reset
-     - event FIFO (both sides), time base, slot binner, histogram, mode
-       control estimates (back to not valid), sync (back to search, frame
-       number 0), the frame being filled (its buffer is not handed over).
-       Registers and the owner flag of a buffer held by the decoder are kept
+     - event FIFO (both sides), time base, slot binner, histogram, sync
+       (back to search, frame number 0), the frame being filled (its buffer
+       is not handed over), estimates back to not valid, so ``METRIC`` reads
+       its reset value unless ``OVERRIDE`` is set. ``SIGNAL``, ``BACKGROUND``,
+       ``REC_MODE``, ``PHASE`` and ``MODE`` keep their values, as do the other
+       registers and the owner flag of a buffer held by the decoder
      - fixed, 16 core cycles
    * - decoder soft reset
-     - decoder control and both decoders. The buffer being decoded is
-       released and its codeword is not sent. Words of that codeword already
-       in the output FIFO are removed
+     - decoder control and both decoders. The buffers that the decoder holds
+       are released and their codewords are not sent. Words of the codeword
+       being pushed are removed from the output FIFO
      - fixed, 16 core cycles
    * - output soft reset
      - output FIFO pointers and the output port. Codewords in the FIFO are
-       lost; words of a codeword that the decoder is still pushing are
-       discarded up to the first word of the next codeword
+       lost, and a codeword on the port is cut off. Words of a codeword that
+       the decoder is still pushing are discarded up to the first word of the
+       next codeword
      - fixed, 16 core cycles
 
 After any reset ends, the first access (an event, an SPI frame, a byte on
-the output port) is served normally. A chip reset also clears the sync
-state, so the intake searches for lock after it.
+the output port) is served normally. A chip reset and an intake reset also
+clear the sync state, so the intake searches for lock after them.

@@ -7,8 +7,9 @@ PPM slots, turned into 4-bit slot log-likelihoods and decoded by an iterative
 SCPPM decoder: an APP decoder on the inner accumulate-PPM code and a max-log
 BCJR decoder on the outer 4-state rate-1/2 convolutional code. Decoded bytes
 leave on a forwarded-clock byte port, and a host MCU configures the die over
-SPI. The die is built in IHP SG13G2 with a 118 MHz core clock, about 32,000
-standard cells, ten SRAM macros and 68 pads.
+SPI. The die is built in IHP SG13G2 with a 118 MHz core clock, about 46,000
+logic cells (50,000 standard cells before layout), ten SRAM macros and 68
+pads.
 
 The pins, registers and protocols are in ``interface.rst``. This document
 gives the function in enough detail to build the bit-accurate reference model
@@ -359,50 +360,97 @@ Timing budgets
 * Crossings: every path between clocks and from ``rst_n`` is bounded at
   8 ns, under one core period.
 
+Size
+----
+
+The first plan gave about 32,000 standard cells. The first synthesis (run S1
+in ``runs/``, "First synthesis and the lane count") measured 46,184 logic
+cells and 6,780 flops at ``LANES = 16``, with 3,793 buffers on top, and
+42,794 logic cells at 8 lanes. We keep 16 lanes, because 8 lanes miss the
+iteration and throughput goals for 7% fewer cells, so the planned size is
+the measured one. Nothing was padded or cut to reach it.
+
+==========================================  ===========  =====
+unit (first synthesis, ``LANES = 16``)      logic cells  flops
+==========================================  ===========  =====
+``inner_app``                               15,194       1,903
+``slot_binner``                             7,665        1,191
+``outer_bcjr``                              5,742        653
+``mode_control``                            5,484        537
+``evt_intake``                              1,848        372
+core glue and SRAM wrappers                 1,807        564
+``phase_histogram``                         1,567        224
+``decoder_ctrl``                            1,197        182
+``reg_file``                                900          150
+``output_port``                             879          206
+``slot_metric``                             694          166
+``decoder_core`` own logic                  622          202
+``interleaver`` (two)                       458          52
+``spi_slave``                               354          118
+``mbist`` and ten collars                   1,696        260
+chip top (pads, scan multiplexers)          77           0
+total                                       46,184       6,780
+==========================================  ===========  =====
+
 Floorplan
 ---------
 
-The trial die is 2,600 um square. Each edge holds the seal ring (70 um),
-the bond pads (70 um), the pad cells (180 um) and a 40 um margin for the core
-ring, so the core starts 360 um in and is 1,879.68 x 1,874.88 um (rows on
-their grid). The southeast corner, one third of the die each way, holds no
-rows and no cells: in die coordinates x from 1,733 um and y up to 867 um,
-which is 506 x 504 um of the core. The core is therefore an L.
+The die is 2,661.4 um square, the outline of the RTL freeze below. Each
+edge holds the seal ring (70 um), the bond pads (70 um), the pad cells
+(180 um) and a 40 um margin for the core ring, so the core starts 360 um in
+and is 1,941.12 x 1,935.36 um (rows on their grid). The southeast corner, one
+third of the die each way, holds no rows, cells, signal wires or core
+straps: in die coordinates x from 1,774.3 um and y up to 887.1 um, which is
+526.9 x 524.3 um of the core. The core is therefore an L.
 
 Macro rows run east to west with their pin edges facing logic channels
-(R0: pins down, MX: pins up). The positions below are the lower left corners
-in die coordinates.
+(R0: pins down, MX: pins up). ``flow/macros.tcl`` places them from the core
+edges, the corner and the macro sizes, with four gaps in
+``flow/config.tcl``: 40 um from the west core edge to the left column, a
+120 um corridor between the columns, a 155 um north channel and a 300 um
+lane channel. H_hist and H_out sit on the north edge, B1 and C0 on the south
+edge, H_out and C1 on the east edge, C0 against the corner's west side and
+C1 on top of it. The positions below are the lower left corners in die
+coordinates, from run R4.
 
 ========  =======  ======  ==================  ===============================
 macro     x (um)   y (um)  orientation         faces
 ========  =======  ======  ==================  ===============================
-H_hist    399.8    2097.9  R0                  north channel
-H_out     1823.0   2116.8  R0                  north channel, output pads
-A0        399.8    1753.9  R0                  lane channel
-A1        1284.5   1753.9  R0                  lane channel
-A2        399.8    1262.5  MX                  lane channel
-A3        1284.5   1262.5  MX                  lane channel
-B0        399.8    1020.6  R0                  decoder band
+H_hist    399.8    2158.4  R0                  north channel
+H_out     1884.5   2177.3  R0                  north channel, output pads
+A0        399.8    1814.4  R0                  lane channel
+A1        1304.2   1814.4  R0                  lane channel
+A2        399.8    1323.0  MX                  lane channel
+A3        1304.2   1323.0  MX                  lane channel
+B0        399.8    1081.1  R0                  decoder band
 B1        399.8    362.9   MX                  decoder band, south arm
-C0        1296.0   362.9   MX                  decoder band, south arm
-C1        1823.0   888.3   MX                  decoder band, above the corner
+C0        1337.3   362.9   MX                  decoder band, south arm
+C1        1884.5   903.4   MX                  decoder band, above the corner
 ========  =======  ======  ==================  ===============================
 
 Rows and columns, with the 20 um halo as clearance:
 
-* A rows: 40 + 784.5 + 100.2 (corridor) + 784.5 + 170.7 = 1,879.7 um, the
+* A rows: 39.8 + 784.5 + 119.8 (corridor) + 784.5 + 212.5 = 1,941.1 um, the
   core width.
-* Right column above the corner (867 to 2,238 um, 1,371 um): C1 191.3, decoder
-  band 182.9, A3 191.3, lane channel 300.1, A1 191.3, north channel 171.5,
-  H_out 118.8, clearances 23.9.
-* Left column (363 to 2,238 um, 1,875 um): B1 219.8, decoder band 437.9, B0
+* Right column above the corner (887 to 2,298 um, 1,411 um): C1 191.3, decoder
+  band 228.2, A3 191.3, lane channel 300.1, A1 191.3, north channel 171.5,
+  H_out 118.8, clearances 18.5.
+* Left column (363 to 2,298 um, 1,935 um): B1 219.8, decoder band 498.4, B0
   219.8, gap 22.2, A2 191.3, lane channel 300.1, A0 191.3, north channel
   152.6, H_hist 137.0, clearance 2.9.
+* South arm: B1 ends at 1,085.3 um and C0 starts at 1,337.3 um, which leaves
+  252 um of the decoder band between them; C0 ends 20.3 um short of the
+  corner.
 * The lane channel (300 um) carries the lane slices, max trees and
   recursions between the ping and pong rows. The decoder band carries the
   intake, binner and metric writer at its west end, the outer decoder and
   interleaver in the middle, and SPI, registers and the BIST controller in
-  the east arm.
+  the east arm. The corridor carries the clock trunk and the buses between
+  the lane channel and the B and C macros.
+
+The rows that macros, halos and the corner leave come to 1,976,335 um2 in
+run R4, against 1,975,962 um2 that the 52% rule asks for the cell area of
+run R3.
 
 Area and utilization at the trial outline (run P4 in ``runs/``): the core is
 3.524 mm2, the empty corner 0.255 mm2 and the macros with their halos take
@@ -431,10 +479,8 @@ die edge from the rule              2,661.4 um
 die area from the rule              7,083,169 um2
 ==================================  =============
 
-The layout of this pass still uses the 2,600 um trial outline, so it is 6.3
-points over the rule (``utilization`` in ``signoff/pending``). The next
-floorplan moves to the derived outline, with the macro rows and columns
-above in the same order.
+Run R4 and later are built at this outline, with the macro rows and
+columns above in the same order as at the trial outline.
 
 Power grid
 ----------
@@ -442,15 +488,19 @@ Power grid
 The core supply enters through five VDD and five VSS pads. Each of them has
 its own strap from its inner pin to the core ring: TopMetal1 on the north
 and south edges, TopMetal2 on the east and west edges, split where the
-other net's core straps end at the ring. The ring (TopMetal1 and
+other net's core straps end at the ring. A strap is laid as fingers of at
+most 28 um with 5 um gaps, since top metal wider than 30 um needs slits
+(Slt.c), and its cut arrays leave out the places where pdngen's own cuts
+already join the same net. The ring (TopMetal1 and
 TopMetal2, 10 um wide, 5 um apart) also meets the rails of the pad ring in
 the east and west pad cells, which every pad cell needs for its own core
 supply.
 
 * Metal1 rails follow the rows (0.44 um).
 * TopMetal1 and TopMetal2 straps cross the core at a 75.6 um pitch, 2.2 um
-  wide. They stop at the ring, and they also cross the empty corner, which
-  holds no cells.
+  wide. They stop at the ring, and at the edges of the empty corner, which
+  keeps no core supply shape. The ring passes the corner's south and east
+  sides outside the core.
 * The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are upright
   Metal4 stripes, which the core grid does not reach. Metal5 stripes, 2 um
   wide at a 40 um pitch, cross them over each macro and join the TopMetal1

@@ -259,6 +259,119 @@ codeword is in the output FIFO.
        codeword is counted, so the figure is an upper bound on one
        iteration
 
+Mutants
+-------
+
+The sign-off ``mutants`` check draws 30 mutants of the RTL over all modules
+and 20 more in control logic, and runs every bench run against each. A
+mutant is caught when a run fails or hangs. The bars are 85% of the first
+draw and 70% of the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all
+     - control
+   * - front3
+     - 20 of 30 (66.7%)
+     - 16 of 20 (80%)
+   * - so1 (``signoff run signoff/ppmrx_chip.toml --only bench,mutants``)
+     - 22 of 30 (73.3%), 1 equivalent, 1 set aside
+     - 16 of 20 (80%), 4 equivalent
+
+Run so1 was made with the group-select copies in ``inner_app``, so its
+control numbers above 100 differ from those of front3. The ``all`` bar is
+not met.
+
+The two mutants that so1 adds are caught by a pin check that every run now
+makes. After each release of ``rst_n``, the first rise of ``out_clk`` from
+the third ``clk`` edge on must come at the fourth edge, because the phase is
+set at the third (*Seafloor-PPMRX interface*, Output port). A release in the
+same time step as a ``clk`` edge is not checked. In so1 both mutants fail
+the ``spi`` run with ``out_clk rose at clk edge 3 after rst_n rose``.
+
+The other survivors change nothing that the pins show in specified use, or
+need a memory fault that the bench cannot plant, since it drives and reads
+the die at its pads alone. They stay listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - so1
+     - mutant
+     - outcome
+   * - 2
+     - ``output_port``, ``release_next`` stuck at 0 where the divider takes
+       its phase
+     - caught, ``out_clk`` phase after ``rst_n``
+   * - 12
+     - ``reset_sync``, ``~released`` stuck at 0
+     - caught, the same check
+   * - 3
+     - ``decoder_ctrl``, ``ho_mask[0]`` inverted in the release of a
+       refused hand-over
+     - not reachable. Outside a decoder reset a hand-over is refused only
+       while another codeword is pending. That codeword is either being
+       planned, for about 30 cycles after its own hand-over, or waits
+       behind the one in decoding and holds the second buffer. A frame
+       takes thousands of cycles, and with both owner flags set it is
+       dropped, not handed over
+   * - 6
+     - ``mbist_collar`` of B1, ``op_valid`` inverted in the port B request
+     - needs a port B read fault. With fault-free macros every read
+       matches, so ``BIST_STATUS`` reads 0x8000 either way
+   * - 110
+     - ``mbist_collar`` of B0, ``a_bist_wen`` stuck at 1
+     - needs a stuck bit or a lost write. Every BIST read then also writes
+       the expected word, which the read returns
+   * - 10
+     - ``sram_2p_512x32`` B0, ``b_macro_men`` stuck at 1
+     - not visible. The decoder raises ``b_wen`` and ``b_ren`` only with
+       ``b_men``, except in a decoder reset, where the held request
+       rewrites the same word or reads the same data. Only the wrapper's
+       assertion on the enables around ``BIST_EN`` sees it, and mutants run
+       without assertions
+   * - 7, 11, 100
+     - ``a_read_pending`` of the histogram wrapper, ``frame_dropped``,
+       ``e3_valid`` never reset
+     - not visible in functional mode. Their inputs are 0 while the core
+       reset is asserted, and the reset synchronizer holds the core in
+       reset for two ``clk`` edges after ``rst_n`` rises, so each flop is 0
+       when the reset ends. A four-state start gives the same, because the
+       X is replaced by 0 at the first edge
+   * - 18
+     - ``phase_histogram``, ``hb_men`` set in an intake reset
+     - idle macro pin. ``hb_wen`` and ``hb_ren`` stay low, and the
+       forwarded copy that it leaves is gone before the clear scan after
+       the reset reads a bin
+   * - 20
+     - ``clock_gate`` test pin of the outer decoder stuck at 0
+     - not visible on the RTL. The pin only opens the gate in test mode,
+       the RTL has no scan chains, and the interface note gives no other
+       test-mode behaviour of the decoder. On the netlist it would stop the
+       shift through the outer decoder's flops, which ``make scan-sim``
+       compares at every flop. That fault was not run
+   * - 28
+     - ``outer_bcjr``, address bit 1 of the unreached-metric write of
+       state 1
+     - not seen. It gives a stale metric in place of an unreached one at
+       the first two outer steps, in the passes before the last. We also
+       ran ``lowlight`` with the photons of the symbols that carry the code
+       bits of the first 2, 4, 8 and 16 outer steps removed. The decoded
+       bytes still equalled the model's, so that case was not kept
+   * - 97
+     - ``mode_control``, ``hist_resume`` set in an intake reset
+     - not specified. It starts the first histogram window after an intake
+       reset in traffic before the clear scan ends (about 260 cycles
+       early). The specification gives the window length but not that
+       start (Phase histogram and estimates), and the lock bounds that the
+       reset runs check hold either way
+   * - 107
+     - ``slot_binner``, bit 7 of ``window_length - 1`` stuck at 1
+     - equivalent. A window is at least 1,024 slots, so that bit is always
+       set
+
 Netlist simulations
 -------------------
 
@@ -383,10 +496,71 @@ each and fails if a check passes it.
        more than 50 um, rings and straps included
      - pass, 0 places in 247 shapes
      - a 2 um line added 3 um from a strap
-   * - ``check-ir``
-     - static drop under 24 mV on VDD and VSS at 1.25 times each
-       instance's workload power, fed at the ten supply pads
-     - pass, VDD 23.5 mV, VSS 15.6 mV (81.6 mW at 1.25 times)
-     - layer resistances times ten
 
-The SDC sets no clock-path slew limit, so there is no script for it.
+
+Static IR drop
+--------------
+
+The target of 24 mV (2%) at 1.25 times the workload power is judged by the
+sign-off ``ir`` check at the workload power itself, against 1.6%. It reads
+7.8 mV (0.65%) on run F4, and its VSS map is reproduced by the technology
+LEF's resistances.
+
+A second solver of the project (``check-ir``) read 2.3 to 2.4 times that
+figure scaled by 1.25, because it took the resistances stored in the
+database. Every stage after the floorplan sources the
+platform's RC settings, and ``set_layer_rc`` writes its per-length figures
+into the technology, so Metal1 becomes 1.367 ohm/sq instead of 0.135 and a
+via cut 2 ohm instead of 20. With the LEF's values the script reads VDD
+9.7 mV and VSS 6.8 mV at 1.25 times (run I8), which is sign-off's drop
+scaled by 1.25 to within 4% on 90% of the VSS pins. The pad-ring rail
+changes the worst drop by less than 0.1 mV. The script therefore added
+nothing over the sign-off check, and it was removed with its make targets.
+The hand-off figure per rail at 1.25 times is sign-off's drop scaled by
+1.25, since static drop follows the load current. The runs are recorded in *IR drop: the two solvers*.
+
+Both solvers take their power from the workload run. The workload fills
+the event bus with dead-time reports and carries little background, so we
+compared its activity with the same stream at 1.0 and 5.5 background
+photons in 20 ns (5.5 is the level of the last frame of ``estimates``).
+Photons are 3.3% of the events in the workload, 28.4% at 1.0 and 47.5% at
+5.5. The RTL bench ran under Verilator on each stream (runs A1 to A3), and
+the bit toggles of every traced signal in three front-end units were
+counted from the VCD between 280 and 480 us, while the stream runs and
+before the first codeword leaves the port. Unit power is the sum over the
+unit's cells in the F4 power run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - A1, workload
+     - A2, 1.0 in 20 ns
+     - A3, 5.5 in 20 ns
+     - power in F4
+   * - ``u_evt_intake``
+     - 9.4 toggles/ns
+     - 10.1
+     - 10.5
+     - 2.01 mW
+   * - ``u_slot_binner``
+     - 28.2
+     - 27.4
+     - 25.0
+     - 7.92 mW
+   * - ``u_phase_histogram``
+     - 0.8
+     - 2.4
+     - 3.3
+     - 1.13 mW
+
+The binner toggles 13% more in the workload than under high background.
+The intake toggles 10% less and the histogram about a quarter as much, so
+the workload does not reach the high-background activity in those two
+units. Scaling each unit's workload power by its toggle ratio to A3 gives
+about 2.8 mW more at high background (4.3% of the 65.2 mW core power). On
+the sign-off drop of 0.65% that adds about 0.03 points, well inside 1.6%.
+This is an estimate. Toggles were counted on RTL signals, not on netlist
+nets, and no power run was made on a high-background stream. The streams
+of A2 and A3 and the trace wrapper are not in the repository, so ``make``
+cannot repeat the comparison.

@@ -16,7 +16,7 @@ set synth_flatten_modules {sram_* clock_gate clock_mux sync_bit reset_sync}
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # FLOORPLAN
-set die_size          2600.0
+set die_size          2661.4           ;# from the RTL freeze outline, doc/plan.rst
 set io_sealring       70.0
 set io_bondpad        70.0
 set io_length         180.0
@@ -29,21 +29,13 @@ set io_corner_cell  sg13g2_Corner
 set io_bondpad_cell bondpad_70x70
 
 # MACROS
-# Lower left corner in core coordinates (core 1879.68 x 1874.88 um), and
-# orientation. R0 has the pins at the bottom edge, MX at the top edge.
-set macro_halo 20.0
-set macro_places {
-  u_hist {  40.00 1737.91 R0 }
-  u_out  {1463.04 1756.10 R0 }
-  u_a0   {  40.00 1391.70 R0 }
-  u_a1   { 924.48 1391.70 R0 }
-  u_a2   {  40.00  900.30 MX }
-  u_a3   { 924.48  900.30 MX }
-  u_b0   {  40.00  660.50 R0 }
-  u_b1   {  40.00    0.00 MX }
-  u_c0   { 936.00    0.00 MX }
-  u_c1   {1463.04  526.70 MX }
-}
+# The places are derived in macros.tcl from the core edges, the empty
+# corner and the macro sizes; these are the gaps between them.
+set macro_halo     20.0
+set macro_west     40.0                  ;# left macro column to the core edge
+set corridor_width 120.0                 ;# between the left and right columns
+set north_channel  155.0                 ;# histogram row to the A0/A1 row
+set lane_channel   300.0                 ;# A0/A1 row to the A2/A3 row
 
 # POWER
 set ring_width       10.0
@@ -65,17 +57,22 @@ set pad_strap_clearance 5.0              ;# to the other net's core straps
 set scan_chain_count   8
 
 # PLACEMENT
+# Chains are stitched after global placement.
+set scan_latch_cell    sg13g2_dlhq_1     ;# open while clk is high, at each chain head
+set scan_gate_cell     sg13g2_and2_1     ;# test_mode gate in front of it
 set place_density      0.60
 set utilization_target 0.55
 set min_routing_layer  Metal2
 set max_routing_layer  Metal5
 set repair_setup_margin 0.0
+set layout_max_slew    0.9               ;# ns, from global placement on, see setup.tcl
 set repair_tns_percent 100
 
 # SPARES
 # A 240 um grid keeps every cell within 170 um of a group. Groups of 16
 # cells at about 57 points come to about 2% of the instances.
 set spare_pitch    240.0
+set spare_reach    170.0                 ;# farthest cell from a group, before legalization and repair
 set spare_group    {sg13g2_inv_1 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_mux2_1 2 sg13g2_sdfrbpq_1 2}
 set max_tie_fanout 8
 
@@ -85,7 +82,7 @@ set cts_cluster_size  8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
 set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set hold_margin       0.05
+set hold_margin       0.1               ;# 0.05 left 67 ps misses after routing
 # Macro clock pins arrive this far ahead of the clk registers' mean at slow
 set macro_clock_early  0.8
 set macro_clock_buffer sg13g2_buf_8
@@ -94,7 +91,14 @@ set clock_mux_delay    0.15
 # ROUTING
 set route_threads    8
 set diode_cell       sg13g2_antennanp
-set antenna_margin   30
+set antenna_margin   50
+set antenna_rounds   2
+# Repair on global routes keeps this much setup slack, for the loss from
+# global to detailed routes (about 1.2 ns on the worst nets of the first
+# full pass, before their drivers were sized to the routed loads).
+set route_setup_margin 0.3
+set route_slew_margin  20
+set route_cap_margin   20
 set filler_cells     {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set droute_end_iter  64
 set eco_hold_margin  0.02

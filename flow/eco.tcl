@@ -1,27 +1,35 @@
 source flow/setup.tcl
-# Hold at both corners in one session. The forwarded clock then takes the
-# slow latency at the fast corner, which only makes the out_* hold checks
-# pessimistic, where 0.7 ns of slack stood on the first routed database.
-load_stage route {slow fast}
+
+# One corner a session, as for hold repair before routing: with slow and
+# fast loaded together the forwarded clock mixes their latencies (run E1).
+set corner $::env(ECO_CORNER)
+set previous [dict get {slow route fast eco_slow} $corner]
+load_stage $previous $corner
 set_thread_count $route_threads
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-set_propagated_clock [all_clocks]
-
-# PARASITICS
-# Global-route estimates: extraction here would drop the router's patches
-# from the database that is saved.
-estimate_parasitics -global_routing
-
-# REPAIR
-# Changes stay local: unchanged cells are locked around legalisation, and
-# only the nets whose pins changed are routed again.
 set block [ord::get_db_block]
+
+# NETS AND PLACES BEFORE
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_pins $net]
+}
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# HOLD REPAIR
+# Functional and test constraints in turn, on global-route estimates. New
+# cells get room where decap and fill stood; every other cell stays locked.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -31,16 +39,50 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
+set ::clock_tree_built 1
+foreach sdc {constraints/flow.sdc constraints/flow_test.sdc} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_worst_slack -min
+  repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
+}
 detailed_placement
 foreach inst $locked {
   if {[$inst isPlaced]} { $inst setPlacementStatus PLACED }
 }
+
+# CHANGED NETS
+# A net whose pins changed, or whose cells moved, loses its wires and is
+# routed again.
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set dirty [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] ne [$inst getLocation]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty} {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr changed
+  }
+}
+utl::info FLW 70 "$changed nets changed at the $corner corner"
 global_route -end_incremental
 filler_placement $filler_cells
 connect_supplies
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+if {$changed} {
+  detailed_route -output_drc $report_dir/eco_${corner}_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+}
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-save_stage eco
+save_stage eco_$corner

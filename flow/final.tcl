@@ -1,7 +1,5 @@
 source flow/setup.tcl
-# The hold ECO (flow/eco.tcl) is not in the chain: its first run stopped on
-# DPL-0036 (run E1 in runs/), so the routed database is the final one.
-load_stage route {slow}
+load_stage eco_fast {slow}
 
 # NET NAMES
 # A spare tie cell and its net share a name in the database, which Verilog

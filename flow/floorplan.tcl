@@ -43,7 +43,7 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # EMPTY CORNER
-# The southeast third of the die each way holds no cell and no row, so a
+# The southeast third of the die each way holds no cell, row or wire, so a
 # later analog block can be placed there. Rows through it are shortened to
 # end at its west edge.
 set block [ord::get_db_block]
@@ -63,5 +63,12 @@ foreach row [$block getRows] {
 }
 set core [$block getCoreArea]
 odb::dbBlockage_create $block $corner_x [$core yMin] [$core xMax] $corner_y
+
+# Signal wires keep out of the corner as well. Pads in front of it reach
+# the core through the margin between the core and the pad ring.
+set tech [[ord::get_db] getTech]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $corner_x [$core yMin] [$core xMax] $corner_y
+}
 
 save_stage floorplan

@@ -3,15 +3,15 @@ source flow/setup.tcl
 # One corner a session: with slow and fast loaded together, the forwarded
 # clock's latency comes from the slow corner at the fast one too, and hold
 # repair chases misses that sign-off does not see. The flow's SDC leaves
-# test clocking out, so scan shift gets sessions of its own: the tester
-# drives the chain inputs against clk at the pads, which arrive well ahead
-# of clk through its tree.
+# test clocking out, so test mode gets sessions of its own, with scan_en
+# free for both shift and capture: the tester drives the event pads against
+# clk at the pins, which arrive well ahead of clk through its tree.
 set stage $::env(HOLD_STAGE)
 lassign [dict get {
   fast       {cts             fast constraints/flow.sdc}
   slow       {hold_fast       slow constraints/flow.sdc}
-  shift_slow {hold_slow       slow constraints/shift.sdc}
-  shift_fast {hold_shift_slow fast constraints/shift.sdc}
+  shift_slow {hold_slow       slow constraints/flow_test.sdc}
+  shift_fast {hold_shift_slow fast constraints/flow_test.sdc}
 } $stage] previous corner sdc
 set flow_sdc $sdc
 load_stage $previous $corner

@@ -31,6 +31,53 @@ add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# EMPTY CORNER
+# Rails and straps that pdngen laid across the empty corner are cut back to
+# its edges, so that the corner holds no core supply shape. The ring still
+# passes along its south and east sides outside the core.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set corner [list [expr {round($die_size * (1.0 - $empty_corner_frac) * $dbu)}] [$core yMin] \
+  [$core xMax] [expr {round($die_size * $empty_corner_frac * $dbu)}]]
+lassign $corner cx0 cy0 cx1 cy1
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      set x0 [$wire xMin]; set y0 [$wire yMin]; set x1 [$wire xMax]; set y1 [$wire yMax]
+      if {$x1 <= $cx0 || $x0 >= $cx1 || $y1 <= $cy0 || $y0 >= $cy1} continue
+      if {[$wire isVia]} {
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        if {$x > $cx0 && $x < $cx1 && $y > $cy0 && $y < $cy1} {
+          odb::dbSBox_destroy $wire
+          incr trimmed
+        }
+        continue
+      }
+      # What is left of the box outside the corner: west, north, and the
+      # parts beside the corner's south and east edges outside the core
+      set layer [$wire getTechLayer]
+      set shape [$wire getWireShapeType]
+      set pieces {}
+      if {$x0 < $cx0} { lappend pieces [list $x0 $y0 $cx0 $y1] }
+      if {$y1 > $cy1} { lappend pieces [list [expr {max($x0, $cx0)}] $cy1 $x1 $y1] }
+      if {$y0 < $cy0} { lappend pieces [list [expr {max($x0, $cx0)}] $y0 $x1 $cy0] }
+      if {$x1 > $cx1} { lappend pieces [list $cx1 [expr {max($y0, $cy0)}] $x1 [expr {min($y1, $cy1)}]] }
+      odb::dbSBox_destroy $wire
+      foreach piece $pieces {
+        lassign $piece px0 py0 px1 py1
+        if {$px1 > $px0 && $py1 > $py0} {
+          odb::dbSBox_create $swire $layer $px0 $py0 $px1 $py1 $shape
+        }
+      }
+      incr trimmed
+    }
+  }
+}
+utl::info FLW 82 "$trimmed supply shapes cut back from the empty corner"
+
 # SUPPLY PAD STRAPS
 # The ring meets the pad ring's rails in the east and west pad cells only
 # (pdngen's -connect_to_pads), so each of the ten core supply pads gets a
@@ -41,15 +88,15 @@ pdngen
 # south edges and TopMetal2 on the east and west edges, where TopVia2 cuts
 # drop them onto the vss rail. Straps are split around the other net's
 # lines, and cut arrays join them to a ring on the other layer.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set tech  [[ord::get_db] getTech]
 set via   [$tech findVia TopVia2EWNS]
-set core  [$block getCoreArea]
 set clearance  [expr {round($pad_strap_clearance * $dbu)}]
 set cut_pitch  [expr {round(1.96 * $dbu)}]
 set cut_margin [expr {round(1.0 * $dbu)}]
 set pad_depth  [expr {round(180.0 * $dbu)}]
+set cut_keepout [expr {round(2.0 * $dbu)}]
+set finger_max [expr {round(28.0 * $dbu)}]
+set finger_gap [expr {round(5.0 * $dbu)}]
 
 # Boxes of a net on a layer
 proc net_boxes {net layer} {
@@ -63,16 +110,39 @@ proc net_boxes {net layer} {
   return $boxes
 }
 
-# Cut array over a strap piece, between two positions across it
-proc add_cuts {swire vertical low high from to} {
-  global via cut_pitch cut_margin
+# TopVia2 arrays that pdngen already placed, as boxes
+proc existing_cuts {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} { set via [$wire getBlockVia] }
+      if {[[$via getTopLayer] getName] ne "TopMetal2"} continue
+      lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Cut array over a strap piece, between two positions across it. A cut is
+# left out near one of pdngen's arrays, where a strap of the same net
+# already joins the ring, since overlapping arrays break TV2.a and TV2.b.
+proc add_cuts {swire vertical low high from to taken} {
+  global via cut_pitch cut_margin cut_keepout
   for {set a [expr {$low + $cut_margin}]} {$a <= $high - $cut_margin} {incr a $cut_pitch} {
     for {set b [expr {$from + $cut_margin}]} {$b <= $to - $cut_margin} {incr b $cut_pitch} {
-      if {$vertical} {
-        odb::dbSBox_create $swire $via $a $b STRIPE
-      } else {
-        odb::dbSBox_create $swire $via $b $a STRIPE
+      set x [expr {$vertical ? $a : $b}]
+      set y [expr {$vertical ? $b : $a}]
+      set clear 1
+      foreach box $taken {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $cut_keepout && $x < $x1 + $cut_keepout && $y > $y0 - $cut_keepout && $y < $y1 + $cut_keepout} {
+          set clear 0
+          break
+        }
       }
+      if {$clear} { odb::dbSBox_create $swire $via $x $y STRIPE }
     }
   }
 }
@@ -157,9 +227,23 @@ foreach inst [$block getInsts] {
     set pieces $next
   }
 
+  # Fingers of at most 28 um with 5 um gaps, since top metal wider than
+  # 30 um needs slits (Slt.c) and TM2.bR wants 5 um beside wide lines.
+  set fingers {}
+  foreach piece $pieces {
+    lassign $piece low high
+    set count [expr {int(ceil(double($high - $low + $finger_gap) / ($finger_max + $finger_gap)))}]
+    set width [expr {($high - $low - ($count - 1) * $finger_gap) / $count}]
+    for {set n 0} {$n < $count} {incr n} {
+      set start [expr {$low + $n * ($width + $finger_gap)}]
+      lappend fingers [list $start [expr {$start + $width}]]
+    }
+  }
+
   set swire [odb::dbSWire_create $net ROUTED]
   set layer [$tech findLayer $strap_layer]
-  foreach piece $pieces {
+  set taken [existing_cuts $net]
+  foreach piece $fingers {
     lassign $piece low high
     if {$high - $low < 5 * $dbu} continue
     if {$vertical} {
@@ -168,10 +252,10 @@ foreach inst [$block getInsts] {
       odb::dbSBox_create $swire $layer [lindex $across 0] $low [lindex $across 1] $high STRIPE
     }
     if {$strap_layer ne $ring_layer} {
-      add_cuts $swire $vertical $low $high [lindex $ring 0] [lindex $ring 1]
+      add_cuts $swire $vertical $low $high [lindex $ring 0] [lindex $ring 1] $taken
     }
     if {$net_name eq "VSS" && !$vertical} {
-      add_cuts $swire $vertical $low $high [lindex $rail_box 0] [lindex $rail_box 1]
+      add_cuts $swire $vertical $low $high [lindex $rail_box 0] [lindex $rail_box 1] $taken
     }
     incr straps
   }

@@ -14,13 +14,18 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 step_done "global placement"
 source flow/stitch.tcl
 connect_supplies
+layout_slew_limit
 save_stage gplace
 
 # TIMING REPAIR
 # Buffering moves are left out: on long side paths they string dozens of
 # rebuffer cells and then fail there.
 estimate_parasitics -placement
+# test_mode is held by case analysis, which repair_design honours by leaving
+# its net alone; the pad would then drive every test pin on one net.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 step_done "repair_design"
 repair_timing -setup -skip_buffering -setup_margin $repair_setup_margin -repair_tns $repair_tns_percent
 step_done "repair_timing"

@@ -63,8 +63,8 @@ step_done "global route"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_clock_nets
-repair_design
-repair_timing -setup -skip_buffering -repair_tns $repair_tns_percent
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -skip_buffering -setup_margin $route_setup_margin -repair_tns $repair_tns_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 connect_supplies
@@ -91,4 +91,22 @@ step_done "decap and filler"
 detailed_route -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter $droute_end_iter -verbose 1
 step_done "detailed route"
+
+# ANTENNAS AFTER ROUTING
+# The router's detours left 11 nets of the first full pass just over the
+# ratio on Metal3 and Metal4. Diodes go in on the routed nets, with the
+# fill taken out to make room, and the changed nets are routed again.
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $report_dir/antenna_$round.rpt]
+  utl::info FLW 51 "antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} break
+  remove_fillers
+  repair_antennas -iterations 1 -ratio_margin $antenna_margin
+  detailed_placement
+  filler_placement $filler_cells
+  connect_supplies
+  detailed_route -output_drc $report_dir/route_drc.rpt \
+    -droute_end_iter $droute_end_iter -verbose 1
+  step_done "antenna round $round"
+}
 save_stage route

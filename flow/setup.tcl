@@ -76,6 +76,15 @@ proc load_stage {stage {corners {slow fast}}} {
   read_timing $corners
   read_sdc $flow_sdc
   source $::platform_dir/setRC.tcl
+  if {$stage ni {floorplan pads macros scan pdn}} { layout_slew_limit }
+}
+
+# Tighter than the cells' own slew limit, so that repair buffers long nets
+# while their wires are still estimates: routed nets of the first full pass
+# came out at up to 1.8 ns at the slow corner. Placed cells only, since the
+# timing-driven placer stops on an assertion with it (run R4).
+proc layout_slew_limit {} {
+  set_max_transition $::layout_max_slew [current_design]
 }
 
 # Supply pins of every cell, macro and pad, on their nets. Called after

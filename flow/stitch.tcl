@@ -1,8 +1,9 @@
 # SCAN CHAINS
 # Flops are split by height into scan_chain_count bands of equal count (one
 # flop apart at most), and each band is walked from west to east in slices,
-# up and down in turn. Chain i starts at the evt_data[i] pad output and ends
-# on u_scan_tail_i, which feeds the out_data[i] pad in test mode.
+# up and down in turn. Chain i starts at the evt_data[i] pad output, through
+# a latch, and ends on u_scan_tail_i, which feeds the out_data[i] pad in test
+# mode.
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
@@ -15,6 +16,7 @@ set flop_count [llength $flops]
 set slice 48
 
 set chain_report [open $report_dir/scan_chains.txt w]
+set test_mode_net [[[$block findInst u_pad_e01_test_mode] findITerm p2c] getNet]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chain_count}]
   set last  [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
@@ -37,9 +39,31 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lset order $swap $held
   }
 
-  # Head: the evt_data pad output
+  # Head: the evt_data pad output through a latch that is open while the
+  # head flop's clock is high. The tester drives the pad against clk at the
+  # pin, well ahead of clk through its tree, so a flop there would miss
+  # hold by the tree's insertion delay. The latch holds the bit from the
+  # falling edge instead. Its input is gated by test_mode, so that in
+  # functional use it holds a constant and samples no event pin.
   set pad [lindex [get_cells u_pad_w*_evt_data$chain] 0]
-  set previous [[[$block findInst [get_full_name $pad]] findITerm p2c] getNet]
+  set pad_net [[[$block findInst [get_full_name $pad]] findITerm p2c] getNet]
+  set head [lindex $order 0]
+  set head_box [$head getBBox]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_gate_cell] scan_in_gate_$chain]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_latch_cell] scan_in_latch_$chain]
+  set gated [odb::dbNet_create $block scan_in_gated_$chain]
+  set latched [odb::dbNet_create $block scan_in_latched_$chain]
+  [$gate findITerm A] connect $pad_net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated
+  [$latch findITerm D] connect $gated
+  [$latch findITerm GATE] connect [[$head findITerm CLK] getNet]
+  [$latch findITerm Q] connect $latched
+  foreach inst [list $gate $latch] {
+    $inst setLocation [$head_box xMin] [$head_box yMin]
+    $inst setPlacementStatus PLACED
+  }
+  set previous $latched
   foreach inst $order {
     set scan_in [$inst findITerm SCD]
     if {[$scan_in getNet] ne "NULL"} { $scan_in disconnect }

@@ -18,6 +18,13 @@ foreach module [tee -q -s result.string select -list-mod =A:top %n =* %i A:black
   }
   if {$keep} { setattr -mod -set keep_hierarchy 1 $module }
 }
+
+# REGISTER COPIES
+# A register named *_copy repeats another one near its loads, so it must
+# not be merged back into it.
+yosys proc
+setattr -set keep 1 w:*_copy %ci1 {t:$*dff*} %i
+
 synth -top $design_top -flatten -run :fine
 synth -top $design_top -run fine:check
 opt -purge

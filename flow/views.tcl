@@ -10,7 +10,6 @@ file mkdir $view_dir
 set_thread_count $flow_threads
 read_db $database
 read_timing {slow}
-read_sdc constraints/func.sdc
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
@@ -27,5 +26,3 @@ foreach inst [[ord::get_db_block] getInsts] {
 write_verilog -remove_cells $physical $view_dir/$design_top.v
 write_verilog -include_pwr_gnd $view_dir/${design_top}_pg.v
 
-# CONSTRAINTS
-write_sdc -no_timestamp $view_dir/$design_top.sdc

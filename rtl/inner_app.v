@@ -216,7 +216,6 @@ module inner_app #(
   reg  [11:0] pos_end;
   reg  [1:0]  pmask;
   reg  [2:0]  gmask;
-  reg  [1:0]  gsel;                           // group shift 1 or 2, else 3
   reg         pad_one;                        // order 8 or 32
   reg         pad_two;                        // order 32
   reg  [LANES-1:0] lane_used;
@@ -234,7 +233,6 @@ module inner_app #(
       pos_end      <= 12'd0;
       pmask        <= 2'd0;
       gmask        <= 3'd0;
-      gsel         <= 2'd0;
       pad_one      <= 1'b0;
       pad_two      <= 1'b0;
       lane_used    <= {LANES{1'b0}};
@@ -249,13 +247,43 @@ module inner_app #(
       pos_end      <= last_position(order);
       pmask        <= start_pmask;
       gmask        <= (3'd1 << start_gsh) - 3'd1;
-      gsel         <= {start_gsh == 2'd2, start_gsh == 2'd1};
       pad_one      <= order[0];
       pad_two      <= (order == 2'd3);
       for (il = 0; il < LANES; il = il + 1)
         lane_used[il] <= (il < (1 << start_size));
     end
   end
+
+  // GROUP SELECT
+  // Group shift 1 or 2, else 3. Each lane that reads the select has its own
+  // copy, since a single register across both macro halves set the slowest
+  // path of the layout. Synthesis keeps registers named *_copy apart.
+  wire [7:0] sel_one;                         // group shift 1, lanes 0 to 7
+  wire [3:0] sel_two;                         // group shift 2, lanes 0 to 3
+
+  genvar gc;
+  generate
+    for (gc = 0; gc < 8; gc = gc + 1) begin : g_sel_one
+      reg one_copy;
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          one_copy <= 1'b0;
+        else if (start && !clear)
+          one_copy <= (start_gsh == 2'd1);
+      end
+      assign sel_one[gc] = one_copy;
+    end
+    for (gc = 0; gc < 4; gc = gc + 1) begin : g_sel_two
+      reg two_copy;
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          two_copy <= 1'b0;
+        else if (start && !clear)
+          two_copy <= (start_gsh == 2'd2);
+      end
+      assign sel_two[gc] = two_copy;
+    end
+  endgenerate
 
   // CHUNK ISSUE
   // A chunk is the LANES slots (or the whole symbol at low orders) taken in
@@ -264,7 +292,7 @@ module inner_app #(
   reg         first_issue;
   reg         loading;                        // first cycle of a backward pass
   reg  [10:0] k;
-  wire [8:0]  k_read    = gsel[0] ? k[9:1] : gsel[1] ? k[10:2] : {1'b0, k[10:3]};
+  wire [8:0]  k_read    = sel_one[0] ? k[9:1] : sel_two[0] ? k[10:2] : {1'b0, k[10:3]};
   wire [1:0]  phase     = k[1:0] & pmask;
   wire [2:0]  grp       = k[2:0] & gmask;
   wire        sym_first = dir_bwd ? (phase == pmask) : (phase == 2'd0);
@@ -426,9 +454,9 @@ module inner_app #(
       reg [4:0] r;
       reg       ok;
       always @(*) begin
-        if (gl >= 8 || gsel[0])
+        if (gl >= 8 || sel_one[gl % 8])
           r = {q_grp[0], LANE[3:0]};
-        else if (gl >= 4 || gsel[1])
+        else if (gl >= 4 || sel_two[gl % 4])
           r = {q_grp[1:0], LANE[2:0]};
         else
           r = {q_grp[2:0], LANE[1:0]};

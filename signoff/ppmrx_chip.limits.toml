@@ -126,3 +126,12 @@ max = 30963
 [[goal]]
 figure = "bench_iterations"
 min = 6
+
+# OUTLINE AT RTL FREEZE
+# Standard cells take 52% of the rows that macros, halos and the empty
+# southeast corner leave: 1,027,500 um2 of cells gives a die edge of
+# 2,661.4 um (7,083,169 um2). The band allows for the placement grid.
+[[goal]]
+figure = "die_area_um2"
+min = 7068000
+max = 7098000

@@ -62,6 +62,12 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops and their chains are inserted in layout; test_mode also switches the out_data pads to the chain ends"
 
+# SCAN INPUT LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_in_latch_*"]
+reason = "each chain head takes the evt_data pad through a latch open while clk is high, so that the tester's input, timed against clk at the pin, meets hold at the first flop; its input is gated by test_mode"
+
 # OUTPUT PADS
 [[timing.macro_pin]]
 name = [
@@ -127,8 +133,9 @@ reason = "read handshake: read data is loaded within 8 clk cycles of the synchro
 # POWER
 [power]
 workload = "test=workload"
-# Feed points on the straps of the ten core supply pads, at the pad end
-sources.VDD = [["TopMetal2", 300.0, 1185.0], ["TopMetal2", 670.0, 300.0], ["TopMetal2", 1370.0, 300.0],
-               ["TopMetal2", 608.0, 2300.0], ["TopMetal2", 2300.0, 1058.0]]
-sources.VSS = [["TopMetal2", 320.0, 1446.0], ["TopMetal1", 525.0, 320.0], ["TopMetal1", 1070.0, 320.0],
-               ["TopMetal1", 739.0, 2280.0], ["TopMetal2", 2280.0, 1303.0]]
+# Feed points on the straps of the ten core supply pads, at the pad end,
+# on a finger of each strap
+sources.VDD = [["TopMetal2", 300.0, 1211.0], ["TopMetal2", 681.0, 300.0], ["TopMetal2", 1403.0, 300.0],
+               ["TopMetal2", 617.0, 2361.0], ["TopMetal2", 2361.0, 1080.0]]
+sources.VSS = [["TopMetal2", 320.0, 1469.0], ["TopMetal1", 537.0, 320.0], ["TopMetal1", 1114.0, 320.0],
+               ["TopMetal1", 736.0, 2341.0], ["TopMetal2", 2341.0, 1331.0]]

@@ -595,7 +595,27 @@ module ppmrx_tb;
       fail($sformatf("out_clk period of %0d clk cycles", out_period));
     out_rise_clk = clk_cycles;
     out_period_known = rst_n;
+    check_out_clk_phase();
   end
+
+  // With the phase set at the third clk edge after rst_n rises, out_clk is
+  // low after that edge and rises at the fourth, sixth and so on. A release
+  // in the same time step as a clk edge leaves the count open by one edge,
+  // so its phase is not checked.
+  bit phase_checked = 1'b1;
+
+  function automatic void check_out_clk_phase();
+    longint since_first;
+    if (!checks_on || !rst_n || phase_checked || release_on_edge || first_clk_after_release < 0)
+      return;
+    since_first = clk_cycles - first_clk_after_release;
+    if (since_first < 2)
+      return;
+    phase_checked = 1'b1;
+    if (since_first % 2 == 0)
+      fail($sformatf("out_clk rose at clk edge %0d after rst_n rose, expected at edge 4 and every second edge after",
+                     since_first + 1));
+  endfunction
 
   always @(out_valid or out_frame or out_data) begin : output_timing
     realtime changed;
@@ -626,6 +646,7 @@ module ppmrx_tb;
     #(0.001);
     first_clk_after_release = clk_cycles + 1;
     release_on_edge = clk_edge_time == rst_rise_time;
+    phase_checked = 1'b0;
   end
 
   always @(posedge out_valid or posedge lock or posedge irq)

@@ -1,35 +1,102 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netsim  # noqa: E402
 
+netsim.guard("bist-sim")
+
 # BIST_STATUS fail bit of each macro
 MACRO_BITS = {"a0": 0, "a1": 1, "a2": 2, "a3": 3, "b0": 4, "b1": 5,
               "c0": 6, "c1": 7, "hist": 8, "out": 9}
+CORE_MODELS = {"1P": ("SRAM_1P_behavioral_bm_bist", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+               "2P": ("SRAM_2P_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")}
 
 parser = argparse.ArgumentParser(description="Memory BIST over SPI on a ppmrx_chip netlist")
 parser.add_argument("netlist", nargs="?", default=netsim.DEFAULT_NETLIST)
 parser.add_argument("--build", default=netsim.DEFAULT_BUILD)
-parser.add_argument("--fault", metavar="MACRO:BIT",
-                    help="hold data output BIT of a macro (a0 to a3, b0, b1, c0, c1, hist, out) at 1")
+parser.add_argument("--fault", metavar="MACRO:ADDRESS:BIT[:VALUE]",
+                    help="plant a memory cell stuck at VALUE (default 1) in the SRAM model of one macro "
+                         "(a0 to a3, b0, b1, c0, c1, hist, out)")
 args = parser.parse_args()
 
 folder = netsim.build_dir(args.build, "bist")
-netlist = netsim.netlist_path(args.netlist)
+netlist = netsim.netlist_path(args.netlist, "bist-sim")
 
+# MACRO INSTANCES
+with open(netlist) as handle:
+    text = handle.read()
+found = dict((name, cell) for cell, name in re.findall(
+    r"^\s*(RM_IHPSG13_\w+)\s+\\u_core\.u_(\w+)\.u_macro\s", text, re.M))
+if sorted(found) != sorted(MACRO_BITS):
+    netsim.fail("bist-sim", "macros in the netlist are %s, expected %s" % (
+        " ".join(sorted(found)) or "none", " ".join(sorted(MACRO_BITS))))
+for name, cell in sorted(found.items()):
+    if cell not in netsim.MACROS:
+        netsim.fail("bist-sim", "macro %s is %s, which has no model in the list" % (name, cell))
+
+
+def macro_size(cell):
+    match = re.match(r"RM_IHPSG13_(1P|2P)_(\d+)x(\d+)_", cell)
+    return match.group(1), int(match.group(2)), int(match.group(3))
+
+
+# PLANTED FAULT
+# A copy of the kit's behavioural core in the build folder gets a stuck
+# cell, enabled for one macro instance by defparam. Every write and read of
+# the array passes through it.
+files = [os.path.join(netsim.HERE, "bist_tb.v"), netlist]
+files += netsim.cell_models(folder) + netsim.pad_models()
+macro_files = netsim.macro_models()
+fault = None
 with open(os.path.join(folder, "fault.vh"), "w") as handle:
     if args.fault:
-        macro, bit = args.fault.split(":")
-        if macro not in MACRO_BITS:
-            netsim.fail("bist-sim", "unknown macro %s" % macro)
-        instance = netsim.verilog_name("u_core.u_%s.u_macro" % macro)
-        handle.write("initial force dut.%s.A_DOUT[%d] = 1'b1;\n" % (instance, int(bit)))
+        match = re.fullmatch(r"(\w+):(\d+):(\d+)(?::([01]))?", args.fault)
+        if not match or match.group(1) not in MACRO_BITS:
+            netsim.fail("bist-sim", "--fault takes MACRO:ADDRESS:BIT[:VALUE] with a macro of %s, not %s" % (
+                " ".join(MACRO_BITS), args.fault))
+        macro, address, bit = match.group(1), int(match.group(2)), int(match.group(3))
+        value = int(match.group(4) or 1)
+        ports, words, width = macro_size(found[macro])
+        if address >= words or bit >= width:
+            netsim.fail("bist-sim", "%s has %d words of %d bits, no cell %d:%d" % (macro, words, width, address, bit))
+        module, source = CORE_MODELS[ports]
+        with open(os.path.join(netsim.SRAM, source)) as model:
+            code = model.read()
+        code, count = re.subn(r"^(\s*)((?:dr_\w+|memory\[\w+\]|mem_arr\[\w+\])\s*<=\s*)(.*\b(?:memory|mem_arr)\[(\w+)\].*);",
+                              r"\1\2stuck_cell(\4, \3);", code, flags=re.M)
+        expected_count = 3 if ports == "1P" else 6
+        if count != expected_count:
+            netsim.fail("bist-sim", "found %d array accesses in %s, expected %d" % (count, source, expected_count))
+        hook = ("parameter FAULT_ADDRESS = -1;\nparameter FAULT_BIT = 0;\nparameter FAULT_VALUE = 1;\n\n"
+                "function [P_DATA_WIDTH-1:0] stuck_cell(input [P_ADDR_WIDTH-1:0] address, "
+                "input [P_DATA_WIDTH-1:0] word);\n  begin\n    stuck_cell = word;\n"
+                "    if (FAULT_ADDRESS >= 0 && address == FAULT_ADDRESS)\n"
+                "      stuck_cell[FAULT_BIT] = FAULT_VALUE;\n  end\nendfunction\n\n")
+        code, count = re.subn(r"^(always\s*@)", lambda found_always: hook + found_always.group(1), code,
+                              count=1, flags=re.M)
+        if count != 1:
+            netsim.fail("bist-sim", "no always block in %s" % source)
+        patched = os.path.join(folder, "stuck_" + source)
+        with open(patched, "w") as model:
+            model.write(code)
+        macro_files = [patched if os.path.basename(path) == source else path for path in macro_files]
+        instance = "dut.%s.i_%s" % (netsim.verilog_name("u_core.u_%s.u_macro" % macro), module)
+        for name, setting in (("FAULT_ADDRESS", address), ("FAULT_BIT", bit), ("FAULT_VALUE", value)):
+            handle.write("defparam %s.%s = %d;\n" % (instance, name, setting))
+        fault = macro
+        print("bist-sim planted fault: cell %d bit %d of %s (%s) stuck at %d in a copy of %s" % (
+            address, bit, macro, found[macro], value, source))
 
-files = [os.path.join(netsim.HERE, "bist_tb.v"), netlist]
-files += netsim.cell_models(folder) + netsim.pad_models() + netsim.macro_models()
+models = sorted(set(cell for cell in found.values()))
+cores = sorted(set(CORE_MODELS[macro_size(cell)[0]][1] for cell in models))
+print("bist-sim SRAM models: %s with %s from %s, -DFUNCTIONAL, behavioural without timing" % (
+    ", ".join(models), ", ".join(cores), netsim.SRAM))
+
+files += macro_files
 image = netsim.compile_bench("bist-sim", folder, "bist_tb", files, includes=[folder])
 lines, log = netsim.run_bench(folder, image, "bist")
 for line in netsim.result_lines(lines, "ERROR")[:10]:
@@ -37,12 +104,18 @@ for line in netsim.result_lines(lines, "ERROR")[:10]:
 
 status = netsim.result_lines(lines, "BIST_STATUS")
 if not status:
-    netsim.fail("bist-sim", "the bench did not finish, see %s" % os.path.relpath(log, netsim.ROOT))
+    netsim.fail("bist-sim", "the bench did not finish, see %s" % netsim.shown(log))
 fields = status[0].replace(",", "").split()
+if not re.fullmatch(r"[0-9a-fA-F]{4}", fields[1]):
+    netsim.fail("bist-sim", "BIST_STATUS read %s, see %s" % (fields[1], netsim.shown(log)))
 word = int(fields[1], 16)
 failing = [name for name, bit in MACRO_BITS.items() if word >> bit & 1]
-summary = "BIST_STATUS 0x%04x by core cycle %s, failing macros: %s" % (
+if fault:
+    print("bist-sim fault %s: BIST_STATUS flags %s" % (
+        "located in %s alone" % fault if failing == [fault] else "NOT located in %s alone" % fault,
+        " ".join(failing) or "no macro"))
+summary = "BIST_STATUS 0x%04x by core cycle %s (estimate, behavioural SRAM models), failing macros: %s" % (
     word, fields[5], " ".join(failing) if failing else "none")
 if "BIST PASS" not in lines:
-    netsim.fail("bist-sim", "%s; see %s" % (summary, os.path.relpath(log, netsim.ROOT)))
-print("bist-sim PASS: %s (10 macros, kit SRAM models)" % summary)
+    netsim.fail("bist-sim", "%s; see %s" % (summary, netsim.shown(log)))
+print("bist-sim PASS: %s, all %d macros pass" % (summary, len(found)))

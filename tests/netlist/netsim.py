@@ -62,7 +62,22 @@ def rtl_files():
 
 
 # ICARUS
+REPORTED = []
+
+
+def simulator(name):
+    try:
+        result = subprocess.run(["iverilog", "-V"], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                universal_newlines=True)
+    except OSError as error:
+        fail(name, "cannot run iverilog: %s" % error)
+    return result.stdout.splitlines()[0] if result.stdout else "unknown iverilog"
+
+
 def compile_bench(name, folder, top, files, includes=()):
+    if not REPORTED:
+        print("%s simulator: %s" % (name, simulator(name)))
+        REPORTED.append(name)
     image = os.path.join(folder, top + ".vvp")
     log = os.path.join(folder, top + ".build.log")
     command = ["iverilog", "-g2005-sv", "-DFUNCTIONAL", "-o", image, "-s", top]
@@ -76,15 +91,22 @@ def compile_bench(name, folder, top, files, includes=()):
             errors = [line for line in handle if "error" in line.lower()]
         sys.stdout.write("".join(errors[:5]))
         fail(name, "Icarus build of %s failed with %d errors, see %s" % (
-            top, len(errors), os.path.relpath(log, ROOT)))
+            top, len(errors), shown(log)))
     return image
+
+
+# A run that hangs fails after TIMEOUT_S instead of holding make
+TIMEOUT_S = 1200
 
 
 def run_bench(folder, image, name, plusargs=()):
     log = os.path.join(folder, name + ".log")
     with open(log, "w") as handle:
-        subprocess.run(["vvp", "-n", image] + list(plusargs), stdout=handle,
-                       stderr=subprocess.STDOUT, cwd=folder)
+        try:
+            subprocess.run(["vvp", "-n", image] + list(plusargs), stdout=handle,
+                           stderr=subprocess.STDOUT, cwd=folder, timeout=TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            fail(name, "vvp did not finish in %d s, see %s" % (TIMEOUT_S, shown(log)))
     with open(log) as handle:
         return handle.read().splitlines(), log
 
@@ -98,10 +120,24 @@ def fail(name, detail):
     sys.exit(1)
 
 
-def netlist_path(path):
+# A crash of a script must still end in its FAIL line
+def guard(name):
+    def report(kind, value, trace):
+        sys.__excepthook__(kind, value, trace)
+        print("%s FAIL: %s: %s" % (name, kind.__name__, value))
+        sys.exit(1)
+    sys.excepthook = report
+
+
+def shown(path):
+    inside = os.path.relpath(path, ROOT)
+    return path if inside.startswith("..") else inside
+
+
+def netlist_path(path, name="netlist"):
     full = os.path.join(ROOT, path)
     if not os.path.isfile(full):
-        fail("netlist", "%s does not exist" % path)
+        fail(name, "%s does not exist" % path)
     return full
 
 

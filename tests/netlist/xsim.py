@@ -6,6 +6,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netsim  # noqa: E402
 
+netsim.guard("xsim")
+
 parser = argparse.ArgumentParser(description="Four-state check of the outputs after reset, RTL and netlist")
 parser.add_argument("netlist", nargs="?", default=netsim.DEFAULT_NETLIST)
 parser.add_argument("--build", default=netsim.DEFAULT_BUILD)
@@ -22,7 +24,7 @@ views = []
 if args.only != "netlist":
     views.append(("rtl", netsim.rtl_files()))
 if args.only != "rtl":
-    views.append(("netlist", [netsim.netlist_path(args.netlist)]))
+    views.append(("netlist", [netsim.netlist_path(args.netlist, "xsim")]))
 
 plusargs = ["+force_x=%s" % args.force_x] if args.force_x else []
 results = []
@@ -35,7 +37,7 @@ for view, design in views:
         print("%s: %s" % (view, line))
     counts = netsim.result_lines(lines, "SAMPLES")
     if not counts:
-        results.append("%s did not finish (%s)" % (view, os.path.relpath(log, netsim.ROOT)))
+        results.append("%s did not finish (%s)" % (view, netsim.shown(log)))
         failed = True
         continue
     fields = counts[0].split()

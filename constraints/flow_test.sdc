@@ -1,0 +1,2 @@
+set sdc_mode flow_test
+source constraints/common.sdc
