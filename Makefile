@@ -280,11 +280,11 @@ xsim-bad:
 # refuse it.
 PHYSICAL    := $(FLOW)/physical
 
-.PHONY: check-physical check-physical-bad check-util check-spares check-decap check-tm2 check-top-layer \
-        check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad
+.PHONY: check-physical check-physical-bad check-util check-spares check-decap check-tm2 check-top-layer check-clock \
+        check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad check-clock-bad
 
-check-physical: check-util check-spares check-decap check-tm2 check-top-layer
-check-physical-bad: check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad
+check-physical: check-util check-spares check-decap check-tm2 check-top-layer check-clock
+check-physical-bad: check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad check-clock-bad
 
 check-util check-spares check-decap: check-%: $(FLOW)/final.odb
 	$(call run,check_$*,$(OPENROAD) tests/physical/check_$*.tcl)
@@ -307,6 +307,31 @@ check-tm2-bad: $(FLOW)/final.gds
 	@if python3 tests/physical/check_tm2.py $(PHYSICAL)/bad_tm2.gds > $(FLOW)/logs/check_bad_tm2.log 2>&1; then \
 	  echo "check_tm2 passed a bad input"; exit 1; fi
 	@grep -h -A10 "^FAIL" $(FLOW)/logs/check_bad_tm2.log
+
+# CLOCK TREE
+# Skew and insertion a clock, the macros' early branches and the slew at
+# every clock-tree pin, for each corner and mode on the final database with
+# its extracted parasitics.
+CLOCK_CORNERS := slow typ fast
+
+check-clock: $(FLOW)/final.odb views
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(MODES); do \
+	  if env REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_STAGE=final $(OPENROAD) flow/clock_skew.tcl \
+	    > $(FLOW)/logs/clock_$${mode}_$$corner.log 2>&1; then :; else failed=1; fi; \
+	  grep -h "^FAIL" $(FLOW)/logs/clock_$${mode}_$$corner.log | head -5; \
+	  grep -h "clk skew" $(FLOW)/logs/clock_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	done; done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL clock tree, reports in $(FLOW)/reports/clock_skew_final_*"; exit 1; fi; \
+	echo "PASS clock tree at $(CLOCK_CORNERS) in $(MODES)"
+
+check-clock-bad: $(FLOW)/final.odb
+	@mkdir -p $(PHYSICAL) $(FLOW)/logs
+	@CHECK_DB=$(FLOW)/final.odb BAD_DB=$(PHYSICAL)/bad_clock.odb $(OPENROAD) tests/physical/bad_clock.tcl > $(FLOW)/logs/bad_clock.log 2>&1
+	@if env REPORT_CORNER=slow REPORT_MODE=func REPORT_STAGE=physical/bad_clock REPORT_PARASITICS=placement \
+	  $(OPENROAD) flow/clock_skew.tcl > $(FLOW)/logs/check_bad_clock.log 2>&1; then \
+	  echo "clock_skew passed a bad input"; exit 1; fi
+	@grep -h "FAIL" $(FLOW)/logs/check_bad_clock.log | head -3
 
 # Signal wires stay on Metal1 to Metal5; bond pads are cells, not wires.
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -350,3 +375,13 @@ clean:
 
 pad-table: $(FLOW)/final.def flow/pad_table.py
 	python3 flow/pad_table.py $< doc/pads.rst
+
+# ACTIVITY
+# Toggle rates of the intake, binner and histogram on the workload and on
+# high-background streams, from Verilator VCDs of the RTL bench.
+ACTIVITY_BUILD ?= build/activity
+
+.PHONY: activity
+
+activity:
+	python3 tests/activity.py --build $(ACTIVITY_BUILD)

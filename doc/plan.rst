@@ -511,25 +511,46 @@ supply.
 Clock tree
 ----------
 
-``clk`` is built as one tree from its pad, with clusters of at most eight
-sinks (the Liberty fanout limit) and buffers every 100 um on the trunk.
-``clock_gate`` cells are sinks of that tree and get trees of their own.
-Two kinds of pins are then hung on the ungated part of the tree by hand,
-each group on a buffer of its own, fed from the tree net whose arrival is
-nearest a target:
+The first full pass built ``clk`` as one tree from its pad with the gates
+and muxes as sinks where the placer left them. Registers then arrived from
+1.7 to 3.7 ns at slow, and that skew set both the setup and the hold misses
+(run F3). The tree is now built in a fixed shape (``flow/cts.tcl``):
 
-* The clock pins of each macro, 0.8 ns ahead of the mean arrival at the
-  ``clk`` registers (slow corner). The SRAM input hold is about 1 ns at
-  slow, more than a flop's clock-to-output, so the macros are clocked early
-  instead of delaying their inputs. The read path gains the same time.
-* The test input of each ``clock_mux``, so that in test mode the
-  ``evt_clk``, ``spi_sclk`` and ``out_clk`` registers arrive with the
-  ``clk`` registers, and scan chains that cross domains shift without hold
-  repair.
+* A buffer at each clock pad, then a trunk of ``sg13g2_buf_16`` every
+  200 um from the ``clk`` pad north along the corridor to a hub at the mean
+  height of the ``clk`` registers.
+* Both clock gates move to the hub and hang on the trunk's last net. Every
+  other ``clk`` sink (registers, macro clock pins, the test inputs of the
+  ``out_clk`` mux) hangs on one tap at the hub.
+* One tree-builder call grows every net below the hub with the same
+  settings: clusters of at most eight sinks (the Liberty fanout limit),
+  macros in clusters of their own. Clock wires over 250 um are repeated
+  with ``sg13g2_buf_16`` only.
+* Latency is then balanced at slow by chains of ``sg13g2_buf_4`` in front of
+  each branch that arrives early. Registers aim at the latest register,
+  macro clock pins 0.8 ns ahead of it, because the SRAM input hold (about
+  1 ns at slow) is longer than a flop's clock-to-output, and the ``out_clk``
+  mux test input early by the depth of its own tree, so that in test mode
+  the output registers arrive with the rest.
+* The test inputs of the ``evt_clk`` and ``spi_sclk`` muxes hang on the
+  ``clk`` pad buffer, ahead of the trunk, with no delay. In test mode the
+  tester drives the event and SPI pads against ``clk`` at the pin, and the
+  registers that take those pads would otherwise miss hold by the whole
+  insertion delay. Their domains run as early in test mode as in
+  functional use, and the paths into them from ``clk`` registers (scan
+  links and synchronizer inputs) take hold buffers instead.
 
-Hold is repaired after the tree in two sessions, fast corner first, each
-with one corner loaded, because with both corners loaded the forwarded
-``out_clk`` takes the slow latency at the fast corner too.
+``flow/clock_skew.tcl`` reports each clock's insertion and skew, the macro
+branches and the slew at every clock-tree pin, for one corner and mode a
+session; ``make check-clock`` runs it on the final database at every corner
+and mode and fails on a ``clk`` skew over 0.42 ns at slow (5% of the period)
+apart from the early branches, a macro branch outside 0.6 to 1.0 ns ahead,
+or a clock-pin slew over 150 ps.
+
+Hold is repaired after the tree in sessions of one corner each, fast corner
+first, because with both corners loaded the forwarded ``out_clk`` takes the
+slow latency at the fast corner too. Test mode has sessions of its own with
+``scan_en`` free, so that shift and capture paths are both repaired.
 
 Spare cells
 -----------
@@ -538,8 +559,9 @@ Spare groups of four ``sg13g2_inv_1``, four ``sg13g2_nand2_1``, four
 ``sg13g2_nor2_1``, two ``sg13g2_mux2_1`` and two ``sg13g2_sdfrbpq_1``, with
 their inputs on ``sg13g2_tielo`` cells (at most eight inputs a tie), stand
 on a 240 um grid over the core, moved to the nearest row where a grid point
-falls on a macro or the empty corner. The grid alone would keep every cell
-within 170 um of a group; the measured distance is in ``runs/``. The spare gates are kept out of timing repair; the spare flops are
+falls on a macro or the empty corner. Where a cell is then still over
+170 um from every group, it gets a group of its own, until none is left.
+The measured distance is in ``runs/``. The spare gates are kept out of timing repair; the spare flops are
 not, because the tree builder stops on a fixed flop.
 
 Decap and fill

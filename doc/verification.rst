@@ -110,9 +110,10 @@ Runs
      - frames
    * - ``test=workload``
      - order 32, 20 ns slots, an event in every ``evt_clk`` cycle, six
-       iterations. Photons come from 6 signal photons a pulse and 0.04
-       background photons a slot; every other cycle carries a dead-time
-       report of zero length (``DEAD_TIME`` 0). Exact bytes, ``DROPPED`` 0, ``DECODED``
+       iterations. Photons come from 6 signal photons a pulse and 0.5
+       background photons a slot, every photon sent by the front end; every
+       other cycle carries a dead-time report of zero length (``DEAD_TIME``
+       0). Exact bytes, ``DROPPED`` 0, ``DECODED``
        equal to the codewords received. Prints the figures below and gives
        the activity for power
      - 5
@@ -209,15 +210,13 @@ one frame that starts at the first ``clk`` rising edge after ``rst_n`` rises,
 with ``spi_mosi`` set at falling edges. The bench checks on pins are off
 during test mode.
 
-The workload is not a high-background case. With one
-event a cycle and a 10 ns detector dead time, a background that fills every
-cycle leaves about 0.5 signal photons a pulse visible, and the model then
-locks falsely and decodes about half of the bits wrong. The model decodes
-order 32 up to about 0.05 to 0.1 background photons a slot, so the workload
-uses that background and fills the bus with dead-time reports, which toggle
-the intake, FIFO and time base as events do but count no photon. Its power
-is therefore that of a full bus and a decoding die, with little histogram
-activity from background photons.
+The workload carries the highest background at which the model still locks
+and decodes order 32 at the reset value of ``SYNC``: 0.5 photons a slot,
+with every photon sent by the front end (34% of the events are photons).
+Above it the hit threshold of 1 that applies before the first estimates
+lets the search lock falsely. Its intake and binner toggle more than a
+stream at 5.5 background photons a slot, as the section on static IR drop
+shows; the phase histogram reaches 71% of that stream's activity.
 
 The frames column is the number of transmitted frames that a run with
 resets needs at order 16 (order 4 for ``output``), counting the frame in
@@ -519,48 +518,118 @@ nothing over the sign-off check, and it was removed with its make targets.
 The hand-off figure per rail at 1.25 times is sign-off's drop scaled by
 1.25, since static drop follows the load current. The runs are recorded in *IR drop: the two solvers*.
 
-Both solvers take their power from the workload run. The workload fills
-the event bus with dead-time reports and carries little background, so we
-compared its activity with the same stream at 1.0 and 5.5 background
-photons in 20 ns (5.5 is the level of the last frame of ``estimates``).
-Photons are 3.3% of the events in the workload, 28.4% at 1.0 and 47.5% at
-5.5. The RTL bench ran under Verilator on each stream (runs A1 to A3), and
-the bit toggles of every traced signal in three front-end units were
-counted from the VCD between 280 and 480 us, while the stream runs and
-before the first codeword leaves the port. Unit power is the sum over the
-unit's cells in the F4 power run.
+Sign-off takes its power from the workload run, which must be the peak
+load: order 32, six iterations, an event in every ``evt_clk`` cycle and the
+highest background at which the stream still locks and decodes. A detector
+with a 10 ns dead time, as in the previous workload, passes one event a
+pulse, and the model then decodes order 32 only up to 0.05 background
+photons in 20 ns. The workload therefore takes its photons from a front end
+that sends every photon as an event, as in ``estimates``, at 6 signal
+photons a pulse and 0.5 background photons in 20 ns. Cycles without a
+photon carry dead-time reports of zero length.
+
+We found that level with the model alone (run S1). The workload's entry in
+``tests/gen_cases.py`` was run at other backgrounds and seeds, and a stream
+counted as good when every codeword from lock on equals its frame and lock
+is gained once. The sweep script is not in the repository.
 
 .. list-table::
    :header-rows: 1
 
-   * - unit
-     - A1, workload
-     - A2, 1.0 in 20 ns
-     - A3, 5.5 in 20 ns
-     - power in F4
-   * - ``u_evt_intake``
-     - 9.4 toggles/ns
-     - 10.1
-     - 10.5
+   * - front end, background in 20 ns
+     - seed 11
+     - seeds 11, 31, 47 and nine more
+   * - 10 ns dead time, 0.05
+     - good
+     - not run
+   * - 10 ns dead time, 0.06 to 0.3
+     - fails
+     - not run
+   * - every photon, 0.5
+     - good
+     - 11 of 12 good
+   * - every photon, 0.55
+     - good
+     - 8 of 12 good
+   * - every photon, 0.6
+     - good
+     - 3 of 12 good
+   * - every photon, 0.65 to 1.5
+     - fails
+     - not run
+
+Every failure seen is a false lock. Until the first estimates are valid the
+hit threshold is 1, so any slot with a photon is a hit, and at 0.7 in 20 ns
+seed 11 locks 18 slots after the estimates, when nearly all of the 512
+slots that the search scores were closed under that threshold. Lock drops
+after ``MISS_LIMIT`` markers, and the codewords received until then decode
+wrong. We took 0.5, the highest level at which nearly every seed is good,
+rather than the 0.6 that seed 11 alone allows. With ``SYNC`` at 0x020E
+(14 of 16) seed 11 is also good at 0.8 and 1.0, locking one frame later at
+1.0. The workload keeps the reset value 0x020C.
+
+``tests/activity.py`` (``make activity``) compares the activity of the
+workload with other streams of the same frames and signal. It builds the
+RTL bench under Verilator with a VCD trace of ``u_evt_intake``,
+``u_slot_binner`` and ``u_phase_histogram``, runs it on each stream and
+counts the bit toggles of every traced signal below each unit between 280
+and 480 us, while the stream runs and before the first codeword leaves the
+port. A VCD identifier shared by aliased signals counts once. W1 rebuilds
+the previous workload, whose event file it matches exactly, and W3 the 5.5
+stream of runs A1 to A3 (5.5 is the level of the last frame of
+``estimates``). Both give the figures of A1 and A3 to within 0.05
+toggles/ns, so the count is the same as before. Unit power is the sum over
+the unit's cells in the F4 power run, which used the previous workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stream
+     - photons of the events
+     - ``u_evt_intake``
+     - ``u_slot_binner``
+     - ``u_phase_histogram``
+   * - W1
+     - previous workload, 10 ns dead time, 0.04 in 20 ns
+     - 3.3%
+     - 9.45 toggles/ns
+     - 28.25
+     - 0.80
+   * - W2
+     - workload, every photon, 0.5 in 20 ns
+     - 34.3%
+     - 11.20
+     - 32.96
+     - 2.33
+   * - W3
+     - 10 ns dead time, 5.5 in 20 ns
+     - 47.5%
+     - 10.51
+     - 24.99
+     - 3.28
+   * - W4
+     - every photon, 5.5 in 20 ns
+     - 100%
+     - 11.02
+     - 24.29
+     - 4.56
+   * - F4 power
+     -
+     -
      - 2.01 mW
-   * - ``u_slot_binner``
-     - 28.2
-     - 27.4
-     - 25.0
      - 7.92 mW
-   * - ``u_phase_histogram``
-     - 0.8
-     - 2.4
-     - 3.3
      - 1.13 mW
 
-The binner toggles 13% more in the workload than under high background.
-The intake toggles 10% less and the histogram about a quarter as much, so
-the workload does not reach the high-background activity in those two
-units. Scaling each unit's workload power by its toggle ratio to A3 gives
-about 2.8 mW more at high background (4.3% of the 65.2 mW core power). On
-the sign-off drop of 0.65% that adds about 0.03 points, well inside 1.6%.
-This is an estimate. Toggles were counted on RTL signals, not on netlist
-nets, and no power run was made on a high-background stream. The streams
-of A2 and A3 and the trace wrapper are not in the repository, so ``make``
-cannot repeat the comparison.
+The workload now toggles the intake 7% more than W3 and 2% more than W4,
+and the binner 32% and 36% more. The histogram reaches 71% of W3 and 51% of
+W4, so the workload is still not the peak in that unit. Scaling each unit's
+F4 power by its toggle ratio to W1 gives 14.9 mW for the three units under
+W2, 13.9 mW under W3 and 15.6 mW under W4. W4 is therefore about 0.7 mW
+(1.0% of the 65.2 mW core power) above the workload, which adds under 0.01
+points to the sign-off drop of 0.65%, well inside 1.6%. Neither W3 nor W4
+decodes, since their backgrounds are above the level found in S1.
+
+These figures are estimates. Toggles were counted on RTL signals, not on
+netlist nets, and no power or IR run has been made on the new workload, so
+the F4 drop still rests on the previous one.

@@ -82,11 +82,21 @@ set cts_cluster_size  8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
 set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer   sg13g2_buf_16
+set cts_trunk_spacing 200.0              ;# between trunk buffers, um
+# Each macro's clock pins form a cluster of their own
+set cts_macro_cluster_size     4
+set cts_macro_cluster_diameter 100
+set cts_pad_buffer    sg13g2_buf_4
+set cts_max_wire_length 250            ;# um, longer clock wires are repeated
+set cts_delay_buffer  sg13g2_buf_4
+set cts_delay_step    0.17               ;# first guess at slow, ns, measured after each pass
+set cts_balance_passes 3
+# Test inputs of these clock muxes hang ahead of the trunk (see cts.tcl)
+set cts_early_muxes   {u_evt_clk_mux u_spi_clk_mux}
 set hold_margin       0.1               ;# 0.05 left 67 ps misses after routing
 # Macro clock pins arrive this far ahead of the clk registers' mean at slow
 set macro_clock_early  0.8
-set macro_clock_buffer sg13g2_buf_8
-set clock_mux_delay    0.15
 
 # ROUTING
 set route_threads    8

@@ -7,120 +7,457 @@ proc step_done {name} {
   utl::info FLW 30 "$name done after [expr {[clock seconds] - $::step_start}] s"
 }
 
-# CLOCK TREE
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# CLOCK SOURCE
+set clock_port [$block findBTerm clk]
+if {$clock_port eq "NULL"} { utl::error FLW 70 "no clk port" }
+set source_net ""
+foreach iterm [[$clock_port getNet] getITerms] {
+  foreach pad_pin [[$iterm getInst] getITerms] {
+    set net [$pad_pin getNet]
+    if {![$pad_pin isOutputSignal] || $net eq "NULL" || $net eq [$clock_port getNet]} continue
+    set source_net $net
+    set pad_box [[$iterm getInst] getBBox]
+  }
+}
+if {$source_net eq ""} { utl::error FLW 71 "no pad output behind the clk port" }
+
+# CORRIDOR
+# The trunk runs in the widest gap between the macros' x extents, which is
+# the corridor between the two macro columns.
+set spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend spans [list [$box xMin] [$box xMax]]
+}
+set spans [lsort -integer -index 0 $spans]
+set reach [lindex $spans 0 1]
+set corridor_x ""
+set widest 0
+foreach span [lrange $spans 1 end] {
+  lassign $span low high
+  if {$low - $reach > $widest} {
+    set widest [expr {$low - $reach}]
+    set corridor_x [expr {($low + $reach) / 2}]
+  }
+  if {$high > $reach} { set reach $high }
+}
+if {$corridor_x eq ""} { utl::error FLW 72 "no gap between the macro columns" }
+utl::info FLW 73 [format "corridor at x %.1f um, %.1f um wide" [expr {$corridor_x / double($dbu)}] [expr {$widest / double($dbu)}]]
+
+# CLOCK GATES, MUXES AND SINKS
+set gates {}
+set muxes {}
+set register_y {}
+foreach iterm [$source_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+    lappend gates $inst
+  } elseif {[string match *clk_mux.u_mux [$inst getName]]} {
+    lappend muxes $inst
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend register_y [lindex [$inst getLocation] 1]
+  }
+}
+set hub_y [expr {round([tcl::mathop::+ {*}$register_y] / double([llength $register_y]))}]
+utl::info FLW 74 [format "%d gates, %d clock muxes, %d registers on clk, hub at y %.1f um" \
+  [llength $gates] [llength $muxes] [llength $register_y] [expr {$hub_y / double($dbu)}]]
+
+# PAD BUFFERS
+# Each clock input pad and, after the tree, each clock mux drives one small
+# buffer placed at its output, because their own outputs are too weak for a
+# long wire or a root buffer within the slew limit.
+set pad_master [[ord::get_db] findMaster $cts_pad_buffer]
+proc buffer_output {iterm name} {
+  global block pad_master core dbu
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $pad_master $name]
+  set inner [odb::dbNet_create $block ${name}_in]
+  $inner setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  set box [$iterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - round(10 * $dbu))}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - round(10 * $dbu))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+foreach clock_pad {clk evt_clk spi_sclk} {
+  set port [$block findBTerm $clock_pad]
+  if {$port eq "NULL"} { utl::error FLW 77 "no $clock_pad port" }
+  foreach iterm [[$port getNet] getITerms] {
+    foreach pad_pin [[$iterm getInst] getITerms] {
+      if {[$pad_pin isOutputSignal] && [$pad_pin getNet] ne "NULL" && [$pad_pin getNet] ne [$port getNet]} {
+        buffer_output $pad_pin clkbuf_pad_$clock_pad
+      }
+    }
+  }
+}
+set mux_nets {}
+foreach mux $muxes {
+  lappend mux_nets [[[$mux findITerm X] getNet] getName]
+}
+
+# TRUNK
+# A chain of root buffers carries clk from the pad buffer straight north
+# along the corridor to the hub, where every subtree starts. The clock gates
+# move to the hub, so that gated and free subtrees start at one point.
+set root_master [[ord::get_db] findMaster $cts_root_buffer]
+set spacing [expr {round($cts_trunk_spacing * $dbu)}]
+set trunk_start [expr {max([$core yMin], [$pad_box yMax]) + round(5 * $dbu)}]
+set stops [expr {max(1, int(ceil(double($hub_y - $trunk_start) / $spacing)))}]
+set source_net [[[$block findInst clkbuf_pad_clk] findITerm X] getNet]
+set trunk_net $source_net
+for {set stop 1} {$stop <= $stops} {incr stop} {
+  set buffer [odb::dbInst_create $block $root_master clkbuf_trunk_$stop]
+  set net [odb::dbNet_create $block clknet_trunk_$stop]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm X] connect $net
+  set y [expr {$trunk_start + round(double($stop) * ($hub_y - $trunk_start) / $stops)}]
+  $buffer setLocation [expr {$corridor_x - [[$buffer getMaster] getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  set trunk_net $net
+}
+# The gates hang on the hub net itself, every other sink on one tap
+set tap [odb::dbInst_create $block $root_master clkbuf_hub_tap]
+set tap_net [odb::dbNet_create $block clknet_hub_tap]
+$tap_net setSigType CLOCK
+[$tap findITerm A] connect $trunk_net
+[$tap findITerm X] connect $tap_net
+$tap setLocation [expr {$corridor_x - [[$tap getMaster] getWidth] / 2}] [expr {$hub_y - round(10 * $dbu)}]
+$tap setPlacementStatus PLACED
+foreach iterm [$source_net getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clkbuf_trunk_1"} continue
+  $iterm disconnect
+  $iterm connect [expr {[lsearch $gates [$iterm getInst]] >= 0 ? $trunk_net : $tap_net}]
+}
+# EARLY INPUT BRANCHES
+# In test mode the tester drives the event and SPI pads against clk at the
+# pin. The registers that take those pads would miss hold by the whole
+# insertion delay behind the trunk, so the test inputs of their clock muxes
+# hang on the pad buffer's net instead, ahead of the trunk, and get no delay
+# buffers. Their domains then run as early in test mode as in functional
+# use, and the paths into them from clk registers take hold buffers.
+foreach mux $muxes {
+  if {[lindex [split [$mux getName] .] end-1] ni $cts_early_muxes} continue
+  set test_input [$mux findITerm A1]
+  $test_input disconnect
+  $test_input connect $source_net
+}
+
+set offset 0
+foreach gate $gates {
+  $gate setLocation [expr {$corridor_x + round(($offset - 10) * $dbu)}] [expr {$hub_y + round(10 * $dbu)}]
+  incr offset 20
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SUBTREES
+# Every net below the hub gets its tree in one call with the same settings.
+# Gated and muxed nets must be listed, or they get none.
+set tree_nets [list [$tap_net getName] {*}$mux_nets]
+foreach gate $gates { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName] }
+# The divided clock starts on a cell pin
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} continue
+    lappend tree_nets [[[sta::sta_to_db_pin $source] getNet] getName]
+  }
+}
+utl::info FLW 75 "tree nets: $tree_nets"
+
 # Non-default rules are left off, because repair after the tree otherwise
 # stops on ODB-0445. Dummy loads are off, because CTS-0118 finds no physical
 # inverter for them here.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
   -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-step_done "clock tree"
 
-# EARLY AND TEST BRANCHES
-# Some clock pins are hung on the clk tree by hand, each group on a buffer
-# of its own fed from the tree net (the root's own net aside) that arrives
-# closest to a target and lies nearest the pins:
-# - macro clock pins, macro_clock_early ahead of the registers' mean
-#   arrival, because the macros' input hold (about 1 ns at slow) is longer
-#   than a flop's clock-to-output;
-# - the test inputs of the clock muxes, so that in test mode the registers
-#   behind them arrive with the clk registers and the scan chains that
-#   cross domains need no hold repair.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-set tree_nets {}
+# MUX BUFFERS
+# Added only now, since the tree builder moves the driver of a tree net to
+# the root of its tree. The long-wire repair below would take them out again
+# unless they are kept.
+set index 0
+foreach mux $muxes {
+  set buffer [buffer_output [$mux findITerm X] clkbuf_mux_[incr index]]
+  $buffer setDoNotTouch 1
+}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_*clk_core [$inst getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  set pin [get_pins -quiet [$inst getName]/X]
-  if {$pin eq ""} {
-    utl::warn FLW 61 "no timing pin for [$inst getName]"
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  lappend tree_nets [list $net $arrival [$inst getLocation]]
+  if {[string match clkbuf_pad_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
-
-set register_arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set clocks [get_property $pin clocks]
-  if {$clocks eq "" || [get_full_name [lindex $clocks 0]] ne "clk"} continue
-  if {[string match spare_* [get_full_name $pin]]} continue
-  lappend register_arrivals [get_property $pin arrival_max_rise]
-}
-set clk_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-utl::info FLW 60 [format "clk registers: %d, mean arrival %.3f ns" [llength $register_arrivals] $clk_mean]
-
-proc hang_on_tree {name iterms target x y} {
-  global block dbu tree_nets macro_clock_buffer branch_report
-  set best {}
-  set best_cost -1
-  foreach entry $tree_nets {
-    lassign $entry net arrival location
-    set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($dbu)}]
-    # 0.1 ns of arrival weighs like 100 um of wire
-    set cost [expr {abs($arrival - $target) * 1000.0 + $distance}]
-    if {$best_cost < 0 || $cost < $best_cost} {
-      set best_cost $cost
-      set best $entry
-    }
-  }
-  lassign $best net arrival
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] ${name}_clkbuf]
-  set buffer_net [odb::dbNet_create $block ${name}_clk]
-  $buffer_net setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $buffer_net
-  }
-  [$buffer findITerm X] connect $buffer_net
-  [$buffer findITerm A] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts $branch_report [format "%-28s target %.3f  net %-40s %.3f" $name $target [$net getName] $arrival]
-}
-
-set branch_report [open $report_dir/clock_branches.txt w]
-
-# Macros: the buffer sits past the halo in front of the pins
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  set clock_pins {}
-  foreach iterm [$inst getITerms] {
-    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend clock_pins $iterm
-    }
-  }
-  set box [[lindex $clock_pins 0] getBBox]
-  set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
-  set y [expr {[$box yMin] + $side * round(($macro_halo + 2.0) * $dbu)}]
-  hang_on_tree [$inst getName] $clock_pins [expr {$clk_mean - $macro_clock_early}] [$box xMin] $y
-}
-
-# Clock muxes: the target allows for the mux and the tree behind it
-foreach inst [$block getInsts] {
-  if {![string match *clk_mux.u_mux [$inst getName]]} continue
-  set output [get_pins [$inst getName]/X]
-  set domain_clock [get_full_name [lindex [get_property $output clocks] 0]]
-  set domain_arrivals {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set clocks [get_property $pin clocks]
-    if {$clocks eq "" || [get_full_name [lindex $clocks 0]] ne $domain_clock} continue
-    lappend domain_arrivals [get_property $pin arrival_max_rise]
-  }
-  set depth [expr {[tcl::mathop::+ {*}$domain_arrivals] / [llength $domain_arrivals] - [get_property $output arrival_max_rise]}]
-  set location [$inst getLocation]
-  hang_on_tree [$inst getName] [list [$inst findITerm A1]] [expr {$clk_mean - $depth - $clock_mux_delay}] \
-    [lindex $location 0] [lindex $location 1]
-}
-close $branch_report
 detailed_placement
 estimate_parasitics -placement
-step_done "early and test branches"
+
+# LONG TREE WIRES
+# The tree builder leaves leaf and macro branches of up to 1.5 mm. They are
+# repeated with root buffers alone: smaller buffers break the slew limit on
+# such a wire, and the repair otherwise picks delay cells of 0.3 to 0.5 ns.
+set small_buffers {}
+foreach cell [get_lib_cells {sg13g2_buf_* sg13g2_dlygate*}] {
+  if {[get_name $cell] ne $cts_root_buffer} { lappend small_buffers [get_name $cell] }
+}
+set_dont_use $small_buffers
+repair_clock_nets -max_wire_length $cts_max_wire_length
+unset_dont_use $small_buffers
+detailed_placement
+estimate_parasitics -placement
+step_done "clock tree"
+
+# LATENCY BALANCING
+# Each sink below the pad gets a required arrival at slow: registers the
+# latest register arrival, macro clock pins macro_clock_early ahead of the
+# registers, and the test input of each clock mux early by the mux and the
+# tree behind it, so that in test mode its registers arrive with the rest.
+# Walking down from the pad, a chain of delay buffers goes in front of
+# every branch whose least spare time below is still three quarters of a
+# step or more. Buffers are only added, so the latest sink sets the target.
+set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
+set delay_count 0
+
+proc sink_kind {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master isBlock]} {
+    return [expr {[string match *CLK $pin] ? "macro" : "none"}]
+  }
+  set name [$master getName]
+  if {[string match sg13g2_slgcp* $name] || [string match sg13g2_lgcp* $name]} {
+    return [expr {$pin eq "CLK" ? "gate" : "none"}]
+  }
+  if {[string match *clk_mux.u_mux [$inst getName]]} {
+    if {[lindex [split [$inst getName] .] end-1] in $::cts_early_muxes} { return "none" }
+    return [expr {$pin eq "A1" ? "mux" : "none"}]
+  }
+  if {[$inst findITerm X] ne "NULL" && $pin eq "A"} { return "buffer" }
+  if {$pin eq "CLK"} { return "register" }
+  return "none"
+}
+
+proc node_output {iterm} {
+  set inst [$iterm getInst]
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+  return [$output getNet]
+}
+
+# Arrival at slow of every clock pin, and the test-mode depth of each mux
+# (its tree plus its own A0 to X delay, which stands in for A1 to X)
+proc read_arrivals {} {
+  global arrival mux_depth muxes
+  array unset arrival
+  foreach pin [get_pins -hierarchical *CLK] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne ""} { set arrival([sta::sta_to_db_pin $pin]) $value }
+  }
+  foreach mux $muxes {
+    set name [$mux getName]
+    set arrival([$mux findITerm A1]) [get_property [get_pins $name/A1] arrival_max_rise]
+    set input [get_property [get_pins $name/A0] arrival_max_rise]
+    set latest ""
+    set domain_clock [get_full_name [lindex [get_property [get_pins $name/X] clocks] 0]]
+    foreach pin [get_pins -hierarchical */CLK] {
+      set clocks [get_property $pin clocks]
+      if {$clocks eq "" || [get_full_name [lindex $clocks 0]] ne $domain_clock} continue
+      set value [get_property $pin arrival_max_rise]
+      if {$latest eq "" || $value > $latest} { set latest $value }
+    }
+    set mux_depth($mux) [expr {$latest - $input}]
+  }
+}
+
+# Sinks below a net, as {iterm kind}, and the target offsets
+proc collect_sinks {net} {
+  global tree_sinks
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set kind [sink_kind $iterm]
+    switch $kind {
+      buffer - gate { collect_sinks [node_output $iterm] }
+      register - macro - mux { lappend tree_sinks [list $iterm $kind] }
+    }
+  }
+}
+
+proc sink_offset {iterm kind} {
+  global macro_clock_early mux_depth
+  switch $kind {
+    register { return 0.0 }
+    macro    { return $macro_clock_early }
+    mux      { return $mux_depth([$iterm getInst]) }
+  }
+}
+
+# Least spare time of any sink below an iterm, memoised by iterm
+proc spare {iterm} {
+  global spare_of arrival target
+  if {[info exists spare_of($iterm)]} { return $spare_of($iterm) }
+  set kind [sink_kind $iterm]
+  set least ""
+  switch $kind {
+    buffer - gate {
+      foreach load [[node_output $iterm] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set value [spare $load]
+        if {$value ne "" && ($least eq "" || $value < $least)} { set least $value }
+      }
+    }
+    register - macro - mux {
+      if {[info exists arrival($iterm)]} {
+        set least [expr {$target - [sink_offset $iterm $kind] - $arrival($iterm)}]
+      }
+    }
+  }
+  set spare_of($iterm) $least
+  return $least
+}
+
+proc insert_delay {iterm count} {
+  global block delay_master delay_count macro_halo dbu
+  set inst [$iterm getInst]
+  set location [$inst getLocation]
+  if {[[$inst getMaster] isBlock]} {
+    # In front of the pin, past the halo of the nearest macro edge
+    set pin [$iterm getBBox]
+    set box [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set clearance [expr {round(($macro_halo + 2.0) * $dbu)}]
+    set edges [list [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clearance}]] \
+                    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clearance}]] \
+                    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clearance}] $y] \
+                    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clearance}] $y]]
+    set location [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    incr delay_count
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$delay_count]
+    set net [odb::dbNet_create $block clknet_delay_$delay_count]
+    $net setSigType CLOCK
+    set upstream [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $upstream
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+proc balance {net shift} {
+  global delay_step inserted
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    set value [spare $iterm]
+    if {$value eq ""} continue
+    set kind [sink_kind $iterm]
+    # A quarter step of overshoot is accepted, so no pass raises the target
+    # by more than that.
+    set count [expr {int(floor(($value - $shift) / $delay_step + 0.25))}]
+    if {$count > 0} {
+      insert_delay $iterm $count
+      incr inserted $count
+    } else {
+      set count 0
+    }
+    if {$kind in {buffer gate}} {
+      balance [node_output $iterm] [expr {$shift + $count * $delay_step}]
+    }
+  }
+}
+
+# One tree from its root net: the latest sink sets the target
+proc balance_from {root_net} {
+  global tree_sinks arrival target spare_of inserted delay_step
+  read_arrivals
+  set tree_sinks {}
+  collect_sinks $root_net
+  set target ""
+  foreach sink $tree_sinks {
+    lassign $sink iterm kind
+    if {![info exists arrival($iterm)]} continue
+    set value [expr {$arrival($iterm) + [sink_offset $iterm $kind]}]
+    if {$target eq "" || $value > $target} {
+      set target $value
+      set latest "$kind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  array unset spare_of
+  set inserted 0
+  balance $root_net 0.0
+  utl::info FLW 76 [format "%s: %d sinks, latest %s at %.3f ns, step %.3f ns, %d delay buffers" \
+    [$root_net getName] [llength $tree_sinks] $latest $target $delay_step $inserted]
+  detailed_placement
+  estimate_parasitics -placement
+  return $inserted
+}
+
+# The trees behind the muxes are balanced first, because their depth sets
+# the target of each mux test input.
+set delay_step $cts_delay_step
+for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
+  set added 0
+  foreach name $mux_nets {
+    incr added [balance_from [$block findNet $name]]
+  }
+  incr added [balance_from $source_net]
+
+  # Step for the next pass, from the buffers placed so far
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_delay_* [$inst getName]]} continue
+    set rise_in  [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    set rise_out [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    if {$rise_in ne "" && $rise_out ne ""} { lappend delays [expr {$rise_out - $rise_in}] }
+  }
+  if {[llength $delays] > 0} { set delay_step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] }
+  if {$added == 0} break
+}
+step_done "latency balancing"
+
+# BRANCH REPORT
+read_arrivals
+set sums 0.0
+set registers 0
+set tree_sinks {}
+collect_sinks $source_net
+foreach sink $tree_sinks {
+  lassign $sink iterm kind
+  if {$kind eq "register" && [info exists arrival($iterm)]} {
+    set sums [expr {$sums + $arrival($iterm)}]
+    incr registers
+  }
+}
+set clk_mean [expr {$sums / $registers}]
+utl::info FLW 60 [format "clk registers: %d, mean arrival %.3f ns" $registers $clk_mean]
+set branch_report [open $report_dir/clock_branches.txt w]
+puts $branch_report [format "clk registers %d, mean arrival %.3f ns at slow" $registers $clk_mean]
+foreach sink $tree_sinks {
+  lassign $sink iterm kind
+  if {$kind eq "register"} continue
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts $branch_report [format "%-6s %-44s arrival %.3f  ahead of the mean %.3f" $kind $name \
+    $arrival($iterm) [expr {$clk_mean - $arrival($iterm)}]]
+}
+close $branch_report
 
 # PORT BUDGETS AGAINST THE TREE
 # The SDC is read again once the tree exists, so the generated clocks see
@@ -139,7 +476,6 @@ step_done "setup repair"
 detailed_placement
 connect_supplies
 check_placement -verbose
-report_clock_skew
 report_worst_slack -max
 
 save_stage cts

@@ -78,7 +78,7 @@ def decoder_cases(summary):
 # signal in photons a pulse, background in photons per 80 units
 RUNS = [
     dict(name="workload", seed=11, order=32, width=80, frames=5, start_share=0.9,
-         signal=6.0, background=0.04, fill=True, dead_time=0, end_registers=True),
+         stream="photons", signal=6.0, background=0.5, dead_time=0, end_registers=True),
     dict(name="modestep", seed=12, order=32, width=80, start_share=0.6,
          signal=6.0, background=0.04, steps=((1, 16), (3, 4)), after=3,
          dead_time=120, report_rate=1.0 / 20000, end_registers=True),
@@ -112,6 +112,8 @@ def stream_for(spec, modes):
     if spec["stream"] == "burst":
         return burst_stream(spec["seed"], modes, spec["start_slot"], spec["end_slot"],
                             spec["profile"], spec["phase"])
+    if spec["stream"] == "photons":
+        return photon_stream(spec, modes)
     return channel.make_stream(spec["seed"], modes, spec["signal"], spec["background"],
                                phase=spec["phase"], report_rate=spec["report_rate"],
                                report_length=spec["dead_time"],
@@ -178,6 +180,40 @@ def burst_stream(seed, modes, start_slot, end_slot, profile, phase, latency=200,
     stream.first_time = stream.times[0]
     stream.start = start
     stream.end = end
+    return stream
+
+
+# PEAK WORKLOAD
+# Every photon is an event, as in burst_stream, and every other evt_clk cycle
+# carries a dead-time report, which with DEAD_TIME 0 erases no slot. A
+# report's stamp trails the previous event by its distance in cycles less up
+# to one cycle, and never passes the next event, to keep the delay spread
+# within the bus limit.
+def photon_stream(spec, modes, tail_slots=5):
+    slots = model.frame_slots(modes[0][0])
+    level = ((0, spec["signal"], spec["background"]),)
+    stream = burst_stream(spec["seed"], modes, int(spec["start_share"] * slots),
+                          len(modes) * slots + tail_slots, level, spec["phase"])
+    rng = random.Random("%s-fill" % spec["seed"])
+    offset = (stream.events[0][1] - stream.times[0]) & model.STAMP_MASK
+    events = []
+    times = []
+    photons = list(zip(stream.events, stream.times))
+    for (event, time), following in zip(photons, photons[1:] + [None]):
+        events.append(event)
+        times.append(time)
+        if following is None:
+            break
+        cycle = event[0]
+        for empty in range(cycle + 1, following[0][0]):
+            virtual = time + (empty - cycle) * model.CYCLE_UNITS - int(model.CYCLE_UNITS * rng.random())
+            virtual = min(virtual, following[1])
+            events.append((empty, 0x8000 | ((virtual + offset) & model.STAMP_MASK)))
+            times.append(virtual)
+            stream.fillers += 1
+    stream.events = events
+    stream.times = times
+    stream.first_time = times[0]
     return stream
 
 
