@@ -391,13 +391,24 @@ each prints one result line and exits non-zero on a failure.
        chain. Each chain's length is measured from the arrival of the one.
        At every shift, every flop is compared with a model of the chain in
        the order of the stitching report (``scan_chains.txt``), and the pad
-       with the model's last stage
+       with the model's last stage. The chain inputs change a quarter period
+       after the rising edge, as the tester drives them, since each chain
+       head takes its pad through a latch open while ``clk`` is high. A
+       random state is then loaded, one capture clock is given with
+       ``scan_en`` low, and the capture is shifted out. The expected capture
+       is computed in Python from the netlist's gates and the kit's Liberty
+       functions (``tests/netlist/logic_model.py``), not by Icarus, with the
+       macro outputs held at known values
    * - ``make bist-sim``
      - a 100 ns ``rst_n``, the ``ID`` read, then ``BIST_CONTROL`` written over
        SPI and ``BIST_STATUS`` polled every 10 us until done. It must read
        0x8000, with ``irq``, ``IRQ_STATUS`` bit 4, ``BIST_CONTROL`` and
        ``STATUS`` busy as the Registers section of the interface note gives
-       them, and ``out_valid`` and ``lock`` low throughout
+       them, and ``out_valid`` and ``lock`` low throughout. The macros are
+       the kit's behavioural SRAM models
+       (``RM_IHPSG13_1P_core_behavioral_bm_bist``,
+       ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal``), so the cycle count
+       is an estimate
    * - ``make xsim``
      - four-state, on the RTL and on the netlist. ``rst_n`` falls at 0.5 ns
        and rises 50 ns later with both clocks running. Then come an ``ID``
@@ -421,8 +432,9 @@ fails the run.
 
 ``make netsim-bad`` runs each script on a broken input and fails if one of
 them passes: two adjacent flops of chain 3 swapped (``--swap 3:400``), chain 5
-cut at flop 600 (``--cut 5:600``), bit 17 of macro A2 held at 1
-(``--fault a2:17``) and an X driven into the ``irq`` pad (``--force-x
+cut at flop 600 (``--cut 5:600``), one captured bit forced
+(``--force-capture 2:300``), a memory cell of macro A2 stuck in a copy of
+its SRAM model (``--fault a2:37:17``, which must fail A2 alone) and an X driven into the ``irq`` pad (``--force-x
 irq``). For a netlist of an earlier stage, ``make netsim-netlist
 STAGE=route`` writes ``build/netsim/route.v`` from ``build/flow/route.odb``.
 

@@ -29,14 +29,10 @@ foreach inst [$block getInsts] {
 
 # HOLD REPAIR
 # Functional and test constraints in turn, on global-route estimates. New
-# cells get room where decap and fill stood; every other cell stays locked.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# cells get room where decap and fill stood. Cells are not locked: the
+# repair legalises its own buffers, and with every neighbour locked it found
+# no site for buffers that start at a pad pin (run E2). A cell it moves
+# counts as changed below.
 remove_fillers
 global_route -start_incremental
 set ::clock_tree_built 1
@@ -47,10 +43,27 @@ foreach sdc {constraints/flow.sdc constraints/flow_test.sdc} {
   report_worst_slack -min
   repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 }
-detailed_placement
-foreach inst $locked {
-  if {[$inst isPlaced]} { $inst setPlacementStatus PLACED }
+# New cells start at the location of a cell on their output net. Hold
+# buffers on nets from the pads otherwise start at the pad pin, beyond the
+# rows, where legalisation found no site (run E2). A chain of new buffers
+# takes a few rounds to reach its load.
+set new_cells [lmap inst [$block getInsts] {
+  expr {[dict exists $places [$inst getName]] ? [continue] : $inst}
+}]
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $new_cells {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      set other [$load getInst]
+      if {$other eq $inst || ![[$other getMaster] isCore]} continue
+      $inst setLocation {*}[$other getLocation]
+      break
+    }
+  }
 }
+utl::info FLW 72 "[llength $new_cells] new cells"
+detailed_placement
 
 # CHANGED NETS
 # A net whose pins changed, or whose cells moved, loses its wires and is

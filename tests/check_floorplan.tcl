@@ -137,8 +137,9 @@ verdict pad_sides [expr {[llength $pads] == 68 && [llength $wrong] == 0}] \
   "[llength $pads] pads, per edge $counts [lrange $wrong 0 4]"
 
 # SCAN CHAINS
-# Each chain is followed from its evt_data pad through SCD and Q pins, past
-# buffers that repair may have added, to the out_data pad mux.
+# Each chain is followed from its evt_data pad through the head's test_mode
+# gate and latch, then SCD and Q pins, past buffers that repair may have
+# added, to the out_data pad mux.
 proc next_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -148,7 +149,9 @@ proc next_loads {net} {
     set pin [[$iterm getMTerm] getName]
     if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && [string match u_scan_tail_* [$inst getName]] == 0} {
+    } elseif {([regexp {^sg13g2_(buf|dlygate)} $master] && [string match u_scan_tail_* [$inst getName]] == 0)
+              || ([string match scan_in_gate_* [$inst getName]] && $pin eq "A")
+              || ([string match scan_in_latch_* [$inst getName]] && $pin eq "D")} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[next_loads [$out getNet]] }
       }
