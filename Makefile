@@ -104,14 +104,20 @@ $(FLOW)/hold_shift_fast.odb: $(FLOW)/hold_shift_slow.odb $(FLOW)/stamps/hold.sum
 $(FLOW)/route.odb: $(FLOW)/hold_shift_fast.odb $(FLOW)/stamps/route.sum
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-# Hold ECO on the routed database, one corner a session
+# Hold ECO on the routed database, one corner and one mode a session
 $(FLOW)/eco_slow.odb: $(FLOW)/route.odb $(FLOW)/stamps/eco.sum
-	$(call run,eco_slow,env ECO_CORNER=slow $(OPENROAD) flow/eco.tcl)
+	$(call run,eco_slow,env ECO_STAGE=slow $(OPENROAD) flow/eco.tcl)
 
-$(FLOW)/eco_fast.odb: $(FLOW)/eco_slow.odb $(FLOW)/stamps/eco.sum
-	$(call run,eco_fast,env ECO_CORNER=fast $(OPENROAD) flow/eco.tcl)
+$(FLOW)/eco_slow_test.odb: $(FLOW)/eco_slow.odb $(FLOW)/stamps/eco.sum
+	$(call run,eco_slow_test,env ECO_STAGE=slow_test $(OPENROAD) flow/eco.tcl)
 
-$(FLOW)/final.odb: $(FLOW)/eco_fast.odb flow/final.tcl
+$(FLOW)/eco_fast.odb: $(FLOW)/eco_slow_test.odb $(FLOW)/stamps/eco.sum
+	$(call run,eco_fast,env ECO_STAGE=fast $(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/eco_fast_test.odb: $(FLOW)/eco_fast.odb $(FLOW)/stamps/eco.sum
+	$(call run,eco_fast_test,env ECO_STAGE=fast_test $(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/final.odb: $(FLOW)/eco_fast_test.odb flow/final.tcl
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 # LAYOUT FINISH
@@ -170,7 +176,7 @@ spares:    $(FLOW)/spares.odb
 cts:       $(FLOW)/cts.odb
 hold:      $(FLOW)/hold_shift_fast.odb
 route:     $(FLOW)/route.odb
-eco:       $(FLOW)/eco_fast.odb
+eco:       $(FLOW)/eco_fast_test.odb
 final:     $(FLOW)/final.odb
 report:    $(FLOW)/reports/place_summary.txt
 image:     $(FLOW)/placed.png

@@ -17,10 +17,10 @@ Pads
 
 The pad table is generated from the final DEF of the flow by
 ``make pad-table`` (``flow/pad_table.py``), so every coordinate follows the
-outline of the layout it was made from. The layout is being rebuilt from
-the 2,600 um trial outline to the 2,661.4 um outline that the utilization
-rule gives ("RTL freeze outline" in the specification), and the table must
-be generated again from that database before the pads are bonded.
+outline of the layout it was made from. The table below comes from run R5
+at the 2,661.4 um outline that the utilization rule gives ("RTL freeze
+outline" in the specification); it must be generated again from the
+database that is taped out.
 
 Pad instances are named ``u_pad_<edge><order>_<function>``, and the script
 refuses a DEF in which a pad sits elsewhere than its name says. The bond
@@ -221,10 +221,14 @@ pins, and ``rst_n`` drives every asynchronous reset directly.
        release of ``rst_n``. ``spi_cs_n`` clears nothing
 
 There are eight chains, balanced within one flop and stitched by location
-after placement. In run R3 they hold 909 and 910 flops (7,276 in all). The
+after placement. In run R5 they hold 910 and 911 flops (7,286 in all). The
 flop order of each chain is written by the flow to
 ``build/flow/reports/scan_chains.txt``, and the tester patterns must be
-built from that file of the database that is taped out.
+built from that file of the database that is taped out. Each chain enters
+through a latch that is open while ``clk`` is high, so the tester drives
+``evt_data[i]`` within 10 ns after a rising edge of ``clk`` and holds it
+through the high phase; the bit is taken by the first flop at the next
+rising edge, as without the latch.
 
 Memory BIST over SPI
 --------------------
@@ -265,9 +269,9 @@ with a last read pass through port B of the two-port macros.
 The test stops reception for its length. The frame being received and the
 codeword being decoded are lost, the output port sends nothing, and lock is
 lost. Reception starts again by itself with a new search for lock, and the
-RW registers keep their values. On the final netlist of run R3 the test read
-``BIST_STATUS`` 0x8000 (``make bist-sim``), and with a data bit of A2 held
-at 1 it read 0x8004.
+RW registers keep their values. On the final netlist of run R5 the test read
+``BIST_STATUS`` 0x8000 (``make bist-sim``), and with one memory cell of A2
+stuck in its SRAM model it read 0x8004.
 
 Empty corner
 ------------
@@ -288,21 +292,15 @@ What may be in the core part of the corner:
 * No signal wire. The floorplan sets routing blockages on Metal1 to Metal5
   over the core part, and the pads in front of the corner reach the core
   through the margin between the core and the pad ring.
-* Only the ``VDD`` and ``VSS`` straps on TopMetal1 and TopMetal2, which cross
-  the core at a 75.6 um pitch, pass over it.
+* No core strap. The power grid's rails and straps are cut back to the
+  corner's edges. Only the core ring runs along its south and east sides,
+  outside the core.
 
-The last rows of the table give what the DEF holds there. The layout of run
-R3 was routed before the routing blockages were set, and its DEF carries 36
-signal nets over the corner on Metal2 to Metal5.
+The last rows of the table give what the DEF of run R5 holds there: no row,
+cell, supply wire or signal wire.
 
 IR drop
 -------
-
-.. note::
-
-   The figures in this table are those of run F4 (sign-off on the final
-   database of run R3, at the 2,600 um trial outline). They must be replaced
-   by those of the run on the rebuilt outline.
 
 .. list-table::
    :header-rows: 1
@@ -312,25 +310,23 @@ IR drop
      - VSS
      - limit
      - source
-   * - static drop at the workload power (94.3 mW at typical, 29.1 mW of it
-       in the pads)
-     - 7.77 mV (0.65%)
-     - 5.47 mV (0.46%)
+   * - static drop at the workload power (101.0 mW at typical, 28.8 mW of
+       it in the pads)
+     - 7.44 mV (0.62%)
+     - 5.18 mV (0.43%)
      - 1.6%
-     - ``signoff`` ir check, run F4
-   * - static drop at 1.25 times the workload's core power (81.6 mW after
-       scaling)
-     - 23.5 mV (1.96%)
-     - 15.6 mV (1.30%)
+     - ``signoff`` ir check, run F7
+   * - static drop at 1.25 times the workload power
+     - 9.3 mV (0.78%)
+     - 6.5 mV (0.54%)
      - 24 mV (2%)
-     - ``make check-ir``, run F4
+     - run F7 scaled by 1.25
 
-Both figures run from the ten core supply pads to the cells. The package,
-bond wires and board are not included. The die takes the whole 24 mV
-itself, so their drop must be budgeted outside it. The project's
-script reads about twice sign-off's figure scaled by 1.25, because it takes
-20 ohm a via cut from the technology LEF and adds the pad ring's rails. The
-I/O supply was not analysed, and the pads' own current is left out of both.
+Both figures run from the ten core supply pads to the cells. Static drop
+follows the load current, so the second row is the first scaled by 1.25.
+The package, bond wires and board are not included, and the die takes only
+the figures above of the 24 mV. The I/O supply was not analysed, and the
+pads' own current is left out.
 
 Known limits
 ------------
@@ -348,10 +344,7 @@ Known limits
   its reference. Before ``RUN`` is set again, the intake must be reset with
   ``SOFT_RESET`` bit 0. Setting ``RUN`` again without that reset has not been
   simulated.
-* In the layout of run R3, signal wires cross the empty corner (see "Empty
-  corner"). The rebuilt layout must show none there.
-* The die is not signed off. Setup at the slow corner (-1.156 ns in run
-  F3), hold in every mode, signal and clock slew, eleven antenna nets and DRC on the
-  supply pad straps and Metal2 density are open, each with its figure in
-  ``signoff/pending``. The timing figures of runs F3 and F4 are at the
-  2,600 um trial outline.
+* The die is not signed off. Setup at the slow corner (-0.651 ns in run
+  F7), hold at fast and in the test modes, port skew in the test modes,
+  slew on the bit-mask pins of macro A3, one antenna net and utilization
+  are open, each with its figure in ``signoff/pending``.

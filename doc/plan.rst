@@ -573,3 +573,21 @@ the rest gets ``sg13g2_fill_2`` and ``sg13g2_fill_1``. Each SRAM input and
 each gate that an SRAM output drives gets an ``sg13g2_antennanp`` diode,
 because the SRAM abstracts carry no antenna data and the router's antenna
 repair cannot see those nets.
+
+Routing and ECO
+---------------
+
+Global routing is followed by repair on the global routes: long clock
+wires, slew and capacitance with 20% margins, and setup with a 0.3 ns
+margin, since the first full pass lost about 1.2 ns from global to
+detailed routes on nets that weak cells drove across a channel. Antennas
+are repaired at a 50% ratio margin before detailed routing and again on the
+routed nets, where the fill makes room for the diodes and the changed nets
+are routed again.
+
+Hold misses left after routing are mended by ``flow/eco.tcl`` on the routed
+database, in four sessions of one corner and one mode each (slow and fast,
+functional and test constraints). New buffers take the place of decap and
+fill and start at the cell they drive. Nets whose pins changed or whose
+cells moved lose their wires, and one detailed routing pass in the last
+session routes them.

@@ -1,9 +1,16 @@
 source flow/setup.tcl
 
-# One corner a session, as for hold repair before routing: with slow and
-# fast loaded together the forwarded clock mixes their latencies (run E1).
-set corner $::env(ECO_CORNER)
-set previous [dict get {slow route fast eco_slow} $corner]
+# One corner and one mode a session, as for hold repair before routing:
+# with slow and fast loaded together the forwarded clock mixes their
+# latencies (run E1), and the functional and test SDCs read into one
+# session disable both inputs of each clock mux (run E3).
+set stage $::env(ECO_STAGE)
+lassign [dict get {
+  slow      {route          slow constraints/flow.sdc}
+  slow_test {eco_slow       slow constraints/flow_test.sdc}
+  fast      {eco_slow_test  fast constraints/flow.sdc}
+  fast_test {eco_fast       fast constraints/flow_test.sdc}
+} $stage] previous corner flow_sdc
 load_stage $previous $corner
 set_thread_count $route_threads
 set_dont_use $dont_use_cells
@@ -28,7 +35,7 @@ foreach inst [$block getInsts] {
 }
 
 # HOLD REPAIR
-# Functional and test constraints in turn, on global-route estimates. New
+# On global-route estimates. New
 # cells get room where decap and fill stood. Cells are not locked: the
 # repair legalises its own buffers, and with every neighbour locked it found
 # no site for buffers that start at a pad pin (run E2). A cell it moves
@@ -36,13 +43,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set ::clock_tree_built 1
-foreach sdc {constraints/flow.sdc constraints/flow_test.sdc} {
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-  report_worst_slack -min
-  repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
-}
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -min
+repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 # New cells start at the location of a cell on their output net. Hold
 # buffers on nets from the pads otherwise start at the pad pin, beyond the
 # rows, where legalisation found no site (run E2). A chain of new buffers
@@ -87,15 +92,25 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-utl::info FLW 70 "$changed nets changed at the $corner corner"
-global_route -end_incremental
+utl::info FLW 70 "$changed nets changed ($stage)"
+global_route -end_incremental -allow_congestion
 filler_placement $filler_cells
 connect_supplies
-if {$changed} {
-  detailed_route -output_drc $report_dir/eco_${corner}_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+# DETAILED ROUTE
+# Once, in the last session, for every net that an ECO session unrouted:
+# each detailed_route pass over the chip takes about ten minutes however
+# few nets changed.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { incr unrouted }
+}
+utl::info FLW 73 "$unrouted nets without wires"
+if {$stage eq "fast_test" && $unrouted > 0} {
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 }
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-save_stage eco_$corner
+save_stage eco_$stage

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage eco_fast {slow}
+load_stage eco_fast_test {slow}
 
 # NET NAMES
 # A spare tie cell and its net share a name in the database, which Verilog
@@ -23,6 +23,9 @@ foreach inst [$block getInsts] {
   set net [odb::dbNet_create $block [$inst getName]_bond]
   $pad_pin connect $net
   [$bond findITerm pad] connect $net
+  # Special, as a supply net is: the bond pad has no timing view, and
+  # on a signal net it would need one (run R4).
+  $net setSpecial
 }
 
 # SUPPLY PINS

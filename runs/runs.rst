@@ -191,3 +191,73 @@ standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
      - 
      - 1,027,500
      - ``r04_first_full_pass.rst``
+   * - R4
+     - 0730572, with the clock tree script of e384739
+     - filled GDS at the 2,661.4 um outline (``build/flow4``)
+     - see F6
+     - 
+     - 
+     - 0
+     - stopped
+     - 1,046,345
+     - ``r06_frozen_outline.rst``
+   * - R5
+     - bd02536, ECO of this record
+     - filled GDS and views (``build/flow5``)
+     - see F7
+     - 
+     - 
+     - 0
+     - see F7
+     - 1,071,416
+     - ``r06_frozen_outline.rst``
+   * - E2
+     - d397136, on a copy of R3's routed database
+     - hold ECO without detailed routing
+     - 
+     - 
+     - -2.09 to +0.02 (estimate)
+     - 
+     - 
+     - 
+     - ``r06_frozen_outline.rst``
+   * - E3
+     - 0730572, on R4
+     - ECO with two SDCs in one session
+     - -2.37 (not in any single mode)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r06_frozen_outline.rst``
+   * - F6
+     - on R4
+     - sign-off without DRC, LVS, rtl, bench and gatesim
+     - -0.577
+     - -4.796
+     - -1.490 (shift, capture)
+     - 0
+     - not run
+     - 1,046,345
+     - ``r06_frozen_outline.rst``
+   * - F7
+     - on R5
+     - sign-off: main groups, DRC, LVS and rtl in runs of their own
+     - -0.651
+     - -5.759
+     - -0.700 (shift, capture)
+     - 0
+     - see record
+     - 1,071,416
+     - ``r06_frozen_outline.rst``
+   * - S4, S4B
+     - on copies of R4's final database
+     - power with the analog pad model; constrained with special bond nets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r06_frozen_outline.rst``

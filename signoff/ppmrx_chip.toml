@@ -1,5 +1,7 @@
 include = "signoff/ppmrx_chip.limits.toml"
 design = "design.json"
+# The routing rule check ran past its time-out on a loaded machine (run R4).
+patience = 4
 
 [vars]
 flow = "build/flow"
@@ -55,6 +57,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# SIMULATION
+# The reserved analog pads' Liberty gives the pad pin the function of
+# itself, which builds a loop once the pin is on a net.
+[sim]
+models = ["tb/pad_analog.v"]
 
 # SCAN
 [[inserted]]

@@ -274,8 +274,6 @@ class Netlist:
             if cell_name not in cells:
                 raise ModelError("cell %s of %s is in no Liberty file" % (cell_name, name))
             cell = cells[cell_name]
-            if cell.latch:
-                raise ModelError("latch %s (%s) is not modelled" % (name, cell_name))
             connected = {}
             for pin, value in pins.items():
                 bits = connection_bits(value)
@@ -283,6 +281,15 @@ class Netlist:
                     raise ModelError("bus on pin %s of %s" % (pin, name))
                 if bits:
                     connected[pin] = bits[0]
+            if cell.latch:
+                # A latch output is taken as unknown. The latches at the chain
+                # heads feed only scan inputs, which capture does not select,
+                # and an unknown that reached a captured flop fails the run.
+                for pin in cell.outputs:
+                    if pin in connected:
+                        self.drive(drivers, connected[pin], name)
+                        self.nodes.append((lambda: UNKNOWN, [], self.net(connected[pin]), name))
+                continue
             if cell.flop:
                 flop = Flop(name, cell, {pin: self.net(net) for pin, net in connected.items()})
                 for pin, expression in cell.outputs.items():

@@ -1,0 +1,140 @@
+Closure pass at the frozen outline
+==================================
+
+The layout was rebuilt at the 2,661.4 um outline of the RTL freeze, with
+fixes for the misses of run F3 at their causes. Two flow runs share the
+stages up to the spare cells:
+
+* R4 (``build/flow4``, commit 0730572): the new floorplan, the RTL copy of
+  the group select, the scan input latches, the ``test_mode`` tree, the
+  layout slew limit, route repair with margins, antenna repair after
+  routing and the hold ECO, with the previous clock tree script (that of
+  commit e384739).
+* R5 (``build/flow5``): the same up to the spare cells, then the clock tree
+  of commit bd02536 with the event and SPI test branches ahead of the trunk,
+  and the ECO of commit d397136 changed to one mode a session and one
+  detailed routing pass.
+
+F6 is sign-off on R4 without DRC, LVS, rtl, bench and gatesim. F7 is
+sign-off on R5: the timing, layout and function groups in one run, DRC,
+LVS and rtl in runs of their own.
+
+Floorplan
+---------
+
+``flow/macros.tcl`` places the macros from the core edges, the corner and
+the macro sizes. The rows that remain are 1,976,335 um2, against the
+1,975,962 um2 that the 52% rule asks for R3's cell area. The empty corner
+holds no row, cell, supply shape or signal wire in R5 (``make pad-table``:
+"supply wiring over the core part: none", "signal wiring ... none").
+
+Setup
+-----
+
+F3 missed by 1.156 ns on 32 endpoints, all from ``gsel[1]`` in
+``inner_app``, whose one register drove the lane selects of both macro
+halves through a 268 fF net and a 328 fF fanout buffer (1.28 and 1.02 ns
+at slow). Each lane now has its own copy (``g_sel_one``, ``g_sel_two``),
+kept apart by synthesis (registers named ``*_copy``). No ``inner_app``
+endpoint misses in F6 or F7. The worst path is now in ``slot_binner``:
+
+::
+
+  u_core.u_slot_binner.slot_end[1] -> scan_begin[18]   -0.651 ns (F7, slow)
+  slot_end[1]/Q   109 fF  0.742 ns, then 21 gates of a 24-bit compare and
+  add, 4.0 ns of logic after the clock
+
+The global-route estimate of R5 read -0.17 ns on the event intake and
+``mode_control``; repair on global routes did not reach its 0.3 ns margin,
+and about 0.5 ns more was lost to extraction. Eleven endpoints miss.
+
+Hold
+----
+
+* Chain heads: each chain now enters through a latch open while ``clk`` is
+  high, behind a ``test_mode`` gate. No chain head misses in F6 or F7
+  (F3: -2.759 ns on the heads).
+* Event inputs in test mode: with the previous tree (F6) the registers that
+  take ``evt_data`` in capture arrive at 4.4 ns and miss by 1.49 ns at slow.
+  R5 clocks the event and SPI domains ahead of the trunk in test mode, and
+  the worst is -0.700 ns at slow and -0.406 ns at fast on 2 and 15 of these
+  endpoints (``capture_data``). The ECO read them as met: on global-route
+  estimates the pad nets are not restored from their guides (GRT-0304).
+* Functional: F7 misses by 6 and 18 ps at typical and fast on four
+  ``A_BIST_DIN`` pins of A3; slow passes. F6 missed by 0.180 ns at slow on
+  ``evt_data[15]``.
+
+Clock tree
+----------
+
+The trunk up the corridor, the gates at the hub and one tree call took the
+``clk`` skew at slow from 1.064 ns (R3 at the tree stage) to 0.195 ns
+(``flow/clock_skew.tcl`` at the tree stage of a copy of R3); on R5 at the
+tree stage it reads 0.166 ns in shift mode over 6,895 registers, and 392
+registers of the early input branches arrive at 2.85 to 3.01 ns. F7 finds
+no clock pin over 150 ps (F3: 5 pins at 291.6 ps, F6: 2 at 230 ps). The
+early branches break sign-off's port skew in shift and capture (1.778 ns
+against 1.2 ns: the SPI registers on port paths at 2.56 ns against a mean
+of 4.34 ns).
+
+ECO
+---
+
+* E2: ``flow/eco.tcl`` on a copy of R3's routed database without detailed
+  routing. With every cell locked, legalisation failed on buffers that
+  started at a pad pin (DPL-0036, as in E1). Unlocked, with new buffers
+  started at their load, it placed 12 buffers, hold -2.09 to +0.02 ns.
+* E3: the first ECO on R4 read the functional and the test SDC into one
+  session and reported -2.37 ns of setup that no single mode has: each read
+  disables one input of every clock mux, and together they disable both.
+  The ECO now runs one corner and one mode a session.
+* On R5 the incremental global route ended with GRT-0116 (congestion) and
+  stopped the stage; it now allows congestion and leaves the rest to the
+  detailed router. Four sessions placed 7, 8, 36 and 3 buffers, and one
+  detailed routing pass routed 443 nets in about 20 minutes.
+
+Other items
+-----------
+
+* Timing-driven global placement stopped on an assertion in the rebuffer
+  step (``stl_vector.h ... Assertion '__n < this->size()' failed``) when
+  the SDC carried ``set_max_transition``; the layout slew limit is applied
+  after global placement.
+* Antennas: 9 nets (R4) and 5 nets (R5) over the ratio after detailed
+  routing, 0 after one round of repair. F6 found one net again
+  (``evt_data_core[5]`` at 285) on an ECO buffer.
+* Capacitance: no pin over in F7 (F3: 7 buffers). Slew: 29 pins at slow,
+  the ``A_BM`` pins of A3 at 1.232 ns against the macro's 0.595 ns.
+* Spares: 7 groups added for gaps; farthest cell 197.6 um in R5 (R3:
+  211.5 um).
+* Utilization: R4 52.53% (pass), R5 53.79% against 52% +/- 1 (fail). R5
+  has 10,100 um2 more clock cells (delay chains) and 9,500 um2 more hold
+  buffers, most of the latter on paths from ``clk`` registers into the
+  early input domains in test mode (576 and 203 buffers in the test-mode
+  hold stages, against 90 and 105 in R4).
+* The power and IR checks stopped on a loop in the reserved analog pads'
+  model (``assign x = x``, the Liberty function of ``pad`` is ``pad``) once
+  the pads were joined to their bond pads; a model without function
+  (``tb/pad_analog.v``, under ``[sim]``) lets them run. The bond nets are
+  special nets, since a bond pad on a signal net needs a timing view.
+
+Results
+-------
+
+==========================  ===============  ===============  ===============
+item                        F3 (R3)          F6 (R4)          F7 (R5)
+==========================  ===============  ===============  ===============
+setup, slow                 -1.156 ns, 32    -0.577 ns, 12    -0.651 ns, 11
+hold, functional            -0.067 ns        -0.180 ns        -0.018 ns
+hold, shift and capture     -2.759 ns        -1.490 ns        -0.700 ns
+clock-pin slew, typical     291.6 ps         230.0 ps         pass
+clk skew (report)           0.886 ns         0.886 ns         see above
+signal slew pins, slow      114              24               29
+capacitance pins            7                1                0
+antenna nets                11               1                see F7
+cell area (um2)             1,027,500        1,046,345        1,071,416
+utilization                 57.76%           52.53%           53.79%
+==========================  ===============  ===============  ===============
+
+Not checked here: DRC and LVS of R4 were stopped to leave the machine to
+R5's; the rtl check of R4 was not run.
