@@ -67,12 +67,19 @@ module scan_tb;
   reg                  capturing = 1'b0;
   integer chain;
 
+  // The head latch of each chain holds the pad bit of the high phase from
+  // the falling edge on, and is unknown until it has first been open.
+  reg [CHAINS-1:0] held = {CHAINS{1'bx}};
+
+  always @(negedge clk)
+    held <= evt_data[CHAINS-1:0];
+
   always @(posedge clk) begin
     for (chain = 0; chain < CHAINS; chain = chain + 1)
       if (capturing)
         model[chain] <= capture_state[chain] & mask[chain];
       else
-        model[chain] <= ((model[chain] << 1) | evt_data[chain]) & mask[chain];
+        model[chain] <= ((model[chain] << 1) | held[chain]) & mask[chain];
   end
 
   // COMPARE
@@ -197,7 +204,8 @@ module scan_tb;
         $display("ERROR chain %0d does not hold the loaded state", chain);
       end
 
-    // Capture
+    // Capture, with the inputs changed after the head latches have closed
+    #(PERIOD / 8.0);
     evt_data   = CAPTURE_EVT_DATA;
     evt_valid  = CAPTURE_EVT_VALID;
     spi_sclk   = CAPTURE_SPI_SCLK;
