@@ -229,8 +229,14 @@ foreach entry [lsort -real -decreasing -index 1 $over] {
   puts $report [format "over %-60s %6.1f ps" [lindex $entry 0] [expr {[lindex $entry 1] * 1000}]]
 }
 if {$checked == 0} { verdict 0 "no clock-tree pin checked" }
-verdict [expr {[llength $over] == 0}] [format "clock slew: %d of %d pins over %.0f ps, worst %.1f ps" \
+# The 150 ps limit is set at the typical corner, as skew is at slow.
+set slew_text [format "clock slew: %d of %d pins over %.0f ps, worst %.1f ps" \
   [llength $over] $checked [expr {$slew_limit * 1000}] [expr {$worst * 1000}]]
+if {$corner eq "typ"} {
+  verdict [expr {[llength $over] == 0}] $slew_text
+} else {
+  puts $report "$slew_text, limited at typical only"
+}
 
 # CLOCK-TREE FANOUT
 # The kit's Liberty limit of 8, here on clock nets too

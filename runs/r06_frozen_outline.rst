@@ -118,6 +118,32 @@ Other items
   (``tb/pad_analog.v``, under ``[sim]``) lets them run. The bond nets are
   special nets, since a bond pad on a signal net needs a timing view.
 
+Own checks on R5
+----------------
+
+``make netsim netsim-bad check-physical check-physical-bad FLOW=build/flow5``
+(the scan runs again after the testbench learnt the head latches):
+
+* scan: chains of 910 and 911 flops, 5,499 shifts at 25 MHz and one capture
+  matched at every flop; refused two swapped flops (chain 3 alone), a cut
+  chain (chain 5) and one forced capture bit (chain 2, one flop). The first
+  run failed every chain: the head latch is unknown until it has been open
+  once, and the model took the pad bit at the edge instead of the latch.
+* memory BIST over SPI: ``BIST_STATUS`` 0x8000; with a stuck cell planted
+  in A2's SRAM model 0x8004, A2 alone.
+* four-state: no unknown control output after reset, RTL and netlist;
+  refused an unknown ``irq``.
+* spares 197.6 um (pass), decap 0 gaps (pass), no signal wire above
+  Metal5 (pass), utilization 53.79% (fail).
+* TopMetal2 spacing (TM2.bR) fails in 2 places, 2.51 um apart for 55 um, on
+  the west and east VSS pads: pdngen's own pad connection (13.3 um wide)
+  overlaps two strap fingers, and the merged shape leaves a slot narrower
+  than 5 um between them. The fingers were not checked against pdngen's
+  shapes of the same net.
+
+LVS of R5's filled GDS with seal ring and pads passes 29 of 29 items
+(F7, 3,156 s).
+
 Results
 -------
 
