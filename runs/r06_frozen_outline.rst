@@ -142,7 +142,12 @@ Own checks on R5
   shapes of the same net.
 
 LVS of R5's filled GDS with seal ring and pads passes 29 of 29 items
-(F7, 3,156 s).
+(F7, 3,156 s). The rtl check passes on R5's netlists in every item
+(4,234 s), registers included. On R2 (run F1) it had found 258 registers
+of ``inner_app`` differing by name; a standalone synthesis of ``inner_app``
+showed that the arrays ``e1_lam``, ``s0_lam``, ``s4_vacc`` and ``e1_x`` are
+widened into packed words there, so that names pair different bits. Why the
+check pairs R5's registers was not looked into.
 
 Results
 -------

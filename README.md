@@ -43,9 +43,13 @@ Open, with the figures of F7 on R5:
 - one antenna net after the hold ECO, ratio 231 against 200;
 - utilization 53.79% against 52% within 1 point (R4, with the previous
   clock tree, passes at 52.53%);
-- the reserved bond nets without a timing view, the router's rule check
-  past its time-out, the DRC and LVS of the new GDS, the name pairing of
-  the rtl check, and the mutant score (22 of 30).
+- the reserved bond nets without a timing view (now special nets, not yet
+  run on R5), the router's rule check past its time-out, a 2.51 um
+  TopMetal2 slot on the east and west VSS pad straps, and the mutant score
+  (22 of 30).
+
+LVS (29 of 29 items) and the rtl check pass on R5, as do the bench,
+gatesim, equivalence, crossings, power, IR, grid, macros and goals.
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
 records of the ones that decided something (`runs/r06_frozen_outline.rst`
@@ -72,7 +76,8 @@ for R4 and R5).
 | power on the workload | | 101.0 mW | F7 |
 | static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 9.3 mV, VSS 6.5 mV (sign-off's 7.44 and 5.18 mV times 1.25) | F7 |
 | antennas | none | 1 net at ratio 231 (limit 200) | F7 |
-| LVS on the filled GDS with seal ring and pads | clean | see `runs/r06_frozen_outline.rst` | F7 |
+| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items pass | F7 |
+| netlists against the RTL (rtl check) | every register and output | every item passes | F7 |
 | DRC on the filled GDS | clean | see `runs/r06_frozen_outline.rst` | F7 |
 | coverage | 90% of lines and branches | 99.1% and 97.8% | front3 |
 | mutants caught | 85% of 30, 70% of 20 in control | 73% and 80% | so1 |
