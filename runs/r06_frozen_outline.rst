@@ -141,6 +141,13 @@ Own checks on R5
   than 5 um between them. The fingers were not checked against pdngen's
   shapes of the same net.
 
+``make check-clock`` on R5's final database with the extracted SPEF of each
+corner: ``clk`` skew at slow 0.333 ns in func and bist and 0.340 ns in shift
+and capture (limit 0.42 ns); four repeater inputs on long tree branches at
+178 to 204 ps at typical fail the 150 ps bar, which the script applies to
+every clock-tree pin (sign-off judges the sinks, which pass). It refused a
+copy with one register moved to the hub tap (2.806 ns of skew).
+
 LVS of R5's filled GDS with seal ring and pads passes 29 of 29 items
 (F7, 3,156 s). The rtl check passes on R5's netlists in every item
 (4,234 s), registers included. On R2 (run F1) it had found 258 registers
@@ -148,6 +155,30 @@ of ``inner_app`` differing by name; a standalone synthesis of ``inner_app``
 showed that the arrays ``e1_lam``, ``s0_lam``, ``s4_vacc`` and ``e1_x`` are
 widened into packed words there, so that names pair different bits. Why the
 check pairs R5's registers was not looked into.
+
+DRC of R5
+---------
+
+Sign-off's DRC on R5's filled GDS with seal ring (F7) ran its decks side by
+side. The strap slits (Slt.c), the TopVia2 overlaps (TV2.a, TV2.b) and the
+Metal2 density (M2.j, M2Fil.h) of F4 no longer appear. The main deck finds:
+
+=====================  =======  ===============================================
+rule                   markers  cause
+=====================  =======  ===============================================
+Pad.fR on Metal2       556      fill fitted to each gap reaches into the bond
+                                pads' keep-out
+Pad.fR, other metals   68 each  the same on Metal3 to TopMetal1, 107 on
+                                TopMetal2
+off-grid Metal1        76       rail ends at the ring and the corner cut
+off-grid TopMetal1     26       the corner cut at y 887.133 um
+off-grid TopMetal2     58       strap finger widths from an integer division
+TM2.b                  2        east VDD strap fingers meeting pdngen's pad
+                                connection
+=====================  =======  ===============================================
+
+One deck (``extra0``) was still running after an hour when this record was
+written, so the DRC verdict of F7 is not in it.
 
 Results
 -------
