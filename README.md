@@ -84,9 +84,30 @@ for R4 and R5).
 | coverage | 90% of lines and branches | 99.1% and 97.8% | front3 |
 | mutants caught | 85% of 30, 70% of 20 in control | 73% and 80% | so1 |
 
+Worst paths of F7 (from `timing/MODE/CORNER/setup.rpt` and `hold.rpt`):
+
+    setup func slow  -0.651 ns  u_core.u_slot_binner.slot_end[1] -> scan_begin[18]
+                     clock 4.80 ns at both ends; slot_end[1]/Q 0.742 ns into 109 fF,
+                     then 21 gates of a 24-bit compare and add; 11 endpoints miss
+    hold shift slow  -0.700 ns  evt_data[1] -> u_core.u_evt_intake.capture_data[1]/D
+                     pad 0.37 ns, two dlygate4sd3 and a buf_2, arrival 1.83 ns,
+                     against clk through the early input branch
+    hold func fast   -0.018 ns  u_core.u_a3_collar.a_bist_din[0] -> u_a3.u_macro/A_BIST_DIN[55]
+
 The IR figure per rail comes from sign-off's `ir` check at the workload's
 own power, scaled by 1.25, since static drop follows the load current; the
 project's second solver was removed (`runs/r05_ir_solvers.rst`).
+
+## Release
+
+No release has been made. Release 1.0 needs a `make signoff` on a clean
+checkout that gives SIGNOFF PASS with every own check passing, and the
+`--release` run on it; neither was run, and the open rows above stand. The
+best routed database is run R5 (`build/flow5`), whose hand-off views are in
+`build/flow5/views` (filled GDS with seal ring and pads, abstract LEF,
+Liberty and SPEF at the slow, typical and fast corners, the netlist with and
+without supplies, and the SDC of the four modes); none of them is
+committed.
 
 ## Layout of the repository
 
