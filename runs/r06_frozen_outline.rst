@@ -116,7 +116,9 @@ Other items
   model (``assign x = x``, the Liberty function of ``pad`` is ``pad``) once
   the pads were joined to their bond pads; a model without function
   (``tb/pad_analog.v``, under ``[sim]``) lets them run. The bond nets are
-  special nets, since a bond pad on a signal net needs a timing view.
+  special nets, since a bond pad on a signal net needs a timing view. With
+  them the constraint check passes on R5 (run F7B, after the final stage
+  was run again), and LVS passes on a copy of R4 (run S4B).
 
 Own checks on R5
 ----------------

@@ -261,3 +261,13 @@ standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
      - 
      - 
      - ``r06_frozen_outline.rst``
+   * - F7B
+     - on R5 with the reserved bond nets special
+     - constrained (pass) and routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,071,416
+     - ``r06_frozen_outline.rst``
