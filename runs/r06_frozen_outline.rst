@@ -161,26 +161,25 @@ check pairs R5's registers was not looked into.
 DRC of R5
 ---------
 
-Sign-off's DRC on R5's filled GDS with seal ring (F7) ran its decks side by
-side. The strap slits (Slt.c), the TopVia2 overlaps (TV2.a, TV2.b) and the
-Metal2 density (M2.j, M2Fil.h) of F4 no longer appear. The main deck finds:
+Sign-off's DRC on R5's filled GDS with seal ring (F7, 6,175 s) passes 3 of
+7 items. The strap slits (Slt.c), the TopVia2 overlaps (TV2.a, TV2.b) and
+the Metal2 density (M2.j, M2Fil.h) of F4 no longer appear. It finds:
 
 =====================  =======  ===============================================
 rule                   markers  cause
 =====================  =======  ===============================================
-Pad.fR on Metal2       556      fill fitted to each gap reaches into the bond
-                                pads' keep-out
-Pad.fR, other metals   68 each  the same on Metal3 to TopMetal1, 107 on
-                                TopMetal2
-off-grid Metal1        76       rail ends at the ring and the corner cut
+off-grid Metal1        76       rail ends at the ring (x 345.47 um)
 off-grid TopMetal1     26       the corner cut at y 887.133 um
 off-grid TopMetal2     58       strap finger widths from an integer division
 TM2.b                  2        east VDD strap fingers meeting pdngen's pad
-                                connection
+                                connection (2325.6, 1093.5)
 =====================  =======  ===============================================
 
-One deck (``extra0``) was still running after an hour when this record was
-written, so the DRC verdict of F7 is not in it.
+None of these edges was snapped to the 5 nm drawing grid: the corner sits
+at one third of a die edge that is not a multiple of 15 nm, and the finger
+widths divide a strap into equal parts in database units. The 935 Pad.fR
+markers where each bond pad meets its I/O cell are inside the pad cells and
+not counted.
 
 Results
 -------

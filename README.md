@@ -43,9 +43,9 @@ Open, with the figures of F7 on R5:
 - one antenna net after the hold ECO, ratio 231 against 200;
 - utilization 53.79% against 52% within 1 point (R4, with the previous
   clock tree, passes at 52.53%);
-- DRC: fill inside the bond pads' keep-out, edges off the 5 nm grid from
-  the corner cut and the strap fingers, and strap fingers that meet
-  pdngen's pad connections (TM2.b, and a 2.51 um TopMetal2 slot);
+- DRC: edges off the 5 nm grid from the ring's rail ends, the corner cut
+  and the strap fingers, and strap fingers that meet pdngen's pad
+  connections (TM2.b, and a 2.51 um TopMetal2 slot in the project's check);
 - the router's rule check past its time-out, and the mutant score (22 of
   30).
 
@@ -81,7 +81,7 @@ for R4 and R5).
 | antennas | none | 1 net at ratio 231 (limit 200) | F7 |
 | LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items pass | F7 |
 | netlists against the RTL (rtl check) | every register and output | every item passes | F7 |
-| DRC on the filled GDS | clean | Pad.fR near the bond pads (fill), off-grid edges, TM2.b (2); slits, TopVia2 and density pass; one deck unfinished | F7 |
+| DRC on the filled GDS | clean | 4 of 7 items fail: off-grid edges on Metal1, TopMetal1, TopMetal2, and TM2.b (2); slits, TopVia2 and density pass | F7 |
 | coverage | 90% of lines and branches | 99.1% and 97.8% | front3 |
 | mutants caught | 85% of 30, 70% of 20 in control | 73% and 80% | so1 |
 
