@@ -119,6 +119,9 @@ Other items
   special nets, since a bond pad on a signal net needs a timing view. With
   them the constraint check passes on R5 (run F7B, after the final stage
   was run again), and LVS passes on a copy of R4 (run S4B).
+* The router's rule check ran past its time-out in F6 and F7 on a machine
+  loaded with DRC, LVS and rtl runs; with ``patience = 4`` and the machine
+  quieter it passes on R5 (F7B).
 
 Own checks on R5
 ----------------

@@ -263,7 +263,7 @@ standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
      - ``r06_frozen_outline.rst``
    * - F7B
      - on R5 with the reserved bond nets special
-     - constrained (pass) and routing
+     - constrained and routing: both pass but for the top-layer item
      - 
      - 
      - 

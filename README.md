@@ -46,13 +46,12 @@ Open, with the figures of F7 on R5:
 - DRC: edges off the 5 nm grid from the ring's rail ends, the corner cut
   and the strap fingers, and strap fingers that meet pdngen's pad
   connections (TM2.b, and a 2.51 um TopMetal2 slot in the project's check);
-- the router's rule check past its time-out, and the mutant score (22 of
-  30).
+- the mutant score (22 of 30).
 
 LVS (29 of 29 items) and the rtl check pass on R5, as do the bench,
 gatesim, equivalence, crossings, power, IR, grid, macros, goals and, with
-the reserved bond nets made special nets, the constraint check (run
-F7B).
+the reserved bond nets made special nets, the constraint check and the
+router's rule check (run F7B).
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
 records of the ones that decided something (`runs/r06_frozen_outline.rst`
