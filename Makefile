@@ -105,7 +105,10 @@ $(FLOW)/route.odb: $(FLOW)/hold_shift_fast.odb $(FLOW)/stamps/route.sum
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
 # Hold ECO on the routed database, one corner and one mode a session
-$(FLOW)/eco_slow.odb: $(FLOW)/route.odb $(FLOW)/stamps/eco.sum
+$(FLOW)/route_slow.spef: $(FLOW)/route.odb flow/extract.tcl
+	$(call run,extract_route_slow,env EXTRACT_STAGE=route EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
+
+$(FLOW)/eco_slow.odb: $(FLOW)/route.odb $(FLOW)/route_slow.spef $(FLOW)/stamps/eco.sum
 	$(call run,eco_slow,env ECO_STAGE=slow $(OPENROAD) flow/eco.tcl)
 
 $(FLOW)/eco_slow_test.odb: $(FLOW)/eco_slow.odb $(FLOW)/stamps/eco.sum
@@ -147,7 +150,8 @@ $(VIEWS)/ppmrx_chip.lef: $(FLOW)/final.odb flow/views.tcl
 $(VIEWS)/ppmrx_chip_%.lib: $(FLOW)/final.odb flow/views_timing.tcl
 	$(call run,views_$*,env VIEWS_CORNER=$(firstword $(subst _, ,$*)) $(OPENROAD) flow/views_timing.tcl)
 
-$(VIEWS)/ppmrx_chip_%.sdc: $(FLOW)/final.odb flow/views_sdc.tcl constraints/%.sdc constraints/common.sdc
+$(VIEWS)/ppmrx_chip_%.sdc: $(FLOW)/final.odb flow/views_sdc.tcl constraints/%.sdc constraints/common.sdc \
+                           $(VIEWS)/ppmrx_chip_slow_1p08V_125C.lib
 	$(call run,views_sdc_$*,env VIEWS_MODE=$* $(OPENROAD) flow/views_sdc.tcl)
 
 $(VIEWS)/ppmrx_chip.gds: $(FLOW)/final.gds

@@ -533,18 +533,21 @@ and muxes as sinks where the placer left them. Registers then arrived from
   mux test input early by the depth of its own tree, so that in test mode
   the output registers arrive with the rest.
 * The test inputs of the ``evt_clk`` and ``spi_sclk`` muxes hang on the
-  ``clk`` pad buffer, ahead of the trunk, with no delay. In test mode the
-  tester drives the event and SPI pads against ``clk`` at the pin, and the
-  registers that take those pads would otherwise miss hold by the whole
-  insertion delay. Their domains run as early in test mode as in
-  functional use, and the paths into them from ``clk`` registers (scan
-  links and synchronizer inputs) take hold buffers instead.
+  tap with the other sinks, and their domains arrive with the trunk's
+  registers in test mode. Until run R6 they hung on the ``clk`` pad buffer,
+  ahead of the trunk, because the tester's budgets counted from ``clk`` at
+  its pin and the registers that take the event and SPI pads missed hold by
+  the whole insertion delay. That branch broke the sign-off port skew limit
+  (1.778 ns against 1.2 ns in shift and capture, run F7) and took hold
+  buffers on every path into those domains. Since R6 every port budget
+  counts from the mean register arrival of its clock
+  (``constraints/common.sdc``), so the pad registers meet hold on the tree.
 
 ``flow/clock_skew.tcl`` reports each clock's insertion and skew, the macro
 branches and the slew at every clock-tree pin, for one corner and mode a
 session; ``make check-clock`` runs it on the final database at every corner
 and mode and fails on a ``clk`` skew over 0.42 ns at slow (5% of the period)
-apart from the early branches, a macro branch outside 0.6 to 1.0 ns ahead,
+apart from any early input branch (none since R6), a macro branch outside 0.6 to 1.0 ns ahead,
 or a clock-pin slew over 150 ps.
 
 Hold is repaired after the tree in sessions of one corner each, fast corner

@@ -92,8 +92,11 @@ set cts_max_wire_length 250            ;# um, longer clock wires are repeated
 set cts_delay_buffer  sg13g2_buf_4
 set cts_delay_step    0.17               ;# first guess at slow, ns, measured after each pass
 set cts_balance_passes 3
-# Test inputs of these clock muxes hang ahead of the trunk (see cts.tcl)
-set cts_early_muxes   {u_evt_clk_mux u_spi_clk_mux}
+# Test inputs of these clock muxes hang ahead of the trunk (see cts.tcl).
+# None since run R6: the tester's budgets count from the mean register
+# arrival, so the event and SPI registers meet hold on the trunk, and the
+# early branch of R5 broke the 1.2 ns port skew limit in test modes.
+set cts_early_muxes   {}
 set hold_margin       0.1               ;# 0.05 left 67 ps misses after routing
 # Macro clock pins arrive this far ahead of the clk registers' mean at slow
 set macro_clock_early  0.8
@@ -112,5 +115,6 @@ set route_cap_margin   20
 set filler_cells     {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set droute_end_iter  64
 set eco_hold_margin  0.02
+set eco_setup_margin 0.05               ;# on extracted wires in the first ECO session
 # Adjustments as measured on this kit: Metal2 is the crowded layer.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

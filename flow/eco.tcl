@@ -45,7 +45,23 @@ global_route -start_incremental
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+if {$stage eq "slow"} {
+  # SETUP AND SLEW ON EXTRACTED WIRES
+  # The first session starts from the fully routed database, so its nets
+  # are extracted with the kit's rules as sign-off extracts them. Run F7
+  # lost about 0.5 ns of setup from global-route estimates to extraction,
+  # and left 29 macro pins over their slew limit on nets that the repair on
+  # estimates did not split. Later sessions keep the estimates, since the
+  # nets that an earlier session unrouted have no wires until the last.
+  # flow/extract.tcl wrote them in a session of its own
+  read_spef $build_dir/route_slow.spef
+  report_worst_slack -max
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  report_worst_slack -max
+} else {
+  estimate_parasitics -global_routing
+}
 report_worst_slack -min
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 # New cells start at the location of a cell on their output net. Hold
@@ -108,6 +124,19 @@ foreach net [$block getNets] {
 utl::info FLW 73 "$unrouted nets without wires"
 if {$stage eq "fast_test" && $unrouted > 0} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+  # Rerouted nets can break the antenna rule again (run F7: a pad net at a
+  # ratio of 231 after the hold ECO), so one round of repair follows.
+  set violations [check_antennas -report_file $report_dir/antenna_eco.rpt]
+  utl::info FLW 74 "after the ECO: $violations nets over the antenna ratio"
+  if {$violations > 0} {
+    remove_fillers
+    repair_antennas -iterations 1 -ratio_margin $antenna_margin
+    detailed_placement
+    filler_placement $filler_cells
+    connect_supplies
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+    utl::info FLW 75 "after the repair: [check_antennas -report_file $report_dir/antenna_eco_1.rpt] nets over the antenna ratio"
+  }
 }
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -38,8 +38,11 @@ pdngen
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-set corner [list [expr {round($die_size * (1.0 - $empty_corner_frac) * $dbu)}] [$core yMin] \
-  [$core xMax] [expr {round($die_size * $empty_corner_frac * $dbu)}]]
+# The cut edges lie on the 10 nm grid, rounded so that the corner grows:
+# run F7 found the shapes cut at y 887.133 um off the 5 nm grid.
+set grid [expr {round(0.01 * $dbu)}]
+set corner [list [expr {int(floor($die_size * (1.0 - $empty_corner_frac) * $dbu / $grid)) * $grid}] [$core yMin] \
+  [$core xMax] [expr {int(ceil($die_size * $empty_corner_frac * $dbu / $grid)) * $grid}]]
 lassign $corner cx0 cy0 cx1 cy1
 set trimmed 0
 foreach net_name {VDD VSS} {
@@ -77,6 +80,33 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::info FLW 82 "$trimmed supply shapes cut back from the empty corner"
+
+# RAIL ENDS ON THE GRID
+# pdngen ends some Metal1 rails off the 5 nm grid, at the ring (x 345.467 um)
+# and at the corner's obstruction (run F7, 76 off-grid edges). Such an end
+# is moved inward onto the grid; a rail end abuts no other Metal1 shape.
+set mfg_grid [expr {round(0.005 * $dbu)}]
+proc on_grid {value} { expr {$value % $::mfg_grid == 0} }
+set snapped 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal1"} continue
+      set x0 [$wire xMin]; set y0 [$wire yMin]; set x1 [$wire xMax]; set y1 [$wire yMax]
+      if {[on_grid $x0] && [on_grid $x1] && [on_grid $y0] && [on_grid $y1]} continue
+      set layer [$wire getTechLayer]
+      set shape [$wire getWireShapeType]
+      set nx0 [expr {int(ceil(double($x0) / $mfg_grid)) * $mfg_grid}]
+      set ny0 [expr {int(ceil(double($y0) / $mfg_grid)) * $mfg_grid}]
+      set nx1 [expr {int(floor(double($x1) / $mfg_grid)) * $mfg_grid}]
+      set ny1 [expr {int(floor(double($y1) / $mfg_grid)) * $mfg_grid}]
+      odb::dbSBox_destroy $wire
+      odb::dbSBox_create $swire $layer $nx0 $ny0 $nx1 $ny1 $shape
+      incr snapped
+    }
+  }
+}
+utl::info FLW 83 "$snapped Metal1 rail ends moved onto the grid"
 
 # SUPPLY PAD STRAPS
 # The ring meets the pad ring's rails in the east and west pad cells only
@@ -203,20 +233,31 @@ foreach inst [$block getInsts] {
         set rail_box [list [expr {[$box xMax] - $rail_far}] [expr {[$box xMax] - $rail_near}]] }
   }
 
-  # Pieces along the pad that keep clear of the other net's lines
+  # Pieces along the pad that keep clear of the other net's lines. On the
+  # east and west edges they also keep a finger gap from the same net's
+  # lines on the strap layer, pdngen's pad connections and the core straps'
+  # ends at the ring: a finger that stopped 80 nm short of a core strap, or
+  # that half overlapped a pad connection, left a slot under 5 um (run F7,
+  # TM2.b and tests/physical/check_tm2.py).
+  set blockers {}
+  foreach box [net_boxes $other $strap_layer] { lappend blockers [list $box $clearance] }
+  if {!$vertical} {
+    foreach box [net_boxes $net $strap_layer] { lappend blockers [list $box $finger_gap] }
+  }
   set pieces [list $along]
-  foreach blocker [net_boxes $other $strap_layer] {
+  foreach entry $blockers {
+    lassign $entry blocker gap
     lassign $blocker x0 y0 x1 y1
     if {$vertical} {
       set blocked [list $x0 $x1]
-      set crosses [expr {$y1 > [lindex $across 0] - $clearance && $y0 < [lindex $across 1] + $clearance}]
+      set crosses [expr {$y1 > [lindex $across 0] - $gap && $y0 < [lindex $across 1] + $gap}]
     } else {
       set blocked [list $y0 $y1]
-      set crosses [expr {$x1 > [lindex $across 0] - $clearance && $x0 < [lindex $across 1] + $clearance}]
+      set crosses [expr {$x1 > [lindex $across 0] - $gap && $x0 < [lindex $across 1] + $gap}]
     }
     if {!$crosses} continue
-    set cut_low  [expr {[lindex $blocked 0] - $clearance}]
-    set cut_high [expr {[lindex $blocked 1] + $clearance}]
+    set cut_low  [expr {[lindex $blocked 0] - $gap}]
+    set cut_high [expr {[lindex $blocked 1] + $gap}]
     set next {}
     foreach piece $pieces {
       lassign $piece low high
@@ -233,7 +274,8 @@ foreach inst [$block getInsts] {
   foreach piece $pieces {
     lassign $piece low high
     set count [expr {int(ceil(double($high - $low + $finger_gap) / ($finger_max + $finger_gap)))}]
-    set width [expr {($high - $low - ($count - 1) * $finger_gap) / $count}]
+    # Widths on the 10 nm grid (run F7: 58 off-grid edges from the division)
+    set width [expr {($high - $low - ($count - 1) * $finger_gap) / $count / $grid * $grid}]
     for {set n 0} {$n < $count} {incr n} {
       set start [expr {$low + $n * ($width + $finger_gap)}]
       lappend fingers [list $start [expr {$start + $width}]]
@@ -261,5 +303,22 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 81 "$straps supply pad straps"
+
+# Every supply shape on the 5 nm grid, or the stage stops
+set off_grid 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      foreach value [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] {
+        if {![on_grid $value]} {
+          incr off_grid
+          utl::warn FLW 84 "$net_name shape off the grid: [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]"
+          break
+        }
+      }
+    }
+  }
+}
+if {$off_grid} { utl::error FLW 85 "$off_grid supply shapes off the 5 nm grid" }
 
 save_stage pdn

@@ -9,8 +9,14 @@ if {[info exists ::env(VIEWS_DIR)]} { set view_dir $::env(VIEWS_DIR) }
 file mkdir $view_dir
 
 # CONSTRAINTS
-# One mode a session, written out flat from the mode's own file.
+# One mode a session, written out flat from the mode's own file. The port
+# budgets name a reference register at the mean clock arrival, which is
+# measured on the slow corner's SPEF of these views, with the tree built.
 read_db $database
 read_timing {slow}
+set spef $view_dir/${design_top}_slow_1p08V_125C.spef
+if {![file exists $spef]} { utl::error FLW 91 "no SPEF at $spef" }
+read_spef $spef
+set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 write_sdc -no_timestamp $view_dir/${design_top}_$mode.sdc
