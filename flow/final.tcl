@@ -41,6 +41,21 @@ foreach inst [$block getInsts] {
 connect_supplies
 foreach inst $kept { $inst setDoNotTouch 1 }
 
+# EMPTY SPECIAL WIRES
+# A special wire with no shape is written to the DEF as a bare "+ ROUTED",
+# which KLayout's reader refuses (run R6: the supply pad straps of the east
+# VSS pad all fell inside the gaps kept around pdngen's own connection).
+set empty 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    if {[llength [$swire getWires]] == 0} {
+      odb::dbSWire_destroy $swire
+      incr empty
+    }
+  }
+}
+utl::info FLW 97 "$empty empty special wires removed"
+
 # HAND-OFF DATABASE
 # Database and DEF are written ahead of any extraction, which drops the
 # router's patches.
