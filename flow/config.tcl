@@ -65,6 +65,8 @@ set utilization_target 0.55
 set min_routing_layer  Metal2
 set max_routing_layer  Metal5
 set repair_setup_margin 0.0
+set fanout_tree_leaf   8                 ;# loads of each scan_en tree buffer (Liberty fanout limit)
+set fanout_tree_buffer sg13g2_buf_1      ;# repair_design sizes them afterwards
 set layout_max_slew    0.9               ;# ns, from global placement on, see setup.tcl
 set repair_tns_percent 100
 

@@ -282,12 +282,20 @@ foreach inst [$block getInsts] {
     }
   }
 
+  set fingers [lmap piece $fingers {
+    expr {[lindex $piece 1] - [lindex $piece 0] < 5 * $dbu ? [continue] : $piece}
+  }]
+  # A pad whose span is all taken by gaps keeps pdngen's connection alone
+  # (the east VSS pad in run R6); an empty special wire would break the DEF.
+  if {![llength $fingers]} {
+    utl::warn FLW 86 "[$inst getName]: no strap finger fits beside the other lines"
+    continue
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   set layer [$tech findLayer $strap_layer]
   set taken [existing_cuts $net]
   foreach piece $fingers {
     lassign $piece low high
-    if {$high - $low < 5 * $dbu} continue
     if {$vertical} {
       odb::dbSBox_create $swire $layer $low [lindex $across 0] $high [lindex $across 1] STRIPE
     } else {

@@ -13,6 +13,17 @@ proc step_done {name} {
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 step_done "global placement"
 source flow/stitch.tcl
+
+# SCAN ENABLE TREE
+# The timing-driven placer buffered scan_en as a chain 69 cells deep (run
+# R6, 28 ns at slow); its buffers give way to a tree (flow/fanout_tree.tcl).
+source flow/fanout_tree.tcl
+set scan_en_net [[[[ord::get_db_block] findInst u_pad_e02_scan_en] findITerm p2c] getNet]
+set chain [fanout_tree_buffers $scan_en_net]
+utl::info FLW 98 "[llength $chain] placer buffers below scan_en removed"
+if {[llength $chain]} { remove_buffers {*}$chain }
+fanout_tree $scan_en_net scan_en_tree
+
 connect_supplies
 layout_slew_limit
 save_stage gplace

@@ -78,7 +78,7 @@ proc load_stage {stage {corners {slow fast}}} {
   # the mean register arrival (constraints/common.sdc). Until run R6 the
   # routing stage repaired with ideal clocks, since only the tree, hold and
   # ECO scripts read the SDC again with the tree built.
-  set ::clock_tree_built [expr {[file tail $stage] ni {floorplan pads macros scan pdn place spares}}]
+  set ::clock_tree_built [expr {[file tail $stage] ni {floorplan pads macros scan pdn gplace place spares}}]
   read_sdc $flow_sdc
   if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
   source $::platform_dir/setRC.tcl
