@@ -90,20 +90,11 @@ set_timing_derate -late 1.10 -cell_delay [get_cells u_pad_*_reserved*]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
-# PORT BUDGETS
-# Budgets count from the mean clock arrival at the registers of the clock
-# that times them (the sign-off tool's at_mean_arrival: the clock alone
-# before the tree, a reference register at the mean arrival after it, so
-# that a port register's hold and setup do not carry the whole insertion
-# delay). Sourced after the loads, as the tool's timing help asks.
-source /opt/signoff/sdc.tcl
-
 if {!$test_clocking} {
   # EVENT BUS
   set event_inputs [get_ports {evt_valid evt_data[*]}]
-  set evt_reference [at_mean_arrival evt_clk]
-  set_input_delay {*}$evt_reference -max 5.0 $event_inputs
-  set_input_delay {*}$evt_reference -min 0.0 $event_inputs
+  set_input_delay -clock evt_clk -max 5.0 $event_inputs
+  set_input_delay -clock evt_clk -min 0.0 $event_inputs
 
   # OUTPUT PORT, AGAINST THE FORWARDED CLOCK
   set byte_outputs [get_ports {out_valid out_frame out_data[*]}]
@@ -112,20 +103,18 @@ if {!$test_clocking} {
 
   # SPI
   set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-  set spi_reference [at_mean_arrival spi_sclk]
-  set_input_delay {*}$spi_reference -max 22.0 $spi_inputs
-  set_input_delay {*}$spi_reference -min 0.0 $spi_inputs
-  set_output_delay {*}$spi_reference -max 22.0 [get_ports spi_miso]
-  set_output_delay {*}$spi_reference -min 0.0 [get_ports spi_miso]
+  set_input_delay -clock spi_sclk -max 22.0 $spi_inputs
+  set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+  set_output_delay -clock spi_sclk -max 22.0 [get_ports spi_miso]
+  set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 } else {
   # TESTER
   set tester_inputs [get_ports {evt_valid evt_data[*] spi_cs_n spi_mosi scan_en}]
-  set tester_reference [at_mean_arrival clk]
-  set_input_delay {*}$tester_reference -max 10.0 $tester_inputs
-  set_input_delay {*}$tester_reference -min 0.0 $tester_inputs
+  set_input_delay -clock clk -max 10.0 $tester_inputs
+  set_input_delay -clock clk -min 0.0 $tester_inputs
   set tester_outputs [get_ports {out_valid out_frame out_data[*] spi_miso}]
-  set_output_delay {*}$tester_reference -max 10.0 $tester_outputs
-  set_output_delay {*}$tester_reference -min 0.0 $tester_outputs
+  set_output_delay -clock clk -max 10.0 $tester_outputs
+  set_output_delay -clock clk -min 0.0 $tester_outputs
 }
 
 # ASYNCHRONOUS PINS

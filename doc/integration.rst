@@ -147,13 +147,7 @@ Port budgets by mode
 The port timing is set in ``constraints/common.sdc``, which every mode file
 (``func.sdc``, ``bist.sdc``, ``shift.sdc``, ``capture.sdc``) sources. The
 ``bist`` mode is timed exactly as ``func``. Delays are at the pads, in ns,
-maximum and minimum. An input or output budget against ``evt_clk``,
-``spi_sclk`` or ``clk`` counts from that clock's mean arrival at its
-registers (the sign-off tool's ``at_mean_arrival``, which names a register
-at the mean as the reference pin), not from the edge at the clock pad: the
-board sees the edge at the pad, so it adds the die's mean insertion delay
-of that clock to each figure. The outputs against ``out_clk`` count from the
-forwarded clock at its own pad, as before.
+maximum and minimum.
 
 .. list-table::
    :header-rows: 1

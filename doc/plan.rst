@@ -491,7 +491,14 @@ and south edges, TopMetal2 on the east and west edges, split where the
 other net's core straps end at the ring. A strap is laid as fingers of at
 most 28 um with 5 um gaps, since top metal wider than 30 um needs slits
 (Slt.c), and its cut arrays leave out the places where pdngen's own cuts
-already join the same net. The ring (TopMetal1 and
+already join the same net. On the east and west edges the fingers also
+keep 5 um from the same net's lines on TopMetal2 (pdngen's pad
+connections and the core straps' ends), since a finger that half overlaps
+such a line or stops just short of it leaves a slot under 5 um (TM2.b and
+TM2.bR, run F7). The east VSS pad has no room left for a finger and keeps
+pdngen's connection alone (run R6). Finger widths, the corner cut and the
+Metal1 rail ends lie on the 5 nm grid, and the stage stops on any supply
+shape off it (run F7 found 160 off-grid edges). The ring (TopMetal1 and
 TopMetal2, 10 um wide, 5 um apart) also meets the rails of the pad ring in
 the east and west pad cells, which every pad cell needs for its own core
 supply.
@@ -535,13 +542,16 @@ and muxes as sinks where the placer left them. Registers then arrived from
 * The test inputs of the ``evt_clk`` and ``spi_sclk`` muxes hang on the
   tap with the other sinks, and their domains arrive with the trunk's
   registers in test mode. Until run R6 they hung on the ``clk`` pad buffer,
-  ahead of the trunk, because the tester's budgets counted from ``clk`` at
-  its pin and the registers that take the event and SPI pads missed hold by
-  the whole insertion delay. That branch broke the sign-off port skew limit
-  (1.778 ns against 1.2 ns in shift and capture, run F7) and took hold
-  buffers on every path into those domains. Since R6 every port budget
-  counts from the mean register arrival of its clock
-  (``constraints/common.sdc``), so the pad registers meet hold on the tree.
+  ahead of the trunk, so that the registers that take the event and SPI
+  pads, whose tester budgets count from ``clk`` at its pin, would meet hold
+  without the whole insertion delay in delay cells. That branch broke the
+  sign-off port skew limit (1.778 ns against 1.2 ns in shift and capture,
+  run F7): port registers must arrive within 1.2 ns of the mean. Those
+  inputs now take hold buffers on their pad paths in test mode, which the
+  hold stages and the ECO insert. Runs R6 and R7 counted the port budgets
+  from the mean register arrival instead; sign-off's ``sdc`` check refused
+  that (F8, F9), because the locked limits set pin timing at the pads, and
+  the constraints were put back (see ``runs/r07_pin_budgets.rst``).
 
 ``flow/clock_skew.tcl`` reports each clock's insertion and skew, the macro
 branches and the slew at every clock-tree pin, for one corner and mode a
@@ -554,6 +564,22 @@ Hold is repaired after the tree in sessions of one corner each, fast corner
 first, because with both corners loaded the forwarded ``out_clk`` takes the
 slow latency at the fast corner too. Test mode has sessions of its own with
 ``scan_en`` free, so that shift and capture paths are both repaired.
+
+Scan enable
+-----------
+
+The timing-driven placer buffers the ``scan_en`` net (7,286 scan enable
+pins) as a chain of ``sg13g2_buf_1``, each driving the next and seven
+loads: 69 deep in run R6, 28 ns at slow, which missed the 40 ns test clock
+by 0.25 ns once the tester's budget counted from the mean clock arrival.
+Since run R7, ``flow/place.tcl`` removes that chain after global placement
+and ``flow/fanout_tree.tcl`` builds a tree: the loads are cut across the
+longer side into at most eight groups of near equal size, each behind a
+buffer at its centre, down to eight loads a buffer. On R6's placed database
+this gave 1,160 buffers in four levels and the farthest scan enable 15.1 ns
+after the ``clk`` edge at slow (the 10 ns input budget included), for 684
+um2 more cell area after ``repair_design``. ``test_mode`` (four levels) and
+``rst_n`` (three) came out as trees from the placer already.
 
 Spare cells
 -----------
@@ -588,9 +614,21 @@ are repaired at a 50% ratio margin before detailed routing and again on the
 routed nets, where the fill makes room for the diodes and the changed nets
 are routed again.
 
-Hold misses left after routing are mended by ``flow/eco.tcl`` on the routed
+Until run R6 the repair on global routes ran with ideal clocks, because
+only the tree, hold and ECO scripts read the constraints again with the
+tree built; every stage after the tree now propagates clocks when it loads.
+
+Misses left after routing are mended by ``flow/eco.tcl`` on the routed
 database, in four sessions of one corner and one mode each (slow and fast,
-functional and test constraints). New buffers take the place of decap and
-fill and start at the cell they drive. Nets whose pins changed or whose
-cells moved lose their wires, and one detailed routing pass in the last
-session routes them.
+functional and test constraints). The first session reads the routed
+database's parasitics, extracted in a session of its own by
+``flow/extract.tcl`` with the kit's extraction rules and cut resistances
+and the slow corner's capacitance scale, as sign-off extracts them, and
+repairs slew, capacitance and setup (0.05 ns margin) before hold: run F7
+lost about 0.5 ns of setup from global-route estimates to extraction. The
+later sessions repair hold on global-route estimates, since the nets that
+an earlier session unrouted have no wires until the last. New buffers take
+the place of decap and fill and start at the cell they drive. Nets whose
+pins changed or whose cells moved lose their wires, and one detailed
+routing pass in the last session routes them, followed by one round of
+antenna repair if a rerouted net breaks the ratio.

@@ -95,9 +95,8 @@ set cts_delay_buffer  sg13g2_buf_4
 set cts_delay_step    0.17               ;# first guess at slow, ns, measured after each pass
 set cts_balance_passes 3
 # Test inputs of these clock muxes hang ahead of the trunk (see cts.tcl).
-# None since run R6: the tester's budgets count from the mean register
-# arrival, so the event and SPI registers meet hold on the trunk, and the
-# early branch of R5 broke the 1.2 ns port skew limit in test modes.
+# None since run R6: the early branch of R5 broke the 1.2 ns port skew limit
+# in test modes, so the tester inputs take hold buffers instead.
 set cts_early_muxes   {}
 set hold_margin       0.1               ;# 0.05 left 67 ps misses after routing
 # Macro clock pins arrive this far ahead of the clk registers' mean at slow

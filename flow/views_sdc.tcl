@@ -9,9 +9,9 @@ if {[info exists ::env(VIEWS_DIR)]} { set view_dir $::env(VIEWS_DIR) }
 file mkdir $view_dir
 
 # CONSTRAINTS
-# One mode a session, written out flat from the mode's own file. The port
-# budgets name a reference register at the mean clock arrival, which is
-# measured on the slow corner's SPEF of these views, with the tree built.
+# One mode a session, written out flat from the mode's own file, with the
+# tree built and the slow corner's SPEF of these views read first, as
+# sign-off reads the constraints.
 read_db $database
 read_timing {slow}
 set spef $view_dir/${design_top}_slow_1p08V_125C.spef
