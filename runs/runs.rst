@@ -271,3 +271,63 @@ standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
      - 
      - 1,071,416
      - ``r06_frozen_outline.rst``
+   * - R6
+     - c052e30, final stage of 66547d4
+     - filled GDS and views (``build/flow6``), port budgets from the mean arrival
+     - see F8
+     - 
+     - 
+     - 0
+     - not run
+     - 1,060,250
+     - ``r07_pin_budgets.rst``
+   * - R7
+     - bb6b1e4
+     - filled GDS and views (``build/flow7``), R6 with the ``scan_en`` tree
+     - see F9, F10
+     - 
+     - 
+     - 0
+     - see F9
+     - 1,060,950
+     - ``r07_pin_budgets.rst``
+   * - R7E
+     - R7's routed database, constraints of 819c246
+     - ECO with the budgets at the pins; stopped in its last session (DRT-0352)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r07_pin_budgets.rst``
+   * - F8
+     - on R6
+     - sign-off without DRC, LVS and rtl; sdc fails (budgets from the mean)
+     - +0.114
+     - 0
+     - +0.007
+     - 0
+     - not run
+     - 1,060,250
+     - ``r07_pin_budgets.rst``
+   * - F9
+     - on R7
+     - sign-off: main groups, rtl, DRC and LVS in runs of their own; sdc fails (budgets from the mean)
+     - +0.062
+     - 0
+     - -0.002 (func, fast)
+     - 0
+     - see record
+     - 1,060,950
+     - ``r07_pin_budgets.rst``
+   * - F10
+     - on R7, constraints of 171e331
+     - timing groups with the budgets at the pins
+     - +0.062
+     - 0
+     - -3.829 (shift, capture, slow); -1.229 (func, slow)
+     - 0
+     - 
+     - 1,060,950
+     - ``r07_pin_budgets.rst``

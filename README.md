@@ -13,7 +13,7 @@ macros and 68 pads, as one flat level `ppmrx_chip`.
 
 ![routed die](runs/routed.png)
 
-The picture is the routed die of run R5 (see `runs/runs.rst`), 2,661.4 um
+The picture is the routed die of run R7 (see `runs/runs.rst`), 2,661.4 um
 square: the macro rows facing their logic channels, the centre corridor
 with the clock trunk, the pad ring with its bond pads, and the empty
 southeast corner kept for the SPAD bias regulator.
@@ -22,77 +22,80 @@ southeast corner kept for the SPAD bias regulator.
 
 The design is not signed off. The RTL is frozen (see "RTL freeze outline"
 in `doc/plan.rst`), and the layout is built at the outline that the
-utilization rule gives. The best routed database is run R5
-(`build/flow5/final.odb`, built by `make final gds views FLOW=build/flow5`
-at commit bd02536 with the hold ECO of this commit); run F7 is sign-off on
-it. Every miss of F7 stands in `signoff/pending` with its figure and cause.
-The whole `make signoff` was not run in one invocation on a clean checkout:
-the flow stages and the sign-off groups ran separately on R5, and the
-release run (`signoff run signoff/ppmrx_chip.toml --release`) was not run,
-because it repeats the full sign-off (DRC alone takes about 1.5 hours).
+utilization rule gives. The latest routed database is run R7
+(`build/flow7`, commit bb6b1e4); runs F9 and F10 are sign-off on it. R6 and
+R7 were built and repaired with port budgets counted from the mean clock
+arrival, which sign-off's `sdc` check refuses, because the locked limits
+set pin timing at the pads; the constraints are back at the pins (commit
+171e331), and F10 times R7 with them. The flow as committed (budgets at the
+pins, no early test branch, the `scan_en` tree) has not been run; the
+records are `runs/r07_pin_budgets.rst` and, for R4 and R5,
+`runs/r06_frozen_outline.rst`. Every miss stands in `signoff/pending` with
+its figure and cause. The whole `make signoff` was not run in one
+invocation on a clean checkout, and the release run
+(`signoff run signoff/ppmrx_chip.toml --release`) was not run.
 
-Open, with the figures of F7 on R5:
+Open, with the figures of F9 and F10 on R7:
 
-- setup at slow: -0.651 ns on 11 endpoints, a 24-bit compare and add in
-  `slot_binner` (the 32 `inner_app` endpoints of F3 pass);
-- hold: -0.018 ns at fast on four BIST data pins of macro A3, and -0.700 ns
-  at slow on the registers that take `evt_data` in capture mode;
-- clock port skew in the test modes (1.778 ns against 1.2 ns), the price of
-  clocking the event and SPI domains early in test mode;
-- slew on the `A_BM` pins of macro A3 (1.232 ns against 0.595 ns at slow);
-- one antenna net after the hold ECO, ratio 231 against 200;
-- utilization 53.79% against 52% within 1 point (R4, with the previous
-  clock tree, passes at 52.53%);
-- DRC: edges off the 5 nm grid from the ring's rail ends, the corner cut
-  and the strap fingers, and strap fingers that meet pdngen's pad
-  connections (TM2.b, and a 2.51 um TopMetal2 slot in the project's check);
-- the mutant score (22 of 30).
+- hold at the pads: registers that take `evt_data`, `evt_valid` and the SPI
+  inputs miss by 1.229 ns at slow in the functional modes and by 3.829 ns
+  in shift and capture, since R7 was repaired against the mean budgets;
+  removal from `spi_cs_n` misses by 0.699 ns (F10);
+- slew on one macro pin, A2 `A_DIN[18]`, 0.602 ns against 0.595 ns;
+- utilization 53.26% against 52% within 1 point;
+- the clock check's slew at 5 clock-tree pins at typical, worst 203.9 ps
+  against 150 ps;
+- the mutant score (22 of 30);
+- routing's top-layer item, which lists the 39 signal ports at their bond
+  pads (a 'tool:' row; the project's check finds no signal wire above
+  Metal5).
 
-LVS (29 of 29 items) and the rtl check pass on R5, as do the bench,
-gatesim, equivalence, crossings, power, IR, grid, macros, goals and, with
-the reserved bond nets made special nets, the constraint check and the
-router's rule check (run F7B).
+Setup passes at every corner and mode (+0.062 ns at slow, F9 and F10; F7
+missed by 0.651 ns), as do port skew (0.141 ns against 1.2 ns), antennas,
+and, on R7, DRC on the filled GDS (clean, F9), LVS (29 of 29 items), the rtl check, the bench, gatesim,
+equivalence, crossings, power, IR, grid, macros, goals, the constraint and
+exception checks, and the project's scan, BIST, four-state, spare, decap,
+TopMetal2 spacing and top-layer checks.
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
-records of the ones that decided something (`runs/r06_frozen_outline.rst`
-for R4 and R5).
+records of the ones that decided something.
 
 | target | required | measured | run |
 |---|---|---|---|
-| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F7 (bench) |
-| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F7 (bench) |
-| iterations at order 32, 20 ns slots | at least 6 | 6 | F7 (bench) |
+| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F9 (bench) |
+| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F9 (bench) |
+| iterations at order 32, 20 ns slots | at least 6 | 6 | F9 (bench) |
 | decoder and front end against the model | bit-exact | equal in every unit case | `make unit` |
-| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F7 |
-| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F7 |
-| setup, slow corner, with OCV | 0 ns or better | -0.651 ns on 11 endpoints (func, bist) | F7 |
-| hold, every mode and corner | 0 ns or better | -0.018 ns (func, fast), -0.700 ns (shift, capture, slow) | F7 |
-| clk skew at slow, tree stage | under 0.42 ns | 0.166 ns (shift), macros 0.75 to 0.86 ns ahead | R5, `flow/clock_skew.tcl` |
-| clock-pin slew at typical | at most 150 ps | pass | F7 |
-| utilization of the free core | 52% within 1 point | 53.79% | R5, `make check-util` |
-| scan | 8 chains within one flop | 910 and 911 flops | R5 |
-| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro | R5, `make bist-sim` |
-| spare groups | about 2%, every cell within 200 um | 1.92%, farthest cell 197.6 um | R5, `make check-spares` |
-| decap in every gap that fits one | no gap left | 0 gaps | R5, `make check-decap` |
-| signal wires above Metal5 | none | none | R5, `make check-top-layer` |
-| power on the workload | | 101.0 mW | F7 |
-| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 9.3 mV, VSS 6.5 mV (sign-off's 7.44 and 5.18 mV times 1.25) | F7 |
-| antennas | none | 1 net at ratio 231 (limit 200) | F7 |
-| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items pass | F7 |
-| netlists against the RTL (rtl check) | every register and output | every item passes | F7 |
-| DRC on the filled GDS | clean | 4 of 7 items fail: off-grid edges on Metal1, TopMetal1, TopMetal2, and TM2.b (2); slits, TopVia2 and density pass | F7 |
+| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F9 |
+| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F9 |
+| setup, slow corner, with OCV | 0 ns or better | +0.062 ns (func, bist) | F10 |
+| hold, every mode and corner, budgets at the pins | 0 ns or better | -1.229 ns (func, slow), -3.829 ns (shift, capture, slow) | F10 |
+| port skew | at most 1.2 ns | 0.141 ns | F10 |
+| clk skew at slow, final database | under 0.42 ns | 0.355 ns (func), 0.378 ns (shift), macros 0.67 to 0.82 ns ahead | R7, `make check-clock` |
+| clock-pin slew at typical | at most 150 ps | pass at the sinks (sign-off); 5 tree pins at up to 203.9 ps (`make check-clock`) | F9, R7 |
+| utilization of the free core | 52% within 1 point | 53.26% | R7, `make check-util` |
+| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | R7, `make scan-sim` |
+| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro | R7, `make bist-sim` |
+| spare groups | about 2%, every cell within 200 um | 1.93%, farthest cell 172.4 um | R7, `make check-spares` |
+| decap in every gap that fits one | no gap left | 0 gaps | R7, `make check-decap` |
+| signal wires above Metal5 | none | none | R7, `make check-top-layer` |
+| power on the workload | | 100.6 mW | F9 |
+| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 9.3 mV, VSS 6.6 mV (sign-off's 7.42 and 5.31 mV times 1.25) | F9 |
+| antennas | none | none | F9 |
+| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items pass | F9 |
+| netlists against the RTL (rtl check) | every register and output | every item passes | F9 |
+| DRC on the filled GDS | clean | clean: 863 rules and density, no marker outside the kit's pad cells (F7: 4 of 7 items failed) | F9 |
 | coverage | 90% of lines and branches | 99.1% and 97.8% | front3 |
 | mutants caught | 85% of 30, 70% of 20 in control | 73% and 80% | so1 |
 
-Worst paths of F7 (from `timing/MODE/CORNER/setup.rpt` and `hold.rpt`):
+Worst paths of F10 (from `timing/MODE/CORNER/hold.rpt`):
 
-    setup func slow  -0.651 ns  u_core.u_slot_binner.slot_end[1] -> scan_begin[18]
-                     clock 4.80 ns at both ends; slot_end[1]/Q 0.742 ns into 109 fF,
-                     then 21 gates of a 24-bit compare and add; 11 endpoints miss
-    hold shift slow  -0.700 ns  evt_data[1] -> u_core.u_evt_intake.capture_data[1]/D
-                     pad 0.37 ns, two dlygate4sd3 and a buf_2, arrival 1.83 ns,
-                     against clk through the early input branch
-    hold func fast   -0.018 ns  u_core.u_a3_collar.a_bist_din[0] -> u_a3.u_macro/A_BIST_DIN[55]
+    hold shift slow  -3.829 ns  evt_data[2] -> u_core.u_evt_intake.capture_data[2]/D
+                     the input register sits behind the whole clk insertion delay
+                     (4.3 ns at slow); the test budget counts from clk at its pin
+    hold func slow   -1.229 ns  evt_data[2] -> u_core.u_evt_intake.capture_data[2]/D
+                     the same register behind evt_clk (1.8 ns)
+    removal func slow -0.699 ns spi_cs_n -> u_core.u_spi_slave.u_frames_enabled/SET_B
 
 The IR figure per rail comes from sign-off's `ir` check at the workload's
 own power, scaled by 1.25, since static drop follows the load current; the
@@ -103,10 +106,11 @@ project's second solver was removed (`runs/r05_ir_solvers.rst`).
 No release has been made. Release 1.0 needs a `make signoff` on a clean
 checkout that gives SIGNOFF PASS with every own check passing, and the
 `--release` run on it; neither was run, and the open rows above stand. The
-best routed database is run R5 (`build/flow5`), whose hand-off views are in
-`build/flow5/views` (filled GDS with seal ring and pads, abstract LEF,
-Liberty and SPEF at the slow, typical and fast corners, the netlist with and
-without supplies, and the SDC of the four modes); none of them is
+latest routed database is run R7 (`build/flow7`), whose hand-off views are
+in `build/flow7/views` (filled GDS with seal ring and pads, abstract LEF,
+Liberty and SPEF at the slow, typical and fast corners, the netlist with
+and without supplies, and the SDC of the four modes, written with the
+budgets from the mean arrival that sign-off refuses); none of them is
 committed.
 
 ## Layout of the repository
