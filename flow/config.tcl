@@ -60,6 +60,7 @@ set scan_chain_count   8
 # Chains are stitched after global placement.
 set scan_latch_cell    sg13g2_dlhq_1     ;# open while clk is high, at each chain head
 set scan_gate_cell     sg13g2_and2_1     ;# test_mode gate in front of it
+set test_input_mux_cell sg13g2_mux2_1    ;# test_mode select at each event and SPI input
 set place_density      0.60
 set utilization_target 0.55
 set min_routing_layer  Metal2

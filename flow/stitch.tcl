@@ -90,3 +90,105 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   utl::info FLW 20 "scan chain $chain: [llength $order] flops"
 }
 close $chain_report
+
+# TEST INPUT LATCHES
+# In the test modes every clock domain runs on clk, whose tree is about
+# 4.3 ns deep at slow, and the tester drives the event and SPI inputs
+# against clk at the pin, with a minimum of 0 ns. A register that takes
+# such a pad directly would miss hold by the tree's depth (run F10: -3.83 ns
+# at evt_data[2] to capture_data[2] in shift and capture). Each of these
+# pads therefore reaches its loads through a multiplexer that, in test mode,
+# takes the pad through a latch open while the loads' clock is high: the
+# latch holds the bit from the falling edge to the next rising edge at the
+# registers, as at the chain heads. In functional use the multiplexer takes
+# the pad directly, and the latch's input is held low by test_mode, so
+# functional timing and function are those of the RTL.
+proc test_input_clock_net {net} {
+  # The clock net most of the registers take that the net reaches within
+  # three cells
+  set counts [dict create]
+  set frontier [list $net]
+  set seen [dict create]
+  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach n $frontier {
+      foreach iterm [$n getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isPad]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+          dict incr counts [[$clock_pin getNet] getName]
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  set best ""
+  set best_count 0
+  dict for {name count} $counts {
+    if {$count > $best_count} { set best $name; set best_count $count }
+  }
+  return $best
+}
+
+set test_input_pads {}
+foreach pad [get_cells {u_pad_w*_evt_data* u_pad_w*_evt_valid u_pad_e*_spi_cs_n u_pad_e*_spi_mosi}] {
+  lappend test_input_pads [get_full_name $pad]
+}
+set test_input_report [open $report_dir/test_input_latches.txt w]
+foreach pad_name $test_input_pads {
+  set pad_net [[[$block findInst $pad_name] findITerm p2c] getNet]
+  set name [regsub {^u_pad_[a-z][0-9]+_} $pad_name {}]
+  set clock_name [test_input_clock_net $pad_net]
+  if {$clock_name eq ""} {
+    utl::error FLW 21 "test input $name reaches no register within three cells"
+  }
+  set loads {}
+  foreach iterm [$pad_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match scan_in_gate_* [[$iterm getInst] getName]]} continue
+    lappend loads $iterm
+  }
+  set gate  [odb::dbInst_create $block [[ord::get_db] findMaster $scan_gate_cell] test_in_gate_$name]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_latch_cell] test_in_latch_$name]
+  set mux   [odb::dbInst_create $block [[ord::get_db] findMaster $test_input_mux_cell] test_in_mux_$name]
+  set gated   [odb::dbNet_create $block test_in_gated_$name]
+  set latched [odb::dbNet_create $block test_in_latched_$name]
+  set muxed   [odb::dbNet_create $block test_in_muxed_$name]
+  # Loads first, so that the pad net keeps only the gate and the multiplexer
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $iterm disconnect
+    $iterm connect $muxed
+  }
+  [$gate findITerm A] connect $pad_net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated
+  [$latch findITerm D] connect $gated
+  [$latch findITerm GATE] connect [$block findNet $clock_name]
+  [$latch findITerm Q] connect $latched
+  [$mux findITerm A0] connect $pad_net
+  [$mux findITerm A1] connect $latched
+  [$mux findITerm S] connect $test_mode_net
+  [$mux findITerm X] connect $muxed
+  set count [llength $loads]
+  foreach inst [list $gate $latch $mux] {
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setPlacementStatus PLACED
+  }
+  puts $test_input_report "$name loads $count latch clock $clock_name"
+  utl::info FLW 22 "test input $name: $count loads behind test_in_mux_$name, latch on $clock_name"
+}
+close $test_input_report

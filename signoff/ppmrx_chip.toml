@@ -76,6 +76,12 @@ what = "latch"
 names = ["scan_in_latch_*"]
 reason = "each chain head takes the evt_data pad through a latch open while clk is high, so that the tester's input, timed against clk at the pin, meets hold at the first flop; its input is gated by test_mode"
 
+# TEST INPUT LATCHES
+[[allow]]
+what = "latch"
+names = ["test_in_latch_*"]
+reason = "in test mode the evt_valid, evt_data, spi_cs_n and spi_mosi pads reach their registers through a latch open while the registers' clock is high, so that the tester's input, timed against clk at the pin, meets hold behind the 4.3 ns test clock tree; a test_mode multiplexer takes the pad directly in functional use, and test_mode gates the latch input"
+
 # OUTPUT PADS
 [[timing.macro_pin]]
 name = [
