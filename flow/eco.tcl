@@ -129,8 +129,11 @@ if {$stage eq "fast_test" && $unrouted > 0} {
   set violations [check_antennas -report_file $report_dir/antenna_eco.rpt]
   utl::info FLW 74 "after the ECO: $violations nets over the antenna ratio"
   if {$violations > 0} {
+    # The session's global route allowed congestion, and the repair's own
+    # global route must do so as well: without it the next detailed route
+    # stopped on the diode nets' guides (run R7E, DRT-0352).
     remove_fillers
-    repair_antennas -iterations 1 -ratio_margin $antenna_margin
+    repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
     detailed_placement
     filler_placement $filler_cells
     connect_supplies
