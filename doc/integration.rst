@@ -230,6 +230,16 @@ through a latch that is open while ``clk`` is high, so the tester drives
 through the high phase; the bit is taken by the first flop at the next
 rising edge, as without the latch.
 
+The functional loads of ``evt_valid``, ``evt_data[15:0]``, ``spi_cs_n`` and
+``spi_mosi`` see the same timing in test mode. Each of these pads reaches
+its registers through a multiplexer that ``test_mode`` switches to a latch
+(``test_in_latch_*``), open while the registers' clock is high. The clock
+tree is about 4.3 ns deep at the slow corner, and without the latch a
+register behind one of these pads would take the tester's next bit in the
+same edge. In functional use the multiplexer passes the pad directly and
+the latch input is held low. The flow writes the latches and their clocks
+to ``build/flow/reports/test_input_latches.txt``.
+
 Memory BIST over SPI
 --------------------
 

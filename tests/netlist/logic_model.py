@@ -282,12 +282,22 @@ class Netlist:
                 if bits:
                     connected[pin] = bits[0]
             if cell.latch:
-                # A latch output is taken as unknown. The latches at the chain
-                # heads feed only scan inputs, which capture does not select,
-                # and an unknown that reached a captured flop fails the run.
-                for pin in cell.outputs:
-                    if pin in connected:
-                        self.drive(drivers, connected[pin], name)
+                # The scan and test input latches are open while clk is high,
+                # and the capture test holds its inputs from the high phase
+                # before the capture edge, so such a latch passes its D input
+                # here. Any other latch output is unknown, and an unknown that
+                # reaches a captured flop fails the run.
+                data = connected.get("D")
+                for pin, expression in cell.outputs.items():
+                    if pin not in connected:
+                        continue
+                    self.drive(drivers, connected[pin], name)
+                    if data is not None and expression.text in ("IQ", "IQN") and \
+                       re.match(r"(scan|test)_in_latch_", name):
+                        invert = expression.text == "IQN"
+                        self.nodes.append(((lambda value: NOT_TABLE[value]) if invert else (lambda value: value),
+                                           [self.net(data)], self.net(connected[pin]), name))
+                    else:
                         self.nodes.append((lambda: UNKNOWN, [], self.net(connected[pin]), name))
                 continue
             if cell.flop:

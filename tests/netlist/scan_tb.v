@@ -196,16 +196,16 @@ module scan_tb;
 
     // Load
     shift(load_bits(0));
-    for (step = 1; step <= MAX_LENGTH; step = step + 1)
-      shift(step < MAX_LENGTH ? load_bits(step) : {CHAINS{1'b0}});
-    for (chain = 0; chain < CHAINS; chain = chain + 1)
-      if (chain_state[chain] !== (load_state[chain] & mask[chain])) begin
-        errors = errors + 1;
-        $display("ERROR chain %0d does not hold the loaded state", chain);
-      end
+    for (step = 1; step < MAX_LENGTH; step = step + 1)
+      shift(load_bits(step));
 
-    // Capture, with the inputs changed after the head latches have closed
-    #(PERIOD / 8.0);
+    // Capture inputs
+    // They change within the tester's 10 ns after the last shift edge, as
+    // the scan inputs do, so the event and SPI input latches take them
+    // before clk falls.
+    @(posedge clk);
+    shifts = shifts + 1;
+    #(PERIOD / 4.0);
     evt_data   = CAPTURE_EVT_DATA;
     evt_valid  = CAPTURE_EVT_VALID;
     spi_sclk   = CAPTURE_SPI_SCLK;
@@ -214,6 +214,15 @@ module scan_tb;
     scan_en    = 1'b0;
     capturing  = 1'b1;
     hold_capture_inputs;
+    @(negedge clk);
+    compare;
+    for (chain = 0; chain < CHAINS; chain = chain + 1)
+      if (chain_state[chain] !== (load_state[chain] & mask[chain])) begin
+        errors = errors + 1;
+        $display("ERROR chain %0d does not hold the loaded state", chain);
+      end
+
+    // Capture
     @(posedge clk);
     #(PERIOD / 4.0);
     scan_en    = 1'b1;
