@@ -86,6 +86,7 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  100
 set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer   sg13g2_buf_16
+set cts_leaf_buffer   sg13g2_buf_4        ;# drives one cluster of at most 8 sinks
 set cts_trunk_spacing 200.0              ;# between trunk buffers, um
 # Each macro's clock pins form a cluster of their own
 set cts_macro_cluster_size     4

@@ -181,7 +181,7 @@ utl::info FLW 75 "tree nets: $tree_nets"
 # stops on ODB-0445. Dummy loads are off, because CTS-0118 finds no physical
 # inverter for them here.
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
   -apply_ndr none -dont_use_dummy_load
