@@ -120,7 +120,14 @@ $(FLOW)/eco_fast.odb: $(FLOW)/eco_slow_test.odb $(FLOW)/stamps/eco.sum
 $(FLOW)/eco_fast_test.odb: $(FLOW)/eco_fast.odb $(FLOW)/stamps/eco.sum
 	$(call run,eco_fast_test,env ECO_STAGE=fast_test $(OPENROAD) flow/eco.tcl)
 
-$(FLOW)/final.odb: $(FLOW)/eco_fast_test.odb flow/final.tcl
+# Slew, capacitance and setup sizing on the ECO's routed database
+$(FLOW)/eco_fast_test_slow.spef: $(FLOW)/eco_fast_test.odb flow/extract.tcl
+	$(call run,extract_eco_slow,env EXTRACT_STAGE=eco_fast_test EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
+
+$(FLOW)/eco_size.odb: $(FLOW)/eco_fast_test.odb $(FLOW)/eco_fast_test_slow.spef $(FLOW)/stamps/eco.sum
+	$(call run,eco_size,env ECO_STAGE=size $(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/final.odb: $(FLOW)/eco_size.odb flow/final.tcl
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 # LAYOUT FINISH
@@ -180,7 +187,7 @@ spares:    $(FLOW)/spares.odb
 cts:       $(FLOW)/cts.odb
 hold:      $(FLOW)/hold_shift_fast.odb
 route:     $(FLOW)/route.odb
-eco:       $(FLOW)/eco_fast_test.odb
+eco:       $(FLOW)/eco_size.odb
 final:     $(FLOW)/final.odb
 report:    $(FLOW)/reports/place_summary.txt
 image:     $(FLOW)/placed.png

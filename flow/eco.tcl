@@ -10,6 +10,7 @@ lassign [dict get {
   slow_test {eco_slow       slow constraints/flow_test.sdc}
   fast      {eco_slow_test  fast constraints/flow.sdc}
   fast_test {eco_fast       fast constraints/flow_test.sdc}
+  size      {eco_fast_test  slow constraints/flow.sdc}
 } $stage] previous corner flow_sdc
 load_stage $previous $corner
 set_thread_count $route_threads
@@ -59,11 +60,26 @@ if {$stage eq "slow"} {
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   report_worst_slack -max
+} elseif {$stage eq "size"} {
+  # SLEW AND CAPACITANCE ON GLOBAL ROUTES
+  # After read_spef the first session's repair_design sees pin loads only
+  # (EST-0027), and in run R8 it left a sg13g2_buf_1 of its own on the
+  # 0.48 pF BIST address net and two A3 data pins at 1.58 ns at slow. This
+  # session repairs on the global routes of every net, then resizes for
+  # setup on the extraction of the routed database, without new buffers.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  read_spef $build_dir/eco_fast_test_slow.spef
+  report_worst_slack -max
+  repair_timing -setup -skip_buffering -setup_margin $eco_setup_margin -repair_tns 100
+  report_worst_slack -max
 } else {
   estimate_parasitics -global_routing
 }
-report_worst_slack -min
-repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
+if {$stage ne "size"} {
+  report_worst_slack -min
+  repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
+}
 # New cells start at the location of a cell on their output net. Hold
 # buffers on nets from the pads otherwise start at the pad pin, beyond the
 # rows, where legalisation found no site (run E2). A chain of new buffers
@@ -122,7 +138,7 @@ foreach net [$block getNets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { incr unrouted }
 }
 utl::info FLW 73 "$unrouted nets without wires"
-if {$stage eq "fast_test" && $unrouted > 0} {
+if {$stage in {fast_test size} && $unrouted > 0} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
   # Rerouted nets can break the antenna rule again (run F7: a pad net at a
   # ratio of 231 after the hold ECO), so one round of repair follows.
