@@ -65,9 +65,11 @@ if {$stage eq "slow"} {
   # After read_spef the first session's repair_design sees pin loads only
   # (EST-0027), and in run R8 it left a sg13g2_buf_1 of its own on the
   # 0.48 pF BIST address net and two A3 data pins at 1.58 ns at slow. This
-  # session repairs on the global routes of every net, then resizes for
+  # session repairs on placement estimates of every net, then resizes for
   # setup on the extraction of the routed database, without new buffers.
-  estimate_parasitics -global_routing
+  # The stored global routes do not serve: nets that earlier sessions
+  # changed lack guides to some pins (RSZ-0074 in run R8S).
+  estimate_parasitics -placement
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   read_spef $build_dir/eco_fast_test_slow.spef
   report_worst_slack -max
