@@ -278,6 +278,9 @@ draw and 70% of the second.
    * - so1 (``signoff run signoff/ppmrx_chip.toml --only bench,mutants``)
      - 22 of 30 (73.3%), 1 equivalent, 1 set aside
      - 16 of 20 (80%), 4 equivalent
+   * - so2 (``signoff run signoff/ppmrx_chip.toml --only mutants``)
+     - 23 of 30 (76.7%)
+     - 16 of 20 (80%)
 
 Run so1 was made with the group-select copies in ``inner_app``, so its
 control numbers above 100 differ from those of front3. The ``all`` bar is
@@ -289,6 +292,19 @@ the third ``clk`` edge on must come at the fourth edge, because the phase is
 set at the third (*Seafloor-PPMRX interface*, Output port). A release in the
 same time step as a ``clk`` edge is not checked. In so1 both mutants fail
 the ``spi`` run with ``out_clk rose at clk edge 3 after rst_n rose``.
+
+So2 adds mutant 11, ``frame_dropped`` never reset. The ``spi`` run now
+starts in test mode with ``clk`` stopped until ``rst_n`` has risen. In test
+mode every register takes ``rst_n`` directly, so the first ``clk`` edge is
+the first edge that any register sees, and ``IRQ_STATUS`` must read 0 in
+that first frame. ``rst_n`` is pulsed high once before the reset, because
+the simulator clears a flop only when its reset net falls. With mutant 11
+the run ends with ``IRQ_STATUS reads 0x0008 in the first frame after rst_n
+with clk started late in test mode``. A random start for every register
+(``+verilator+rand+reset+2``) cannot go into the other runs: from such a
+start the ``workload`` and ``estimates`` runs fail at about 0.16 us on the
+unchanged design (``spi_miso rose outside read data``), for the same reason
+of a reset net that never falls.
 
 The other survivors change nothing that the pins show in specified use, or
 need a memory fault that the bench cannot plant, since it drives and reads
@@ -331,9 +347,12 @@ the die at its pads alone. They stay listed.
        rewrites the same word or reads the same data. Only the wrapper's
        assertion on the enables around ``BIST_EN`` sees it, and mutants run
        without assertions
-   * - 7, 11, 100
-     - ``a_read_pending`` of the histogram wrapper, ``frame_dropped``,
-       ``e3_valid`` never reset
+   * - 11
+     - ``slot_metric``, ``frame_dropped`` never reset
+     - caught in so2, the test-mode first-edge check of the ``spi`` run
+   * - 7, 100
+     - ``a_read_pending`` of the histogram wrapper and ``e3_valid`` never
+       reset
      - not visible in functional mode. Their inputs are 0 while the core
        reset is asserted, and the reset synchronizer holds the core in
        reset for two ``clk`` edges after ``rst_n`` rises, so each flop is 0
@@ -394,11 +413,14 @@ each prints one result line and exits non-zero on a failure.
        with the model's last stage. The chain inputs change a quarter period
        after the rising edge, as the tester drives them, since each chain
        head takes its pad through a latch open while ``clk`` is high. A
-       random state is then loaded, one capture clock is given with
-       ``scan_en`` low, and the capture is shifted out. The expected capture
+       random state is then loaded. The capture inputs and ``scan_en`` low
+       are driven a quarter period after the last shift edge, one capture
+       clock is given, and the capture is shifted out. The expected capture
        is computed in Python from the netlist's gates and the kit's Liberty
        functions (``tests/netlist/logic_model.py``), not by Icarus, with the
-       macro outputs held at known values
+       macro outputs held at known values. The scan and test input latches
+       pass their input in that computation, since the inputs are held from
+       the high phase before the capture edge
    * - ``make bist-sim``
      - a 100 ns ``rst_n``, the ``ID`` read, then ``BIST_CONTROL`` written over
        SPI and ``BIST_STATUS`` polled every 10 us until done. It must read

@@ -1153,12 +1153,28 @@ module ppmrx_tb;
     logic [7:0] command;
     command = {1'b1, address};
     spi_cs_n = 1'b0;
-    @(negedge clk);
-    rst_n = 1'b1;
+    // In test mode spi_mosi reaches its registers through a latch open
+    // while clk is high, so each bit is driven a quarter period after a
+    // rising edge, inside the tester's 10 ns budget, and is taken at the
+    // rising edge after the next falling one.
+    if (clk_enable) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      spi_mosi = command[7];
+      @(negedge clk);
+      rst_n = 1'b1;
+    end else begin
+      spi_mosi = command[7];
+      rst_n = 1'b1;
+      #(20.0);
+      clk_enable = 1'b1;
+    end
     for (int k = 1; k <= 32; k++) begin
       if (k >= 17)
         value[32 - k] = spi_miso;
-      spi_mosi = (k <= 8) ? command[8 - k] : 1'b0;
+      @(posedge clk);
+      #(clk_period / 4.0);
+      spi_mosi = (k < 8) ? command[7 - k] : 1'b0;
       @(negedge clk);
     end
     rst_n = 1'b0;
@@ -1200,11 +1216,38 @@ module ppmrx_tb;
     checks_on = 1'b1;
   endtask
 
+  // Test mode from power-up, with clk started only after rst_n rises, so a
+  // flop that misses its reset keeps its power-up state into the first edge.
+  // rst_n is pulsed high once with test_mode already set, because the
+  // simulator resets a flop only when its reset net falls.
+  // On the final netlist the first edge takes spi_mosi from a test input
+  // latch that has not been open yet, so the frame may become a write of 0
+  // to IRQ_STATUS, which changes nothing.
+  task automatic test_mode_first_edge();
+    logic [15:0] value;
+    checks_on = 1'b0;
+    spi_mosi = 1'b0;
+    test_mode = 1'b1;
+    #(20.0);
+    rst_n = 1'b1;
+    #(20.0);
+    rst_n = 1'b0;
+    #(100.0);
+    test_mode_read(IRQ_STATUS, value);
+    if (value != 16'h0000)
+      fail($sformatf("IRQ_STATUS reads 0x%04h in the first frame after rst_n with clk started late in test mode",
+                     value));
+    test_mode = 1'b0;
+    #(100.0);
+    checks_on = 1'b1;
+  endtask
+
   task automatic run_spi();
     logic [15:0] value;
     realtime start;
     logic [6:0] read_only [0:13];
     int short_frames [0:8] = '{0, 1, 7, 8, 9, 15, 16, 17, 23};
+    test_mode_first_edge();
     start_clocks();
     test_mode_checks();
     #(100.0);
