@@ -320,17 +320,17 @@ IR drop
      - VSS
      - limit
      - source
-   * - static drop at the workload power (101.0 mW at typical, 28.8 mW of
+   * - static drop at the workload power (88.4 mW at typical, 28.8 mW of
        it in the pads)
-     - 7.44 mV (0.62%)
-     - 5.18 mV (0.43%)
+     - 5.66 mV (0.47%)
+     - 4.37 mV (0.36%)
      - 1.6%
-     - ``signoff`` ir check, run F7
+     - ``signoff`` ir check, run F12
    * - static drop at 1.25 times the workload power
-     - 9.3 mV (0.78%)
-     - 6.5 mV (0.54%)
+     - 7.1 mV (0.59%)
+     - 5.5 mV (0.45%)
      - 24 mV (2%)
-     - run F7 scaled by 1.25
+     - run F12 scaled by 1.25
 
 Both figures run from the ten core supply pads to the cells. Static drop
 follows the load current, so the second row is the first scaled by 1.25.

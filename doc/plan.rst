@@ -546,12 +546,19 @@ and muxes as sinks where the placer left them. Registers then arrived from
   pads, whose tester budgets count from ``clk`` at its pin, would meet hold
   without the whole insertion delay in delay cells. That branch broke the
   sign-off port skew limit (1.778 ns against 1.2 ns in shift and capture,
-  run F7): port registers must arrive within 1.2 ns of the mean. Those
-  inputs now take hold buffers on their pad paths in test mode, which the
-  hold stages and the ECO insert. Runs R6 and R7 counted the port budgets
-  from the mean register arrival instead; sign-off's ``sdc`` check refused
-  that (F8, F9), because the locked limits set pin timing at the pads, and
-  the constraints were put back (see ``runs/r07_pin_budgets.rst``).
+  run F7): port registers must arrive within 1.2 ns of the mean. Runs R6
+  and R7 counted the port budgets from the mean register arrival instead;
+  sign-off's ``sdc`` check refused that (F8, F9), because the locked limits
+  set pin timing at the pads, and the constraints were put back (see
+  ``runs/r07_pin_budgets.rst``). Since run R8 those pads reach their
+  registers in test mode through a latch open while the registers' clock
+  is high, selected by ``test_mode`` (see the integration notes, Test
+  mode), so their hold is a check between two cells on one leaf net.
+* The leaf buffers, each driving one cluster of at most eight sinks, are
+  ``sg13g2_buf_4``. Left to choose, the tree builder made all 1,156 of them
+  ``sg13g2_buf_16`` (52,436 um2, run R8). With the smaller leaves the clock
+  cells at the tree stage fell from 97,627 to 63,245 um2 at the same skew,
+  and the workload's clock power from 35.8 to 23.7 mW (F11, F12).
 
 ``flow/clock_skew.tcl`` reports each clock's insertion and skew, the macro
 branches and the slew at every clock-tree pin, for one corner and mode a

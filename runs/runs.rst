@@ -331,3 +331,93 @@ standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
      - 
      - 1,060,950
      - ``r07_pin_budgets.rst``
+   * - R8
+     - 8abf1d4 to 9540a3f
+     - filled GDS and views (``build/flow8``), test input latches, from placement on
+     - see F11
+     - 
+     - 
+     - 0
+     - see F11
+     - 1,064,567
+     - ``r08_test_input_latches.rst``
+   * - F11
+     - on R8
+     - sign-off: main groups, rtl, DRC and LVS in runs of their own
+     - -0.038
+     - -0.110
+     - -0.004 (fast, one pin)
+     - 0
+     - 0 (clean)
+     - 1,064,567
+     - ``r08_test_input_latches.rst``
+   * - X9a
+     - R8's placement
+     - tree stage, ``sg13g2_buf_1`` delay chains; rejected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r08_test_input_latches.rst``
+   * - X9b
+     - R8's placement
+     - tree stage, ``sg13g2_buf_4`` leaves; taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r08_test_input_latches.rst``
+   * - X9c
+     - R8's placement
+     - tree stage, tree buffers every 200 um; rejected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r08_test_input_latches.rst``
+   * - R9
+     - edbf8d5
+     - ECO (``build/flow9``), R8 with ``sg13g2_buf_4`` leaves, from the tree on
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``r08_test_input_latches.rst``
+   * - R8S
+     - a540791, on R8's ECO database
+     - ECO sizing session; stopped in its second detailed route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r08_test_input_latches.rst``
+   * - R9S
+     - a540791 and e9ebfd2, on R9's ECO database
+     - ECO sizing session, final stage, filled GDS and views (``build/flow9``)
+     - see F12
+     - 
+     - 
+     - 0
+     - not run
+     - 1,032,573
+     - ``r08_test_input_latches.rst``
+   * - F12
+     - on R9S
+     - sign-off without DRC, LVS and rtl
+     - +0.165
+     - 0
+     - +0.006 (fast)
+     - 0
+     - not run
+     - 1,032,573
+     - ``r08_test_input_latches.rst``

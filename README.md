@@ -13,7 +13,7 @@ macros and 68 pads, as one flat level `ppmrx_chip`.
 
 ![routed die](runs/routed.png)
 
-The picture is the routed die of run R7 (see `runs/runs.rst`), 2,661.4 um
+The picture is the routed die of run R9S (see `runs/runs.rst`), 2,661.4 um
 square: the macro rows facing their logic channels, the centre corridor
 with the clock trunk, the pad ring with its bond pads, and the empty
 southeast corner kept for the SPAD bias regulator.
@@ -22,80 +22,71 @@ southeast corner kept for the SPAD bias regulator.
 
 The design is not signed off. The RTL is frozen (see "RTL freeze outline"
 in `doc/plan.rst`), and the layout is built at the outline that the
-utilization rule gives. The latest routed database is run R7
-(`build/flow7`, commit bb6b1e4); runs F9 and F10 are sign-off on it. R6 and
-R7 were built and repaired with port budgets counted from the mean clock
-arrival, which sign-off's `sdc` check refuses, because the locked limits
-set pin timing at the pads; the constraints are back at the pins (commit
-171e331), and F10 times R7 with them. The flow as committed (budgets at the
-pins, no early test branch, the `scan_en` tree) has not been run; the
-records are `runs/r07_pin_budgets.rst` and, for R4 and R5,
-`runs/r06_frozen_outline.rst`. Every miss stands in `signoff/pending` with
+utilization rule gives. The latest routed database is run R9S
+(`build/flow9`, commits edbf8d5 to e9ebfd2), and F12 is sign-off on it
+without DRC, LVS and the rtl check, which did not fit in the session that
+built it. R8 (`build/flow8`), the same design with the older clock-tree
+leaves and without the ECO sizing session, passed DRC, LVS and rtl in F11.
+The records are `runs/r08_test_input_latches.rst` and, before it,
+`runs/r07_pin_budgets.rst`. Every miss stands in `signoff/pending` with
 its figure and cause. The whole `make signoff` was not run in one
 invocation on a clean checkout, and the release run
 (`signoff run signoff/ppmrx_chip.toml --release`) was not run.
 
-Open, with the figures of F9 and F10 on R7:
+In F12 every setup, hold and removal check passes at every corner and
+mode, with the port budgets at the pins, as do slew, capacitance and
+fanout, port skew, the SDC, constraint and exception checks, crossings,
+equivalence, the bench, gatesim, macros, grid, antennas, power (88.4 mW)
+and IR. The project's own checks on R9S pass for scan, BIST, the
+four-state run, utilization (51.84%), spares, decap, TopMetal2 spacing,
+the top layer and clock skew.
 
-- hold at the pads: registers that take `evt_data`, `evt_valid` and the SPI
-  inputs miss by 1.229 ns at slow in the functional modes and by 3.829 ns
-  in shift and capture, since R7 was repaired against the mean budgets;
-  removal from `spi_cs_n` misses by 0.699 ns (F10);
-- slew on one macro pin, A2 `A_DIN[18]`, 0.602 ns against 0.595 ns;
-- utilization 53.26% against 52% within 1 point;
-- the clock check's slew at 5 clock-tree pins at typical, worst 203.9 ps
-  against 150 ps;
-- the mutant score (22 of 30);
+Open:
+
+- DRC, LVS and rtl on R9S were not run (on R8 all three pass, F11);
+- the clock check's slew at 7 clock-tree pins at typical, worst 216.5 ps
+  against 150 ps, where the tree crosses a macro row (`make check-clock`);
+- the mutant score (23 of 30, run so2);
 - routing's top-layer item, which lists the 39 signal ports at their bond
   pads (a 'tool:' row; the project's check finds no signal wire above
   Metal5).
-
-Setup passes at every corner and mode (+0.062 ns at slow, F9 and F10; F7
-missed by 0.651 ns), as do port skew (0.141 ns against 1.2 ns), antennas,
-and, on R7, DRC on the filled GDS (clean, F9), LVS (29 of 29 items), the rtl check, the bench, gatesim,
-equivalence, crossings, power, IR, grid, macros, goals, the constraint and
-exception checks, and the project's scan, BIST, four-state, spare, decap,
-TopMetal2 spacing and top-layer checks.
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
 records of the ones that decided something.
 
 | target | required | measured | run |
 |---|---|---|---|
-| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F9 (bench) |
-| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F9 (bench) |
-| iterations at order 32, 20 ns slots | at least 6 | 6 | F9 (bench) |
+| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F12 (bench) |
+| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F12 (bench) |
+| iterations at order 32, 20 ns slots | at least 6 | 6 | F12 (bench) |
 | decoder and front end against the model | bit-exact | equal in every unit case | `make unit` |
-| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F9 |
-| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F9 |
-| setup, slow corner, with OCV | 0 ns or better | +0.062 ns (func, bist) | F10 |
-| hold, every mode and corner, budgets at the pins | 0 ns or better | -1.229 ns (func, slow), -3.829 ns (shift, capture, slow) | F10 |
-| port skew | at most 1.2 ns | 0.141 ns | F10 |
-| clk skew at slow, final database | under 0.42 ns | 0.355 ns (func), 0.378 ns (shift), macros 0.67 to 0.82 ns ahead | R7, `make check-clock` |
-| clock-pin slew at typical | at most 150 ps | pass at the sinks (sign-off); 5 tree pins at up to 203.9 ps (`make check-clock`) | F9, R7 |
-| utilization of the free core | 52% within 1 point | 53.26% | R7, `make check-util` |
-| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | R7, `make scan-sim` |
-| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro | R7, `make bist-sim` |
-| spare groups | about 2%, every cell within 200 um | 1.93%, farthest cell 172.4 um | R7, `make check-spares` |
-| decap in every gap that fits one | no gap left | 0 gaps | R7, `make check-decap` |
-| signal wires above Metal5 | none | none | R7, `make check-top-layer` |
-| power on the workload | | 100.6 mW | F9 |
-| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 9.3 mV, VSS 6.6 mV (sign-off's 7.42 and 5.31 mV times 1.25) | F9 |
-| antennas | none | none | F9 |
-| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items pass | F9 |
-| netlists against the RTL (rtl check) | every register and output | every item passes | F9 |
-| DRC on the filled GDS | clean | clean: 863 rules and density, no marker outside the kit's pad cells (F7: 4 of 7 items failed) | F9 |
+| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F12 |
+| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F12 |
+| setup, slow corner, with OCV | 0 ns or better | +0.165 ns (func, bist) | F12 |
+| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.006 ns (fast), +0.028 ns (slow); removal passes | F12 |
+| port skew | at most 1.2 ns | 0.144 ns | F12 |
+| clk skew at slow, final database | under 0.42 ns | 0.300 ns (func), 0.318 ns (shift) | R9S, `make check-clock` |
+| clock-pin slew at typical | at most 150 ps | pass at the sinks (sign-off); 7 tree pins at up to 216.5 ps (`make check-clock`) | F12, R9S |
+| utilization of the free core | 52% within 1 point | 51.84% | R9S, `make check-util` |
+| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | R9S, `make scan-sim` |
+| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro | R9S, `make bist-sim` |
+| spare groups | about 2%, every cell within 200 um | 1.92%, farthest cell 173.1 um | R9S, `make check-spares` |
+| decap in every gap that fits one | no gap left | 0 gaps | R9S, `make check-decap` |
+| signal wires above Metal5 | none | none | R9S, `make check-top-layer` |
+| power on the workload | | 88.4 mW (R8: 100.8 mW) | F12 |
+| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 7.1 mV, VSS 5.5 mV (sign-off's 5.66 and 4.37 mV times 1.25) | F12 |
+| antennas | none | none | F12 |
+| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items pass on R8; not run on R9S | F11 |
+| netlists against the RTL (rtl check) | every register and output | every item passes on R8; not run on R9S | F11 |
+| DRC on the filled GDS | clean | clean on R8 (no marker outside the kit's pad cells); not run on R9S | F11 |
 | coverage | 90% of lines and branches | 99.1% and 97.8% | front3 |
-| mutants caught | 85% of 30, 70% of 20 in control | 73% and 80% | so1 |
+| mutants caught | 85% of 30, 70% of 20 in control | 77% and 80% | so2 |
 
-Worst paths of F10 (from `timing/MODE/CORNER/hold.rpt`):
+Worst paths of F12 (from `timing/MODE/CORNER/setup.rpt` and `hold.rpt`):
 
-    hold shift slow  -3.829 ns  evt_data[2] -> u_core.u_evt_intake.capture_data[2]/D
-                     the input register sits behind the whole clk insertion delay
-                     (4.3 ns at slow); the test budget counts from clk at its pin
-    hold func slow   -1.229 ns  evt_data[2] -> u_core.u_evt_intake.capture_data[2]/D
-                     the same register behind evt_clk (1.8 ns)
-    removal func slow -0.699 ns spi_cs_n -> u_core.u_spi_slave.u_frames_enabled/SET_B
+    setup func slow  +0.165 ns  u_slot_binner.slot_end[1] -> u_slot_binner.scan_begin[18]
+    hold  func fast  +0.006 ns  u_slot_metric.mw_din[31] -> u_a3.u_macro (data input)
+    hold  func fast  +0.016 ns  u_output_port.out_valid -> out_valid (against out_clk at its pin)
 
 The IR figure per rail comes from sign-off's `ir` check at the workload's
 own power, scaled by 1.25, since static drop follows the load current; the
@@ -106,11 +97,10 @@ project's second solver was removed (`runs/r05_ir_solvers.rst`).
 No release has been made. Release 1.0 needs a `make signoff` on a clean
 checkout that gives SIGNOFF PASS with every own check passing, and the
 `--release` run on it; neither was run, and the open rows above stand. The
-latest routed database is run R7 (`build/flow7`), whose hand-off views are
-in `build/flow7/views` (filled GDS with seal ring and pads, abstract LEF,
+latest routed database is run R9S (`build/flow9`), whose hand-off views are
+in `build/flow9/views` (filled GDS with seal ring and pads, abstract LEF,
 Liberty and SPEF at the slow, typical and fast corners, the netlist with
-and without supplies, and the SDC of the four modes, written with the
-budgets from the mean arrival that sign-off refuses); none of them is
+and without supplies, and the SDC of the four modes); none of them is
 committed.
 
 ## Layout of the repository
@@ -148,7 +138,8 @@ floorplan and design checks with their refusal of a broken database, and
 
 `make signoff` builds the whole layout from the committed files (synthesis,
 floorplan, pads, macros, scan, power grid, placement, spares, clock tree,
-hold repair, routing, the final database, GDS with seal ring and fill, and
+hold repair, routing, four ECO sessions and a sizing session on the routed
+database, the final database, GDS with seal ring and fill, and
 the hand-off views), runs `signoff run signoff/ppmrx_chip.toml` on it, and
 then the project's own checks: `make netsim` (scan shift and capture,
 memory BIST with a planted memory fault, and the four-state output check
