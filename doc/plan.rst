@@ -639,3 +639,10 @@ the place of decap and fill and start at the cell they drive. Nets whose
 pins changed or whose cells moved lose their wires, and one detailed
 routing pass in the last session routes them, followed by one round of
 antenna repair if a rerouted net breaks the ratio.
+
+A sizing session follows on the extraction of that routed database. The
+first session's repair, which sees pin loads only once the SPEF is read,
+left a buffer of its own at 0.48 pF in run R8. The sizing session repairs
+slew and capacitance on placement estimates of every net, resizes for
+setup on the extraction without new buffers, and routes the changed nets
+again (F12: every slew, capacitance, setup and hold check passes).
