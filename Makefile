@@ -224,13 +224,17 @@ signoff-front:
 signoff-early: $(FLOW)/place.odb
 	signoff run signoff/ppmrx_chip.toml --early $(FLOW)/place.odb
 
-# Whole sign-off on the final database and GDS, then the project's own
-# netlist simulations and physical checks, each with its refusal of a bad
-# input. Every part runs even when an earlier one fails.
+# Whole sign-off on the final database and GDS and, beside it, the
+# project's own netlist simulations and physical checks, each with its
+# refusal of a bad input. Every part runs even when another fails; the own
+# checks' output follows sign-off's.
 signoff: $(FLOW)/final.odb $(FLOW)/final.gds views
+	@mkdir -p $(FLOW)/logs
 	@status=0; \
+	$(MAKE) -k netsim netsim-bad check-physical check-physical-bad > $(FLOW)/logs/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/ppmrx_chip.toml -D flow=$(FLOW) || status=1; \
-	$(MAKE) -k netsim netsim-bad check-physical check-physical-bad || status=1; \
+	wait $$own || status=1; \
+	cat $(FLOW)/logs/own_checks.log; \
 	exit $$status
 
 # NETLIST SIMULATIONS

@@ -105,10 +105,10 @@ set hold_margin       0.1               ;# 0.05 left 67 ps misses after routing
 set macro_clock_early  0.8
 
 # ROUTING
-set route_threads    8
+set route_threads    12                ;# pinned: detailed routing and the ECO sessions, with three cores left for sign-off runs
 set diode_cell       sg13g2_antennanp
 set antenna_margin   50
-set antenna_rounds   2
+set antenna_rounds   3                 ;# in the last ECO session, each one a detailed route
 # Repair on global routes keeps this much setup slack, for the loss from
 # global to detailed routes (about 1.2 ns on the worst nets of the first
 # full pass, before their drivers were sized to the routed loads).

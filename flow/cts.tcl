@@ -217,6 +217,142 @@ unset_dont_use $small_buffers
 detailed_placement
 estimate_parasitics -placement
 step_done "clock tree"
+# DETOURS ROUND MACRO ROWS
+# The macros block Metal2 to Metal4, so a tree wire whose driver and load
+# stand on two sides of a macro row goes round it through the nearest free
+# channel, while the tree builder and the long-wire repair above see the
+# straight wire. On R9S's routes such wires left 7 clock-tree pins at 152 to
+# 216 ps at typical, against 150 ps (runs/r08_test_input_latches.rst). Each
+# such load gets root buffers where the detour turns, in the cheapest free
+# channel (the corridor, or the gap beside a macro), so that every tree wire
+# runs straight and is estimated, repeated and balanced as it will be routed.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  # Shrunk by 1 um, so that a wire to a pin on a macro edge does not count
+  lappend macro_boxes [list [expr {[$box xMin] + $dbu}] [expr {[$box yMin] + $dbu}] \
+    [expr {[$box xMax] - $dbu}] [expr {[$box yMax] - $dbu}]]
+}
+proc segment_blocked {x1 y1 x2 y2} {
+  foreach box $::macro_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {max($x1, $x2) > $bx1 && min($x1, $x2) < $bx2 && max($y1, $y2) > $by1 && min($y1, $y2) < $by2} {
+      return 1
+    }
+  }
+  return 0
+}
+# Both L-shaped routes between two points cross a macro
+proc route_blocked {x1 y1 x2 y2} {
+  set first  [expr {[segment_blocked $x1 $y1 $x2 $y1] || [segment_blocked $x2 $y1 $x2 $y2]}]
+  set second [expr {[segment_blocked $x1 $y1 $x1 $y2] || [segment_blocked $x1 $y2 $x2 $y2]}]
+  return [expr {$first && $second}]
+}
+proc iterm_point {iterm} {
+  set inst [$iterm getInst]
+  set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Channel x positions: the corridor, beside every macro past its halo, and
+# inside both core edges
+set channel_xs [list $corridor_x [expr {[$core xMin] + round(10 * $dbu)}] [expr {[$core xMax] - round(10 * $dbu)}]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend channel_xs [expr {[$box xMin] - round(($macro_halo + 5.0) * $dbu)}] \
+                     [expr {[$box xMax] + round(($macro_halo + 5.0) * $dbu)}]
+}
+set tree_walk_roots [list $source_net]
+foreach name $tree_nets { lappend tree_walk_roots [$block findNet $name] }
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_pad_* [$inst getName]] || [string match clkbuf_mux_* [$inst getName]]} {
+    lappend tree_walk_roots [[$inst findITerm X] getNet]
+  }
+}
+# Every net of the trees, through buffers, gates and muxes
+array unset walked
+set walk $tree_walk_roots
+set tree_wire_nets {}
+while {[llength $walk] > 0} {
+  set net [lindex $walk 0]
+  set walk [lrange $walk 1 end]
+  if {$net eq "NULL" || [info exists walked([$net getName])]} continue
+  set walked([$net getName]) 1
+  lappend tree_wire_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set pin [[$iterm getMTerm] getName]
+    set output NULL
+    if {$pin in {A A0 A1}} { set output [$inst findITerm X] }
+    if {$pin eq "CLK"} { set output [$inst findITerm GCLK] }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend walk [$output getNet] }
+  }
+}
+set detours 0
+set detour_buffers 0
+proc detour_buffer {net iterms x y} {
+  global block root_master detour_buffers
+  incr detour_buffers
+  set buffer [odb::dbInst_create $block $root_master clkbuf_detour_$detour_buffers]
+  set below [odb::dbNet_create $block clknet_detour_$detour_buffers]
+  $below setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $below
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $below
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  return $below
+}
+foreach net $tree_wire_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [iterm_point $driver] xd yd
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [iterm_point $iterm] xl yl
+    if {![route_blocked $xd $yd $xl $yl]} continue
+    set best ""
+    foreach x $channel_xs {
+      if {[segment_blocked $x $yd $x $yl] || [segment_blocked $xd $yd $x $yd] || [segment_blocked $x $yl $xl $yl]} continue
+      set cost [expr {abs($xd - $x) + abs($x - $xl)}]
+      if {$best eq "" || $cost < [lindex $best 1]} { set best [list $x $cost] }
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$best eq ""} {
+      utl::warn FLW 100 "no free channel for the clock wire to $name"
+      continue
+    }
+    set x [lindex $best 0]
+    incr detours
+    # Nearer than 20 um to the channel, the turn needs no buffer of its own
+    set far_end $net
+    if {abs($xd - $x) > round(20 * $dbu)} { set far_end [detour_buffer $net [list $iterm] $x $yd] }
+    if {abs($x - $xl) > round(20 * $dbu)} { detour_buffer $far_end [list $iterm] $x $yl }
+    utl::info FLW 101 [format "clock wire to %s turns at x %.1f um (%.0f um)" $name \
+      [expr {$x / double($dbu)}] [expr {(abs($xd - $x) + abs($x - $xl) + abs($yd - $yl)) / double($dbu)}]]
+  }
+}
+utl::info FLW 102 "$detours clock wires round macro rows, $detour_buffers buffers at their turns"
+if {$detours > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  set_dont_use $small_buffers
+  repair_clock_nets -max_wire_length $cts_max_wire_length
+  unset_dont_use $small_buffers
+  detailed_placement
+  estimate_parasitics -placement
+}
+step_done "clock detours"
+
 
 # LATENCY BALANCING
 # Each sink below the pad gets a required arrival at slow: registers the

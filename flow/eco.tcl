@@ -142,11 +142,18 @@ foreach net [$block getNets] {
 utl::info FLW 73 "$unrouted nets without wires"
 if {$stage in {fast_test size} && $unrouted > 0} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
-  # Rerouted nets can break the antenna rule again (run F7: a pad net at a
-  # ratio of 231 after the hold ECO), so one round of repair follows.
-  set violations [check_antennas -report_file $report_dir/antenna_eco.rpt]
-  utl::info FLW 74 "after the ECO: $violations nets over the antenna ratio"
-  if {$violations > 0} {
+}
+# ANTENNAS
+# Rerouted nets can break the antenna rule again (run F7: a pad net at a
+# ratio of 231 after the hold ECO), and the routing stage leaves its own
+# for this session. Only the last session repairs them, in rounds of
+# repair and detailed route, since every round routes the chip again.
+if {$stage in {fast_test size}} {
+  set violations [check_antennas -report_file $report_dir/antenna_eco_$stage.rpt]
+  utl::info FLW 74 "after the $stage session's route: $violations nets over the antenna ratio"
+}
+if {$stage eq "size"} {
+  for {set round 1} {$round <= $antenna_rounds && $violations > 0} {incr round} {
     # The session's global route allowed congestion, and the repair's own
     # global route must do so as well: without it the next detailed route
     # stopped on the diode nets' guides (run R7E, DRT-0352).
@@ -156,7 +163,8 @@ if {$stage in {fast_test size} && $unrouted > 0} {
     filler_placement $filler_cells
     connect_supplies
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
-    utl::info FLW 75 "after the repair: [check_antennas -report_file $report_dir/antenna_eco_1.rpt] nets over the antenna ratio"
+    set violations [check_antennas -report_file $report_dir/antenna_eco_size_$round.rpt]
+    utl::info FLW 75 "after antenna round $round: $violations nets over the antenna ratio"
   }
 }
 estimate_parasitics -global_routing

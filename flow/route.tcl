@@ -93,20 +93,11 @@ detailed_route -output_drc $report_dir/route_drc.rpt \
 step_done "detailed route"
 
 # ANTENNAS AFTER ROUTING
-# The router's detours left 11 nets of the first full pass just over the
-# ratio on Metal3 and Metal4. Diodes go in on the routed nets, with the
-# fill taken out to make room, and the changed nets are routed again.
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-  set violations [check_antennas -report_file $report_dir/antenna_$round.rpt]
-  utl::info FLW 51 "antenna round $round: $violations nets over the ratio"
-  if {$violations == 0} break
-  remove_fillers
-  repair_antennas -iterations 1 -ratio_margin $antenna_margin
-  detailed_placement
-  filler_placement $filler_cells
-  connect_supplies
-  detailed_route -output_drc $report_dir/route_drc.rpt \
-    -droute_end_iter $droute_end_iter -verbose 1
-  step_done "antenna round $round"
-}
+# Counted here and repaired in the last ECO session, which routes every net
+# that the sessions changed and repairs the ratio in rounds of its own. Each
+# round costs a detailed route over the chip: in run R9 two rounds here took
+# 53 minutes for 12 and 1 nets, and the ECO sessions then found 26 and 7
+# more of their own.
+set violations [check_antennas -report_file $report_dir/antenna_route.rpt]
+utl::info FLW 51 "after detailed routing: $violations nets over the antenna ratio, left to the last ECO session"
 save_stage route
