@@ -127,7 +127,14 @@ $(FLOW)/eco_fast_test_slow.spef: $(FLOW)/eco_fast_test.odb flow/extract.tcl
 $(FLOW)/eco_size.odb: $(FLOW)/eco_fast_test.odb $(FLOW)/eco_fast_test_slow.spef $(FLOW)/stamps/eco.sum
 	$(call run,eco_size,env ECO_STAGE=size $(OPENROAD) flow/eco.tcl)
 
-$(FLOW)/final.odb: $(FLOW)/eco_size.odb flow/final.tcl
+# Slew at the macro pins on the extraction of the sized, routed database
+$(FLOW)/eco_size_slow.spef: $(FLOW)/eco_size.odb flow/extract.tcl
+	$(call run,extract_size_slow,env EXTRACT_STAGE=eco_size EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
+
+$(FLOW)/eco_slew.odb: $(FLOW)/eco_size.odb $(FLOW)/eco_size_slow.spef $(FLOW)/stamps/eco.sum
+	$(call run,eco_slew,env ECO_STAGE=slew $(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/final.odb: $(FLOW)/eco_slew.odb flow/final.tcl
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 # LAYOUT FINISH
@@ -187,7 +194,7 @@ spares:    $(FLOW)/spares.odb
 cts:       $(FLOW)/cts.odb
 hold:      $(FLOW)/hold_shift_fast.odb
 route:     $(FLOW)/route.odb
-eco:       $(FLOW)/eco_size.odb
+eco:       $(FLOW)/eco_slew.odb
 final:     $(FLOW)/final.odb
 report:    $(FLOW)/reports/place_summary.txt
 image:     $(FLOW)/placed.png

@@ -119,5 +119,9 @@ set filler_cells     {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set droute_end_iter  64
 set eco_hold_margin  0.02
 set eco_setup_margin 0.05               ;# on extracted wires in the first ECO session
+# The slew session resizes the driver of each macro input pin over this
+# share of the macros' Liberty slew limit at slow, on the extraction
+set macro_pin_max_slew 0.5952
+set slew_fix_share     0.85
 # Adjustments as measured on this kit: Metal2 is the crowded layer.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

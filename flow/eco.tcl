@@ -11,6 +11,7 @@ lassign [dict get {
   fast      {eco_slow_test  fast constraints/flow.sdc}
   fast_test {eco_fast       fast constraints/flow_test.sdc}
   size      {eco_fast_test  slow constraints/flow.sdc}
+  slew      {eco_size       slow constraints/flow.sdc}
 } $stage] previous corner flow_sdc
 load_stage $previous $corner
 set_thread_count $route_threads
@@ -75,10 +76,57 @@ if {$stage eq "slow"} {
   report_worst_slack -max
   repair_timing -setup -skip_buffering -setup_margin $eco_setup_margin -repair_tns 100
   report_worst_slack -max
+} elseif {$stage eq "slew"} {
+  # SLEW AT THE MACRO PINS ON THE EXTRACTION
+  # The sizing session repairs on placement estimates, which read low where
+  # a route runs long. Run C1's sign-off found A3 A_BM[0] to A_BM[3] at
+  # 0.763 ns against 0.595 ns at slow, behind a sg13g2_buf_2 whose net runs
+  # 600 um to a buffer that the sizing session had added; the estimate read
+  # 0.578 ns there. This session reads the extraction of the routed sizing
+  # database, and the driver of each macro input pin over slew_fix_share of
+  # the macros' slew limit takes the next larger buffer until the pin is
+  # under it. Macro input pins are the only ones whose Liberty limit
+  # (0.5952 ns at slow) lies far below the cells' (2.5074 ns).
+  read_spef $build_dir/eco_size_slow.spef
+  set threshold [expr {$slew_fix_share * $macro_pin_max_slew}]
+  set resized 0
+  set resized_insts {}
+  set unfixed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $threshold} continue
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      set slew_before $slew
+      while {$driver ne "" && $slew > $threshold} {
+        set master [[$driver getMaster] getName]
+        if {![regexp {^sg13g2_buf_(\d+)$} $master -> drive] || $drive >= 16} break
+        set stronger [dict get {1 2 2 4 4 8 8 16} $drive]
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$stronger]
+        dict set resized_insts [$driver getName] 1
+        incr resized
+        set slew [get_property $pin slew_max]
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {$slew > $threshold} {
+        incr unfixed
+        utl::warn FLW 103 [format "%s: %.3f ns, over %.3f ns after resizing its driver" $name $slew $threshold]
+      } else {
+        utl::info FLW 104 [format "%s: %.3f to %.3f ns, driver %s" $name $slew_before $slew [[$driver getMaster] getName]]
+      }
+    }
+  }
+  utl::info FLW 105 "$resized drivers resized, $unfixed macro pins left over [format %.3f $threshold] ns"
 } else {
   estimate_parasitics -global_routing
 }
-if {$stage ne "size"} {
+if {$stage ni {size slew}} {
   report_worst_slack -min
   repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 }
@@ -115,7 +163,9 @@ foreach net [$block getNets] {
   if {!$dirty} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] ne [$inst getLocation]} {
+      # A resized cell's pins moved even where the cell did not
+      if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] ne [$inst getLocation]
+          || ([info exists resized_insts] && [dict exists $resized_insts [$inst getName]])} {
         set dirty 1
         break
       }
@@ -140,19 +190,20 @@ foreach net [$block getNets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { incr unrouted }
 }
 utl::info FLW 73 "$unrouted nets without wires"
-if {$stage in {fast_test size} && $unrouted > 0} {
+if {$stage in {fast_test size slew} && $unrouted > 0} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 }
 # ANTENNAS
 # Rerouted nets can break the antenna rule again (run F7: a pad net at a
 # ratio of 231 after the hold ECO), and the routing stage leaves its own
-# for this session. Only the last session repairs them, in rounds of
-# repair and detailed route, since every round routes the chip again.
-if {$stage in {fast_test size}} {
+# for the sizing session. Only the sizing and slew sessions repair them, in
+# rounds of repair and detailed route, since every round routes the chip
+# again.
+if {$stage in {fast_test size slew}} {
   set violations [check_antennas -report_file $report_dir/antenna_eco_$stage.rpt]
   utl::info FLW 74 "after the $stage session's route: $violations nets over the antenna ratio"
 }
-if {$stage eq "size"} {
+if {$stage in {size slew}} {
   for {set round 1} {$round <= $antenna_rounds && $violations > 0} {incr round} {
     # The session's global route allowed congestion, and the repair's own
     # global route must do so as well: without it the next detailed route
