@@ -99,7 +99,10 @@ First review
        remaining hold misses are on flop inputs). Macro clock pins arrive
        1.06 to 1.30 ns ahead of the registers' mean at slow, 0.65 to 0.85
        ns at typical and 0.44 to 0.61 ns at fast (``flow/clock_report.tcl``
-       on R3); 583 hold buffers in R3.
+       on R3); 583 hold buffers in R3. On R11 the macro clock pins arrive
+       0.679 to 0.810 ns ahead at slow (``make check-clock``, window 0.6 to
+       1.0 ns), and every hold check passes (F15: worst +0.004 ns at fast,
+       B0 ``A_BIST_ADDR[8]``).
    * - R10
      - The size limit of 64,000 cells lets a netlist of 96,000 pass.
      - moderate

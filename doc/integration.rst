@@ -320,17 +320,17 @@ IR drop
      - VSS
      - limit
      - source
-   * - static drop at the workload power (88.4 mW at typical, 28.8 mW of
+   * - static drop at the workload power (91.6 mW at typical, 28.8 mW of
        it in the pads)
-     - 5.66 mV (0.47%)
-     - 4.37 mV (0.36%)
+     - 6.43 mV (0.54%)
+     - 4.46 mV (0.37%)
      - 1.6%
-     - ``signoff`` ir check, run F12
+     - ``signoff`` ir check, run F15 (on R11)
    * - static drop at 1.25 times the workload power
-     - 7.1 mV (0.59%)
-     - 5.5 mV (0.45%)
+     - 8.0 mV (0.67%)
+     - 5.6 mV (0.47%)
      - 24 mV (2%)
-     - run F12 scaled by 1.25
+     - run F15 scaled by 1.25
 
 Both figures run from the ten core supply pads to the cells. Static drop
 follows the load current, so the second row is the first scaled by 1.25.

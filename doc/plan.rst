@@ -533,6 +533,16 @@ and muxes as sinks where the placer left them. Registers then arrived from
   settings: clusters of at most eight sinks (the Liberty fanout limit),
   macros in clusters of their own. Clock wires over 250 um are repeated
   with ``sg13g2_buf_16`` only.
+* The macros block Metal2 to Metal4, so a tree wire whose driver and load
+  stand on two sides of a macro row is routed round it. Where both
+  L-shaped paths of such a wire cross a macro, a ``sg13g2_buf_16`` goes at
+  each turn of the cheapest detour through a free channel (the corridor,
+  the gap beside a macro, or inside a core edge), and the new straight
+  segments are repeated like the others. Until run R9 the tree and its
+  balancing saw these wires straight; routed round the rows they left 7
+  tree pins over 150 ps at typical (R9S, worst 216.5 ps). Since run R10 19
+  such wires get 38 buffers, and the insertion delay at slow rose from
+  4.69 to 5.21 ns (``runs/r10_clock_detours.rst``).
 * Latency is then balanced at slow by chains of ``sg13g2_buf_4`` in front of
   each branch that arrives early. Registers aim at the latest register,
   macro clock pins 0.8 ns ahead of it, because the SRAM input hold (about
@@ -637,8 +647,11 @@ later sessions repair hold on global-route estimates, since the nets that
 an earlier session unrouted have no wires until the last. New buffers take
 the place of decap and fill and start at the cell they drive. Nets whose
 pins changed or whose cells moved lose their wires, and one detailed
-routing pass in the last session routes them, followed by one round of
-antenna repair if a rerouted net breaks the ratio.
+routing pass in the last hold session routes them. The routing stage only
+counts antenna violations; the sizing and slew sessions below repair them
+in up to three rounds of diodes and detailed routing each, since every
+round routes the chip again (run C1: 9 nets after routing, 26 after the
+hold sessions, 29 after sizing, none after one round).
 
 A sizing session follows on the extraction of that routed database. The
 first session's repair, which sees pin loads only once the SPEF is read,
@@ -646,3 +659,13 @@ left a buffer of its own at 0.48 pF in run R8. The sizing session repairs
 slew and capacitance on placement estimates of every net, resizes for
 setup on the extraction without new buffers, and routes the changed nets
 again (F12: every slew, capacitance, setup and hold check passes).
+
+The placement estimate can still read low where a route runs long: in run
+C1 four A3 bit-mask pins came out at 0.763 ns against 0.595 ns at slow,
+behind a ``sg13g2_buf_2`` whose net the estimate read at 0.578 ns. A slew
+session therefore reads the extraction of the routed sizing database and
+gives the driver of each macro input over 85% of the macros' slew limit
+the next larger buffer until the pin is under it, then routes the changed
+nets (run R11: 5 drivers, 18 nets; F15 passes every slew and capacitance
+item). Macro inputs are the only pins whose Liberty slew limit (0.5952 ns
+at slow) lies far below the cells' (2.5074 ns).

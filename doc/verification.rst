@@ -463,9 +463,11 @@ STAGE=route`` writes ``build/netsim/route.v`` from ``build/flow/route.odb``.
 Results
 ~~~~~~~
 
-On the final netlist of run R3 (``make netsim netsim-bad FLOW=build/flow3``).
+On the final netlist of run C1, inside its ``make signoff`` on a clean
+clone (commit 2111d57; ``build/flow/logs/own_checks.log`` of the clone).
 ``flow/final.tcl`` renames the nets that share a name with a spare tie cell,
-which Verilog does not allow.
+which Verilog does not allow. The same runs on R11's netlist (``make
+netsim FLOW=build/flow11``) passed with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -473,27 +475,33 @@ which Verilog does not allow.
    * - run
      - result
    * - ``scan-sim``
-     - pass. Chains of 909 and 910 flops (7,276 on chains, 110 spare scan
-       flops), 3,664 shifts matched at every flop and scan-out pad
+     - pass. Chains of 910 and 911 flops (7,410 scan flops with 124
+       spares), lengths measured, 5,499 shifts at 25 MHz matched at every
+       flop and scan-out pad, and one capture clock matched the Liberty
+       evaluation at all 7,286 chain flops and through the unload
    * - ``bist-sim``
      - pass. ``BIST_STATUS`` 0x8000 by core cycle 5,934, no failing macro
    * - ``xsim``
      - pass. No unknown output in 7,857 samples, RTL and netlist
    * - ``--swap 3:400``
-     - fail as required. Flop 400 of chain 3 wrong in 716 shifts
+     - fail as required. Chain 3 with 1,390 shift mismatches
    * - ``--cut 5:600``
-     - fail as required. Chain 5 never delivers the one, 2,443 mismatches
-   * - ``--fault a2:17``
-     - fail as required. ``BIST_STATUS`` 0x8004 (A2)
+     - fail as required. Chain 5 measured 3,765 long with 3,812 shift
+       mismatches; chains 4, 6 and 7 mismatch too
+   * - ``--force-capture 2:300``
+     - fail as required. Chain 2 captured one flop wrong
+   * - ``--fault a2:37:17``
+     - fail as required. ``BIST_STATUS`` 0x8004, A2 alone flagged
    * - ``--force-x irq``
      - fail as required. ``irq`` unknown in 7,844 of 7,858 samples
 
-The refusal runs went four at a time, which slows each a little. The runs
-are functional only. Timing is covered by static analysis, and the
-SRAM models are the kit's behavioural ones, so the BIST run says nothing
-about the macros' timing. The shift run does not check capture, because
-that needs patterns from an ATPG tool, which the project does not have. The
-BIST run covers only a fault-free pass and one stuck bit.
+The runs are functional only. Timing is covered by static analysis, and
+the SRAM models are the kit's behavioural ones, so the BIST run says
+nothing about the macros' timing and its cycle count is an estimate. The
+capture check compares one capture from a known state with a Python
+evaluation of the netlist's gates; there are no ATPG patterns, since the
+project has no ATPG tool. The BIST run covers a fault-free pass and one
+stuck bit.
 
 Physical checks
 ---------------
@@ -508,35 +516,50 @@ each and fails if a check passes it.
 
    * - check
      - rule
-     - R3
-     - refused input
+     - C1 (make signoff, clean clone; R11 the same)
+     - refused input (C1)
    * - ``check-util``
      - standard cells, spares and diodes included, 52% of the core left by
        macros, halos and the corner, within 1 point
-     - fail, 57.76% at the trial outline
-     - 10% more cell area
+     - pass, 52.46%
+     - 10% more cell area: 57.71%
    * - ``check-spares``
      - 1.5 to 2.5% of the cells in spare groups with every kind, inputs
        tied; every cell within 200 um of every kind of one group
-     - fail, 1.76%, farthest cell 211.5 um
-     - groups near the middle removed
+     - pass, 1.90%, farthest cell 173.1 um
+     - groups near the middle removed: 1.75%, 384.0 um
    * - ``check-decap``
      - no empty gap that fits ``sg13g2_decap_4``
-     - pass, 0 gaps, 56,291 decap cells
-     - 10 decap cells removed
+     - pass, 0 gaps, 71,773 decap cells
+     - 10 decap cells removed: 5 gaps
    * - ``check-tm2``
      - TM2.bR on the GDS: 5 um beside a TopMetal2 line wider than 5 um over
        more than 50 um, rings and straps included
-     - pass, 0 places in 247 shapes
-     - a 2 um line added 3 um from a strap
+     - pass, 0 places in 255 shapes
+     - a 2 um line added 3 um from a strap: 1 place
+   * - ``check-top-layer``
+     - no signal wire above Metal5 in the routed DEF (bond pads are cells)
+     - pass
+     - a segment moved to TopMetal1: net ``_00002_``
+   * - ``check-clock``
+     - at every corner and mode on the final database with the views'
+       SPEF: clk skew at slow under 0.42 ns, macro branches 0.6 to 1.0 ns
+       ahead of the clk mean at slow, every clock-tree pin at most 150 ps
+       at typical, fanout at most 8
+     - pass, clk skew 0.226 ns; worst tree pin 86.5 ps (R9S: 7 pins over,
+       worst 216.5 ps)
+     - one register moved onto the hub tap and A0's clock pin onto a
+       register leaf: clk skew 3.358 ns, A0 -0.066 ns ahead
 
+In run R3 the utilization read 57.76% at the trial outline and the
+farthest cell 211.5 um from a spare group; both were fixed in later runs.
 
 Static IR drop
 --------------
 
 The target of 24 mV (2%) at 1.25 times the workload power is judged by the
 sign-off ``ir`` check at the workload power itself, against 1.6%. It reads
-7.8 mV (0.65%) on run F4, and its VSS map is reproduced by the technology
+7.8 mV (0.65%) on run F4 and 6.43 mV (0.54%) on run F15 (R11), and its VSS map is reproduced by the technology
 LEF's resistances.
 
 A second solver of the project (``check-ir``) read 2.3 to 2.4 times that

@@ -8,6 +8,12 @@ F runs. Hold is the worst hold slack over every mode and corner. Area is
 standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
 ``build/flow2`` and ``build/flow3``; F runs are sign-off runs on them.
 
+``runs/signoff.csv`` is generated: it holds the figures that sign-off's
+``record`` check compares within 2%, written by ``signoff run
+signoff/ppmrx_chip.toml -D flow=build/flow11 --only
+size,placement,structure,parasitics,slack,corners,clocks,electrical,power,ir,bench,goals,record
+--record`` on R11 (run r11rec, part of F15).
+
 .. list-table::
    :header-rows: 1
 
@@ -421,3 +427,63 @@ standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
      - not run
      - 1,032,573
      - ``r08_test_input_latches.rst``
+   * - F13
+     - on R9S
+     - LVS and rtl (DRC stopped after 20 minutes for C1)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``r10_clock_detours.rst``
+   * - R10
+     - 2111d57 (working tree)
+     - tree stage with detour buffers to global routes (``build/flow10``), stopped in detailed routing
+     - -0.14 (global routes)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``r10_clock_detours.rst``
+   * - C1
+     - 2111d57
+     - ``make signoff`` on a clean clone, empty build folder; flow 1 h 52 min
+     - see F14
+     - 
+     - 
+     - 0
+     - see F14
+     - 1,045,022
+     - ``r10_clock_detours.rst``
+   * - F14
+     - on C1
+     - whole sign-off inside C1's ``make signoff``
+     - +0.123
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r10_clock_detours.rst``
+   * - R11
+     - e2bc7ab, on C1's sizing database
+     - ECO slew session, final stage, filled GDS and views (``build/flow11``)
+     - see F15
+     - 
+     - 
+     - 0
+     - see F15
+     - 1,045,022
+     - ``r10_clock_detours.rst``
+   * - F15
+     - on R11
+     - sign-off in runs of its own (main, gatesim, power and IR, LVS, rtl, DRC)
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r10_clock_detours.rst``

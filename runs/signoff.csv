@@ -1,0 +1,12 @@
+name,figure,value
+ppmrx_chip,bench_codeword_cycles,22452
+ppmrx_chip,bench_iteration_cycles,3742
+ppmrx_chip,bench_iterations,6
+ppmrx_chip,cell_area_um2,1.04502e+06
+ppmrx_chip,core_area_um2,3.75677e+06
+ppmrx_chip,die_area_um2,7.08305e+06
+ppmrx_chip,hold_slack_ns,0.004489
+ppmrx_chip,period_ns,8.47
+ppmrx_chip,power_mw,91.6213
+ppmrx_chip,setup_slack_ns,0
+ppmrx_chip,synth_cells,53442

@@ -13,7 +13,7 @@ macros and 68 pads, as one flat level `ppmrx_chip`.
 
 ![routed die](runs/routed.png)
 
-The picture is the routed die of run R9S (see `runs/runs.rst`), 2,661.4 um
+The picture is the routed die of run R11 (see `runs/runs.rst`), 2,661.4 um
 square: the macro rows facing their logic channels, the centre corridor
 with the clock trunk, the pad ring with its bond pads, and the empty
 southeast corner kept for the SPAD bias regulator.
@@ -22,31 +22,36 @@ southeast corner kept for the SPAD bias regulator.
 
 The design is not signed off. The RTL is frozen (see "RTL freeze outline"
 in `doc/plan.rst`), and the layout is built at the outline that the
-utilization rule gives. The latest routed database is run R9S
-(`build/flow9`, commits edbf8d5 to e9ebfd2), and F12 is sign-off on it
-without DRC, LVS and the rtl check, which did not fit in the session that
-built it. R8 (`build/flow8`), the same design with the older clock-tree
-leaves and without the ECO sizing session, passed DRC, LVS and rtl in F11.
-The records are `runs/r08_test_input_latches.rst` and, before it,
-`runs/r07_pin_budgets.rst`. Every miss stands in `signoff/pending` with
-its figure and cause. The whole `make signoff` was not run in one
-invocation on a clean checkout, and the release run
-(`signoff run signoff/ppmrx_chip.toml --release`) was not run.
+utilization rule gives.
 
-In F12 every setup, hold and removal check passes at every corner and
-mode, with the port budgets at the pins, as do slew, capacitance and
-fanout, port skew, the SDC, constraint and exception checks, crossings,
-equivalence, the bench, gatesim, macros, grid, antennas, power (88.4 mW)
-and IR. The project's own checks on R9S pass for scan, BIST, the
-four-state run, utilization (51.84%), spares, decap, TopMetal2 spacing,
-the top layer and clock skew.
+Run C1 is the first `make signoff` on a clean clone with an empty build
+folder (commit 2111d57): the flow from synthesis to the hand-off views took
+1 h 52 min, then sign-off and the project's checks ran side by side. Its
+verdict is SIGNOFF FAIL (25 groups passed), for one miss and two open
+rows: four A3 bit-mask pins (`A_BM[0]` to `A_BM[3]`) at 0.763 ns of slew against 0.595 ns at slow,
+the mutant score, and routing's top-layer 'tool:' row; its record item
+failed as well, since `runs/signoff.csv` had no row yet. Every other group
+passed, DRC clean among them, and every project check passed with its
+refusal of a bad input, the clock check among them: no clock-tree pin over 150 ps at
+typical, where R9S had 7 (the tree now buffers the turns of the wires that
+go round macro rows, `runs/r10_clock_detours.rst`).
+
+The slew miss sat behind a `sg13g2_buf_2` on a 600 um net that the sizing
+session's placement estimate read at 0.578 ns. A last ECO session now
+reads the extraction of the routed database and enlarges the driver of
+every macro input over 85% of the macros' limit (commit e2bc7ab). Run R11
+is that session on C1's database, run by hand with the final stage, GDS and
+views by make; F15 is sign-off on R11 in runs of its own: every group that
+ran passes, electrical with 37 of 37 items, DRC, LVS (29 of 29) and rtl
+(6 of 6) among them, except routing, whose top-layer 'tool:' row stands on
+R11 too. Mutants and coverage, which read only the sources, ran in C1 and
+not on R11. R11 is the best routed database (`build/flow11`). A `make
+signoff` on a clean checkout of e2bc7ab has not been run.
 
 Open:
 
-- DRC, LVS and rtl on R9S were not run (on R8 all three pass, F11);
-- the clock check's slew at 7 clock-tree pins at typical, worst 216.5 ps
-  against 150 ps, where the tree crosses a macro row (`make check-clock`);
-- the mutant score (23 of 30, run so2);
+- no clean `make signoff` of the commit with the slew session;
+- the mutant score (23 of 30 in run so2 and again in C1);
 - routing's top-layer item, which lists the 39 signal ports at their bond
   pads (a 'tool:' row; the project's check finds no signal wire above
   Metal5).
@@ -56,37 +61,39 @@ records of the ones that decided something.
 
 | target | required | measured | run |
 |---|---|---|---|
-| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F12 (bench) |
-| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F12 (bench) |
-| iterations at order 32, 20 ns slots | at least 6 | 6 | F12 (bench) |
+| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F15 (bench) |
+| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F15 (bench) |
+| iterations at order 32, 20 ns slots | at least 6 | 6 | F15 (bench) |
 | decoder and front end against the model | bit-exact | equal in every unit case | `make unit` |
-| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F12 |
-| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F12 |
-| setup, slow corner, with OCV | 0 ns or better | +0.165 ns (func, bist) | F12 |
-| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.006 ns (fast), +0.028 ns (slow); removal passes | F12 |
-| port skew | at most 1.2 ns | 0.144 ns | F12 |
-| clk skew at slow, final database | under 0.42 ns | 0.300 ns (func), 0.318 ns (shift) | R9S, `make check-clock` |
-| clock-pin slew at typical | at most 150 ps | pass at the sinks (sign-off); 7 tree pins at up to 216.5 ps (`make check-clock`) | F12, R9S |
-| utilization of the free core | 52% within 1 point | 51.84% | R9S, `make check-util` |
-| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | R9S, `make scan-sim` |
-| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro | R9S, `make bist-sim` |
-| spare groups | about 2%, every cell within 200 um | 1.92%, farthest cell 173.1 um | R9S, `make check-spares` |
-| decap in every gap that fits one | no gap left | 0 gaps | R9S, `make check-decap` |
-| signal wires above Metal5 | none | none | R9S, `make check-top-layer` |
-| power on the workload | | 88.4 mW (R8: 100.8 mW) | F12 |
-| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 7.1 mV, VSS 5.5 mV (sign-off's 5.66 and 4.37 mV times 1.25) | F12 |
-| antennas | none | none | F12 |
-| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items pass on R8; not run on R9S | F11 |
-| netlists against the RTL (rtl check) | every register and output | every item passes on R8; not run on R9S | F11 |
-| DRC on the filled GDS | clean | clean on R8 (no marker outside the kit's pad cells); not run on R9S | F11 |
-| coverage | 90% of lines and branches | 99.1% and 97.8% | front3 |
-| mutants caught | 85% of 30, 70% of 20 in control | 77% and 80% | so2 |
+| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F15 |
+| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F15 |
+| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F15 |
+| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.244 ns | F15 |
+| port skew | at most 1.2 ns | 0.049 ns | F15 |
+| clk skew at slow, final database | under 0.42 ns | 0.226 ns (every mode) | R11, `make check-clock` |
+| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F15, R11 |
+| slew and capacitance | Liberty limits | pass (C1: 4 A3 pins at 0.763 ns against 0.595 ns) | F15 |
+| utilization of the free core | 52% within 1 point | 52.46% | R11, `make check-util` |
+| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | R11, `make scan-sim` |
+| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro | R11, `make bist-sim` |
+| spare groups | about 2%, every cell within 200 um | 1.90%, farthest cell 173.1 um | R11, `make check-spares` |
+| decap in every gap that fits one | no gap left | 0 gaps | R11, `make check-decap` |
+| signal wires above Metal5 | none | none | R11, `make check-top-layer` |
+| power on the workload | | 91.6 mW (R9S: 88.4 mW) | F15 |
+| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.43 and 4.46 mV times 1.25) | F15 |
+| antennas | none | none | F15 |
+| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items (F15 and C1) | F15, C1 |
+| netlists against the RTL (rtl check) | every register and output | 6 of 6 items (F15 and C1) | F15, C1 |
+| DRC on the filled GDS | clean | clean in F15 (4,874 s) and C1 (863 KLayout rules and density) | F15, C1 |
+| coverage | 90% of lines and branches | 99.1% and 97.8% | C1 |
+| mutants caught | 85% of 30, 70% of 20 in control | 77% and 80% | so2, C1 |
 
-Worst paths of F12 (from `timing/MODE/CORNER/setup.rpt` and `hold.rpt`):
+Worst paths of F15 (from `timing/MODE/CORNER/setup.rpt` and the slack items):
 
-    setup func slow  +0.165 ns  u_slot_binner.slot_end[1] -> u_slot_binner.scan_begin[18]
-    hold  func fast  +0.006 ns  u_slot_metric.mw_din[31] -> u_a3.u_macro (data input)
-    hold  func fast  +0.016 ns  u_output_port.out_valid -> out_valid (against out_clk at its pin)
+    setup func slow   +0.184 ns  u_slot_binner.slot_end[1] -> u_slot_binner.scan_begin[18]
+    hold  func fast   +0.004 ns  u_b0_collar.a_bist_addr[8] -> u_b0.u_macro A_BIST_ADDR[8]
+    hold  func fast   +0.014 ns  u_output_port.out_valid -> out_valid (against out_clk at its pin)
+    hold  func slow   +0.038 ns  u_decoder_core.b1_a_addr[2] -> u_b1.u_macro A_ADDR[2]
 
 The IR figure per rail comes from sign-off's `ir` check at the workload's
 own power, scaled by 1.25, since static drop follows the load current; the
@@ -96,9 +103,9 @@ project's second solver was removed (`runs/r05_ir_solvers.rst`).
 
 No release has been made. Release 1.0 needs a `make signoff` on a clean
 checkout that gives SIGNOFF PASS with every own check passing, and the
-`--release` run on it; neither was run, and the open rows above stand. The
-latest routed database is run R9S (`build/flow9`), whose hand-off views are
-in `build/flow9/views` (filled GDS with seal ring and pads, abstract LEF,
+`--release` run on it; neither exists, and the open rows above stand. The
+best routed database is run R11 (`build/flow11`), whose hand-off views are
+in `build/flow11/views` (filled GDS with seal ring and pads, abstract LEF,
 Liberty and SPEF at the slow, typical and fast corners, the netlist with
 and without supplies, and the SDC of the four modes); none of them is
 committed.
@@ -138,15 +145,16 @@ floorplan and design checks with their refusal of a broken database, and
 
 `make signoff` builds the whole layout from the committed files (synthesis,
 floorplan, pads, macros, scan, power grid, placement, spares, clock tree,
-hold repair, routing, four ECO sessions and a sizing session on the routed
-database, the final database, GDS with seal ring and fill, and
-the hand-off views), runs `signoff run signoff/ppmrx_chip.toml` on it, and
-then the project's own checks: `make netsim` (scan shift and capture,
+hold repair, routing, four ECO sessions, a sizing session and a slew
+session on the routed database, the final database, GDS with seal ring and
+fill, and the hand-off views), then runs `signoff run
+signoff/ppmrx_chip.toml` on it and, beside it, the project's own checks: `make netsim` (scan shift and capture,
 memory BIST with a planted memory fault, and the four-state output check
 on the final netlist) and `make check-physical` (utilization, spare
 distance, decap, TopMetal2 spacing, signal wiring above Metal5, and the
 clock tree at every corner and mode), each with its refusal of a bad input
-(`netsim-bad`, `check-physical-bad`). It takes several hours. The hand-off
+(`netsim-bad`, `check-physical-bad`). In run C1 the flow took 1 h 52 min
+on 12 routing threads, and sign-off about two hours more. The hand-off
 views (filled GDS, LEF, Liberty and SPEF at three corners, the final
 netlists and the SDC of every mode) are written to `build/flow/views`. The flow
 writes to `build/flow`, or to the folder that `FLOW=` names.
