@@ -178,8 +178,9 @@ run by hand; final stage, GDS and views by make):
     [INFO FLW-0074] after the slew session's route: 0 nets over the antenna ratio
 
 The three pins left over 85% (A2 ``A_ADDR[0]`` 0.509 ns and ``A_ADDR[4]``
-0.514 ns, C1 ``A_BIST_ADDR[2]`` 0.569 ns) have drivers that are not plain
-buffers; they are under the limit, and F15 passes them. The session's
+0.514 ns, C1 ``A_BIST_ADDR[2]`` 0.569 ns) have drivers that the session
+could not enlarge (not a plain buffer, or already the largest); they are
+under the limit, and F15 passes them. The session's
 first try overwrote the ECO's list of nets before the edit with a slew
 value and unrouted all 64,726 nets; it was stopped in its detailed route
 and run again with the variable renamed.
