@@ -19,7 +19,7 @@ floorplan and budgets.
 Data flow
 ---------
 
-We keep one flat level, ``ppmrx_chip``, which holds the pad ring and
+The die is one flat level, ``ppmrx_chip``, which holds the pad ring and
 ``ppmrx_core``.
 
 .. list-table::
@@ -366,7 +366,7 @@ Size
 The first plan gave about 32,000 standard cells. The first synthesis (run S1
 in ``runs/``, "First synthesis and the lane count") measured 46,184 logic
 cells and 6,780 flops at ``LANES = 16``, with 3,793 buffers on top, and
-42,794 logic cells at 8 lanes. We keep 16 lanes, because 8 lanes miss the
+42,794 logic cells at 8 lanes. ``LANES`` stays 16, because 8 lanes miss the
 iteration and throughput goals for 7% fewer cells, so the planned size is
 the measured one. Nothing was padded or cut to reach it.
 

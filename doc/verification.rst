@@ -225,7 +225,7 @@ which the stream starts.
 A full output FIFO cannot be reached from the pins. The port sends a
 codeword in 254 core cycles and the decoder needs several thousand for one,
 so the FIFO never holds more than one codeword and the decoder never waits
-for room. We test instead the pushes that an output reset cuts; the wait
+for room. The bench tests instead the pushes that an output reset cuts; the wait
 for room is tested in the decoder's unit testbench, which holds
 ``out_room`` low for 500 cycles. The soft
 reset bits read 1 for only 16 core cycles, shorter than an SPI read, so that
@@ -374,8 +374,8 @@ the die at its pads alone. They stay listed.
      - ``outer_bcjr``, address bit 1 of the unreached-metric write of
        state 1
      - not seen. It gives a stale metric in place of an unreached one at
-       the first two outer steps, in the passes before the last. We also
-       ran ``lowlight`` with the photons of the symbols that carry the code
+       the first two outer steps, in the passes before the last. A
+       ``lowlight`` run was also made with the photons of the symbols that carry the code
        bits of the first 2, 4, 8 and 16 outer steps removed. The decoded
        bytes still equalled the model's, so that case was not kept
    * - 97
@@ -585,7 +585,7 @@ that sends every photon as an event, as in ``estimates``, at 6 signal
 photons a pulse and 0.5 background photons in 20 ns. Cycles without a
 photon carry dead-time reports of zero length.
 
-We found that level with the model alone (run S1). The workload's entry in
+That level was found with the model alone (run S1). The workload's entry in
 ``tests/gen_cases.py`` was run at other backgrounds and seeds, and a stream
 counted as good when every codeword from lock on equals its frame and lock
 is gained once. The sweep script is not in the repository.
@@ -620,7 +620,7 @@ hit threshold is 1, so any slot with a photon is a hit, and at 0.7 in 20 ns
 seed 11 locks 18 slots after the estimates, when nearly all of the 512
 slots that the search scores were closed under that threshold. Lock drops
 after ``MISS_LIMIT`` markers, and the codewords received until then decode
-wrong. We took 0.5, the highest level at which nearly every seed is good,
+wrong. The level taken is 0.5, the highest level at which nearly every seed is good,
 rather than the 0.6 that seed 11 alone allows. With ``SYNC`` at 0x020E
 (14 of 16) seed 11 is also good at 0.8 and 1.0, locking one frame later at
 1.0. The workload keeps the reset value 0x020C.

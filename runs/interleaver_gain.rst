@@ -1,7 +1,7 @@
 Interleaver decoding gain
 =========================
 
-We checked that the bit-level QPP interleaver, ``p(j) = (31 j + 64 j^2) mod
+This record checks that the bit-level QPP interleaver, ``p(j) = (31 j + 64 j^2) mod
 2048``, gives the iterative decoder its gain, both on a clean Poisson channel
 and with 10% of the PPM symbols erased. The second case is the one that a
 word interleaver could not resolve.

@@ -64,7 +64,7 @@ added. The estimate unit holds the window statistics, a shared serial
 divider and the Q8 arithmetic. No function was cut and nothing was added to
 reach a number.
 
-We keep ``LANES = 16``. At 8 lanes an order-32 iteration takes 5,372 cycles
+``LANES`` stays 16. At 8 lanes an order-32 iteration takes 5,372 cycles
 and the iteration rule gives five iterations at 20 ns slots, so the
 specification's goals of at most 4,000 cycles an iteration and at least six
 iterations would be missed for a saving of 7% of the cells. At 16 lanes the

@@ -71,7 +71,7 @@ P3B    timing-driven, density 0.70, repair with buffering          +0.088    0.0
 =====  ==========================================================  ========  ========
 
 The stock placement still spread the binner (6,371 repair buffers in P3C,
-167 in P3A). We kept P3A's single change, timing-driven global placement,
+167 in P3A). P3A's single change was kept, timing-driven global placement,
 because it is the cause and P3B's extra settings gave nothing outside the
 noise. Worst slack by group in P3A:
 

@@ -215,7 +215,7 @@ Decision
 resistances are the kit's, it gives sign-off's drop times 1.25, and neither
 the pad ring nor the cut resistance separates the two. As committed, it
 reports a drop 2.3 to 2.4 times too high from resistances that no extraction of
-the kit gives. We keep the script unchanged in this pass and propose to
+the kit gives. The script stayed unchanged in this pass; the proposal was to
 remove it with ``bad_ir.tcl``, ``uniform_power.tcl`` and the ``check-ir``
 and ``check-ir-bad`` targets, leaving the target of the requirements to
 the sign-off ``ir`` check at 1.6% of the workload power. The figure of the

@@ -12,7 +12,11 @@ standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
 ``record`` check compares within 2%, written by ``signoff run
 signoff/ppmrx_chip.toml -D flow=build/flow11 --only
 size,placement,structure,parasitics,slack,corners,clocks,electrical,power,ir,bench,goals,record
---record`` on R11 (run r11rec, part of F15).
+--record`` on R11 (run r11rec, part of F15), and for the figures of
+routing, constrained and exceptions by ``signoff run
+signoff/ppmrx_chip.toml -D flow=build/flow11 --only
+routing,constrained,exceptions --record`` (run r11rec2), which the
+``--release`` run on R11 had found missing.
 
 .. list-table::
    :header-rows: 1
