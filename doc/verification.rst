@@ -264,7 +264,7 @@ Mutants
 The sign-off ``mutants`` check draws 30 mutants of the RTL over all modules
 and 20 more in control logic, and runs every bench run against each. A
 mutant is caught when a run fails or hangs. The bars are 85% of the first
-draw and 70% of the second.
+draw and 70% of the second (26 of 30 and 14 of 20).
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +279,9 @@ draw and 70% of the second.
      - 22 of 30 (73.3%), 1 equivalent, 1 set aside
      - 16 of 20 (80%), 4 equivalent
    * - so2 (``signoff run signoff/ppmrx_chip.toml --only mutants``)
+     - 23 of 30 (76.7%)
+     - 16 of 20 (80%)
+   * - C1 and C2 (``make signoff``), F17 (``--release``)
      - 23 of 30 (76.7%)
      - 16 of 20 (80%)
 

@@ -491,3 +491,53 @@ routing,constrained,exceptions --record`` (run r11rec2), which the
      - clean
      - 1,045,022
      - ``r10_clock_detours.rst``
+   * - C2
+     - 6b009a3
+     - ``make signoff`` on a clean clone, empty build folder and ``HOME``; flow 2 h 24 min beside F17; layout equal to R11's
+     - see F16
+     - 
+     - 
+     - 0
+     - see F16
+     - 1,045,022
+     - ``r11_clean_signoff.rst``
+   * - F16
+     - on C2
+     - whole sign-off inside C2's ``make signoff``: FAIL for record alone, open mutants and routing
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r11_clean_signoff.rst``
+   * - F17
+     - 6b009a3, on R11
+     - ``--release`` run: FAIL for mutants, routing and record
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r11_clean_signoff.rst``
+   * - r11rec2
+     - 6b009a3, on R11
+     - ``--only routing,constrained,exceptions --record``: the five figures missing from ``runs/signoff.csv``
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``r11_clean_signoff.rst``
+   * - F18
+     - be516be, on R11
+     - whole sign-off run: OPEN, only mutants and routing's 'tool:' row
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r11_clean_signoff.rst``

@@ -20,75 +20,88 @@ southeast corner kept for the SPAD bias regulator.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see "RTL freeze outline"
-in `doc/plan.rst`), and the layout is built at the outline that the
-utilization rule gives.
+The design is not signed off: two rows stay open in `signoff/pending`, the
+mutant score and routing's top-layer 'tool:' row. The RTL is frozen (see
+"RTL freeze outline" in `doc/plan.rst`), and the layout is built at the
+outline that the utilization rule gives.
 
-Run C1 is the first `make signoff` on a clean clone with an empty build
-folder (commit 2111d57): the flow from synthesis to the hand-off views took
-1 h 52 min, then sign-off and the project's checks ran side by side. Its
-verdict is SIGNOFF FAIL (25 groups passed), for one miss and two open
-rows: four A3 bit-mask pins (`A_BM[0]` to `A_BM[3]`) at 0.763 ns of slew against 0.595 ns at slow,
-the mutant score, and routing's top-layer 'tool:' row; its record item
-failed as well, since `runs/signoff.csv` had no row yet. Every other group
-passed, DRC clean among them, and every project check passed with its
-refusal of a bad input, the clock check among them: no clock-tree pin over 150 ps at
-typical, where R9S had 7 (the tree now buffers the turns of the wires that
-go round macro rows, `runs/r10_clock_detours.rst`).
+Run C2 is `make signoff` on a clean clone of 6b009a3 with an empty build
+folder and an empty `HOME`: the flow from synthesis to the hand-off views
+(2 h 24 min, with another sign-off run beside it), then sign-off with the
+project's checks beside it (1 h 36 min). Its verdict (F16):
 
-The slew miss sat behind a `sg13g2_buf_2` on a 600 um net that the sizing
-session's placement estimate read at 0.578 ns. A last ECO session now
-reads the extraction of the routed database and enlarges the driver of
-every macro input over 85% of the macros' limit (commit e2bc7ab). Run R11
-is that session on C1's database, run by hand with the final stage, GDS and
-views by make; F15 is sign-off on R11 in runs of its own: every group that
-ran passes, electrical with 37 of 37 items, DRC, LVS (29 of 29) and rtl
-(6 of 6) among them, except routing, whose top-layer 'tool:' row stands on
-R11 too. Mutants and coverage, which read only the sources, ran in C1 and
-not on R11. R11 is the best routed database (`build/flow11`). A `make
-signoff` on a clean checkout of e2bc7ab has not been run.
+    SIGNOFF FAIL ppmrx_chip (not signed off): 26 passed; failed: record; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every project check passed and refused its bad input (quoted in
+`runs/r11_clean_signoff.rst`):
+
+    scan-sim PASS: chains of 910 911 911 911 910 911 911 911 flops, ... 5499 shifts at 25 MHz ... matched at every flop and scan-out pad; one capture clock matched ... at all 7286 chain flops
+    bist-sim PASS: BIST_STATUS 0x8000 by core cycle 5934 (estimate, behavioural SRAM models), failing macros: none, all 10 macros pass
+    xsim PASS: rtl 0 unknown in 7857 samples; netlist 0 unknown in 7857 samples
+    PASS utilization: 52.46% ..., rule 52% within 1 point
+    PASS spare_cells: ... 1.90% of 68481 cells (1.5% to 2.5%), farthest cell 173.1 um ..., at most 200 um
+    PASS decap: 0 empty gaps of 1.92 um or more (sg13g2_decap_4)
+    PASS tm2_spacing: 0 places under 5 um beside a line wider than 5 um over more than 50 um
+    PASS top layer: no signal wire above Metal5
+    func slow: PASS clk skew 0.226 ns over 6885 registers, limit 0.42 ns
+    PASS clock tree at slow typ fast in func bist shift capture
+
+The record item failed because `runs/signoff.csv` of 6b009a3 lacked five
+figures (wire length, timed endpoints, exceptions, excepted endpoints, max
+delays) that no earlier `--record` run had written. Commit be516be records
+them from R11 (run r11rec2). C2's layout is R11's: the final DEF and
+netlist have the same MD5, and the filled GDS files differ only in their
+dates. F18, a whole sign-off run on R11 at be516be (`signoff run
+signoff/ppmrx_chip.toml -D flow=build/flow11`, every group, DRC clean in
+6499 s), gives:
+
+    SIGNOFF OPEN ppmrx_chip (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults
+
+R11 (`build/flow11`) is the best routed database, and C2's
+`build/flow` in its clone is the same layout.
 
 Open:
 
-- no clean `make signoff` of the commit with the slew session;
-- the mutant score (23 of 30 in run so2 and again in C1);
+- the mutant score: 23 of 30 caught, where 26 are needed (runs so2, C1,
+  C2); the seven survivors are listed with their reasons in
+  `doc/verification.rst` (Mutants);
 - routing's top-layer item, which lists the 39 signal ports at their bond
-  pads (a 'tool:' row; the project's check finds no signal wire above
-  Metal5).
+  pads (a 'tool:' row; the project's check `make check-top-layer` finds no
+  signal wire above Metal5 and refuses a wire moved to TopMetal1).
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
 records of the ones that decided something.
 
 | target | required | measured | run |
 |---|---|---|---|
-| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F15 (bench) |
-| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F15 (bench) |
-| iterations at order 32, 20 ns slots | at least 6 | 6 | F15 (bench) |
+| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F16 (C2, 6b009a3), bench |
+| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F16 (C2, 6b009a3), bench |
+| iterations at order 32, 20 ns slots | at least 6 | 6 | F16 (C2, 6b009a3), bench |
 | decoder and front end against the model | bit-exact | equal in every unit case | `make unit` |
-| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F15 |
-| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F15 |
-| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F15 |
-| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.244 ns | F15 |
-| port skew | at most 1.2 ns | 0.049 ns | F15 |
-| clk skew at slow, final database | under 0.42 ns | 0.226 ns (every mode) | R11, `make check-clock` |
-| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F15, R11 |
-| slew and capacitance | Liberty limits | pass (C1: 4 A3 pins at 0.763 ns against 0.595 ns) | F15 |
-| utilization of the free core | 52% within 1 point | 52.46% | R11, `make check-util` |
-| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | R11, `make scan-sim` |
-| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro | R11, `make bist-sim` |
-| spare groups | about 2%, every cell within 200 um | 1.90%, farthest cell 173.1 um | R11, `make check-spares` |
-| decap in every gap that fits one | no gap left | 0 gaps | R11, `make check-decap` |
-| signal wires above Metal5 | none | none | R11, `make check-top-layer` |
-| power on the workload | | 91.6 mW (R9S: 88.4 mW) | F15 |
-| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.43 and 4.46 mV times 1.25) | F15 |
-| antennas | none | none | F15 |
-| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items (F15 and C1) | F15, C1 |
-| netlists against the RTL (rtl check) | every register and output | 6 of 6 items (F15 and C1) | F15, C1 |
-| DRC on the filled GDS | clean | clean in F15 (4,874 s) and C1 (863 KLayout rules and density) | F15, C1 |
-| coverage | 90% of lines and branches | 99.1% and 97.8% | C1 |
-| mutants caught | 85% of 30, 70% of 20 in control | 77% and 80% | so2, C1 |
+| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F16 (C2, 6b009a3) |
+| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F16 (C2, 6b009a3) |
+| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F16 (C2, 6b009a3) |
+| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.244 ns | F16 (C2, 6b009a3) |
+| port skew | at most 1.2 ns | 0.049 ns | F16 (C2, 6b009a3) |
+| clk skew at slow, final database | under 0.42 ns | 0.226 ns (every mode) | C2 (6b009a3), `make check-clock` |
+| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F16 (C2, 6b009a3); C2 |
+| slew and capacitance | Liberty limits | pass, 37 of 37 items (C1: 4 A3 pins at 0.763 ns against 0.595 ns) | F16 (C2, 6b009a3) |
+| utilization of the free core | 52% within 1 point | 52.46% | C2 (6b009a3), `make check-util` |
+| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | C2 (6b009a3), `make scan-sim` |
+| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro (behavioural SRAM models: an estimate) | C2 (6b009a3), `make bist-sim` |
+| spare groups | about 2%, every cell within 200 um | 1.90%, farthest cell 173.1 um | C2 (6b009a3), `make check-spares` |
+| decap in every gap that fits one | no gap left | 0 gaps | C2 (6b009a3), `make check-decap` |
+| signal wires above Metal5 | none | none | C2 (6b009a3), `make check-top-layer` |
+| power on the workload | | 91.6 mW, clock 26.8 mW | F16 (C2, 6b009a3) |
+| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.43 and 4.46 mV times 1.25) | F16 (C2, 6b009a3) |
+| antennas | none | none | F16 (C2, 6b009a3) |
+| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items | F16 (C2, 6b009a3) |
+| netlists against the RTL (rtl check) | every register and output | 6 of 6 items | F16 (C2, 6b009a3) |
+| DRC on the filled GDS | clean | clean, 3 of 3 items (5,778 s) | F16 (C2, 6b009a3) |
+| coverage | 90% of lines and branches | 99.1% and 97.8% | F16 (C2, 6b009a3) |
+| mutants caught | 26 of 30, and 14 of 20 in control | 23 of 30 (77%) and 16 of 20 (80%): open | F16 (C2, 6b009a3) |
 
-Worst paths of F15 (from `timing/MODE/CORNER/setup.rpt` and the slack items):
+Worst paths of F16 (the same in F15 on R11; from `timing/MODE/CORNER/setup.rpt` and the slack items):
 
     setup func slow   +0.184 ns  u_slot_binner.slot_end[1] -> u_slot_binner.scan_begin[18]
     hold  func fast   +0.004 ns  u_b0_collar.a_bist_addr[8] -> u_b0.u_macro A_BIST_ADDR[8]
@@ -101,14 +114,24 @@ project's second solver was removed (`runs/r05_ir_solvers.rst`).
 
 ## Release
 
-No release has been made. Release 1.0 needs a `make signoff` on a clean
-checkout that gives SIGNOFF PASS with every own check passing, and the
-`--release` run on it; neither exists, and the open rows above stand. The
-best routed database is run R11 (`build/flow11`), whose hand-off views are
-in `build/flow11/views` (filled GDS with seal ring and pads, abstract LEF,
-Liberty and SPEF at the slow, typical and fast corners, the netlist with
-and without supplies, and the SDC of the four modes); none of them is
-committed.
+Release 1.0 has not been made, and no commit is named 1.0: it needs a
+`make signoff` on a clean checkout that gives SIGNOFF PASS with every own
+check passing, and the two open rows above stand. The last clean `make
+signoff` is C2 (6b009a3, verdict above). `signoff run
+signoff/ppmrx_chip.toml --release`, run on R11 (`-D flow=build/flow11`,
+run F17), which is C2's layout, gives:
+
+    SIGNOFF FAIL ppmrx_chip (not signed off): 27 passed; failed: mutants, routing, record; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars the two open rows fail; the record item failed for
+the five figures that be516be has since recorded.
+
+The best routed database is run R11 (`build/flow11`), whose hand-off
+views are in `build/flow11/views` (filled GDS with seal ring and pads,
+abstract LEF, Liberty and SPEF at the slow, typical and fast corners, each
+corner's Liberty written in a session of its own, the netlist with and
+without supplies, and the SDC of the four modes); `make views` writes the
+same set to `build/flow/views`, as C2 did. None of them is committed.
 
 ## Layout of the repository
 
@@ -154,7 +177,8 @@ on the final netlist) and `make check-physical` (utilization, spare
 distance, decap, TopMetal2 spacing, signal wiring above Metal5, and the
 clock tree at every corner and mode), each with its refusal of a bad input
 (`netsim-bad`, `check-physical-bad`). In run C1 the flow took 1 h 52 min
-on 12 routing threads, and sign-off about two hours more. The hand-off
+on 12 routing threads, and sign-off about two hours more; in C2, with
+another sign-off run beside the flow, 2 h 24 min and 1 h 36 min. The hand-off
 views (filled GDS, LEF, Liberty and SPEF at three corners, the final
 netlists and the SDC of every mode) are written to `build/flow/views`. The flow
 writes to `build/flow`, or to the folder that `FLOW=` names.
