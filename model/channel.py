@@ -86,8 +86,9 @@ def make_stream(seed, modes, signal, background, phase=0.5, spad_dead=40,
     """Event bus stream of back-to-back frames.
 
     modes holds (order, width) of every transmitted frame; signal is photons
-    a pulse, background photons in 80 units, phase the pulse centre as a
-    share of the slot (one value, or one a frame). With fill, every cycle
+    a pulse (one value, or one a frame), background photons in 80 units,
+    phase the pulse centre as a share of the slot (one value, or one a
+    frame). With fill, every cycle
     without an event carries a dead-time report. Each frame and each random
     process has its own generator, so a change to a later frame leaves the
     events before it as they were.
@@ -108,6 +109,7 @@ def make_stream(seed, modes, signal, background, phase=0.5, spad_dead=40,
     end = stream.frames[-1].end + tail
     offset = layout.randrange(1 << 15)
     phases = phase if isinstance(phase, (list, tuple)) else [phase] * len(modes)
+    signals = signal if isinstance(signal, (list, tuple)) else [signal] * len(modes)
 
     # photons
     photons = []
@@ -116,7 +118,7 @@ def make_stream(seed, modes, signal, background, phase=0.5, spad_dead=40,
         centre = phases[frame.index] * frame.width
         for n, pulse in enumerate(frame.pulses):
             slot_start = frame.start + (n * frame.order + pulse) * frame.width
-            for _ in range(poisson(rng, signal)):
+            for _ in range(poisson(rng, signals[frame.index])):
                 time = slot_start + centre - 2.0 + 4.0 * rng.random()
                 if start <= time < end:
                     photons.append(time)

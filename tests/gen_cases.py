@@ -82,8 +82,13 @@ RUNS = [
     dict(name="modestep", seed=12, order=32, width=80, start_share=0.6,
          signal=6.0, background=0.04, steps=((1, 16), (3, 4)), after=3,
          dead_time=120, report_rate=1.0 / 20000, end_registers=True),
-    dict(name="lowlight", seed=15, order=8, width=160, frames=5, start_share=0.6,
-         signal=2.0, background=0.02, phase=(0.25, 0.25, 0.25, 0.45, 0.45),
+    # The last lowlight frame comes at 1.5 photons a pulse, below the
+    # decoding threshold: its codeword, decoded with bit errors, must still
+    # equal the model's bit for bit, which only a marginal decode shows for
+    # every iteration's extrinsics.
+    dict(name="lowlight", seed=15, order=8, width=160, frames=6, start_share=0.6,
+         signal=(2.0, 2.0, 2.0, 2.0, 2.0, 1.5), background=0.02,
+         phase=(0.25, 0.25, 0.25, 0.45, 0.45, 0.45), errors_from=5,
          dead_time=200, report_rate=1.0 / 8000, end_registers=True),
     dict(name="resets", seed=14, order=16, width=80, frames=12, timing=True),
     dict(name="reset_min", seed=13, order=16, width=80, frames=7, timing=True),
@@ -101,7 +106,7 @@ RUNS = [
 RUN_DEFAULTS = dict(signal=6.0, background=0.04, phase=0.5, fill=False, dead_time=40,
                     report_rate=0.0, start_share=None, iter_max=6, sync=0x020C,
                     hist_window=0, control=1, metric_set=0x0014, steps=(), timing=False,
-                    stream="channel", bit_errors=False, first_estimates=False,
+                    stream="channel", bit_errors=False, errors_from=None, first_estimates=False,
                     end_registers=False, lock_lost=False)
 TAIL_CYCLES = 100
 TAIL_SPREAD = 40                # the bench stops RUN within this many cycles of the model's tail
@@ -257,12 +262,13 @@ def first_estimate_registers(die):
             model.mode_word(estimates.rec_order, estimates.rec_width), corrections[0] & 0xFFFF]
 
 
-def check_frames(name, die, stream, bit_errors=False):
+def check_frames(name, die, stream, bit_errors=False, errors_from=None):
     for handover in die.handovers:
         frame = stream.frames[handover.tx]
         if handover.order != frame.order or handover.width != frame.width:
             raise SystemExit("%s: frame %d received in the wrong mode" % (name, handover.tx))
-        if handover.data != frame.data and not bit_errors:
+        allowed = bit_errors or (errors_from is not None and handover.tx >= errors_from)
+        if handover.data != frame.data and not allowed:
             errors = sum(bin(a ^ b).count("1") for a, b in zip(handover.data, frame.data))
             raise SystemExit("%s: frame %d (receiver frame %d) has %d bit errors"
                              % (name, handover.tx, handover.frame, errors))
@@ -294,7 +300,7 @@ def run_case(spec, summary):
         modes = [(order, width)] * spec["frames"]
     stream = stream_for(spec, modes)
     die = receive(spec, stream, changes)
-    check_frames(name, die, stream, spec["bit_errors"])
+    check_frames(name, die, stream, spec["bit_errors"], spec["errors_from"])
     if spec["steps"] and die.handovers[0].tx != lock_frame:
         raise SystemExit("%s: lock moved to frame %d" % (name, die.handovers[0].tx))
     received = [h.tx for h in die.handovers]
