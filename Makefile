@@ -253,7 +253,8 @@ NETLIST      ?= $(FLOW)/final.v
 SCAN_CHAINS  ?= $(FLOW)/reports/scan_chains.txt
 NETSIM_BUILD ?= build/netsim
 
-.PHONY: netsim-netlist netsim scan-sim bist-sim xsim netsim-bad scan-sim-bad scan-sim-swap scan-sim-cut scan-sim-capture bist-sim-bad xsim-bad
+.PHONY: netsim-netlist netsim scan-sim bist-sim xsim netsim-bad scan-sim-bad scan-sim-swap scan-sim-cut scan-sim-capture bist-sim-bad xsim-bad \
+        bist-sim-cell bist-sim-port-b bist-sim-write bist-sim-mutants
 
 # No prerequisite, so that writing a netlist never starts the flow
 netsim-netlist:
@@ -272,9 +273,10 @@ xsim:
 	@python3 tests/netlist/xsim.py $(NETLIST) --build $(NETSIM_BUILD)
 
 # Each run must refuse a broken input: two scan flops swapped, a chain cut,
-# a wrong bit taken at the capture clock, a stuck cell in one macro's SRAM
-# model (which must fail that macro alone), an X driven into the irq pad.
-netsim-bad: scan-sim-bad bist-sim-bad xsim-bad
+# a wrong bit taken at the capture clock, three faults planted in one
+# macro's SRAM model (each must fail that macro alone, and two of them must
+# be missed once the BIST collar is changed), an X driven into the irq pad.
+netsim-bad: scan-sim-bad bist-sim-bad bist-sim-mutants xsim-bad
 
 scan-sim-bad: scan-sim-swap scan-sim-cut scan-sim-capture
 
@@ -290,13 +292,55 @@ scan-sim-capture:
 	@if python3 tests/netlist/scan_sim.py $(NETLIST) --chains $(SCAN_CHAINS) --force-capture 2:300 --build $(NETSIM_BUILD)/bad_capture; then \
 	  echo "scan-sim passed a wrong captured bit"; exit 1; fi
 
-bist-sim-bad:
-	@mkdir -p $(NETSIM_BUILD)/bad_fault
-	@python3 tests/netlist/bist_sim.py $(NETLIST) --fault a2:37:17 --build $(NETSIM_BUILD)/bad_fault \
-	  > $(NETSIM_BUILD)/bad_fault/result.txt; status=$$?; cat $(NETSIM_BUILD)/bad_fault/result.txt; \
-	if [ $$status -eq 0 ]; then echo "bist-sim passed a stuck cell in macro A2"; exit 1; fi; \
-	if ! grep -q "^bist-sim fault located in a2 alone" $(NETSIM_BUILD)/bad_fault/result.txt; then \
-	  echo "bist-sim did not flag macro A2 alone"; exit 1; fi
+bist-sim-bad: bist-sim-cell bist-sim-port-b bist-sim-write
+
+# FAULT: bist-sim-fault,NAME,FAULT,MACRO,TEXT runs bist-sim with a planted
+# fault on NETLIST (or with BIST_RTL set, on the RTL under that root) and
+# fails unless BIST_STATUS flags MACRO alone.
+define bist-fault
+	@mkdir -p $(NETSIM_BUILD)/$(1)
+	@python3 tests/netlist/bist_sim.py $(if $(BIST_RTL),--rtl $(BIST_RTL),$(NETLIST)) --fault $(2) \
+	  --build $(NETSIM_BUILD)/$(1) > $(NETSIM_BUILD)/$(1)/result.txt; status=$$?; cat $(NETSIM_BUILD)/$(1)/result.txt; \
+	if [ $$status -eq 0 ]; then echo "bist-sim passed $(4) in macro $(3)"; exit 1; fi; \
+	if ! grep -q "^bist-sim fault located in $(3) alone" $(NETSIM_BUILD)/$(1)/result.txt; then \
+	  echo "bist-sim did not flag macro $(3) alone"; exit 1; fi
+endef
+
+# A stuck cell in the one-port A2; a stuck bit on the read data of B1's
+# port B alone, which only the port B read pass (march element 6) sees; a
+# cell of B0 that loses port A writes of 1, which the reads after the write
+# see while the BIST reads write nothing.
+bist-sim-cell:
+	$(call bist-fault,bad_fault,a2:37:17,a2,a stuck cell)
+
+bist-sim-port-b:
+	$(call bist-fault,bad_port_b,b1:37:17:1:read_b,b1,a port B read fault)
+
+bist-sim-write:
+	$(call bist-fault,bad_write,b0:300:5:1:write_a,b0,a lost write)
+
+# The two fault runs above on the RTL, then on copies of the RTL in which
+# the BIST collar sends no port B read (op_valid inverted in its port B
+# request) or writes at every port A operation (a_bist_wen stuck at 1):
+# each fault must be flagged on the RTL and missed on its changed copy.
+BIST_MUTANTS := $(NETSIM_BUILD)/bist_mutants
+
+bist-sim-mutants:
+	@rm -rf $(BIST_MUTANTS) && mkdir -p $(BIST_MUTANTS)/port_b $(BIST_MUTANTS)/write
+	@cp -r rtl $(BIST_MUTANTS)/port_b/ && cp -r rtl $(BIST_MUTANTS)/write/
+	@sed -i 's/^\(  assign op_b       = \)op_valid & in_range & use_port_b;/\1~op_valid \& in_range \& use_port_b;/' \
+	  $(BIST_MUTANTS)/port_b/rtl/mbist_collar.v
+	@sed -i "s/^\(      a_bist_wen  <= \)op_a & op_write;/\11'b1;/" $(BIST_MUTANTS)/write/rtl/mbist_collar.v
+	@for copy in port_b write; do \
+	  if cmp -s rtl/mbist_collar.v $(BIST_MUTANTS)/$$copy/rtl/mbist_collar.v; then \
+	    echo "bist-sim-mutants: the $$copy change found nothing to change in rtl/mbist_collar.v"; exit 1; fi; done
+	$(MAKE) --no-print-directory bist-sim-port-b bist-sim-write BIST_RTL=. NETSIM_BUILD=$(BIST_MUTANTS)/rtl
+	@for run in "port_b b1:37:17:1:read_b" "write b0:300:5:1:write_a"; do set -- $$run; \
+	  if python3 tests/netlist/bist_sim.py --rtl $(BIST_MUTANTS)/$$1 --fault $$2 --build $(BIST_MUTANTS)/$$1/run \
+	    > $(BIST_MUTANTS)/$$1/result.txt; then \
+	    echo "bist-sim-mutants: $$1 changed: $$(grep '^bist-sim fault' $(BIST_MUTANTS)/$$1/result.txt)"; \
+	  else echo "bist-sim-mutants: the $$1 fault was still flagged with the collar changed"; \
+	    cat $(BIST_MUTANTS)/$$1/result.txt; exit 1; fi; done
 
 xsim-bad:
 	@if python3 tests/netlist/xsim.py $(NETLIST) --force-x irq --build $(NETSIM_BUILD)/bad_x; then \

@@ -458,9 +458,22 @@ fails the run.
 ``make netsim-bad`` runs each script on a broken input and fails if one of
 them passes: two adjacent flops of chain 3 swapped (``--swap 3:400``), chain 5
 cut at flop 600 (``--cut 5:600``), one captured bit forced
-(``--force-capture 2:300``), a memory cell of macro A2 stuck in a copy of
-its SRAM model (``--fault a2:37:17``, which must fail A2 alone) and an X driven into the ``irq`` pad (``--force-x
-irq``). For a netlist of an earlier stage, ``make netsim-netlist
+(``--force-capture 2:300``), three faults planted in a copy of one
+macro's SRAM model, each of which must fail that macro alone, and an X
+driven into the ``irq`` pad (``--force-x irq``). The faults are a memory
+cell of A2 stuck at 1 (``--fault a2:37:17``), bit 17 of B1's port B read
+data stuck at 1 at address 37 with the cell itself sound
+(``--fault b1:37:17:1:read_b``), which only the port B read pass of march
+element 6 can see, and a cell of B0 that loses every port A write of 1
+(``--fault b0:300:5:1:write_a``), whose read in the same cycle as a write
+returns the written word, as the kit's model does. ``make
+bist-sim-mutants`` then runs the last two faults on the RTL
+(``bist_sim.py --rtl``), where each must be flagged, and on two copies of
+the RTL in the build folder with ``rtl/mbist_collar.v`` changed as the
+sign-off mutants 6 and 110 change it, in every collar: ``op_valid``
+inverted in the port B request, and ``a_bist_wen`` stuck at 1. Each fault
+must then be missed (``BIST_STATUS`` 0x8000), which shows that these two
+runs catch those mutants. For a netlist of an earlier stage, ``make netsim-netlist
 STAGE=route`` writes ``build/netsim/route.v`` from ``build/flow/route.odb``.
 
 Results
