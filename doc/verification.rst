@@ -185,7 +185,11 @@ Runs
      - 9
    * - ``test=lowlight``
      - order 8 at 40 ns, low signal and background, dead-time reports,
-       phase correction. Exact bytes, estimates valid at the end
+       phase correction. Five frames at 2 photons a pulse decode without
+       error; the sixth comes at 1.5 photons a pulse, below the decoding
+       threshold, and is decoded with bit errors (229 of 1,016 in the
+       model), which only a bit-exact decoder repeats in every iteration.
+       Exact bytes, estimates valid at the end
      - as generated
    * - ``test=estimates``
      - order 4 at 80 ns, ``HIST_WINDOW`` 1, ``ITER_MAX`` 2, ``SYNC`` 0x010E.
@@ -284,6 +288,10 @@ draw and 70% of the second (26 of 30 and 14 of 20).
    * - C1 and C2 (``make signoff``), F17 (``--release``)
      - 23 of 30 (76.7%)
      - 16 of 20 (80%)
+   * - so3 (run r11mut3 at 0b38283: ``signoff run signoff/ppmrx_chip.toml
+       -D flow=build/flow11 --only bench,coverage,mutants,gatesim``)
+     - 24 of 30 (80%), 1 equivalent, 1 set aside
+     - 16 of 20 (80%), 4 equivalent
 
 Run so1 was made with the group-select copies in ``inner_app``, so its
 control numbers above 100 differ from those of front3. The ``all`` bar is
@@ -309,9 +317,25 @@ start the ``workload`` and ``estimates`` runs fail at about 0.16 us on the
 unchanged design (``spi_miso rose outside read data``), for the same reason
 of a reset net that never falls.
 
+So3 adds mutant 28, in which the outer decoder keeps a stale forward metric
+of state 1 at the first two trellis steps of every backward pass before the
+last. Five error-free frames did not show it. The ``lowlight`` run now ends
+with a sixth frame at 1.5 photons a pulse, below the decoding threshold,
+whose codeword the model decodes with 229 bit errors; with mutant 28 the
+decoded bytes differ from the first byte of that codeword on (``byte 508
+(codeword 4 byte 0): got frame 1 data 0x80, expected frame 1 data 0xa1``).
+The other runs and figures are unchanged (bench 17 of 17, coverage,
+gatesim 24 of 24 in so3).
+
 The other survivors change nothing that the pins show in specified use, or
 need a memory fault that the bench cannot plant, since it drives and reads
-the die at its pads alone. They stay listed.
+the die at its pads alone. They stay listed. For mutants 6 and 110 the
+project's own BIST run plants that fault (``make bist-sim-mutants``, in
+Netlist simulations below): a port B read fault in B1 and a lost port A
+write in B0 are each flagged on the RTL and missed on a copy of the RTL
+whose BIST collar is changed as the mutant changes it. Sign-off's count
+does not include that run, whose SRAM model is a changed copy of the
+kit's.
 
 .. list-table::
    :header-rows: 1
@@ -338,11 +362,14 @@ the die at its pads alone. They stay listed.
    * - 6
      - ``mbist_collar`` of B1, ``op_valid`` inverted in the port B request
      - needs a port B read fault. With fault-free macros every read
-       matches, so ``BIST_STATUS`` reads 0x8000 either way
+       matches, so ``BIST_STATUS`` reads 0x8000 either way. Caught by
+       ``make bist-sim-mutants`` with bit 17 of B1's port B read data stuck
+       at address 37, not by the bench
    * - 110
      - ``mbist_collar`` of B0, ``a_bist_wen`` stuck at 1
-     - needs a stuck bit or a lost write. Every BIST read then also writes
-       the expected word, which the read returns
+     - needs a lost write. Every BIST read then also writes the expected
+       word, which the read returns. Caught by ``make bist-sim-mutants``
+       with a B0 cell that loses port A writes of 1, not by the bench
    * - 10
      - ``sram_2p_512x32`` B0, ``b_macro_men`` stuck at 1
      - not visible. The decoder raises ``b_wen`` and ``b_ren`` only with
@@ -376,11 +403,12 @@ the die at its pads alone. They stay listed.
    * - 28
      - ``outer_bcjr``, address bit 1 of the unreached-metric write of
        state 1
-     - not seen. It gives a stale metric in place of an unreached one at
-       the first two outer steps, in the passes before the last. A
-       ``lowlight`` run was also made with the photons of the symbols that carry the code
-       bits of the first 2, 4, 8 and 16 outer steps removed. The decoded
-       bytes still equalled the model's, so that case was not kept
+     - caught in so3 by the ``lowlight`` run's sixth frame. It gives a
+       stale metric in place of an unreached one at the first two outer
+       steps, in the passes before the last, which changes the decoded
+       bytes only where the decode is marginal. An earlier ``lowlight`` run
+       with the photons of the symbols that carry the code bits of the
+       first 2, 4, 8 and 16 outer steps removed did not show it
    * - 97
      - ``mode_control``, ``hist_resume`` set in an intake reset
      - not specified. It starts the first histogram window after an intake

@@ -541,3 +541,23 @@ routing,constrained,exceptions --record`` (run r11rec2), which the
      - clean
      - 1,045,022
      - ``r11_clean_signoff.rst``
+   * - r11mut3 (so3)
+     - 0b38283, on R11
+     - ``--only bench,coverage,mutants,gatesim``: mutants 24 of 30 (28 caught by the lowlight run's sixth frame)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r12_mutants_and_faults.rst``
+   * - r11route4
+     - 0b38283, on R11
+     - ``--only routing``: top_layer still lists the 39 ports at their bond pads
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``r12_mutants_and_faults.rst``
