@@ -292,6 +292,9 @@ draw and 70% of the second (26 of 30 and 14 of 20).
        -D flow=build/flow11 --only bench,coverage,mutants,gatesim``)
      - 24 of 30 (80%), 1 equivalent, 1 set aside
      - 16 of 20 (80%), 4 equivalent
+   * - C4 (``make signoff`` at f41fb55, sign-off run F19)
+     - 24 of 30 (80%)
+     - 16 of 20 (80%)
 
 Run so1 was made with the group-select copies in ``inner_app``, so its
 control numbers above 100 differ from those of front3. The ``all`` bar is
@@ -509,6 +512,10 @@ Results
 
 On the final netlist of run C1, inside its ``make signoff`` on a clean
 clone (commit 2111d57; ``build/flow/logs/own_checks.log`` of the clone).
+Run C4 (``make signoff`` on a clean clone of f41fb55, same layout) gave the
+same results, and its ``netsim-bad`` also flagged the port B read fault in
+B1 alone (0x8020) and the lost write in B0 alone (0x8010), with both
+missed on the changed collar copies of ``bist-sim-mutants``.
 ``flow/final.tcl`` renames the nets that share a name with a spare tie cell,
 which Verilog does not allow. The same runs on R11's netlist (``make
 netsim FLOW=build/flow11``) passed with the same figures.

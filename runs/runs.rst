@@ -561,3 +561,23 @@ routing,constrained,exceptions --record`` (run r11rec2), which the
      - 
      - 
      - ``r12_mutants_and_faults.rst``
+   * - C4
+     - f41fb55
+     - ``make signoff`` on a clean clone: flow 2 h 28 min, layout equal to R11's
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r12_mutants_and_faults.rst``
+   * - F19
+     - on C4
+     - whole sign-off inside C4's ``make signoff``: OPEN, only mutants (24 of 30) and routing's 'tool:' row
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r12_mutants_and_faults.rst``

@@ -25,15 +25,17 @@ mutant score and routing's top-layer 'tool:' row. The RTL is frozen (see
 "RTL freeze outline" in `doc/plan.rst`), and the layout is built at the
 outline that the utilization rule gives.
 
-Run C2 is `make signoff` on a clean clone of 6b009a3 with an empty build
+Run C4 is `make signoff` on a clean clone of f41fb55 with an empty build
 folder and an empty `HOME`: the flow from synthesis to the hand-off views
-(2 h 24 min, with another sign-off run beside it), then sign-off with the
-project's checks beside it (1 h 36 min). Its verdict (F16):
+(2 h 28 min, with other runs beside its first hour and a half), then sign-off
+with the project's checks beside it (1 h 43 min, DRC clean in 5,864 s).
+The clone sits beside the project's folder, so the lock item ran and
+passed. Its verdict (F19):
 
-    SIGNOFF FAIL ppmrx_chip (not signed off): 26 passed; failed: record; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF OPEN ppmrx_chip (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults
 
 Every project check passed and refused its bad input (quoted in
-`runs/r11_clean_signoff.rst`):
+`runs/r12_mutants_and_faults.rst`):
 
     scan-sim PASS: chains of 910 911 911 911 910 911 911 911 flops, ... 5499 shifts at 25 MHz ... matched at every flop and scan-out pad; one capture clock matched ... at all 7286 chain flops
     bist-sim PASS: BIST_STATUS 0x8000 by core cycle 5934 (estimate, behavioural SRAM models), failing macros: none, all 10 macros pass
@@ -46,62 +48,64 @@ Every project check passed and refused its bad input (quoted in
     func slow: PASS clk skew 0.226 ns over 6885 registers, limit 0.42 ns
     PASS clock tree at slow typ fast in func bist shift capture
 
-The record item failed because `runs/signoff.csv` of 6b009a3 lacked five
-figures (wire length, timed endpoints, exceptions, excepted endpoints, max
-delays) that no earlier `--record` run had written. Commit be516be records
-them from R11 (run r11rec2). C2's layout is R11's: the final DEF and
-netlist have the same MD5, and the filled GDS files differ only in their
-dates. F18, a whole sign-off run on R11 at be516be (`signoff run
-signoff/ppmrx_chip.toml -D flow=build/flow11`, every group, DRC clean in
-6499 s), gives:
+The BIST run's refusals now plant three faults in copies of the kit's SRAM
+model (a stuck cell in A2, a port B read-data bit of B1, a B0 cell that
+loses port A writes), each flagged in its macro alone, and `make
+bist-sim-mutants` shows the last two missed once the BIST collar is
+changed as sign-off's mutants 6 and 110 change it.
 
-    SIGNOFF OPEN ppmrx_chip (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults
-
-R11 (`build/flow11`) is the best routed database, and C2's
-`build/flow` in its clone is the same layout.
+C4's layout is R11's: the final DEF (comment lines aside) and the final
+netlist have the same MD5 as R11's and C2's. R11 (`build/flow11`) is the
+best routed database, and C4's `build/flow` in its clone is the same
+layout.
 
 Open:
 
-- the mutant score: 23 of 30 caught, where 26 are needed (runs so2, C1,
-  C2); the seven survivors are listed with their reasons in
-  `doc/verification.rst` (Mutants);
+- the mutant score: 24 of 30 caught, where 26 are needed (runs so3 and
+  F19). The lowlight run's sixth frame, decoded below the decoding
+  threshold, caught mutant 28 in this round; the six survivors are listed
+  with their reasons in `doc/verification.rst` (Mutants). One of them
+  (6, the port B read pass of B1) and the control draw's survivor 110 are
+  caught by the project's own BIST fault runs, which sign-off does not
+  count;
 - routing's top-layer item, which lists the 39 signal ports at their bond
-  pads (a 'tool:' row; the project's check `make check-top-layer` finds no
-  signal wire above Metal5 and refuses a wire moved to TopMetal1).
+  pads (a 'tool:' row, tried again with signoff 1.6d in r11route4 and
+  F19; the project's check `make check-top-layer` finds no signal wire
+  above Metal5 and refuses a wire moved to TopMetal1).
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
 records of the ones that decided something.
 
 | target | required | measured | run |
 |---|---|---|---|
-| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F16 (C2, 6b009a3), bench |
-| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F16 (C2, 6b009a3), bench |
-| iterations at order 32, 20 ns slots | at least 6 | 6 | F16 (C2, 6b009a3), bench |
+| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F19 (C4, f41fb55), bench |
+| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F19 (C4, f41fb55), bench |
+| iterations at order 32, 20 ns slots | at least 6 | 6 | F19 (C4, f41fb55), bench |
 | decoder and front end against the model | bit-exact | equal in every unit case | `make unit` |
-| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F16 (C2, 6b009a3) |
-| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F16 (C2, 6b009a3) |
-| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F16 (C2, 6b009a3) |
-| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.244 ns | F16 (C2, 6b009a3) |
-| port skew | at most 1.2 ns | 0.049 ns | F16 (C2, 6b009a3) |
-| clk skew at slow, final database | under 0.42 ns | 0.226 ns (every mode) | C2 (6b009a3), `make check-clock` |
-| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F16 (C2, 6b009a3); C2 |
-| slew and capacitance | Liberty limits | pass, 37 of 37 items (C1: 4 A3 pins at 0.763 ns against 0.595 ns) | F16 (C2, 6b009a3) |
-| utilization of the free core | 52% within 1 point | 52.46% | C2 (6b009a3), `make check-util` |
-| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | C2 (6b009a3), `make scan-sim` |
-| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro (behavioural SRAM models: an estimate) | C2 (6b009a3), `make bist-sim` |
-| spare groups | about 2%, every cell within 200 um | 1.90%, farthest cell 173.1 um | C2 (6b009a3), `make check-spares` |
-| decap in every gap that fits one | no gap left | 0 gaps | C2 (6b009a3), `make check-decap` |
-| signal wires above Metal5 | none | none | C2 (6b009a3), `make check-top-layer` |
-| power on the workload | | 91.6 mW, clock 26.8 mW | F16 (C2, 6b009a3) |
-| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.43 and 4.46 mV times 1.25) | F16 (C2, 6b009a3) |
-| antennas | none | none | F16 (C2, 6b009a3) |
-| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items | F16 (C2, 6b009a3) |
-| netlists against the RTL (rtl check) | every register and output | 6 of 6 items | F16 (C2, 6b009a3) |
-| DRC on the filled GDS | clean | clean, 3 of 3 items (5,778 s) | F16 (C2, 6b009a3) |
-| coverage | 90% of lines and branches | 99.1% and 97.8% | F16 (C2, 6b009a3) |
-| mutants caught | 26 of 30, and 14 of 20 in control | 23 of 30 (77%) and 16 of 20 (80%): open | F16 (C2, 6b009a3) |
+| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F19 (C4, f41fb55) |
+| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F19 (C4, f41fb55) |
+| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F19 (C4, f41fb55) |
+| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.244 ns | F19 (C4, f41fb55) |
+| port skew | at most 1.2 ns | 0.049 ns | F19 (C4, f41fb55) |
+| clk skew at slow, final database | under 0.42 ns | 0.226 ns (every mode) | C4 (f41fb55), `make check-clock` |
+| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F19 (C4, f41fb55); C4 |
+| slew and capacitance | Liberty limits | pass, 37 of 37 items | F19 (C4, f41fb55) |
+| utilization of the free core | 52% within 1 point | 52.46% | C4 (f41fb55), `make check-util` |
+| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | C4 (f41fb55), `make scan-sim` |
+| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro (behavioural SRAM models: an estimate) | C4 (f41fb55), `make bist-sim` |
+| spare groups | about 2%, every cell within 200 um | 1.90%, farthest cell 173.1 um | C4 (f41fb55), `make check-spares` |
+| decap in every gap that fits one | no gap left | 0 gaps | C4 (f41fb55), `make check-decap` |
+| signal wires above Metal5 | none | none | C4 (f41fb55), `make check-top-layer` |
+| power on the workload | | 91.6 mW, clock 26.8 mW | F19 (C4, f41fb55) |
+| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.43 and 4.47 mV times 1.25) | F19 (C4, f41fb55) |
+| antennas | none | none | F19 (C4, f41fb55) |
+| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items | F19 (C4, f41fb55) |
+| netlists against the RTL (rtl check) | every register and output | 6 of 6 items | F19 (C4, f41fb55) |
+| DRC on the filled GDS | clean | clean, 3 of 3 items (5,864 s) | F19 (C4, f41fb55) |
+| coverage | 90% of lines and branches | 99.1% and 97.8% | F19 (C4, f41fb55) |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%) and 16 of 20 (80%): open | F19 (C4, f41fb55) |
 
-Worst paths of F16 (the same in F15 on R11; from `timing/MODE/CORNER/setup.rpt` and the slack items):
+Worst paths of F19 (the same in F16 and F18, on the same layout; from `timing/MODE/CORNER/setup.rpt` and the slack items):
 
     setup func slow   +0.184 ns  u_slot_binner.slot_end[1] -> u_slot_binner.scan_begin[18]
     hold  func fast   +0.004 ns  u_b0_collar.a_bist_addr[8] -> u_b0.u_macro A_BIST_ADDR[8]
@@ -117,21 +121,22 @@ project's second solver was removed (`runs/r05_ir_solvers.rst`).
 Release 1.0 has not been made, and no commit is named 1.0: it needs a
 `make signoff` on a clean checkout that gives SIGNOFF PASS with every own
 check passing, and the two open rows above stand. The last clean `make
-signoff` is C2 (6b009a3, verdict above). `signoff run
-signoff/ppmrx_chip.toml --release`, run on R11 (`-D flow=build/flow11`,
-run F17), which is C2's layout, gives:
+signoff` is C4 (f41fb55, verdict above). `signoff run
+signoff/ppmrx_chip.toml --release` was last run on R11 (`-D
+flow=build/flow11`, run F17, at 6b009a3), which is C4's layout:
 
     SIGNOFF FAIL ppmrx_chip (not signed off): 27 passed; failed: mutants, routing, record; not applicable: frozen, rebuilt, levels, faults
 
 Under the release bars the two open rows fail; the record item failed for
-the five figures that be516be has since recorded.
+the five figures that be516be has since recorded, and passes (18 of 18)
+in F18 and F19. The `--release` run was not repeated at f41fb55 or later.
 
 The best routed database is run R11 (`build/flow11`), whose hand-off
 views are in `build/flow11/views` (filled GDS with seal ring and pads,
 abstract LEF, Liberty and SPEF at the slow, typical and fast corners, each
 corner's Liberty written in a session of its own, the netlist with and
 without supplies, and the SDC of the four modes); `make views` writes the
-same set to `build/flow/views`, as C2 did. None of them is committed.
+same set to `build/flow/views`, as C4 did. None of them is committed.
 
 ## Layout of the repository
 
@@ -172,13 +177,15 @@ hold repair, routing, four ECO sessions, a sizing session and a slew
 session on the routed database, the final database, GDS with seal ring and
 fill, and the hand-off views), then runs `signoff run
 signoff/ppmrx_chip.toml` on it and, beside it, the project's own checks: `make netsim` (scan shift and capture,
-memory BIST with a planted memory fault, and the four-state output check
-on the final netlist) and `make check-physical` (utilization, spare
+memory BIST, and the four-state output check on the final netlist) and `make check-physical` (utilization, spare
 distance, decap, TopMetal2 spacing, signal wiring above Metal5, and the
 clock tree at every corner and mode), each with its refusal of a bad input
-(`netsim-bad`, `check-physical-bad`). In run C1 the flow took 1 h 52 min
+(`netsim-bad`, with three memory faults planted in the BIST run and the
+BIST collar changed as sign-off's mutants 6 and 110 change it, and
+`check-physical-bad`). In run C1 the flow took 1 h 52 min
 on 12 routing threads, and sign-off about two hours more; in C2, with
-another sign-off run beside the flow, 2 h 24 min and 1 h 36 min. The hand-off
+another sign-off run beside the flow, 2 h 24 min and 1 h 36 min; in C4,
+with other runs beside the flow's first hour and a half, 2 h 28 min and 1 h 43 min. The hand-off
 views (filled GDS, LEF, Liberty and SPEF at three corners, the final
 netlists and the SDC of every mode) are written to `build/flow/views`. The flow
 writes to `build/flow`, or to the folder that `FLOW=` names.
