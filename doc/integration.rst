@@ -19,8 +19,9 @@ The pad table is generated from the final DEF of the flow by
 ``make pad-table`` (``flow/pad_table.py``), so every coordinate follows the
 outline of the layout it was made from. The table below comes from run R5
 at the 2,661.4 um outline that the utilization rule gives ("RTL freeze
-outline" in the specification); it must be generated again from the
-database that is taped out.
+outline" in the specification); the script on the final DEF of run C4, the
+closing ``make signoff`` (f41fb55), gives the same table, the source path
+aside. It must be generated again from the database that is taped out.
 
 Pad instances are named ``u_pad_<edge><order>_<function>``, and the script
 refuses a DEF in which a pad sits elsewhere than its name says. The bond
@@ -221,7 +222,7 @@ pins, and ``rst_n`` drives every asynchronous reset directly.
        release of ``rst_n``. ``spi_cs_n`` clears nothing
 
 There are eight chains, balanced within one flop and stitched by location
-after placement. In run R5 they hold 910 and 911 flops (7,286 in all). The
+after placement. In runs R5 and C4 they hold 910 and 911 flops (7,286 in all). The
 flop order of each chain is written by the flow to
 ``build/flow/reports/scan_chains.txt``, and the tester patterns must be
 built from that file of the database that is taped out. Each chain enters
@@ -279,9 +280,11 @@ with a last read pass through port B of the two-port macros.
 The test stops reception for its length. The frame being received and the
 codeword being decoded are lost, the output port sends nothing, and lock is
 lost. Reception starts again by itself with a new search for lock, and the
-RW registers keep their values. On the final netlist of run R5 the test read
-``BIST_STATUS`` 0x8000 (``make bist-sim``), and with one memory cell of A2
-stuck in its SRAM model it read 0x8004.
+RW registers keep their values. On the final netlists of runs R5 and C4 the
+test read ``BIST_STATUS`` 0x8000 (``make bist-sim``). In C4, with one
+memory cell of A2 stuck in its SRAM model it read 0x8004, with one bit of
+B1's port B read data stuck 0x8020, and with a B0 cell that loses port A
+writes 0x8010 (``make netsim-bad``).
 
 Empty corner
 ------------
@@ -307,7 +310,9 @@ What may be in the core part of the corner:
   outside the core.
 
 The last rows of the table give what the DEF of run R5 holds there: no row,
-cell, supply wire or signal wire.
+cell, supply wire or signal wire. On the final database of run C4,
+``tests/check_floorplan.tcl`` (``CHECK_DB`` set to it) finds no instance
+or row in the corner; its wires were not counted there.
 
 IR drop
 -------
@@ -323,14 +328,15 @@ IR drop
    * - static drop at the workload power (91.6 mW at typical, 28.8 mW of
        it in the pads)
      - 6.43 mV (0.54%)
-     - 4.46 mV (0.37%)
+     - 4.47 mV (0.37%)
      - 1.6%
-     - ``signoff`` ir check, run F15 (on R11)
+     - ``signoff`` ir check, run F19 (in C4's ``make signoff``; F15 on R11
+       gave 6.43 and 4.46 mV)
    * - static drop at 1.25 times the workload power
      - 8.0 mV (0.67%)
      - 5.6 mV (0.47%)
      - 24 mV (2%)
-     - run F15 scaled by 1.25
+     - run F19 scaled by 1.25
 
 Both figures run from the ten core supply pads to the cells. Static drop
 follows the load current, so the second row is the first scaled by 1.25.

@@ -118,11 +118,16 @@ project's second solver was removed (`runs/r05_ir_solvers.rst`).
 
 ## Release
 
-Release 1.0 has not been made, and no commit is named 1.0: it needs a
-`make signoff` on a clean checkout that gives SIGNOFF PASS with every own
-check passing, and the two open rows above stand. The last clean `make
-signoff` is C4 (f41fb55, verdict above). `signoff run
-signoff/ppmrx_chip.toml --release` was last run on R11 (`-D
+Release 1.0 is commit f41fb55, and it rests on run C4, the `make signoff`
+of that commit on a clean checkout (verdict F19 above). It is not signed
+off: sign-off gives OPEN, not PASS, and the two rows of `signoff/pending`
+stand with their figures, the mutant score at 24 of 30 caught where 26 are
+needed, and routing's top-layer 'tool:' row for the 39 signal ports at
+their bond pads. Every own check passed in C4. Later commits change only
+the README, the integration and verification notes, runs/ and the reasons
+of the pending rows.
+
+`signoff run signoff/ppmrx_chip.toml --release` was last run on R11 (`-D
 flow=build/flow11`, run F17, at 6b009a3), which is C4's layout:
 
     SIGNOFF FAIL ppmrx_chip (not signed off): 27 passed; failed: mutants, routing, record; not applicable: frozen, rebuilt, levels, faults
