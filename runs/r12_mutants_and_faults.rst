@@ -198,6 +198,23 @@ clone), each followed in the log by its refusal of a bad input:
     func slow: PASS clk skew 0.226 ns over 6885 registers, limit 0.42 ns
     PASS clock tree at slow typ fast in func bist shift capture
 
-``make signoff`` exited 0. The ``--release`` run was not repeated on this
-commit; F17 (at 6b009a3 on the same layout) is the last one.
+``make signoff`` exited 0.
 
+F20: the release run at f41fb55
+-------------------------------
+
+``signoff run signoff/ppmrx_chip.toml -D flow=build/flow --release -j 15
+--out build/signoff/release`` in C4's clone, on C4's build, from 16:28 to
+17:48:
+
+    FAIL  routing      5 of 6 items passed, 2236 s
+    FAIL  mutants      1 of 2 items passed, 2295 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  lvs          29 of 29 items passed, 2437 s
+    PASS  drc          3 of 3 items passed, 3255 s
+    PASS  rtl          6 of 6 items passed, 4696 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL ppmrx_chip (not signed off): 28 passed; failed: mutants, routing; not applicable: frozen, rebuilt, levels, faults
+
+The two pending rows fail under the release bars, as in F17; the record
+item, which F17 failed, passes.

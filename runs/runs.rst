@@ -581,3 +581,13 @@ routing,constrained,exceptions --record`` (run r11rec2), which the
      - clean
      - 1,045,022
      - ``r12_mutants_and_faults.rst``
+   * - F20
+     - f41fb55, on C4
+     - ``--release`` run: FAIL for mutants and routing alone
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r12_mutants_and_faults.rst``

@@ -127,14 +127,15 @@ their bond pads. Every own check passed in C4. Later commits change only
 the README, the integration and verification notes, runs/ and the reasons
 of the pending rows.
 
-`signoff run signoff/ppmrx_chip.toml --release` was last run on R11 (`-D
-flow=build/flow11`, run F17, at 6b009a3), which is C4's layout:
+`signoff run signoff/ppmrx_chip.toml --release`, run in C4's clone at
+f41fb55 on C4's build (`-D flow=build/flow`, run F20, DRC clean in
+3,255 s), gives:
 
-    SIGNOFF FAIL ppmrx_chip (not signed off): 27 passed; failed: mutants, routing, record; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL ppmrx_chip (not signed off): 28 passed; failed: mutants, routing; not applicable: frozen, rebuilt, levels, faults
 
-Under the release bars the two open rows fail; the record item failed for
-the five figures that be516be has since recorded, and passes (18 of 18)
-in F18 and F19. The `--release` run was not repeated at f41fb55 or later.
+Under the release bars the two open rows fail: mutants 24 of 30 and 16 of
+20 caught, and routing's top-layer item with the 39 signal ports at their
+bond pads. Every other item passed, lock and record included.
 
 The best routed database is run R11 (`build/flow11`), whose hand-off
 views are in `build/flow11/views` (filled GDS with seal ring and pads,
