@@ -105,7 +105,7 @@ $(FLOW)/route.odb: $(FLOW)/hold_shift_fast.odb $(FLOW)/stamps/route.sum
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
 # Hold ECO on the routed database, one corner and one mode a session
-$(FLOW)/route_slow.spef: $(FLOW)/route.odb flow/extract.tcl
+$(FLOW)/route_slow.spef: $(FLOW)/route.odb flow/extract.tcl flow/parasitics.tcl
 	$(call run,extract_route_slow,env EXTRACT_STAGE=route EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
 
 $(FLOW)/eco_slow.odb: $(FLOW)/route.odb $(FLOW)/route_slow.spef $(FLOW)/stamps/eco.sum
@@ -121,14 +121,14 @@ $(FLOW)/eco_fast_test.odb: $(FLOW)/eco_fast.odb $(FLOW)/stamps/eco.sum
 	$(call run,eco_fast_test,env ECO_STAGE=fast_test $(OPENROAD) flow/eco.tcl)
 
 # Slew, capacitance and setup sizing on the ECO's routed database
-$(FLOW)/eco_fast_test_slow.spef: $(FLOW)/eco_fast_test.odb flow/extract.tcl
+$(FLOW)/eco_fast_test_slow.spef: $(FLOW)/eco_fast_test.odb flow/extract.tcl flow/parasitics.tcl
 	$(call run,extract_eco_slow,env EXTRACT_STAGE=eco_fast_test EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
 
 $(FLOW)/eco_size.odb: $(FLOW)/eco_fast_test.odb $(FLOW)/eco_fast_test_slow.spef $(FLOW)/stamps/eco.sum
 	$(call run,eco_size,env ECO_STAGE=size $(OPENROAD) flow/eco.tcl)
 
 # Slew at the macro pins on the extraction of the sized, routed database
-$(FLOW)/eco_size_slow.spef: $(FLOW)/eco_size.odb flow/extract.tcl
+$(FLOW)/eco_size_slow.spef: $(FLOW)/eco_size.odb flow/extract.tcl flow/parasitics.tcl
 	$(call run,extract_size_slow,env EXTRACT_STAGE=eco_size EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
 
 $(FLOW)/eco_slew.odb: $(FLOW)/eco_size.odb $(FLOW)/eco_size_slow.spef $(FLOW)/stamps/eco.sum
@@ -161,7 +161,7 @@ MODES := func bist shift capture
 $(VIEWS)/ppmrx_chip.lef: $(FLOW)/final.odb flow/views.tcl
 	$(call run,views,$(OPENROAD) flow/views.tcl)
 
-$(VIEWS)/ppmrx_chip_%.lib: $(FLOW)/final.odb flow/views_timing.tcl
+$(VIEWS)/ppmrx_chip_%.lib: $(FLOW)/final.odb flow/views_timing.tcl flow/parasitics.tcl
 	$(call run,views_$*,env VIEWS_CORNER=$(firstword $(subst _, ,$*)) $(OPENROAD) flow/views_timing.tcl)
 
 $(VIEWS)/ppmrx_chip_%.sdc: $(FLOW)/final.odb flow/views_sdc.tcl constraints/%.sdc constraints/common.sdc \
@@ -352,11 +352,11 @@ xsim-bad:
 # refuse it.
 PHYSICAL    := $(FLOW)/physical
 
-.PHONY: check-physical check-physical-bad check-util check-spares check-decap check-tm2 check-top-layer check-clock \
-        check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad check-clock-bad
+.PHONY: check-physical check-physical-bad check-util check-spares check-decap check-tm2 check-top-layer check-clock check-views \
+        check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad check-clock-bad check-views-bad
 
-check-physical: check-util check-spares check-decap check-tm2 check-top-layer check-clock
-check-physical-bad: check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad check-clock-bad
+check-physical: check-util check-spares check-decap check-tm2 check-top-layer check-clock check-views
+check-physical-bad: check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad check-clock-bad check-views-bad
 
 check-util check-spares check-decap: check-%: $(FLOW)/final.odb
 	$(call run,check_$*,$(OPENROAD) tests/physical/check_$*.tcl)
@@ -404,6 +404,19 @@ check-clock-bad: $(FLOW)/final.odb
 	  $(OPENROAD) flow/clock_skew.tcl > $(FLOW)/logs/check_bad_clock.log 2>&1; then \
 	  echo "clock_skew passed a bad input"; exit 1; fi
 	@grep -h "FAIL" $(FLOW)/logs/check_bad_clock.log | head -3
+
+# Hand-off timing views: each corner's model and SPEF are that corner's
+# (voltage, temperature, capacitance scale, delays ordered across corners).
+check-views: views
+	$(call run,check_views,python3 tests/physical/check_views.py $(VIEWS))
+	@grep -h "^PASS" $(FLOW)/logs/check_views.log
+
+check-views-bad: views
+	@mkdir -p $(PHYSICAL) $(FLOW)/logs
+	@python3 tests/physical/bad_views.py $(VIEWS) $(PHYSICAL)/bad_views > $(FLOW)/logs/bad_views.log 2>&1
+	@if python3 tests/physical/check_views.py $(PHYSICAL)/bad_views > $(FLOW)/logs/check_bad_views.log 2>&1; then \
+	  echo "check_views passed a bad input"; exit 1; fi
+	@grep -h "^FAIL" $(FLOW)/logs/check_bad_views.log | head -3
 
 # Signal wires stay on Metal1 to Metal5; bond pads are cells, not wires.
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef

@@ -30,9 +30,11 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} { incr routed }
 }
 if {$routed > 0} {
+  # The corner's own extraction, as the ECO and sign-off take it: the kit's
+  # cut resistances and the corner's capacitance scale (flow/parasitics.tcl).
+  source flow/parasitics.tcl
   set spef $view_dir/${design_top}_$corner_name.spef
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+  write_corner_spef $corner $spef
   read_spef $spef
 } elseif {[info exists ::env(VIEWS_EARLY)]} {
   # Early views of a placed database, from placement estimates
