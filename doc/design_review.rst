@@ -45,7 +45,8 @@ First review
      - Output registers are clocked by the divided clock and placed at
        their pads.
      - ``out_*`` timing in ``func`` and ``bist`` at slow, typical and fast:
-       met in sign-off run F3 on the routed database of run R3 (``runs/``).
+       met in sign-off run F3 on the routed database of run R3, and in the
+       closing runs F21 and F22 on C5's database (``runs/``).
    * - R4
      - MISO changing on the falling edge leaves 2.75 ns for the whole output
        path, and a read has no time to cross to ``clk`` and back.
@@ -53,7 +54,7 @@ First review
      - MISO is launched after the rising edge, and read frames have a
        turnaround byte.
      - ``test=spi`` reads at 20 MHz from the first bit; ``spi_miso`` output
-       budget met in sign-off run F3 at every corner.
+       budget met in sign-off run F3 at every corner, and in F21 and F22.
    * - R5
      - A reset released through an SCLK synchronizer holds the SPI logic for
        the first edges of the first frame, and an aborted frame leaves the
@@ -88,7 +89,7 @@ First review
        derivation.
      - First placement at the trial outline; floorplan check in CI; run R3
        routed with no global-route overflow and no router marker, and the
-       ``placement`` and ``macros`` checks pass in F3.
+       ``placement`` and ``macros`` checks pass in F3, F21 and F22.
    * - R9
      - SRAM input hold (1.0 ns at slow) exceeds a flop's clock-to-output, so
        thousands of delay cells would be needed.
@@ -102,7 +103,8 @@ First review
        on R3); 583 hold buffers in R3. On R11 the macro clock pins arrive
        0.679 to 0.810 ns ahead at slow (``make check-clock``, window 0.6 to
        1.0 ns), and every hold check passes (F15: worst +0.004 ns at fast,
-       B0 ``A_BIST_ADDR[8]``).
+       B0 ``A_BIST_ADDR[8]``). C5 gives 0.673 to 0.811 ns ahead at slow on
+       its corner's extraction, and F22 the same worst hold, +0.004 ns.
    * - R10
      - The size limit of 64,000 cells lets a netlist of 96,000 pass.
      - moderate

@@ -19,9 +19,9 @@ The pad table is generated from the final DEF of the flow by
 ``make pad-table`` (``flow/pad_table.py``), so every coordinate follows the
 outline of the layout it was made from. The table below comes from run R5
 at the 2,661.4 um outline that the utilization rule gives ("RTL freeze
-outline" in the specification); the script on the final DEF of run C4, the
-closing ``make signoff`` (f41fb55), gives the same table, the source path
-aside. It must be generated again from the database that is taped out.
+outline" in the specification); the script on the final DEF of run C5, the
+closing ``make signoff`` (f123ac6), gives the same table, the source path
+aside, as it did on C4's (f41fb55). It must be generated again from the database that is taped out.
 
 Pad instances are named ``u_pad_<edge><order>_<function>``, and the script
 refuses a DEF in which a pad sits elsewhere than its name says. The bond
@@ -222,7 +222,7 @@ pins, and ``rst_n`` drives every asynchronous reset directly.
        release of ``rst_n``. ``spi_cs_n`` clears nothing
 
 There are eight chains, balanced within one flop and stitched by location
-after placement. In runs R5 and C4 they hold 910 and 911 flops (7,286 in all). The
+after placement. In runs R5, C4 and C5 they hold 910 and 911 flops (7,286 in all). The
 flop order of each chain is written by the flow to
 ``build/flow/reports/scan_chains.txt``, and the tester patterns must be
 built from that file of the database that is taped out. Each chain enters
@@ -280,8 +280,8 @@ with a last read pass through port B of the two-port macros.
 The test stops reception for its length. The frame being received and the
 codeword being decoded are lost, the output port sends nothing, and lock is
 lost. Reception starts again by itself with a new search for lock, and the
-RW registers keep their values. On the final netlists of runs R5 and C4 the
-test read ``BIST_STATUS`` 0x8000 (``make bist-sim``). In C4, with one
+RW registers keep their values. On the final netlists of runs R5, C4 and C5
+the test read ``BIST_STATUS`` 0x8000 (``make bist-sim``). In C4 and C5, with one
 memory cell of A2 stuck in its SRAM model it read 0x8004, with one bit of
 B1's port B read data stuck 0x8020, and with a B0 cell that loses port A
 writes 0x8010 (``make netsim-bad``).
@@ -310,9 +310,9 @@ What may be in the core part of the corner:
   outside the core.
 
 The last rows of the table give what the DEF of run R5 holds there: no row,
-cell, supply wire or signal wire. On the final database of run C4,
-``tests/check_floorplan.tcl`` (``CHECK_DB`` set to it) finds no instance
-or row in the corner; its wires were not counted there.
+cell, supply wire or signal wire. On the final databases of runs C4
+and C5, ``tests/check_floorplan.tcl`` (``CHECK_DB`` set to it) finds no
+instance or row in the corner; its wires were not counted there.
 
 IR drop
 -------
@@ -328,21 +328,51 @@ IR drop
    * - static drop at the workload power (91.6 mW at typical, 28.8 mW of
        it in the pads)
      - 6.43 mV (0.54%)
-     - 4.47 mV (0.37%)
+     - 4.46 mV (0.37%)
      - 1.6%
-     - ``signoff`` ir check, run F19 (in C4's ``make signoff``; F15 on R11
-       gave 6.43 and 4.46 mV)
+     - ``signoff`` ir check, runs F21 and F22 on C5's build (F19 on C4's
+       gave 6.43 and 4.47 mV)
    * - static drop at 1.25 times the workload power
      - 8.0 mV (0.67%)
      - 5.6 mV (0.47%)
      - 24 mV (2%)
-     - run F19 scaled by 1.25
+     - run F21 scaled by 1.25
 
 Both figures run from the ten core supply pads to the cells. Static drop
 follows the load current, so the second row is the first scaled by 1.25.
 The package, bond wires and board are not included, and the die takes only
 the figures above of the 24 mV. The I/O supply was not analysed, and the
 pads' own current is left out.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final database to
+``build/flow/views`` (none of them is committed):
+
+* ``ppmrx_chip.gds``: the filled GDS with seal ring and pads;
+* ``ppmrx_chip.lef``: the abstract, its occupied layers bloated;
+* ``ppmrx_chip.v`` and ``ppmrx_chip_pg.v``: the final netlist without and
+  with supplies (the first leaves out bond pads, pad fillers and corners,
+  which have no Liberty view);
+* ``ppmrx_chip_CORNER.lib`` and ``ppmrx_chip_CORNER.spef`` for the corners
+  ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``;
+* ``ppmrx_chip_MODE.sdc`` for ``func``, ``bist``, ``shift`` and
+  ``capture``.
+
+Each corner's Liberty model is written in an OpenROAD session of its own
+(``flow/views_timing.tcl``), from the functional constraints without the
+board's driving cell, so that no other corner's delays enter it. Its SPEF is
+that corner's extraction: the kit's extraction rules and cut resistances,
+with the capacitance scaled as sign-off scales it, 1.12 at slow (maximum
+RC), 1.0 at typical and 0.88 at fast (minimum RC), written in the SPEF's
+``*C_UNIT`` line (``flow/parasitics.tcl``, shared with the ECO). Views made
+before commit f123ac6 (among them those of f41fb55, run C4) had the nominal
+extraction under all three names; the slow model's clock insertion then read
+about 50 ps short and the fast one's about 20 ps long. ``make check-views``
+reads the folder and fails unless each model carries its corner's voltage
+and temperature, each SPEF its corner's scale, and every clock-tree and
+clock-to-output value is ordered slow, typical, fast.
 
 Known limits
 ------------
@@ -360,7 +390,10 @@ Known limits
   its reference. Before ``RUN`` is set again, the intake must be reset with
   ``SOFT_RESET`` bit 0. Setting ``RUN`` again without that reset has not been
   simulated.
-* The die is not signed off. Setup at the slow corner (-0.651 ns in run
-  F7), hold at fast and in the test modes, port skew in the test modes,
-  slew on the bit-mask pins of macro A3, one antenna net and utilization
-  are open, each with its figure in ``signoff/pending``.
+* The die is not signed off. Sign-off gives OPEN with two rows of
+  ``signoff/pending`` (run F21, on the build of the closing ``make signoff``
+  C5): the
+  mutant score of the benches, 24 of 30 caught where 26 are needed, and
+  routing's top-layer item, which lists the 39 signal ports because their
+  bond pads are TopMetal2 (a 'tool:' row; no signal wire lies above Metal5).
+  Timing, drop, DRC and LVS pass.

@@ -295,6 +295,10 @@ draw and 70% of the second (26 of 30 and 14 of 20).
    * - C4 (``make signoff`` at f41fb55, sign-off run F19)
      - 24 of 30 (80%)
      - 16 of 20 (80%)
+   * - C5 (``make signoff`` at f123ac6, sign-off run F21) and F22
+       (``--release`` on C5's build)
+     - 24 of 30 (80%)
+     - 16 of 20 (80%)
 
 Run so1 was made with the group-select copies in ``inner_app``, so its
 control numbers above 100 differ from those of front3. The ``all`` bar is
@@ -512,8 +516,8 @@ Results
 
 On the final netlist of run C1, inside its ``make signoff`` on a clean
 clone (commit 2111d57; ``build/flow/logs/own_checks.log`` of the clone).
-Run C4 (``make signoff`` on a clean clone of f41fb55, same layout) gave the
-same results, and its ``netsim-bad`` also flagged the port B read fault in
+Runs C4 and C5 (``make signoff`` on clean clones of f41fb55 and f123ac6,
+same layout) gave the same results, and their ``netsim-bad`` also flagged the port B read fault in
 B1 alone (0x8020) and the lost write in B0 alone (0x8010), with both
 missed on the changed collar copies of ``bist-sim-mutants``.
 ``flow/final.tcl`` renames the nets that share a name with a spare tie cell,
@@ -567,7 +571,7 @@ each and fails if a check passes it.
 
    * - check
      - rule
-     - C1 (make signoff, clean clone; R11 the same)
+     - C5 (make signoff, clean clone; C1, C4 and R11 the same)
      - refused input (C1)
    * - ``check-util``
      - standard cells, spares and diodes included, 52% of the core left by
@@ -597,13 +601,38 @@ each and fails if a check passes it.
        SPEF: clk skew at slow under 0.42 ns, macro branches 0.6 to 1.0 ns
        ahead of the clk mean at slow, every clock-tree pin at most 150 ps
        at typical, fanout at most 8
-     - pass, clk skew 0.226 ns; worst tree pin 86.5 ps (R9S: 7 pins over,
+     - pass, clk skew 0.227 ns (0.226 on C4's nominal views); worst tree pin
+       86.5 ps at typical (R9S: 7 pins over,
        worst 216.5 ps)
      - one register moved onto the hub tap and A0's clock pin onto a
        register leaf: clk skew 3.358 ns, A0 -0.066 ns ahead
+   * - ``check-views``
+     - hand-off views: each corner's Liberty model carries its voltage and
+       temperature, each SPEF its capacitance scale (1.12, 1.0, 0.88), and
+       the 84 values of the clock-tree and clock-to-output arcs are ordered
+       slow > typical > fast
+     - pass (C5); C4's views fail it, with the nominal SPEF under every
+       corner's name (run V1)
+     - fast model with the typical delays and a nominal fast SPEF: the
+       scale and all 84 arc values flagged
 
 In run R3 the utilization read 57.76% at the trial outline and the
 farthest cell 211.5 um from a spare group; both were fixed in later runs.
+
+``check-clock`` times each corner on the SPEF of the hand-off views. Up to
+run C4 those SPEFs were the nominal extraction at every corner, so its slow
+and fast figures rested on nominal wires; from commit f123ac6 each corner
+has its own capacitance scale (run V1 on C4's database: clk skew at slow
+0.227 ns against 0.226, mean insertion 5.101 ns against 5.046).
+
+Antennas beyond sign-off's check: the stricter copy of the kit's antenna
+deck that the sign-off tool's closing help gives (protection diodes not
+counted) was run once on C4's filled GDS (run AS1, 58 minutes). It marks
+one net, the input of ``u_core.u_mbist.op_addr[4]``'s scan flop, at a
+cumulative Metal1 to Metal3 ratio of 200.14 against 200; the help lets
+ratios up to 220 stand, and the net is left as it is. The kit's unchanged
+deck marks nothing on the same GDS. Neither run is part of ``make
+signoff``.
 
 Static IR drop
 --------------

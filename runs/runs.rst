@@ -591,3 +591,63 @@ routing,constrained,exceptions --record`` (run r11rec2), which the
      - clean
      - 1,045,022
      - ``r12_mutants_and_faults.rst``
+   * - V1
+     - f123ac6, on C4
+     - views of C4's database with each corner's extraction; ``check-clock`` at slow and fast on them: clk skew 0.227 ns at slow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r13_views_per_corner.rst``
+   * - AS1
+     - on C4's GDS
+     - the closing help's stricter antenna deck: one net at 200.14 against 200 (kit deck: none)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r13_views_per_corner.rst``
+   * - ci13
+     - f123ac6
+     - ``.ci/run`` on a clean clone: 31 passed, 0 failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r13_views_per_corner.rst``
+   * - C5
+     - f123ac6
+     - ``make signoff`` on a clean clone: flow 2 h 6 min, layout equal to C4's; own checks pass; sign-off step killed for want of memory beside F22
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 1,045,022
+     - ``r13_views_per_corner.rst``
+   * - F21
+     - f123ac6, on C5
+     - C5's sign-off step run again after the kill: OPEN, only mutants (24 of 30) and routing's 'tool:' row
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r13_views_per_corner.rst``
+   * - F22
+     - f123ac6, on C5
+     - ``--release`` run: FAIL for mutants and routing alone
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r13_views_per_corner.rst``

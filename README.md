@@ -25,17 +25,23 @@ mutant score and routing's top-layer 'tool:' row. The RTL is frozen (see
 "RTL freeze outline" in `doc/plan.rst`), and the layout is built at the
 outline that the utilization rule gives.
 
-Run C4 is `make signoff` on a clean clone of f41fb55 with an empty build
+Run C5 is `make signoff` on a clean clone of f123ac6 with an empty build
 folder and an empty `HOME`: the flow from synthesis to the hand-off views
-(2 h 28 min, with other runs beside its first hour and a half), then sign-off
-with the project's checks beside it (1 h 43 min, DRC clean in 5,864 s).
-The clone sits beside the project's folder, so the lock item ran and
-passed. Its verdict (F19):
+(2 h 6 min, with a CI run beside its first quarter hour and one-thread
+antenna deck runs beside its first hour and three quarters), then sign-off
+with the project's checks beside it. Its sign-off process was killed by the
+kernel for want of memory 50 minutes in, because the `--release` run F22
+had been started beside it on the same build; the project's checks ran to
+the end and all passed. Sign-off was then run again with the command that
+`make signoff` uses, F22 still running beside it for its first 54 minutes, on C5's build in its clone (run F21, `-j 8`,
+2 h 7 min, DRC clean in 6,983 s). The
+clone sits beside the project's folder, so the lock item ran and passed.
+F21's verdict:
 
     SIGNOFF OPEN ppmrx_chip (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults
 
-Every project check passed and refused its bad input (quoted in
-`runs/r12_mutants_and_faults.rst`):
+C5's project checks (`build/flow/logs/own_checks.log` of the clone; each
+also refused its bad input, quoted in `runs/r13_views_per_corner.rst`):
 
     scan-sim PASS: chains of 910 911 911 911 910 911 911 911 flops, ... 5499 shifts at 25 MHz ... matched at every flop and scan-out pad; one capture clock matched ... at all 7286 chain flops
     bist-sim PASS: BIST_STATUS 0x8000 by core cycle 5934 (estimate, behavioural SRAM models), failing macros: none, all 10 macros pass
@@ -45,32 +51,36 @@ Every project check passed and refused its bad input (quoted in
     PASS decap: 0 empty gaps of 1.92 um or more (sg13g2_decap_4)
     PASS tm2_spacing: 0 places under 5 um beside a line wider than 5 um over more than 50 um
     PASS top layer: no signal wire above Metal5
-    func slow: PASS clk skew 0.226 ns over 6885 registers, limit 0.42 ns
+    func slow: PASS clk skew 0.227 ns over 6885 registers, limit 0.42 ns
     PASS clock tree at slow typ fast in func bist shift capture
+    PASS views: three corners with their own voltage, temperature and SPEF capacitance scale, delays ordered slow > typical > fast
 
-The BIST run's refusals now plant three faults in copies of the kit's SRAM
+The BIST run's refusals plant three faults in copies of the kit's SRAM
 model (a stuck cell in A2, a port B read-data bit of B1, a B0 cell that
 loses port A writes), each flagged in its macro alone, and `make
 bist-sim-mutants` shows the last two missed once the BIST collar is
 changed as sign-off's mutants 6 and 110 change it.
 
-C4's layout is R11's: the final DEF (comment lines aside) and the final
-netlist have the same MD5 as R11's and C2's. R11 (`build/flow11`) is the
-best routed database, and C4's `build/flow` in its clone is the same
-layout.
+C5 changes only the hand-off views and the project's checks against C4
+(f41fb55): C4's views carried the nominal extraction under all three
+corners' names, and from f123ac6 each corner's SPEF and Liberty model has
+its own capacitance scale (run V1, `make check-views`). C5's layout is
+C4's and R11's: the final DEF (comment lines aside) and the final netlist
+have the same MD5. R11 (`build/flow11`) is the best routed database, and
+C5's `build/flow` in its clone is the same layout with the corrected views.
 
 Open:
 
-- the mutant score: 24 of 30 caught, where 26 are needed (runs so3 and
-  F19). The lowlight run's sixth frame, decoded below the decoding
+- the mutant score: 24 of 30 caught, where 26 are needed (runs so3, F19,
+  F21 and F22). The lowlight run's sixth frame, decoded below the decoding
   threshold, caught mutant 28 in this round; the six survivors are listed
   with their reasons in `doc/verification.rst` (Mutants). One of them
   (6, the port B read pass of B1) and the control draw's survivor 110 are
   caught by the project's own BIST fault runs, which sign-off does not
   count;
 - routing's top-layer item, which lists the 39 signal ports at their bond
-  pads (a 'tool:' row, tried again with signoff 1.6d in r11route4 and
-  F19; the project's check `make check-top-layer` finds no signal wire
+  pads (a 'tool:' row, tried again with signoff 1.6d in r11route4,
+  F19, F21 and F22; the project's check `make check-top-layer` finds no signal wire
   above Metal5 and refuses a wire moved to TopMetal1).
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
@@ -78,34 +88,34 @@ records of the ones that decided something.
 
 | target | required | measured | run |
 |---|---|---|---|
-| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F19 (C4, f41fb55), bench |
-| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F19 (C4, f41fb55), bench |
-| iterations at order 32, 20 ns slots | at least 6 | 6 | F19 (C4, f41fb55), bench |
+| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F21 (C5, f123ac6), bench |
+| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F21 (C5, f123ac6), bench |
+| iterations at order 32, 20 ns slots | at least 6 | 6 | F21 (C5, f123ac6), bench |
 | decoder and front end against the model | bit-exact | equal in every unit case | `make unit` |
-| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F19 (C4, f41fb55) |
-| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F19 (C4, f41fb55) |
-| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F19 (C4, f41fb55) |
-| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.244 ns | F19 (C4, f41fb55) |
-| port skew | at most 1.2 ns | 0.049 ns | F19 (C4, f41fb55) |
-| clk skew at slow, final database | under 0.42 ns | 0.226 ns (every mode) | C4 (f41fb55), `make check-clock` |
-| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F19 (C4, f41fb55); C4 |
-| slew and capacitance | Liberty limits | pass, 37 of 37 items | F19 (C4, f41fb55) |
-| utilization of the free core | 52% within 1 point | 52.46% | C4 (f41fb55), `make check-util` |
-| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | C4 (f41fb55), `make scan-sim` |
-| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro (behavioural SRAM models: an estimate) | C4 (f41fb55), `make bist-sim` |
-| spare groups | about 2%, every cell within 200 um | 1.90%, farthest cell 173.1 um | C4 (f41fb55), `make check-spares` |
-| decap in every gap that fits one | no gap left | 0 gaps | C4 (f41fb55), `make check-decap` |
-| signal wires above Metal5 | none | none | C4 (f41fb55), `make check-top-layer` |
-| power on the workload | | 91.6 mW, clock 26.8 mW | F19 (C4, f41fb55) |
-| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.43 and 4.47 mV times 1.25) | F19 (C4, f41fb55) |
-| antennas | none | none | F19 (C4, f41fb55) |
-| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items | F19 (C4, f41fb55) |
-| netlists against the RTL (rtl check) | every register and output | 6 of 6 items | F19 (C4, f41fb55) |
-| DRC on the filled GDS | clean | clean, 3 of 3 items (5,864 s) | F19 (C4, f41fb55) |
-| coverage | 90% of lines and branches | 99.1% and 97.8% | F19 (C4, f41fb55) |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%) and 16 of 20 (80%): open | F19 (C4, f41fb55) |
+| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F21 (C5, f123ac6) |
+| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F21 (C5, f123ac6) |
+| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F21 (C5, f123ac6) |
+| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.244 ns | F21 (C5, f123ac6) |
+| port skew | at most 1.2 ns | 0.049 ns | F21 (C5, f123ac6) |
+| clk skew at slow, final database | under 0.42 ns | 0.227 ns (every mode; 0.226 on C4's nominal views) | C5 (f123ac6), `make check-clock` |
+| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F21 (C5, f123ac6); C5 |
+| slew and capacitance | Liberty limits | pass, 37 of 37 items | F21 (C5, f123ac6) |
+| utilization of the free core | 52% within 1 point | 52.46% | C5 (f123ac6), `make check-util` |
+| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | C5 (f123ac6), `make scan-sim` |
+| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro (behavioural SRAM models: an estimate) | C5 (f123ac6), `make bist-sim` |
+| spare groups | about 2%, every cell within 200 um | 1.90%, farthest cell 173.1 um | C5 (f123ac6), `make check-spares` |
+| decap in every gap that fits one | no gap left | 0 gaps | C5 (f123ac6), `make check-decap` |
+| signal wires above Metal5 | none | none | C5 (f123ac6), `make check-top-layer` |
+| power on the workload | | 91.6 mW, clock 26.8 mW | F21 (C5, f123ac6) |
+| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.43 and 4.46 mV times 1.25) | F21 (C5, f123ac6) |
+| antennas | none | none | F21 (C5, f123ac6) |
+| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items | F21 (C5, f123ac6) |
+| netlists against the RTL (rtl check) | every register and output | 6 of 6 items | F21 (C5, f123ac6) |
+| DRC on the filled GDS | clean | clean, 3 of 3 items (6,983 s) | F21 (C5, f123ac6) |
+| coverage | 90% of lines and branches | 99.1% and 97.8% | F21 (C5, f123ac6) |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%) and 16 of 20 (80%): open | F21 (C5, f123ac6) |
 
-Worst paths of F19 (the same in F16 and F18, on the same layout; from `timing/MODE/CORNER/setup.rpt` and the slack items):
+Worst paths of F21 (the same in F22, F16, F18 and F19, on the same layout; from `timing/MODE/CORNER/setup.rpt` and the slack items):
 
     setup func slow   +0.184 ns  u_slot_binner.slot_end[1] -> u_slot_binner.scan_begin[18]
     hold  func fast   +0.004 ns  u_b0_collar.a_bist_addr[8] -> u_b0.u_macro A_BIST_ADDR[8]
@@ -118,31 +128,36 @@ project's second solver was removed (`runs/r05_ir_solvers.rst`).
 
 ## Release
 
-Release 1.0 is commit f41fb55, and it rests on run C4, the `make signoff`
-of that commit on a clean checkout (verdict F19 above). It is not signed
-off: sign-off gives OPEN, not PASS, and the two rows of `signoff/pending`
-stand with their figures, the mutant score at 24 of 30 caught where 26 are
-needed, and routing's top-layer 'tool:' row for the 39 signal ports at
-their bond pads. Every own check passed in C4. Later commits change only
-the README, the integration and verification notes, runs/ and the reasons
-of the pending rows.
+Release 1.0 is commit f123ac6, and it rests on run C5, the `make signoff`
+of that commit on a clean checkout (flow and project checks in C5, sign-off
+verdict F21 above). It is not signed off: sign-off gives OPEN, not PASS,
+and the two rows of `signoff/pending` stand with their figures, the mutant
+score at 24 of 30 caught where 26 are needed, and routing's top-layer
+'tool:' row for the 39 signal ports at their bond pads. Every own check
+passed in C5. Release 1.0 was first named at f41fb55 (run C4); f123ac6
+replaces it because C4's hand-off views had the nominal extraction at every
+corner. The layout, netlists and GDS of the two are the same. Later commits
+change only the README, the integration and verification notes and runs/.
 
-`signoff run signoff/ppmrx_chip.toml --release`, run in C4's clone at
-f41fb55 on C4's build (`-D flow=build/flow`, run F20, DRC clean in
-3,255 s), gives:
+`signoff run signoff/ppmrx_chip.toml --release`, run in C5's clone at
+f123ac6 on C5's build (`-D flow=build/flow`, run F22, DRC clean in
+4,169 s), gives:
 
     SIGNOFF FAIL ppmrx_chip (not signed off): 28 passed; failed: mutants, routing; not applicable: frozen, rebuilt, levels, faults
 
 Under the release bars the two open rows fail: mutants 24 of 30 and 16 of
 20 caught, and routing's top-layer item with the 39 signal ports at their
-bond pads. Every other item passed, lock and record included.
+bond pads. Every other item passed, lock and record included. F20, the
+same run at f41fb55 on C4's build, gave the same verdict.
 
-The best routed database is run R11 (`build/flow11`), whose hand-off
-views are in `build/flow11/views` (filled GDS with seal ring and pads,
-abstract LEF, Liberty and SPEF at the slow, typical and fast corners, each
-corner's Liberty written in a session of its own, the netlist with and
-without supplies, and the SDC of the four modes); `make views` writes the
-same set to `build/flow/views`, as C4 did. None of them is committed.
+The best routed database is run R11 (`build/flow11`); C5's `build/flow`
+is the same layout. `make views` writes the hand-off views to
+`build/flow/views`: the filled GDS with seal ring and pads, the abstract
+LEF, Liberty and SPEF at the slow, typical and fast corners (each corner's
+Liberty written in a session of its own, from that corner's extraction),
+the netlist with and without supplies, and the SDC of the four modes; C5
+wrote them so. None of them is committed; "Hand-off views" in
+`doc/integration.rst` describes them.
 
 ## Layout of the repository
 
@@ -184,14 +199,18 @@ session on the routed database, the final database, GDS with seal ring and
 fill, and the hand-off views), then runs `signoff run
 signoff/ppmrx_chip.toml` on it and, beside it, the project's own checks: `make netsim` (scan shift and capture,
 memory BIST, and the four-state output check on the final netlist) and `make check-physical` (utilization, spare
-distance, decap, TopMetal2 spacing, signal wiring above Metal5, and the
-clock tree at every corner and mode), each with its refusal of a bad input
+distance, decap, TopMetal2 spacing, signal wiring above Metal5, the
+clock tree at every corner and mode, and the hand-off views' corners), each with its refusal of a bad input
 (`netsim-bad`, with three memory faults planted in the BIST run and the
 BIST collar changed as sign-off's mutants 6 and 110 change it, and
 `check-physical-bad`). In run C1 the flow took 1 h 52 min
 on 12 routing threads, and sign-off about two hours more; in C2, with
 another sign-off run beside the flow, 2 h 24 min and 1 h 36 min; in C4,
-with other runs beside the flow's first hour and a half, 2 h 28 min and 1 h 43 min. The hand-off
+with other runs beside the flow's first hour and a half, 2 h 28 min and 1 h 43 min; in
+C5, 2 h 6 min for the flow, and 2 h 7 min for sign-off in F21 (`-j 8`,
+beside F22 for its first hour). Two sign-off runs side
+by side on this 47 GB machine ran it out of memory in C5: run them one at a
+time. The hand-off
 views (filled GDS, LEF, Liberty and SPEF at three corners, the final
 netlists and the SDC of every mode) are written to `build/flow/views`. The flow
 writes to `build/flow`, or to the folder that `FLOW=` names.
