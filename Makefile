@@ -224,8 +224,26 @@ check-bad: $(FLOW)/place.odb
 	@grep -h "^FAIL" $(FLOW)/logs/check_bad_design.log
 	@echo "refusals: 2 passed, 0 failed"
 
+# SIMULATION MODELS
+# The kit's model of the two-port 512x32 macro (B0, B1) with a fault hook,
+# which sign-off's bench and gate-level runs take from signoff/ppmrx_chip.toml
+# and the BIST run's plusargs use. Rewritten only when its text changes.
+SRAM_FAULT_MODEL := build/models/sram_2p_512x32_fault.v
+
+.PHONY: models models-bad
+models:
+	@python3 tb/sram_fault_model.py $(SRAM_FAULT_MODEL)
+
+# The writer must refuse a core whose port B reads it cannot find.
+models-bad:
+	@mkdir -p build/models/bad
+	@sed '/dr_b_r\s*<=/d' $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  > build/models/bad/core_no_port_b_read.v
+	@if python3 tb/sram_fault_model.py build/models/bad/model.v --core build/models/bad/core_no_port_b_read.v; then \
+	  echo "sram-fault-model wrote a model from a core without port B reads"; exit 1; fi
+
 # SIGN-OFF
-signoff-front:
+signoff-front: models models-bad
 	signoff run signoff/ppmrx_chip.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)
 
 signoff-early: $(FLOW)/place.odb
@@ -235,7 +253,7 @@ signoff-early: $(FLOW)/place.odb
 # project's own netlist simulations and physical checks, each with its
 # refusal of a bad input. Every part runs even when another fails; the own
 # checks' output follows sign-off's.
-signoff: $(FLOW)/final.odb $(FLOW)/final.gds views
+signoff: $(FLOW)/final.odb $(FLOW)/final.gds views models models-bad
 	@mkdir -p $(FLOW)/logs
 	@status=0; \
 	$(MAKE) -k netsim netsim-bad check-physical check-physical-bad > $(FLOW)/logs/own_checks.log 2>&1 & own=$$!; \

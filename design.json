@@ -69,7 +69,7 @@
       "+test=late_clk",
       "+test=spi",
       "+test=output",
-      "+test=bist",
+      "+test=bist +sram_fault_b1=37:16:1:read_b +sram_fault_b0=300:8:1:write_a",
       "+test=softreset",
       "+test=sync",
       "+test=lowlight",

@@ -48,6 +48,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# The kit's model with a fault hook, which the BIST run's plusargs use to
+# plant faults in B0 and B1 (tb/sram_fault_model.py writes it; make models).
+# With no such plusarg it behaves as the kit's model.
+model = "build/models/sram_2p_512x32_fault.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -86,6 +86,16 @@ module ppmrx_tb;
   int errors = 0;
   bit checks_on = 1'b0;
 
+  // PLANTED SRAM FAULTS
+  // +sram_fault_<macro>=ADDRESS:BIT:VALUE:KIND plants a fault in the
+  // simulation model of that macro (tb/sram_fault_model.py writes the model
+  // of B0 and B1, which signoff/ppmrx_chip.toml names). The bench only reads
+  // which macros carry one: BIST must flag exactly those in BIST_STATUS
+  // (bits 0 to 9, in the order below, "Register map" in doc/interface.rst).
+  localparam int MACRO_COUNT = 10;
+  localparam string MACRO_NAMES [MACRO_COUNT] = '{"a0", "a1", "a2", "a3", "b0", "b1", "c0", "c1", "hist", "out"};
+  logic [15:0] bist_faults = 16'h0000;
+
   function automatic void fail(input string message);
     errors++;
     $display("BENCH FAIL: %s (%s, at %0.3f us)", message, test_name, $realtime / 1000.0);
@@ -1362,7 +1372,7 @@ module ppmrx_tb;
       if ($realtime > start + 2.0e6)
         fatal("BIST did not finish");
     end while (value[0]);
-    reg_expect(BIST_STATUS, 16'h8000, 16'hFFFF, "after BIST");
+    reg_expect(BIST_STATUS, 16'h8000 | bist_faults, 16'hFFFF, "after BIST");
     reg_expect(IRQ_STATUS, 16'h0010, 16'h0010, "after BIST");
     if (irq !== 1'b0)
       fail("irq high with IRQ_MASK clear");
@@ -1712,7 +1722,7 @@ module ppmrx_tb;
     reset_serial++;
     cut_allowed--;
     note($sformatf("BIST took %0.0f clk cycles", duration / clk_period));
-    reg_expect(BIST_STATUS, 16'h8000, 16'hFFFF, "after BIST");
+    reg_expect(BIST_STATUS, 16'h8000 | bist_faults, 16'hFFFF, "after BIST");
     reg_expect(BIST_CONTROL, 16'h0000, 16'hFFFF, "after BIST");
     reg_expect(STATUS, 16'h0000, 16'h0008, "after BIST");
     reg_expect(IRQ_STATUS, 16'h0010, 16'h0010, "after BIST");
@@ -1880,6 +1890,13 @@ module ppmrx_tb;
       seed = seed * 31 + test_name[i];
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    for (int m = 0; m < MACRO_COUNT; m++) begin
+      string spec;
+      if ($value$plusargs({"sram_fault_", MACRO_NAMES[m], "=%s"}, spec)) begin
+        bist_faults[m] = 1'b1;
+        $display("note: %s carries a planted SRAM fault (%s); BIST must flag it", MACRO_NAMES[m], spec);
+      end
+    end
     void'($urandom(seed));
     evt_high = 5.001 + $urandom_range(0, 3) / 1000.0;
     load_case();
