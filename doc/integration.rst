@@ -222,7 +222,7 @@ pins, and ``rst_n`` drives every asynchronous reset directly.
        release of ``rst_n``. ``spi_cs_n`` clears nothing
 
 There are eight chains, balanced within one flop and stitched by location
-after placement. In runs R5, C4 and C5 they hold 910 and 911 flops (7,286 in all). The
+after placement. In runs R5, C4, C5 and C6 they hold 910 and 911 flops (7,286 in all). The
 flop order of each chain is written by the flow to
 ``build/flow/reports/scan_chains.txt``, and the tester patterns must be
 built from that file of the database that is taped out. Each chain enters
@@ -280,11 +280,18 @@ with a last read pass through port B of the two-port macros.
 The test stops reception for its length. The frame being received and the
 codeword being decoded are lost, the output port sends nothing, and lock is
 lost. Reception starts again by itself with a new search for lock, and the
-RW registers keep their values. On the final netlists of runs R5, C4 and C5
-the test read ``BIST_STATUS`` 0x8000 (``make bist-sim``). In C4 and C5, with one
+RW registers keep their values. On the final netlists of runs R5, C4, C5 and C6
+the test read ``BIST_STATUS`` 0x8000 (``make bist-sim``). In C4, C5 and C6, with one
 memory cell of A2 stuck in its SRAM model it read 0x8004, with one bit of
 B1's port B read data stuck 0x8020, and with a B0 cell that loses port A
-writes 0x8010 (``make netsim-bad``).
+writes 0x8010 (``make netsim-bad``). These runs use the kit's behavioural
+SRAM models (``-DFUNCTIONAL``, no timing), so their cycle counts are
+estimates. Sign-off's bench and gate-level runs use the same kit models,
+except that B0 and B1 take the kit's two-port 512x32 model with a fault
+hook (``tb/sram_fault_model.py``), which behaves as the kit's unless a run
+plants a fault. Its ``bist`` run plants a port B read fault in B1 and a
+lost port A write in B0 and reads 0x8030, on the RTL and on the synthesis
+and final netlists (runs F23 and F24).
 
 Empty corner
 ------------
@@ -330,13 +337,14 @@ IR drop
      - 6.43 mV (0.54%)
      - 4.46 mV (0.37%)
      - 1.6%
-     - ``signoff`` ir check, runs F21 and F22 on C5's build (F19 on C4's
-       gave 6.43 and 4.47 mV)
+     - ``signoff`` ir check, run F24 inside the closing ``make signoff`` C6,
+       and F21 to F23 on C5's build of the same layout (F19 on C4's gave
+       6.43 and 4.47 mV)
    * - static drop at 1.25 times the workload power
      - 8.0 mV (0.67%)
      - 5.6 mV (0.47%)
      - 24 mV (2%)
-     - run F21 scaled by 1.25
+     - run F24 scaled by 1.25
 
 Both figures run from the ten core supply pads to the cells. Static drop
 follows the load current, so the second row is the first scaled by 1.25.
@@ -391,9 +399,8 @@ Known limits
   ``SOFT_RESET`` bit 0. Setting ``RUN`` again without that reset has not been
   simulated.
 * The die is not signed off. Sign-off gives OPEN with two rows of
-  ``signoff/pending`` (run F21, on the build of the closing ``make signoff``
-  C5): the
-  mutant score of the benches, 24 of 30 caught where 26 are needed, and
+  ``signoff/pending`` (run F24, inside the closing ``make signoff`` C6): the
+  mutant score of the benches, 25 of 30 caught where 26 are needed, and
   routing's top-layer item, which lists the 39 signal ports because their
   bond pads are TopMetal2 (a 'tool:' row; no signal wire lies above Metal5).
   Timing, drop, DRC and LVS pass.

@@ -165,12 +165,15 @@ Runs
        forward pass (the codeword lost when the reset ends 60 to 900 cycles
        before it is decoded) and one just after a codeword is decoded (lost)
      - 9
-   * - ``test=bist``
+   * - ``test=bist +sram_fault_b1=37:16:1:read_b
+       +sram_fault_b0=300:8:1:write_a``
      - BIST started on a codeword on the port, started twice, and again
-       while decoding. ``BIST_CONTROL`` 1, ``STATUS`` busy, ``lock`` and
-       ``out_valid`` low until done; ``irq`` at done, ``BIST_STATUS`` 0x8000,
+       while decoding, with a port B read fault planted in B1's SRAM model
+       and a lost port A write in B0's (Mutants, below). ``BIST_CONTROL`` 1,
+       ``STATUS`` busy, ``lock`` and ``out_valid`` low until done; ``irq`` at
+       done, ``BIST_STATUS`` 0x8030 (B0 and B1 flagged, no other macro),
        W1C; the same length with the second start; lock and a codeword after
-       each
+       each, decoded equal to the model in spite of the two faults
      - 10
    * - ``test=softreset``
      - an output reset on a codeword on the port, a decoder reset in the
@@ -299,6 +302,14 @@ draw and 70% of the second (26 of 30 and 14 of 20).
        (``--release`` on C5's build)
      - 24 of 30 (80%)
      - 16 of 20 (80%)
+   * - fm2 (at 24b58fe: ``signoff run signoff/ppmrx_chip.toml --only
+       lock,design,bench,mutants,coverage``)
+     - 25 of 30 (83.3%), 1 equivalent, 1 set aside
+     - 17 of 20 (85%), 4 equivalent
+   * - C6 (``make signoff`` at 24b58fe, sign-off run F24) and F23
+       (``--release`` at 24b58fe on C5's build, the same layout)
+     - 25 of 30 (83.3%)
+     - 17 of 20 (85%)
 
 Run so1 was made with the group-select copies in ``inner_app``, so its
 control numbers above 100 differ from those of front3. The ``all`` bar is
@@ -334,15 +345,35 @@ decoded bytes differ from the first byte of that codeword on (``byte 508
 The other runs and figures are unchanged (bench 17 of 17, coverage,
 gatesim 24 of 24 in so3).
 
-The other survivors change nothing that the pins show in specified use, or
-need a memory fault that the bench cannot plant, since it drives and reads
-the die at its pads alone. They stay listed. For mutants 6 and 110 the
-project's own BIST run plants that fault (``make bist-sim-mutants``, in
-Netlist simulations below): a port B read fault in B1 and a lost port A
-write in B0 are each flagged on the RTL and missed on a copy of the RTL
-whose BIST collar is changed as the mutant changes it. Sign-off's count
-does not include that run, whose SRAM model is a changed copy of the
-kit's.
+Fm2 adds mutant 6 of the ``all`` draw and mutant 110 of the control draw.
+Both need a faulty memory, which the bench cannot make from the pads. Sign-off
+simulates a macro with the model that ``[[macro]]`` names in
+``signoff/ppmrx_chip.toml``, else the kit's. For the two-port 512x32 macro
+(B0 and B1) the configuration now names the kit's model with a fault hook,
+which ``tb/sram_fault_model.py`` writes into ``build/models`` at each build
+(``make models``; ``make models-bad`` shows it refusing a kit core whose port
+B reads it cannot find). The hook reads the plusarg
+``+sram_fault_<macro>=ADDRESS:BIT:VALUE:KIND``. Without it the model behaves
+as the kit's, and every other run is unchanged. The ``bist`` run now passes
+``+sram_fault_b1=37:16:1:read_b +sram_fault_b0=300:8:1:write_a``: bit 16 of
+B1's port B read data is stuck at 1 at address 37, with the cell itself
+sound, and a B0 cell loses every port A write of 1 into bit 8 of address
+300. Both are the least significant bit of an extrinsic (4 LLRs a word), and
+both runs still decode every codeword equal to the model. The bench reads
+the same plusargs and expects ``BIST_STATUS`` to flag exactly those macros
+(0x8030) after each of the run's two BIST passes; the ``spi`` run's BIST
+still expects a fault-free 0x8000. With mutant 6 the port B read pass
+misses the B1 fault, and with mutant 110 every BIST read writes the
+expected word over the lost write, so the run fails. The faulty ``bist``
+run also passed on C5's final netlist from three random starts (run gt1, a
+hand-built copy of sign-off's gate-level build with the new model), and
+sign-off's gatesim ran it on the synthesis and final netlists from every
+start in F23 and F24 (24 of 24 items).
+
+The other survivors change nothing that the pins show in specified use.
+They stay listed. ``make bist-sim-mutants`` (Netlist simulations below)
+keeps the same two faults on the project's Icarus BIST run, on the RTL and
+on copies of it whose BIST collar is changed as mutants 6 and 110 change it.
 
 .. list-table::
    :header-rows: 1
@@ -369,14 +400,15 @@ kit's.
    * - 6
      - ``mbist_collar`` of B1, ``op_valid`` inverted in the port B request
      - needs a port B read fault. With fault-free macros every read
-       matches, so ``BIST_STATUS`` reads 0x8000 either way. Caught by
-       ``make bist-sim-mutants`` with bit 17 of B1's port B read data stuck
-       at address 37, not by the bench
+       matches, so ``BIST_STATUS`` reads 0x8000 either way. Caught in fm2 by
+       the ``bist`` run, with bit 16 of B1's port B read data stuck at
+       address 37 in the SRAM model; also by ``make bist-sim-mutants``
    * - 110
      - ``mbist_collar`` of B0, ``a_bist_wen`` stuck at 1
      - needs a lost write. Every BIST read then also writes the expected
-       word, which the read returns. Caught by ``make bist-sim-mutants``
-       with a B0 cell that loses port A writes of 1, not by the bench
+       word, which the read returns. Caught in fm2 by the ``bist`` run,
+       with a B0 cell that loses port A writes of 1 in the SRAM model; also
+       by ``make bist-sim-mutants``
    * - 10
      - ``sram_2p_512x32`` B0, ``b_macro_men`` stuck at 1
      - not visible. The decoder raises ``b_wen`` and ``b_ren`` only with
@@ -516,8 +548,8 @@ Results
 
 On the final netlist of run C1, inside its ``make signoff`` on a clean
 clone (commit 2111d57; ``build/flow/logs/own_checks.log`` of the clone).
-Runs C4 and C5 (``make signoff`` on clean clones of f41fb55 and f123ac6,
-same layout) gave the same results, and their ``netsim-bad`` also flagged the port B read fault in
+Runs C4, C5 and C6 (``make signoff`` on clean clones of f41fb55, f123ac6
+and 24b58fe, same layout) gave the same results, and their ``netsim-bad`` also flagged the port B read fault in
 B1 alone (0x8020) and the lost write in B0 alone (0x8010), with both
 missed on the changed collar copies of ``bist-sim-mutants``.
 ``flow/final.tcl`` renames the nets that share a name with a spare tie cell,
@@ -571,7 +603,7 @@ each and fails if a check passes it.
 
    * - check
      - rule
-     - C5 (make signoff, clean clone; C1, C4 and R11 the same)
+     - C6 (make signoff, clean clone; C1, C4, C5 and R11 the same)
      - refused input (C1)
    * - ``check-util``
      - standard cells, spares and diodes included, 52% of the core left by
@@ -611,7 +643,7 @@ each and fails if a check passes it.
        temperature, each SPEF its capacitance scale (1.12, 1.0, 0.88), and
        the 84 values of the clock-tree and clock-to-output arcs are ordered
        slow > typical > fast
-     - pass (C5); C4's views fail it, with the nominal SPEF under every
+     - pass (C5, C6); C4's views fail it, with the nominal SPEF under every
        corner's name (run V1)
      - fast model with the typical delays and a nominal fast SPEF: the
        scale and all 84 arc values flagged

@@ -651,3 +651,73 @@ routing,constrained,exceptions --record`` (run r11rec2), which the
      - clean
      - 1,045,022
      - ``r13_views_per_corner.rst``
+   * - fm1
+     - 24b58fe, before its commit
+     - ``--only design,bench``: the ``bist`` run with faults planted in B0 and B1, 17 of 17
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r14_bist_faults_in_bench.rst``
+   * - fm2
+     - 24b58fe
+     - ``--only lock,design,bench,mutants,coverage``: mutants 25 of 30 (6 caught) and 17 of 20 (110 caught)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r14_bist_faults_in_bench.rst``
+   * - gt1
+     - 24b58fe, on C5's netlist
+     - the faulty ``bist`` run on sign-off's gate-level build of C5's final netlist, by hand, from three starts: pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r14_bist_faults_in_bench.rst``
+   * - ci15
+     - 24b58fe
+     - ``.ci/run`` on a clean clone: 31 passed, 0 failed, 13 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r14_bist_faults_in_bench.rst``
+   * - F23
+     - 24b58fe, on C5
+     - ``--release`` run: FAIL for mutants (25 of 30) and routing's 'tool:' row alone, 28 passed
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r14_bist_faults_in_bench.rst``
+   * - C6
+     - 24b58fe
+     - ``make signoff`` on a clean clone: flow 2 h 46 min, layout equal to C5's; own checks pass with their refusals; exit 0
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 1,045,022
+     - ``r14_bist_faults_in_bench.rst``
+   * - F24
+     - 24b58fe, in C6
+     - sign-off inside C6: OPEN, only mutants (25 of 30) and routing's 'tool:' row; 1 h 33 min
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r14_bist_faults_in_bench.rst``

@@ -25,25 +25,19 @@ mutant score and routing's top-layer 'tool:' row. The RTL is frozen (see
 "RTL freeze outline" in `doc/plan.rst`), and the layout is built at the
 outline that the utilization rule gives.
 
-Run C5 is `make signoff` on a clean clone of f123ac6 with an empty build
+Run C6 is `make signoff` on a clean clone of 24b58fe with an empty build
 folder and an empty `HOME`: the flow from synthesis to the hand-off views
-(2 h 6 min, with a CI run beside its first quarter hour and one-thread
-antenna deck runs beside its first hour and three quarters), then sign-off
-with the project's checks beside it. Its sign-off process was killed by the
-kernel for want of memory 50 minutes in, because the `--release` run F22
-had been started beside it on the same build; the project's checks ran to
-the end and all passed. Sign-off was then run again with the command that
-`make signoff` uses, F22 still running beside it for its first 54 minutes, on C5's build in its clone (run F21, `-j 8`,
-2 h 7 min, DRC clean in 6,983 s). The
-clone sits beside the project's folder, so the lock item ran and passed.
-F21's verdict:
+(2 h 46 min, with the `--release` run F23 and a CI run beside it), then
+sign-off (run F24, alone on the machine) with the project's checks beside it.
+The clone sits beside the project's folder, so the lock item ran and passed.
+F24's verdict:
 
     SIGNOFF OPEN ppmrx_chip (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults
 
-C5's project checks (`build/flow/logs/own_checks.log` of the clone; each
-also refused its bad input, quoted in `runs/r13_views_per_corner.rst`):
+C6's project checks (`build/flow/logs/own_checks.log` of the clone; each
+also refused its bad input, quoted in `runs/r14_bist_faults_in_bench.rst`):
 
-    scan-sim PASS: chains of 910 911 911 911 910 911 911 911 flops, ... 5499 shifts at 25 MHz ... matched at every flop and scan-out pad; one capture clock matched ... at all 7286 chain flops
+    scan-sim PASS: chains of 910 911 911 911 910 911 911 911 flops, ... 5499 shifts at 25 MHz ... matched at every flop and scan-out pad; one capture clock matched the Liberty evaluation at all 7286 chain flops
     bist-sim PASS: BIST_STATUS 0x8000 by core cycle 5934 (estimate, behavioural SRAM models), failing macros: none, all 10 macros pass
     xsim PASS: rtl 0 unknown in 7857 samples; netlist 0 unknown in 7857 samples
     PASS utilization: 52.46% ..., rule 52% within 1 point
@@ -59,28 +53,29 @@ The BIST run's refusals plant three faults in copies of the kit's SRAM
 model (a stuck cell in A2, a port B read-data bit of B1, a B0 cell that
 loses port A writes), each flagged in its macro alone, and `make
 bist-sim-mutants` shows the last two missed once the BIST collar is
-changed as sign-off's mutants 6 and 110 change it.
+changed as sign-off's mutants 6 and 110 change it. Sign-off's own bench
+now plants the last two faults too: its `bist` run takes the kit's
+two-port 512x32 model with a fault hook for B0 and B1 and expects
+`BIST_STATUS` 0x8030, which catches mutants 6 and 110.
 
-C5 changes only the hand-off views and the project's checks against C4
-(f41fb55): C4's views carried the nominal extraction under all three
-corners' names, and from f123ac6 each corner's SPEF and Liberty model has
-its own capacitance scale (run V1, `make check-views`). C5's layout is
-C4's and R11's: the final DEF (comment lines aside) and the final netlist
-have the same MD5. R11 (`build/flow11`) is the best routed database, and
-C5's `build/flow` in its clone is the same layout with the corrected views.
+C6 changes only the bench, its SRAM model for B0 and B1 and the project's
+model target against C5 (f123ac6). C6's layout is C5's, C4's and R11's:
+the final DEF (comment lines aside) and the final netlist have the same
+MD5 (`0d6f07bf...` and `db0dcad2...`). R11 (`build/flow11`) is the best
+routed database, and C6's `build/flow` in its clone is the same layout; its
+hand-off views equal C5's (LEF, Liberty, SPEF, netlists and SDC compared
+with their date lines aside; the GDS was not compared).
 
 Open:
 
-- the mutant score: 24 of 30 caught, where 26 are needed (runs so3, F19,
-  F21 and F22). The lowlight run's sixth frame, decoded below the decoding
-  threshold, caught mutant 28 in this round; the six survivors are listed
-  with their reasons in `doc/verification.rst` (Mutants). One of them
-  (6, the port B read pass of B1) and the control draw's survivor 110 are
-  caught by the project's own BIST fault runs, which sign-off does not
-  count;
+- the mutant score: 25 of 30 caught, where 26 are needed (runs fm2, F23 and
+  F24; 24 of 30 in F21 and F22). The `bist` run's planted SRAM faults
+  caught mutant 6 in this round, and the control draw's 110 (17 of 20);
+  the five survivors are listed with their reasons in
+  `doc/verification.rst` (Mutants);
 - routing's top-layer item, which lists the 39 signal ports at their bond
   pads (a 'tool:' row, tried again with signoff 1.6d in r11route4,
-  F19, F21 and F22; the project's check `make check-top-layer` finds no signal wire
+  F19, F21 to F24; the project's check `make check-top-layer` finds no signal wire
   above Metal5 and refuses a wire moved to TopMetal1).
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
@@ -88,34 +83,34 @@ records of the ones that decided something.
 
 | target | required | measured | run |
 |---|---|---|---|
-| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F21 (C5, f123ac6), bench |
-| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F21 (C5, f123ac6), bench |
-| iterations at order 32, 20 ns slots | at least 6 | 6 | F21 (C5, f123ac6), bench |
+| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F24 (C6, 24b58fe), bench |
+| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F24 (C6, 24b58fe), bench |
+| iterations at order 32, 20 ns slots | at least 6 | 6 | F24 (C6, 24b58fe), bench |
 | decoder and front end against the model | bit-exact | equal in every unit case | `make unit` |
-| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F21 (C5, f123ac6) |
-| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F21 (C5, f123ac6) |
-| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F21 (C5, f123ac6) |
-| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.244 ns | F21 (C5, f123ac6) |
-| port skew | at most 1.2 ns | 0.049 ns | F21 (C5, f123ac6) |
-| clk skew at slow, final database | under 0.42 ns | 0.227 ns (every mode; 0.226 on C4's nominal views) | C5 (f123ac6), `make check-clock` |
-| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F21 (C5, f123ac6); C5 |
-| slew and capacitance | Liberty limits | pass, 37 of 37 items | F21 (C5, f123ac6) |
-| utilization of the free core | 52% within 1 point | 52.46% | C5 (f123ac6), `make check-util` |
-| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | C5 (f123ac6), `make scan-sim` |
-| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro (behavioural SRAM models: an estimate) | C5 (f123ac6), `make bist-sim` |
-| spare groups | about 2%, every cell within 200 um | 1.90%, farthest cell 173.1 um | C5 (f123ac6), `make check-spares` |
-| decap in every gap that fits one | no gap left | 0 gaps | C5 (f123ac6), `make check-decap` |
-| signal wires above Metal5 | none | none | C5 (f123ac6), `make check-top-layer` |
-| power on the workload | | 91.6 mW, clock 26.8 mW | F21 (C5, f123ac6) |
-| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.43 and 4.46 mV times 1.25) | F21 (C5, f123ac6) |
-| antennas | none | none | F21 (C5, f123ac6) |
-| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items | F21 (C5, f123ac6) |
-| netlists against the RTL (rtl check) | every register and output | 6 of 6 items | F21 (C5, f123ac6) |
-| DRC on the filled GDS | clean | clean, 3 of 3 items (6,983 s) | F21 (C5, f123ac6) |
-| coverage | 90% of lines and branches | 99.1% and 97.8% | F21 (C5, f123ac6) |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 (80%) and 16 of 20 (80%): open | F21 (C5, f123ac6) |
+| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F24 (C6, 24b58fe) |
+| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F24 (C6, 24b58fe) |
+| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F24 (C6, 24b58fe) |
+| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.244 ns | F24 (C6, 24b58fe) |
+| port skew | at most 1.2 ns | 0.049 ns | F24 (C6, 24b58fe) |
+| clk skew at slow, final database | under 0.42 ns | 0.227 ns (every mode; 0.226 on C4's nominal views) | C6 (24b58fe), `make check-clock` |
+| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F24 (C6, 24b58fe); C6 |
+| slew and capacitance | Liberty limits | pass, 37 of 37 items | F24 (C6, 24b58fe) |
+| utilization of the free core | 52% within 1 point | 52.46% | C6 (24b58fe), `make check-util` |
+| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | C6 (24b58fe), `make scan-sim` |
+| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro (behavioural SRAM models: an estimate); sign-off's `bist` run flags the faults planted in B0 and B1 (0x8030) on the final netlist | C6 (24b58fe), `make bist-sim` |
+| spare groups | about 2%, every cell within 200 um | 1.90%, farthest cell 173.1 um | C6 (24b58fe), `make check-spares` |
+| decap in every gap that fits one | no gap left | 0 gaps | C6 (24b58fe), `make check-decap` |
+| signal wires above Metal5 | none | none | C6 (24b58fe), `make check-top-layer` |
+| power on the workload | | 91.6 mW, clock 26.8 mW | F24 (C6, 24b58fe) |
+| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.43 and 4.46 mV times 1.25) | F24 (C6, 24b58fe) |
+| antennas | none | none | F24 (C6, 24b58fe) |
+| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items | F24 (C6, 24b58fe) |
+| netlists against the RTL (rtl check) | every register and output | 6 of 6 items | F24 (C6, 24b58fe) |
+| DRC on the filled GDS | clean | clean, 3 of 3 items (6,983 s) | F24 (C6, 24b58fe) |
+| coverage | 90% of lines and branches | 99.2% and 97.9% | F24 (C6, 24b58fe) |
+| mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30 (83.3%) and 17 of 20 (85%): open | F24 (C6, 24b58fe) |
 
-Worst paths of F21 (the same in F22, F16, F18 and F19, on the same layout; from `timing/MODE/CORNER/setup.rpt` and the slack items):
+Worst paths of F24 (the same in F23, F21, F22, F16, F18 and F19, on the same layout; from `timing/MODE/CORNER/setup.rpt` and the slack items):
 
     setup func slow   +0.184 ns  u_slot_binner.slot_end[1] -> u_slot_binner.scan_begin[18]
     hold  func fast   +0.004 ns  u_b0_collar.a_bist_addr[8] -> u_b0.u_macro A_BIST_ADDR[8]
@@ -128,34 +123,38 @@ project's second solver was removed (`runs/r05_ir_solvers.rst`).
 
 ## Release
 
-Release 1.0 is commit f123ac6, and it rests on run C5, the `make signoff`
-of that commit on a clean checkout (flow and project checks in C5, sign-off
-verdict F21 above). It is not signed off: sign-off gives OPEN, not PASS,
+Release 1.0 is commit 24b58fe, and it rests on run C6, the `make signoff`
+of that commit on a clean checkout (flow and project checks in C6, sign-off
+verdict F24 above). It is not signed off: sign-off gives OPEN, not PASS,
 and the two rows of `signoff/pending` stand with their figures, the mutant
-score at 24 of 30 caught where 26 are needed, and routing's top-layer
+score at 25 of 30 caught where 26 are needed, and routing's top-layer
 'tool:' row for the 39 signal ports at their bond pads. Every own check
-passed in C5. Release 1.0 was first named at f41fb55 (run C4); f123ac6
-replaces it because C4's hand-off views had the nominal extraction at every
-corner. The layout, netlists and GDS of the two are the same. Later commits
-change only the README, the integration and verification notes and runs/.
+passed in C6. Release 1.0 was named at f41fb55 (run C4) and at f123ac6
+(run C5) before; f123ac6 replaced f41fb55 because C4's hand-off views had
+the nominal extraction at every corner, and 24b58fe replaces f123ac6
+because its bench plants the memory faults that catch mutants 6 and 110.
+The layout, netlists and GDS of the three are the same. Later commits
+change only the README, the integration and verification notes,
+`signoff/pending`'s reasons and runs/.
 
-`signoff run signoff/ppmrx_chip.toml --release`, run in C5's clone at
-f123ac6 on C5's build (`-D flow=build/flow`, run F22, DRC clean in
-4,169 s), gives:
+`signoff run signoff/ppmrx_chip.toml --release`, run in C5's clone checked
+out at 24b58fe on C5's build (`-D flow=build/flow -j 6`, run F23, DRC clean
+in 7,029 s with C6's flow beside it), gives:
 
     SIGNOFF FAIL ppmrx_chip (not signed off): 28 passed; failed: mutants, routing; not applicable: frozen, rebuilt, levels, faults
 
-Under the release bars the two open rows fail: mutants 24 of 30 and 16 of
+Under the release bars the two open rows fail: mutants 25 of 30 and 17 of
 20 caught, and routing's top-layer item with the 39 signal ports at their
-bond pads. Every other item passed, lock and record included. F20, the
-same run at f41fb55 on C4's build, gave the same verdict.
+bond pads. Every other item passed, lock and record included. C5's build
+is C6's layout (final DEF and netlist of the same MD5). F22 and F20, the
+same run at f123ac6 and f41fb55, gave the same verdict with 24 of 30.
 
-The best routed database is run R11 (`build/flow11`); C5's `build/flow`
+The best routed database is run R11 (`build/flow11`); C6's `build/flow`
 is the same layout. `make views` writes the hand-off views to
 `build/flow/views`: the filled GDS with seal ring and pads, the abstract
 LEF, Liberty and SPEF at the slow, typical and fast corners (each corner's
 Liberty written in a session of its own, from that corner's extraction),
-the netlist with and without supplies, and the SDC of the four modes; C5
+the netlist with and without supplies, and the SDC of the four modes; C6
 wrote them so. None of them is committed; "Hand-off views" in
 `doc/integration.rst` describes them.
 
@@ -187,7 +186,11 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the model and unit tests, `signoff run signoff/ppmrx_chip.toml
+It runs the model and unit tests, `make models` (the kit's two-port
+512x32 SRAM model with a fault hook, written into `build/models` by
+`tb/sram_fault_model.py`, which `signoff/ppmrx_chip.toml` names for B0 and
+B1 so that the bench's `bist` run can plant memory faults) with its refusal
+`make models-bad`, `signoff run signoff/ppmrx_chip.toml
 --only lock,design,bench,mutants,coverage`, the flow through placement, the
 floorplan and design checks with their refusal of a broken database, and
 `signoff run --early` on the placed database.
@@ -208,7 +211,8 @@ on 12 routing threads, and sign-off about two hours more; in C2, with
 another sign-off run beside the flow, 2 h 24 min and 1 h 36 min; in C4,
 with other runs beside the flow's first hour and a half, 2 h 28 min and 1 h 43 min; in
 C5, 2 h 6 min for the flow, and 2 h 7 min for sign-off in F21 (`-j 8`,
-beside F22 for its first hour). Two sign-off runs side
+beside F22 for its first hour); in C6, 2 h 46 min for the flow beside the
+`--release` run F23, and 1 h 33 min (DRC clean in 5,554 s) for sign-off alone. Two sign-off runs side
 by side on this 47 GB machine ran it out of memory in C5: run them one at a
 time. The hand-off
 views (filled GDS, LEF, Liberty and SPEF at three corners, the final
