@@ -1,7 +1,7 @@
 Memory faults planted in the bench's BIST run, clean make signoff C6
 ===================================================================
 
-Runs fm1, fm2, gt1, ci15 and C6, with the sign-off runs F23 and F24.
+Runs fm1, fm2, gt1, ci15, C6 and ci16, with the sign-off runs F23 and F24.
 
 Cause
 -----
@@ -245,3 +245,6 @@ Refusals:
     FAIL arc clk from None (max_clock_tree_path) value 1: slow 5.37025, typical 3.46143, fast 3.46143 not in order
     bist-sim-mutants: port_b changed: bist-sim fault NOT located in b1 alone: BIST_STATUS flags no macro
     bist-sim-mutants: write changed: bist-sim fault NOT located in b0 alone: BIST_STATUS flags no macro
+
+ci16, ``.ci/run`` on a clean clone of 391bead (this record's first
+commit) the same way: ``ci: 31 passed, 0 failed`` in 12 min 32 s.

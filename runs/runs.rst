@@ -721,3 +721,13 @@ routing,constrained,exceptions --record`` (run r11rec2), which the
      - clean
      - 1,045,022
      - ``r14_bist_faults_in_bench.rst``
+   * - ci16
+     - 391bead
+     - ``.ci/run`` on a clean clone: 31 passed, 0 failed, 12 min 32 s; mutants 25 of 30 as in F24
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r14_bist_faults_in_bench.rst``
