@@ -426,7 +426,12 @@ on copies of it whose BIST collar is changed as mutants 6 and 110 change it.
        reset is asserted, and the reset synchronizer holds the core in
        reset for two ``clk`` edges after ``rst_n`` rises, so each flop is 0
        when the reset ends. A four-state start gives the same, because the
-       X is replaced by 0 at the first edge
+       X is replaced by 0 at the first edge. In test mode ``rst_n`` clears the flops
+       directly, and ``clk`` may stop while it is low, so a stale
+       ``a_read_pending`` can take one ``a_dout`` into ``a_q`` at the first
+       edge; the clear scan that follows every reset reads bin 0 and
+       overwrites ``a_q`` before ``read_valid3`` lets the histogram use it
+       (read from the RTL of the wrapper and ``phase_histogram``, not run)
    * - 18
      - ``phase_histogram``, ``hb_men`` set in an intake reset
      - idle macro pin. ``hb_wen`` and ``hb_ren`` stay low, and the

@@ -731,3 +731,13 @@ routing,constrained,exceptions --record`` (run r11rec2), which the
      - 
      - 
      - ``r14_bist_faults_in_bench.rst``
+   * - rt1
+     - 24b58fe, on C6
+     - ``--only routing`` with signoff 1.6d, the 'tool:' row tried again: top_layer still lists the 39 signal ports at their bond pads (TopMetal2); the other 5 items pass, 1,271 s
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``r15_tool_row_again.rst``

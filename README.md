@@ -75,7 +75,7 @@ Open:
   `doc/verification.rst` (Mutants);
 - routing's top-layer item, which lists the 39 signal ports at their bond
   pads (a 'tool:' row, tried again with signoff 1.6d in r11route4,
-  F19, F21 to F24; the project's check `make check-top-layer` finds no signal wire
+  F19, F21 to F24 and rt1; the project's check `make check-top-layer` finds no signal wire
   above Metal5 and refuses a wire moved to TopMetal1).
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
