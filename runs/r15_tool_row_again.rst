@@ -1,8 +1,8 @@
-Routing's 'tool:' row tried again, closing guide read again
-============================================================
+Routing's 'tool:' row tried again, closing guide read again, C7
+================================================================
 
 Run rt1, on C6's final database (commit 24b58fe, build folder of C6's
-clone), 2026-12-27.
+clone), 2026-12-27; then ci17, and C7 with its sign-off F25 at ab73963.
 
 Why
 ---
@@ -49,3 +49,32 @@ not run while it is low, so the stale flop can load one ``a_dout`` into
 reads bin 0 two edges later and overwrites ``a_q`` before ``read_valid3``
 lets ``phase_histogram`` use it. This was read from the RTL, not run; the
 survivor stays listed in ``doc/verification.rst``.
+
+C7: make signoff on a clean clone of ab73963
+--------------------------------------------
+
+``git clone /work/main /work/c7`` at ab73963 (rt1's record commit, which
+changes only records, docs and pending reasons against 24b58fe), ``build``
+a link to an empty folder, ``make signoff`` with ``HOME`` set to an empty
+folder, from 05:55 to 09:53 (3 h 58 min, ``rc 0``), alone on the machine but
+for ci17 (``.ci/run`` on a clean clone of ab73963 with an empty ``HOME``:
+``ci: 31 passed, 0 failed``, 15 min) in its first stages. Stage times from
+``build/flow/stage_times.txt``: place 445 s, cts 388 s, route 2,955 s,
+eco_fast_test 1,099 s, eco_size 2,097 s, eco_slew 938 s, fill 379 s; the
+flow reached the views after 2 h 34 min.
+
+The final netlist and the final DEF (comment lines aside) have the MD5 of
+C6's (``db0dcad2...`` and ``0d6f07bf...``). F25, the sign-off inside C7:
+
+    PASS  drc          3 of 3 items passed, 5019 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN ppmrx_chip (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults
+
+Of the 124 figures in ``report.json``, F25 and F24 differ only in
+``rtl_simulation_s`` (25.4 s and 21.1 s); every timing report under
+``timing/`` is byte for byte F24's. The project's checks in
+``build/flow/logs/own_checks.log`` pass as in C6 (scan-sim, bist-sim,
+xsim, utilization 52.46%, spares 173.1 um, decap, TopMetal2 spacing, top
+layer, clk skew 0.227 ns in every mode, clock tree, views), and each
+refusal fails its bad input as in C6.

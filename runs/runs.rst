@@ -741,3 +741,33 @@ routing,constrained,exceptions --record`` (run r11rec2), which the
      - 
      - 
      - ``r15_tool_row_again.rst``
+   * - ci17
+     - ab73963
+     - ``.ci/run`` on a clean clone: 31 passed, 0 failed, 15 min (beside C7's first stages)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r15_tool_row_again.rst``
+   * - C7
+     - ab73963
+     - ``make signoff`` on a clean clone: flow 2 h 34 min, layout equal to C6's (final netlist and DEF of the same MD5); every own check passing with its refusal
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r15_tool_row_again.rst``
+   * - F25
+     - on C7
+     - sign-off in C7's ``make signoff``, 1 h 24 min: SIGNOFF OPEN, 28 passed, open mutants (25 of 30, 17 of 20) and routing; figures equal F24's but the bench's simulation time, timing reports byte for byte F24's
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r15_tool_row_again.rst``

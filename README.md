@@ -25,17 +25,24 @@ mutant score and routing's top-layer 'tool:' row. The RTL is frozen (see
 "RTL freeze outline" in `doc/plan.rst`), and the layout is built at the
 outline that the utilization rule gives.
 
-Run C6 is `make signoff` on a clean clone of 24b58fe with an empty build
-folder and an empty `HOME`: the flow from synthesis to the hand-off views
-(2 h 46 min, with the `--release` run F23 and a CI run beside it), then
-sign-off (run F24, alone on the machine) with the project's checks beside it.
-The clone sits beside the project's folder, so the lock item ran and passed.
-F24's verdict:
+Run C7 is `make signoff` on a clean clone of ab73963 with an empty build
+folder and an empty `HOME`, alone on the machine apart from a CI run in its
+first 15 minutes: the flow from synthesis to the hand-off views (2 h 34
+min), then sign-off (run F25) with the project's checks beside it, 3 h 58
+min in all. The clone sits beside the project's folder, so the lock item
+ran and passed. F25's verdict:
 
     SIGNOFF OPEN ppmrx_chip (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults
 
-C6's project checks (`build/flow/logs/own_checks.log` of the clone; each
-also refused its bad input, quoted in `runs/r14_bist_faults_in_bench.rst`):
+C7 repeats C6, the same run on 24b58fe (release 1.0 below): ab73963
+changes only records, docs and `signoff/pending`'s reasons. Its final
+netlist and DEF have C6's MD5, F25's figures equal F24's in every entry but
+the bench's simulation time, and its timing reports are byte for byte
+F24's.
+
+C7's project checks (`build/flow/logs/own_checks.log` of the clone; each
+also refused its bad input, as in C6, quoted in
+`runs/r14_bist_faults_in_bench.rst`):
 
     scan-sim PASS: chains of 910 911 911 911 910 911 911 911 flops, ... 5499 shifts at 25 MHz ... matched at every flop and scan-out pad; one capture clock matched the Liberty evaluation at all 7286 chain flops
     bist-sim PASS: BIST_STATUS 0x8000 by core cycle 5934 (estimate, behavioural SRAM models), failing macros: none, all 10 macros pass
@@ -69,13 +76,13 @@ with their date lines aside; the GDS was not compared).
 Open:
 
 - the mutant score: 25 of 30 caught, where 26 are needed (runs fm2, F23 and
-  F24; 24 of 30 in F21 and F22). The `bist` run's planted SRAM faults
+  F24 and F25; 24 of 30 in F21 and F22). The `bist` run's planted SRAM faults
   caught mutant 6 in this round, and the control draw's 110 (17 of 20);
   the five survivors are listed with their reasons in
   `doc/verification.rst` (Mutants);
 - routing's top-layer item, which lists the 39 signal ports at their bond
   pads (a 'tool:' row, tried again with signoff 1.6d in r11route4,
-  F19, F21 to F24 and rt1; the project's check `make check-top-layer` finds no signal wire
+  F19, F21 to F25 and rt1; the project's check `make check-top-layer` finds no signal wire
   above Metal5 and refuses a wire moved to TopMetal1).
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
@@ -83,34 +90,34 @@ records of the ones that decided something.
 
 | target | required | measured | run |
 |---|---|---|---|
-| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F24 (C6, 24b58fe), bench |
-| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F24 (C6, 24b58fe), bench |
-| iterations at order 32, 20 ns slots | at least 6 | 6 | F24 (C6, 24b58fe), bench |
+| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F25 (C7, ab73963), bench |
+| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F25 (C7, ab73963), bench |
+| iterations at order 32, 20 ns slots | at least 6 | 6 | F25 (C7, ab73963), bench |
 | decoder and front end against the model | bit-exact | equal in every unit case | `make unit` |
-| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F24 (C6, 24b58fe) |
-| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F24 (C6, 24b58fe) |
-| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F24 (C6, 24b58fe) |
-| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.244 ns | F24 (C6, 24b58fe) |
-| port skew | at most 1.2 ns | 0.049 ns | F24 (C6, 24b58fe) |
-| clk skew at slow, final database | under 0.42 ns | 0.227 ns (every mode; 0.226 on C4's nominal views) | C6 (24b58fe), `make check-clock` |
-| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F24 (C6, 24b58fe); C6 |
-| slew and capacitance | Liberty limits | pass, 37 of 37 items | F24 (C6, 24b58fe) |
-| utilization of the free core | 52% within 1 point | 52.46% | C6 (24b58fe), `make check-util` |
-| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | C6 (24b58fe), `make scan-sim` |
-| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro (behavioural SRAM models: an estimate); sign-off's `bist` run flags the faults planted in B0 and B1 (0x8030) on the final netlist | C6 (24b58fe), `make bist-sim` |
-| spare groups | about 2%, every cell within 200 um | 1.90%, farthest cell 173.1 um | C6 (24b58fe), `make check-spares` |
-| decap in every gap that fits one | no gap left | 0 gaps | C6 (24b58fe), `make check-decap` |
-| signal wires above Metal5 | none | none | C6 (24b58fe), `make check-top-layer` |
-| power on the workload | | 91.6 mW, clock 26.8 mW | F24 (C6, 24b58fe) |
-| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.43 and 4.46 mV times 1.25) | F24 (C6, 24b58fe) |
-| antennas | none | none | F24 (C6, 24b58fe) |
-| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items | F24 (C6, 24b58fe) |
-| netlists against the RTL (rtl check) | every register and output | 6 of 6 items | F24 (C6, 24b58fe) |
-| DRC on the filled GDS | clean | clean, 3 of 3 items (6,983 s) | F24 (C6, 24b58fe) |
-| coverage | 90% of lines and branches | 99.2% and 97.9% | F24 (C6, 24b58fe) |
-| mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30 (83.3%) and 17 of 20 (85%): open | F24 (C6, 24b58fe) |
+| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,182 | F25 (C7, ab73963) |
+| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F25 (C7, ab73963) |
+| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F25 (C7, ab73963) |
+| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.244 ns | F25 (C7, ab73963) |
+| port skew | at most 1.2 ns | 0.049 ns | F25 (C7, ab73963) |
+| clk skew at slow, final database | under 0.42 ns | 0.227 ns (every mode; 0.226 on C4's nominal views) | C7 (ab73963), `make check-clock` |
+| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F25 (C7, ab73963); C7 |
+| slew and capacitance | Liberty limits | pass, 37 of 37 items | F25 (C7, ab73963) |
+| utilization of the free core | 52% within 1 point | 52.46% | C7 (ab73963), `make check-util` |
+| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | C7 (ab73963), `make scan-sim` |
+| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro (behavioural SRAM models: an estimate); sign-off's `bist` run flags the faults planted in B0 and B1 (0x8030) on the final netlist | C7 (ab73963), `make bist-sim` |
+| spare groups | about 2%, every cell within 200 um | 1.90%, farthest cell 173.1 um | C7 (ab73963), `make check-spares` |
+| decap in every gap that fits one | no gap left | 0 gaps | C7 (ab73963), `make check-decap` |
+| signal wires above Metal5 | none | none | C7 (ab73963), `make check-top-layer` |
+| power on the workload | | 91.6 mW, clock 26.8 mW | F25 (C7, ab73963) |
+| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.43 and 4.46 mV times 1.25) | F25 (C7, ab73963) |
+| antennas | none | none | F25 (C7, ab73963) |
+| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items | F25 (C7, ab73963) |
+| netlists against the RTL (rtl check) | every register and output | 6 of 6 items | F25 (C7, ab73963) |
+| DRC on the filled GDS | clean | clean, 3 of 3 items (reported 5,019 s into the sign-off run) | F25 (C7, ab73963) |
+| coverage | 90% of lines and branches | 99.2% and 97.9% | F25 (C7, ab73963) |
+| mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30 (83.3%) and 17 of 20 (85%): open | F25 (C7, ab73963) |
 
-Worst paths of F24 (the same in F23, F21, F22, F16, F18 and F19, on the same layout; from `timing/MODE/CORNER/setup.rpt` and the slack items):
+Worst paths of F25 (the same in F24, F23, F21, F22, F16, F18 and F19, on the same layout; from `timing/MODE/CORNER/setup.rpt` and the slack items):
 
     setup func slow   +0.184 ns  u_slot_binner.slot_end[1] -> u_slot_binner.scan_begin[18]
     hold  func fast   +0.004 ns  u_b0_collar.a_bist_addr[8] -> u_b0.u_macro A_BIST_ADDR[8]
@@ -125,7 +132,8 @@ project's second solver was removed (`runs/r05_ir_solvers.rst`).
 
 Release 1.0 is commit 24b58fe, and it rests on run C6, the `make signoff`
 of that commit on a clean checkout (flow and project checks in C6, sign-off
-verdict F24 above). It is not signed off: sign-off gives OPEN, not PASS,
+verdict F24, the same as F25's above; C7 repeated the run at ab73963 with
+the same layout and figures). It is not signed off: sign-off gives OPEN, not PASS,
 and the two rows of `signoff/pending` stand with their figures, the mutant
 score at 25 of 30 caught where 26 are needed, and routing's top-layer
 'tool:' row for the 39 signal ports at their bond pads. Every own check
@@ -212,7 +220,9 @@ another sign-off run beside the flow, 2 h 24 min and 1 h 36 min; in C4,
 with other runs beside the flow's first hour and a half, 2 h 28 min and 1 h 43 min; in
 C5, 2 h 6 min for the flow, and 2 h 7 min for sign-off in F21 (`-j 8`,
 beside F22 for its first hour); in C6, 2 h 46 min for the flow beside the
-`--release` run F23, and 1 h 33 min (DRC clean in 5,554 s) for sign-off alone. Two sign-off runs side
+`--release` run F23, and 1 h 33 min (DRC clean in 5,554 s) for sign-off alone;
+in C7, alone on the machine, 2 h 34 min and 1 h 24 min (DRC's group reported clean
+5,019 s into the sign-off run). Two sign-off runs side
 by side on this 47 GB machine ran it out of memory in C5: run them one at a
 time. The hand-off
 views (filled GDS, LEF, Liberty and SPEF at three corners, the final
