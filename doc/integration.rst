@@ -394,10 +394,13 @@ Known limits
   testbench.
 * The ``SOFT_RESET`` bits read 1 for 16 core cycles, shorter than any SPI
   frame, so a host always reads them as 0.
-* Clearing ``CONTROL.RUN`` stops the event intake, but the time base keeps
-  its reference. Before ``RUN`` is set again, the intake must be reset with
-  ``SOFT_RESET`` bit 0. Setting ``RUN`` again without that reset has not been
-  simulated.
+* Revision 1.0 only: clearing ``CONTROL.RUN`` stops the event intake, but
+  the time base keeps its reference, so the intake must be reset with
+  ``SOFT_RESET`` bit 0 before ``RUN`` is set again. Revision 1.1 (the ECO'd
+  die of release 1.1) starts that reset itself on the ``CONTROL`` write that
+  clears ``RUN``, and its bench sets ``RUN`` again with no other write (see
+  "Seafloor-PPMRX interface", section Event bus). A host written for both
+  revisions keeps the 1.0 sequence.
 * The die is not signed off. Sign-off gives OPEN with two rows of
   ``signoff/pending`` (run F24, inside the closing ``make signoff`` C6): the
   mutant score of the benches, 25 of 30 caught where 26 are needed, and

@@ -126,9 +126,17 @@ events near a start or an end are taken is not specified.
 * A chip reset clears ``RUN``, so events are taken only after it is written
   again.
 
-Clearing ``RUN`` stops the intake within the same delay. The time base is
-restarted only by a reset, so an intake soft reset must come before ``RUN``
-is set again.
+Clearing ``RUN`` stops the intake within the same delay. The time base takes
+a new reference only after a reset. From revision 1.1 a ``CONTROL`` write
+that clears ``RUN`` while it is set also starts an intake soft reset,
+exactly as a ``SOFT_RESET`` write of bit 0 does, so the host can set ``RUN``
+again with no other write. A write that leaves ``RUN`` clear, or sets it,
+starts none. A revision 1.0 die has no such reset: its host must write
+``SOFT_RESET`` bit 0 after clearing ``RUN`` and before setting it again. The
+1.0 sequence (clear ``RUN``, ``SOFT_RESET`` bit 0, set ``RUN``) works on
+both revisions, since the second reset starts only after the first one has
+ended. ``ID`` reads 0x5052 on both, so a host cannot tell them apart and
+should keep that sequence.
 
 Transmitted frame
 -----------------
@@ -244,7 +252,9 @@ only, W1C write one to clear. Bits not named read as 0.
        ``SCALE_SET``, ``HIT_SET`` and ``ERASE_SET`` in place of the
        estimates. bit 2 ``FORCE_SEARCH``: write 1 to drop lock and search
        again (reads 0). Every write sets ``RUN`` and ``OVERRIDE``, so a
-       forced search while running is written with ``RUN`` set
+       forced search while running is written with ``RUN`` set. Revision
+       1.1: a write that clears ``RUN`` while it is set starts an intake
+       soft reset
    * - 0x02
      - ``SOFT_RESET``
      - RW
@@ -444,6 +454,18 @@ request arrives, before that cycle's update.
    * - ``SOFT_RESET`` write of 1 while that unit's reset runs
      - the reset is not restarted. Two SPI writes are at least one frame
        (1.2 us) apart, so this cannot happen from the pins
+   * - ``CONTROL`` write that clears ``RUN`` while an intake reset runs
+       (revision 1.1)
+     - the reset is not restarted, as for a ``SOFT_RESET`` write of bit 0.
+       It cannot happen from the pins for the same reason
+   * - ``CONTROL`` write that clears ``RUN`` during memory BIST (revision
+       1.1)
+     - the intake reset starts and runs its 16 cycles. BIST holds the
+       intake in reset until the test ends in any case
+   * - ``CONTROL`` write that clears ``RUN`` and an event FIFO overflow
+       (revision 1.1)
+     - the reset wins, ``STATUS`` bit 4 stays clear, as for an intake
+       reset started by ``SOFT_RESET``
    * - ``BIST_CONTROL`` write of 1 while a test runs
      - no effect, the running test goes on
    * - ``FORCE_SEARCH`` and a marker found
