@@ -807,3 +807,46 @@ decodes, since their backgrounds are above the level found in S1.
 These figures are estimates. Toggles were counted on RTL signals, not on
 netlist nets, and no power or IR run has been made on the new workload, so
 the F4 drop still rests on the previous one.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule (*Seafloor-PPMRX interface*, Event bus): a
+``CONTROL`` write that clears ``RUN`` while it is set starts an intake soft
+reset. The frozen bench, model and cases stay 1.0's. The 1.1 versions are
+patches in ``eco/patches`` that ``eco/make_copy.py`` applies to a copy under
+``build/eco1/src``, and ``signoff/ppmrx_chip_eco1.toml`` runs the copy's
+bench.
+
+* The model gains the register rule (``Registers``: which ``CONTROL`` and
+  ``SOFT_RESET`` writes start the 16-cycle intake reset, for 1.0 and 1.1)
+  and host writes in ``run_die``. Its tests show a paused 1.1 die relocking
+  and decoding the transmitted bytes, and a 1.0 die losing lock for good
+  after the same pause unless ``SOFT_RESET`` bit 0 is written. The cases of
+  1.0 regenerate byte for byte, apart from ``softreset``, which grows from
+  10 to 19 frames.
+* ``test=softreset`` adds three steps after its intake reset. The host
+  clears ``RUN`` while the decoder is busy, waits 5 to 50 us and sets it
+  again with no other write. Lock must fall within 12 cycles, ``STATUS``,
+  ``FRAME``, ``MODE`` and ``METRIC`` must read as after an intake reset, and
+  the die must relock within the bounds of an intake reset and send the
+  held codeword and the next one equal to the model. The same follows with
+  the 1.0 sequence, then a ``CONTROL`` write that leaves ``RUN`` set (lock,
+  ``FRAME`` and the estimates kept) and one with ``FORCE_SEARCH`` (lock
+  drops, estimates kept, lock again at the next marker).
+* Every run ends with a ``CONTROL`` write that clears ``RUN``, which on 1.1
+  drops lock and clears the estimates. Runs that check the estimates or
+  lock at the end now read ``METRIC`` and ``STATUS`` in the last 800 cycles
+  of the stream and sample ``lock`` as that write starts. The case
+  generator checks that those values are constant over that interval.
+* ``SOFT_RESET`` bit 0 reads 1 only for 16 cycles, shorter than an SPI
+  frame, so the bench checks that it reads 0 after the write.
+
+The patched ``softreset`` run fails on 1.0's RTL (the copy with the model,
+bench and case patches alone) with ``lock still high 12 core cycles after
+RUN cleared with no SOFT_RESET write`` and, later, ``lock fell with no
+reset, BIST or forced search``; the other eleven runs pass there. With
+1.0's bench unchanged, all twelve runs fail on the 1.1 RTL, since each one
+ends by clearing ``RUN``. The case for the change, 1.0's RTL through the
+same sequence with the pins recorded, is in
+``runs/r16_eco_run_without_soft_reset.rst``.

@@ -9,7 +9,7 @@ ECO_FLOW   := build/eco1/flow
 ECO_NETSIM := build/eco1/netsim
 ECO_CONFIG := signoff/ppmrx_chip_eco1.toml
 
-.PHONY: eco-copy eco-synth eco eco-gds eco-views eco-image eco-checks eco-checks-bad eco-spares eco-spares-bad \
+.PHONY: eco-copy eco-synth eco eco-gds eco-views eco-image eco-checks eco-checks-bad eco-spares eco-spares-bad eco-masks eco-masks-bad eco-latch-paths \
         eco-front signoff-1.0
 
 # The sub-make that runs 1.0's checks on the ECO's folder (ECO_MAKE below)
@@ -94,6 +94,32 @@ eco-spares-bad: $(ECO_FLOW)/final.odb
 	  echo "eco/check_spares.tcl passed a bad input"; exit 1; fi
 	@grep -h "^FAIL" $(ECO_FLOW)/logs/check_bad_spares.log
 
+# Setup in shift and capture past the test input latches, for the README's
+# table: sign-off reads 0 ns at their D pins, which borrow time.
+eco-latch-paths: eco-views
+	@for mode in shift capture; do \
+	  env FLOW_DIR=$(ECO_FLOW) REPORT_MODE=$$mode $(OPENROAD) eco/latch_paths.tcl > $(ECO_FLOW)/logs/latch_paths_$$mode.log 2>&1 \
+	    || { echo "latch paths: $$mode failed, log in $(ECO_FLOW)/logs/latch_paths_$$mode.log"; exit 1; }; \
+	  borrow=$$(awk '/^actual time borrow/ {print $$4; exit}' $(ECO_FLOW)/logs/latch_paths_$$mode.log); \
+	  most=$$(awk '/^max time borrow/ {print $$4; exit}' $(ECO_FLOW)/logs/latch_paths_$$mode.log); \
+	  after=$$(awk '/^Endpoint +Delay/ {getline; getline; print $$1, $$(NF-1); exit}' $(ECO_FLOW)/logs/latch_paths_$$mode.log); \
+	  [ -n "$$borrow" ] && [ -n "$$after" ] || { echo "latch paths: $$mode report unread"; exit 1; }; \
+	  echo "latch paths $$mode slow: borrow $$borrow ns of $$most ns at the worst latch; stage after the latches: $$after ns"; \
+	done
+
+# Layer by layer against 1.0's GDS: only Metal1 to Metal4 and Via1 to Via3
+# may differ. The refusal adds one Metal5 square to a copy.
+eco-masks: $(ECO_FLOW)/final.gds
+	$(call eco_run,masks,python3 eco/compare_masks.py $(FLOW)/final.gds $(ECO_FLOW)/final.gds)
+	@grep -h "^PASS" $(ECO_FLOW)/logs/masks.log
+
+eco-masks-bad: $(ECO_FLOW)/final.gds
+	@mkdir -p $(ECO_FLOW)/physical $(ECO_FLOW)/logs
+	@python3 eco/bad_masks.py $(ECO_FLOW)/final.gds $(ECO_FLOW)/physical/bad_masks.gds
+	@if python3 eco/compare_masks.py $(FLOW)/final.gds $(ECO_FLOW)/physical/bad_masks.gds > $(ECO_FLOW)/logs/check_bad_masks.log 2>&1; then \
+	  echo "eco/compare_masks.py passed a bad input"; exit 1; fi
+	@grep -h "^FAIL" $(ECO_FLOW)/logs/check_bad_masks.log
+
 ECO_PHYSICAL     := check-util check-decap check-tm2 check-top-layer check-clock check-views
 ECO_PHYSICAL_BAD := $(ECO_PHYSICAL:%=%-bad)
 
@@ -101,12 +127,15 @@ eco-checks: eco-views
 	@status=0; \
 	$(ECO_MAKE) -k netsim $(ECO_PHYSICAL) || status=1; \
 	$(MAKE) --no-print-directory eco-spares || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
+	$(MAKE) --no-print-directory eco-latch-paths || status=1; \
 	exit $$status
 
 eco-checks-bad: eco-views
 	@status=0; \
 	$(ECO_MAKE) -k netsim-bad $(ECO_PHYSICAL_BAD) || status=1; \
 	$(MAKE) --no-print-directory eco-spares-bad || status=1; \
+	$(MAKE) --no-print-directory eco-masks-bad || status=1; \
 	exit $$status
 
 # LAYOUT PICTURE
