@@ -9,7 +9,7 @@ ECO_FLOW   := build/eco1/flow
 ECO_NETSIM := build/eco1/netsim
 ECO_CONFIG := signoff/ppmrx_chip_eco1.toml
 
-.PHONY: eco-copy eco-synth eco eco-gds eco-views eco-image eco-checks eco-checks-bad eco-spares eco-spares-bad eco-masks eco-masks-bad eco-latch-paths \
+.PHONY: eco-copy eco-synth eco1 eco-gds eco-views eco-image eco-checks eco-checks-bad eco-spares eco-spares-bad eco-masks eco-masks-bad eco-latch-paths \
         eco-front signoff-1.0
 
 # The sub-make that runs 1.0's checks on the ECO's folder (ECO_MAKE below)
@@ -54,7 +54,7 @@ $(ECO_FLOW)/final.odb: $(FLOW)/final.odb eco/eco1.tcl
 	@rm -rf $(ECO_FLOW)/views
 	$(call eco_run,eco1,env FLOW_DIR=$(ECO_FLOW) ECO_BASE=$(FLOW) $(OPENROAD) eco/eco1.tcl)
 
-eco: $(ECO_FLOW)/final.odb
+eco1: $(ECO_FLOW)/final.odb
 
 # STREAM, SEAL RING AND FILL
 # As for 1.0. Fill on each layer follows that layer's shapes, so the
@@ -109,11 +109,11 @@ eco-latch-paths: eco-views
 
 # Layer by layer against 1.0's GDS: only Metal1 to Metal4 and Via1 to Via3
 # may differ. The refusal adds one Metal5 square to a copy.
-eco-masks: $(ECO_FLOW)/final.gds
+eco-masks: $(FLOW)/final.gds $(ECO_FLOW)/final.gds
 	$(call eco_run,masks,python3 eco/compare_masks.py $(FLOW)/final.gds $(ECO_FLOW)/final.gds)
 	@grep -h "^PASS" $(ECO_FLOW)/logs/masks.log
 
-eco-masks-bad: $(ECO_FLOW)/final.gds
+eco-masks-bad: $(FLOW)/final.gds $(ECO_FLOW)/final.gds
 	@mkdir -p $(ECO_FLOW)/physical $(ECO_FLOW)/logs
 	@python3 eco/bad_masks.py $(ECO_FLOW)/final.gds $(ECO_FLOW)/physical/bad_masks.gds
 	@if python3 eco/compare_masks.py $(FLOW)/final.gds $(ECO_FLOW)/physical/bad_masks.gds > $(ECO_FLOW)/logs/check_bad_masks.log 2>&1; then \
@@ -150,7 +150,7 @@ eco-image: $(ECO_FLOW)/final.odb
 eco-front: models models-bad eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco1
 
-signoff: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_SYNTH)/synth.v eco-views models models-bad eco-copy
+signoff: $(FLOW)/final.gds $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_SYNTH)/synth.v eco-views models models-bad eco-copy
 	@mkdir -p $(ECO_FLOW)/logs
 	@status=0; \
 	$(MAKE) -k eco-checks eco-checks-bad > $(ECO_FLOW)/logs/own_checks.log 2>&1 & own=$$!; \
