@@ -355,8 +355,10 @@ pads' own current is left out.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final database to
-``build/flow/views`` (none of them is committed):
+``make views`` writes the views of release 1.0's final database to
+``build/flow/views``, and ``make eco-views`` those of the ECO'd die of
+release 1.1 to ``build/eco1/flow/views``, with the same names (none of them
+is committed). A 1.1 die takes the second set:
 
 * ``ppmrx_chip.gds``: the filled GDS with seal ring and pads;
 * ``ppmrx_chip.lef``: the abstract, its occupied layers bloated;

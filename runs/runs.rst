@@ -16,7 +16,9 @@ size,placement,structure,parasitics,slack,corners,clocks,electrical,power,ir,ben
 routing, constrained and exceptions by ``signoff run
 signoff/ppmrx_chip.toml -D flow=build/flow11 --only
 routing,constrained,exceptions --record`` (run r11rec2), which the
-``--release`` run on R11 had found missing.
+``--release`` run on R11 had found missing. The rows of
+``ppmrx_chip_eco1`` (release 1.1) were written by ``signoff run
+signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
 
 .. list-table::
    :header-rows: 1
@@ -771,3 +773,43 @@ routing,constrained,exceptions --record`` (run r11rec2), which the
      - clean
      - 1,045,022
      - ``r15_tool_row_again.rst``
+   * - hb
+     - d511390
+     - release 1.1 bench and model: ``--only design,bench`` on the patched copy, 17 of 17 (25.7 s of simulation); on 1.0's RTL with the 1.1 bench, ``softreset`` fails (lock still high 12 cycles after ``RUN`` is cleared) and the other runs pass; coverage 99.2% and 97.9%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r16_eco_run_without_soft_reset.rst``
+   * - E1
+     - d511390, on C7's build
+     - metal-only ECO (``eco/eco1.tcl``) on 1.0's final database: spare group 60's inverter, NAND2 and multiplexer, 9 nets routed on Metal2 to Metal4 (20 min on 8 threads), no antenna; stream, seal ring and fill; only Metal2 to Metal4 and Via1 to Via3 differ from 1.0's GDS
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - 
+     - 1,045,022
+     - ``r16_eco_run_without_soft_reset.rst``
+   * - F26
+     - d511390, on E1
+     - sign-off of the ECO'd die, ``signoff/ppmrx_chip_eco1.toml --record``, 1 h 38 min: SIGNOFF OPEN, 28 passed, open mutants (25 of 30, 17 of 20, 1.0's draw and verdicts) and routing's 'tool:' row; frozen 13 of 13, goals (0 cells added, removed, moved or resized; 10 nets rerouted), equiv and rtl on the patched RTL, gatesim, LVS 29 of 29 pass
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r16_eco_run_without_soft_reset.rst``
+   * - ci19
+     - 89f2a88
+     - ``.ci/run`` on a clean clone with an empty ``HOME``: 31 passed, 0 failed, 17 min beside F26; the ECO's front groups OPEN for mutants alone (25 of 30), 1.0's lock, design and bench pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r16_eco_run_without_soft_reset.rst``
