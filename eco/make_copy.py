@@ -1,12 +1,4 @@
-"""Write the patched copy of the frozen design for release 1.1.
-
-Copies rtl/, tb/, model/, tests/ and design.json into a folder under
-build/ (build/eco1/src unless --out names another), applies every
-eco/patches/*.patch in name order with patch -p1, and rewrites the copy's
-design.json so that its paths name the copy. The frozen sources in the
-project's root are never written. The copy is rebuilt only when a source
-or a patch changed (a checksum of their contents in the copy's stamp).
-"""
+"""Write the patched copy of the frozen sources for release 1.1."""
 import argparse
 import glob
 import hashlib
@@ -50,6 +42,8 @@ def main():
         patches = [name for name in patches if any(word in os.path.basename(name) for word in args.only)]
     if not patches:
         sys.exit("make_copy: no patch in " + args.patches)
+    # The copy is rewritten only when a source or a patch changed, so its
+    # stamp keeps its date for make.
     stamp = os.path.join(args.out, ".stamp")
     digest = checksum(sources(patches))
     if os.path.exists(stamp) and open(stamp).read().strip() == digest:

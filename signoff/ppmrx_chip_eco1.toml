@@ -1,7 +1,5 @@
-# Release 1.1: the metal-only ECO on release 1.0's final database (see
-# eco/eco1.tcl). The design is the patched copy that eco/make_copy.py
-# writes under build/; the frozen sources stay 1.0's.
 include = "signoff/ppmrx_chip.limits.toml"
+# The patched copy of 1.0's sources that eco/make_copy.py writes
 design = "$src/design.json"
 # The routing rule check ran past its time-out on a loaded machine (run R4).
 patience = 4
@@ -18,10 +16,10 @@ odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
 # METAL-ONLY ECO
-# Spare cells are reconnected and the changed nets routed on Metal1 to
-# Metal4; every cell stays where 1.0 put it, with 1.0's clock tree, so the
-# base layers and Metal5, TopMetal1 and TopMetal2 with their vias keep
-# 1.0's masks.
+# Spare cells of 1.0's final database are reconnected and the changed nets
+# routed on Metal2 to Metal4 (eco/eco1.tcl). Every cell stays where 1.0 put
+# it, with 1.0's clock tree, so the base layers and Metal5, TopMetal1 and
+# TopMetal2 with their vias keep 1.0's masks.
 [frozen]
 start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
