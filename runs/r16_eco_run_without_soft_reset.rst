@@ -93,7 +93,8 @@ start is ``write_control & run``. ``_82_``'s old output net had no load
 left and was removed, so ``_82_`` drives nothing and ``_81_`` feeds only
 ``_82_``. Both stay in place, as every cell does. ``eco/eco1.tcl`` checks
 each of these cells and connections in the start database before it edits
-anything, and stops if one differs.
+anything, and stops if one differs; these guards have not been tried on a
+database that differs.
 
 Spare cells and routing
 -----------------------
@@ -274,11 +275,24 @@ views and sign-off with the project's checks. Its ECO'd netlist and DEF
 (date lines aside) have E1's MD5 (``21739f11...`` and ``b147d8ba...``), and
 it chose the same spare cells.
 
-E2_RESULT
+E2 ran from 15:32 to 17:39 (2 h 7 min: the ECO stage, GDS, synthesis and
+views in 33 min, then sign-off with the project's checks beside it, part of
+it beside F26's last half hour and ci20)::
+
+    SIGNOFF FAIL ppmrx_chip_eco1 (not signed off): 28 passed; failed: record; open: mutants, routing; not applicable: rebuilt, levels, faults
+
+The one failure is ``record``: ``runs/signoff.csv has no row for
+ppmrx_chip_eco1``, since F26's rows were committed after 22011d1. E2's 129
+figures equal F26's but the bench's simulation time, so the record check
+will pass on them. Every project check passed and every refusal failed, as
+in E1, now with ``make eco-masks`` (``PASS masks: only Metal2, Metal3,
+Metal4, Via1, Via2, Via3 changed``), its refusal (``FAIL masks: Metal5 67/0
+changed``) and ``make eco-latch-paths`` inside ``make signoff``.
 
 Not run
 -------
 
 No ``make signoff`` has run on a clean checkout of the ECO. E1, F26 and E2
 started from the build of C7 (1.0's layout); the clean run rebuilds 1.0
-first and is the last run that release 1.1 needs.
+first (2 h 34 min in C7) and is the last run that release 1.1 needs,
+about 4 h 40 min in all by C7's and E2's times.

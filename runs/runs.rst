@@ -813,3 +813,23 @@ signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
      - 
      - 
      - ``r16_eco_run_without_soft_reset.rst``
+   * - E2
+     - 22011d1
+     - ``make signoff`` on a clean clone whose ``build/flow`` is a copy of C7's 1.0 build: the ECO stage (1,181 s; netlist and DEF of E1's MD5), GDS, patched synthesis, views, sign-off and project checks in 2 h 7 min; sign-off FAIL for ``record`` alone (no ``ppmrx_chip_eco1`` row at 22011d1), figures equal F26's but the bench's time; every project check passing with its refusal
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r16_eco_run_without_soft_reset.rst``
+   * - ci20
+     - 2a64a9c
+     - ``.ci/run`` on a clean clone with an empty ``HOME``: 31 passed, 0 failed, 19 min beside E2's sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r16_eco_run_without_soft_reset.rst``

@@ -63,10 +63,19 @@ refusing its bad input):
     latch paths shift slow: borrow 7.998 ns of 20.498 ns at the worst latch; stage after the latches: u_core.u_evt_intake.capture_data[3]$_DFF_PN0_/D 30.453 ns
 
 The mask comparison and the latch paths were run by hand on E1 with the
-commands that `make eco-checks` now runs; the rest ran as `make -k
-eco-checks eco-checks-bad` beside F26. Every refusal failed as it should,
+commands that `make eco-checks` now runs (E2 ran them inside `make
+signoff`); the rest ran as `make -k eco-checks eco-checks-bad` beside
+F26. Every refusal failed as it should,
 among them `FAIL spare_cells: 4 used` for a spare left half tied and `FAIL
 masks: Metal5 67/0 changed` for one added Metal5 square.
+
+Run E2 tried the make path: `make signoff` on a clean clone of 22011d1
+whose `build/flow` held a copy of C7's 1.0 build, so that only the ECO,
+its GDS, synthesis, views, sign-off and project checks ran (2 h 7 min). Its
+ECO'd netlist and DEF have E1's MD5, its sign-off figures equal F26's, and
+every project check passed with its refusal. Sign-off failed only its
+`record` item, for want of the `ppmrx_chip_eco1` rows that F26 wrote after
+that commit.
 
 The release 1.1 bench's `softreset` run clears `RUN` in mid-traffic, sets
 it again after 5 to 50 us with no other write, and checks the intake reset
