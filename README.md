@@ -160,10 +160,11 @@ project's second solver was removed (`runs/r05_ir_solvers.rst`).
 Release 1.1 is not declared yet. It will be the ECO'd die on 1.0's base
 masks: the GDS to build is `build/eco1/flow/final.gds`, which `make
 signoff` writes after rebuilding 1.0's database, and whose Activ, GatPoly,
-Cont, Metal1, Metal5, TopMetal1, TopMetal2 and their vias are 1.0's (E1,
-`make eco-masks`). It rests on one `make signoff` of the ECO on a clean
-checkout, which has not run. E1 and F26 above were made on the build of
-C7, whose final netlist and DEF have C6's MD5. `make eco-views` writes the
+Cont, Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+1.0's (E1, `make eco-masks`). It is to rest on one `make signoff` of the
+ECO on a clean checkout, which has not run (about 4 h 40 min by C7's and
+E2's times). E1, F26 and E2 above were made on the build of C7, whose final
+netlist and DEF have C6's MD5. `make eco-views` writes the
 ECO'd die's hand-off views to `build/eco1/flow/views`, as `make views` does
 for 1.0.
 
