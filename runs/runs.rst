@@ -835,7 +835,7 @@ signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
      - ``r16_eco_run_without_soft_reset.rst``
    * - ci21
      - 9a6c78c
-     - ``.ci/run`` on a clean clone with an empty ``HOME``: 31 passed, 0 failed, 16 min, alone on the machine
+     - ``.ci/run`` on a clean clone with an empty ``HOME``: 31 passed, 0 failed, 12 min, alone on the machine
      - 
      - 
      - 
