@@ -137,6 +137,10 @@ $(FLOW)/eco_slew.odb: $(FLOW)/eco_size.odb $(FLOW)/eco_size_slow.spef $(FLOW)/st
 $(FLOW)/final.odb: $(FLOW)/eco_slew.odb flow/final.tcl
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
+# flow/final.tcl writes final.def beside final.odb
+$(FLOW)/final.def: $(FLOW)/final.odb
+	@test -f $@ || { echo "$@ missing after flow/final.tcl"; exit 1; }
+
 # LAYOUT FINISH
 # Stream, seal ring and fill after the routed database
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
