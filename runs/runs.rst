@@ -843,3 +843,13 @@ signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
      - 
      - 
      - ``r16_eco_run_without_soft_reset.rst``
+   * - ci22
+     - 002432b
+     - ``.ci/run`` on a clean clone with an empty ``HOME``: 31 passed, 0 failed, 15 min, beside the first stages of C8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r16_eco_run_without_soft_reset.rst``
