@@ -405,9 +405,9 @@ Known limits
   revisions keeps the 1.0 sequence.
 * The die is not signed off. Sign-off gives OPEN with two rows of
   ``signoff/pending`` for each revision (run F24, inside the closing ``make
-  signoff`` C6, for 1.0, and run F26 on the ECO'd die for 1.1): the mutant
+  signoff`` C6, for 1.0, and run F27, inside the ``make signoff`` C8 of
+  release 1.1, for the ECO'd die): the mutant
   score of the benches, 25 of 30 caught where 26 are needed, and routing's
   top-layer item, which lists the 39 signal ports because their bond pads
   are TopMetal2 (a 'tool:' row; no signal wire lies above Metal5). Timing,
-  drop, DRC and LVS pass. Revision 1.1 has not yet had its ``make signoff``
-  on a clean checkout.
+  drop, DRC and LVS pass.

@@ -310,8 +310,9 @@ draw and 70% of the second (26 of 30 and 14 of 20).
        (``--release`` at 24b58fe on C5's build, the same layout)
      - 25 of 30 (83.3%)
      - 17 of 20 (85%)
-   * - F26 (release 1.1: ``signoff run signoff/ppmrx_chip_eco1.toml``
-       on the patched copy, the same draw as 1.0's)
+   * - F26 and F27 (release 1.1: ``signoff run
+       signoff/ppmrx_chip_eco1.toml`` on the patched copy, the same draw
+       as 1.0's; F27 inside the clean ``make signoff`` C8)
      - 25 of 30 (83.3%), 1 equivalent, 1 set aside
      - 17 of 20 (85%), 4 equivalent
 

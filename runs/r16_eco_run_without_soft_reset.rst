@@ -272,7 +272,9 @@ clean clone of 22011d1 whose ``build/flow`` holds a copy of C7's 1.0 build,
 dated after the checkout so that no 1.0 stage reruns. It ran the ECO stage
 (1,181 s), stream, seal ring and fill, the patched copy, its synthesis, the
 views and sign-off with the project's checks. Its ECO'd netlist and DEF
-(date lines aside) have E1's MD5 (``21739f11...`` and ``b147d8ba...``), and
+have E1's MD5 (``21739f11...`` and, for the whole DEF, ``a93de9c9...``;
+this record first gave ``b147d8ba...`` for the DEF, which no hash tried
+in ``r17_release_1_1_clean_run.rst`` reproduces), and
 it chose the same spare cells.
 
 E2 ran from 15:32 to 17:39 (2 h 7 min: the ECO stage, GDS, synthesis and
@@ -289,10 +291,10 @@ in E1, now with ``make eco-masks`` (``PASS masks: only Metal2, Metal3,
 Metal4, Via1, Via2, Via3 changed``), its refusal (``FAIL masks: Metal5 67/0
 changed``) and ``make eco-latch-paths`` inside ``make signoff``.
 
-Not run
--------
+The clean run
+-------------
 
-No ``make signoff`` has run on a clean checkout of the ECO. E1, F26 and E2
-started from the build of C7 (1.0's layout); the clean run rebuilds 1.0
-first (2 h 34 min in C7) and is the last run that release 1.1 needs,
-about 4 h 40 min in all by C7's and E2's times.
+E1, F26 and E2 started from the build of C7 (1.0's layout). The
+``make signoff`` on a clean checkout of the ECO, which rebuilds 1.0 first,
+is run C8 (4 h 22 min, sign-off F27), recorded in
+``r17_release_1_1_clean_run.rst``.

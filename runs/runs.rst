@@ -853,3 +853,23 @@ signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
      - 
      - 
      - ``r16_eco_run_without_soft_reset.rst``
+   * - C8
+     - 002432b
+     - ``make signoff`` on a clean clone with an empty build folder and an empty ``HOME``: 1.0's flow to its filled GDS (2 h 8 min; final netlist, DEF and GDS of C7's MD5), the ECO stage (1,183 s), the ECO'd GDS, patched synthesis, views, sign-off F27 and the project's checks, 4 h 22 min in all; ECO'd netlist, DEF and GDS of E1's MD5; every project check passed and every refusal failed. Release 1.1 rests on it
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r17_release_1_1_clean_run.rst``
+   * - F27
+     - 002432b, in C8
+     - sign-off of the ECO'd die, ``signoff/ppmrx_chip_eco1.toml``, 1 h 41 min: SIGNOFF OPEN, 29 passed (record 18 of 18), open mutants (25 of 30, 17 of 20) and routing's 'tool:' row (the 39 signal ports at their bond pads); 129 figures equal F26's but the bench's time
+     - +0.184
+     - 0
+     - +0.004 (fast)
+     - 0
+     - clean
+     - 1,045,022
+     - ``r17_release_1_1_clean_run.rst``

@@ -14,7 +14,8 @@ macros and 68 pads, as one flat level `ppmrx_chip`.
 ![routed die](runs/routed.png)
 
 The picture is the ECO'd die of release 1.1 (run E1 on release 1.0's final
-database, see `runs/runs.rst`), 2,661.4 um square, drawn by `make eco-image`
+database, whose final DEF is equal to that of the clean run C8; see
+`runs/runs.rst`), 2,661.4 um square, drawn by `make eco-image`
 from the final DEF: the macro rows facing their logic channels, the centre
 corridor with the clock trunk, the pad ring with its bond pads, and the
 empty southeast corner kept for the SPAD bias regulator. The ring marks
@@ -40,13 +41,16 @@ patched RTL and its resynthesised netlist, with a `[frozen]` table that
 keeps 1.0's ports, pins, outline, placement, base layers and clock tree, and
 Via4 to TopMetal2. The record is `runs/r16_eco_run_without_soft_reset.rst`.
 
-Run E1 is the ECO on the build of C7 (release 1.0's layout, below), and F26
-its sign-off with `--record`:
+Release 1.1 rests on run C8: `make signoff` on a clean clone of 002432b
+with an empty build folder and an empty `HOME`, which rebuilt release
+1.0's layout (final netlist, DEF and GDS equal to C7's), applied the ECO
+and signed off the ECO'd die (sign-off run F27), with the project's checks
+beside it, in 4 h 22 min (`runs/r17_release_1_1_clean_run.rst`):
 
-    SIGNOFF OPEN ppmrx_chip_eco1 (not signed off): 28 passed; open: mutants, routing; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN ppmrx_chip_eco1 (not signed off): 29 passed; open: mutants, routing; not applicable: rebuilt, levels, faults
 
-E1's project checks (`make eco-checks`, and `make eco-checks-bad`, each
-refusing its bad input):
+C8's project checks (`make eco-checks`, and `make eco-checks-bad`, each
+refusing its bad input), from `build/eco1/flow/logs/own_checks.log`:
 
     scan-sim PASS: chains of 910 911 911 911 910 911 911 911 flops, 7410 scan flops with 124 spares, ... 5499 shifts at 25 MHz ... matched at every flop and scan-out pad; one capture clock matched the Liberty evaluation at all 7286 chain flops
     bist-sim PASS: BIST_STATUS 0x8000 by core cycle 5934 (estimate, behavioural SRAM models), failing macros: none, all 10 macros pass
@@ -62,83 +66,73 @@ refusing its bad input):
     PASS masks: only Metal2, Metal3, Metal4, Via1, Via2, Via3 changed; 9 layers changed, 51 unchanged
     latch paths shift slow: borrow 7.998 ns of 20.498 ns at the worst latch; stage after the latches: u_core.u_evt_intake.capture_data[3]$_DFF_PN0_/D 30.453 ns
 
-The mask comparison and the latch paths were run by hand on E1 with the
-commands that `make eco-checks` now runs (E2 ran them inside `make
-signoff`); the rest ran as `make -k eco-checks eco-checks-bad` beside
-F26. Every refusal failed as it should,
-among them `FAIL spare_cells: 4 used` for a spare left half tied and `FAIL
-masks: Metal5 67/0 changed` for one added Metal5 square.
-
-Run E2 tried the make path: `make signoff` on a clean clone of 22011d1
-whose `build/flow` held a copy of C7's 1.0 build, so that only the ECO,
-its GDS, synthesis, views, sign-off and project checks ran (2 h 7 min). Its
-ECO'd netlist and DEF have E1's MD5, its sign-off figures equal F26's, and
-every project check passed with its refusal. Sign-off failed only its
-`record` item, for want of the `ppmrx_chip_eco1` rows that F26 wrote after
-that commit.
+Every refusal failed as it should, among them `FAIL spare_cells: 4 used`
+for a spare left half tied and `FAIL masks: Metal5 67/0 changed` for one
+added Metal5 square. F27's 129 figures equal those of F26, the sign-off
+with `--record` on run E1 (the ECO on C7's build), except the bench's
+simulation time. C8's ECO'd netlist, DEF and GDS are E1's and E2's (E2:
+`make signoff` on a clone whose `build/flow` held C7's build).
 
 The release 1.1 bench's `softreset` run clears `RUN` in mid-traffic, sets
 it again after 5 to 50 us with no other write, and checks the intake reset
 at the pins, the relock and the decoded bytes against the model. It fails on
 1.0's RTL (`lock still high 12 core cycles after RUN cleared with no
-SOFT_RESET write`) and passes on the patched RTL and, in F26's gatesim, on
+SOFT_RESET write`) and passes on the patched RTL and, in F27's gatesim, on
 the ECO'd netlist.
 
 Open:
 
-- `make signoff` on a clean checkout of the ECO, which rebuilds 1.0 and
-  then the ECO, has not run yet. It is the last run that release 1.1 needs.
 - the mutant score, for both releases: 25 of 30 caught, where 26 are
-  needed (F25 for 1.0, F26 for 1.1, with the same draw and verdicts); 17 of
+  needed (F25 for 1.0, F26 and F27 for 1.1, with the same draw and verdicts); 17 of
   20 in control logic. The five survivors are listed with their reasons in
   `doc/verification.rst` (Mutants);
 - routing's top-layer item, which lists the 39 signal ports at their bond
   pads (a 'tool:' row, tried again with signoff 1.6d in r11route4,
-  F19, F21 to F26 and rt1; the project's check `make check-top-layer` finds
+  F19, F21 to F27 and rt1; the project's check `make check-top-layer` finds
   no signal wire above Metal5 and refuses a wire moved to TopMetal1).
 
 Figures name their run; the runs are listed in `runs/runs.rst`, with
 records of the ones that decided something.
 
-The table gives release 1.1, the ECO'd die: sign-off run F26 on E1 and
-E1's project checks. Where 1.0 (F25 and C7) differs, its figure follows in
-brackets.
+The table gives release 1.1, the ECO'd die: sign-off run F27 and the
+project's checks in C8, whose timing reports are byte for byte F26's.
+Where 1.0 (F25 and C7) differs, its figure follows in brackets.
 
 | target | required | measured | run |
 |---|---|---|---|
-| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F26 (E1), bench |
-| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F26 (E1), bench |
-| iterations at order 32, 20 ns slots | at least 6 | 6 | F26 (E1), bench |
+| iteration at order 32, 16 lanes | at most 4,000 cycles | 3,742 | F27 (C8), bench |
+| codeword, hand-over to last byte pushed | at most 30,963 cycles | 22,452 | F27 (C8), bench |
+| iterations at order 32, 20 ns slots | at least 6 | 6 | F27 (C8), bench |
 | decoder and front end against the model | bit-exact | equal in every unit case | `make unit` |
-| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,140 in the patched RTL's synthesis (1.0: 49,182) | F26 (E1) |
-| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F26 (E1) |
-| cells added, removed, moved or resized by the ECO | 0 | 0 of each; 10 nets rerouted | F26 (E1), goals and frozen |
-| 1.0's ports, pins, outline, placement, base layers, clock tree, Via4 to TopMetal2 | unchanged | unchanged, 13 of 13 items | F26 (E1), frozen |
-| GDS layers against 1.0's | only Metal1 to Metal4 and Via1 to Via3 | Metal2 to Metal4 and Via1 to Via3 differ; 51 layers unchanged | E1, `make eco-masks` |
-| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F26 (E1) |
-| setup in shift and capture, slow | 0 ns or better | sign-off reads 0 ns at the test input latches' D pins, which borrow 7.998 ns of 20.498 ns (`test_in_latch_evt_data3`); the stage after the latches has +30.453 ns, the worst `path delay` group (rst_n) +1.830 ns | F26 (E1); E1, `make eco-latch-paths` |
-| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.243 ns (1.0: +0.244 ns) | F26 (E1) |
-| port skew | at most 1.2 ns | 0.049 ns | F26 (E1) |
-| clk skew at slow, final database | under 0.42 ns | 0.227 ns (every mode) | E1, `make check-clock` |
-| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F26 (E1); E1 |
-| slew and capacitance | Liberty limits | pass, 37 of 37 items | F26 (E1) |
-| utilization of the free core | 52% within 1 point | 52.46% | E1, `make check-util` |
-| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | E1, `make scan-sim` |
-| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro (behavioural SRAM models: an estimate); sign-off's `bist` run flags the faults planted in B0 and B1 (0x8030) on the final netlist | E1, `make bist-sim`; F26 (E1), gatesim |
-| spare groups | about 2%, every cell within 200 um | 3 used (group 60), 1,299 left: 1.90% (1.0: 1.90%), farthest cell 173.1 um from a complete group (1.0: 173.1 um), 62 of 62 groups complete | E1, `eco/check_spares.tcl` |
-| decap in every gap that fits one | no gap left | 0 gaps | E1, `make check-decap` |
-| signal wires above Metal5 | none | none | E1, `make check-top-layer` |
-| power on the workload | | 91.6 mW, clock 26.8 mW | F26 (E1) |
-| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.39 and 4.47 mV times 1.25; 1.0: 6.43 and 4.46 mV) | F26 (E1) |
-| antennas | none | none | F26 (E1) |
-| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items | F26 (E1) |
-| ECO'd netlist against the patched RTL's synthesis (equiv) | every register and output | 6 of 6 items | F26 (E1) |
-| netlists against the patched RTL (rtl check) | every register and output | 6 of 6 items | F26 (E1) |
-| DRC on the filled GDS | clean | clean, 3 of 3 items (reported 5,895 s into the sign-off run) | F26 (E1) |
-| coverage | 90% of lines and branches | 99.2% and 97.9% | F26 (E1) |
-| mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30 (83.3%) and 17 of 20 (85%): open, the same draw and verdicts as 1.0's | F26 (E1) |
+| logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 49,140 in the patched RTL's synthesis (1.0: 49,182) | F27 (C8) |
+| die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F27 (C8) |
+| cells added, removed, moved or resized by the ECO | 0 | 0 of each; 10 nets rerouted | F27 (C8), goals and frozen |
+| 1.0's ports, pins, outline, placement, base layers, clock tree, Via4 to TopMetal2 | unchanged | unchanged, 13 of 13 items | F27 (C8), frozen |
+| GDS layers against 1.0's | only Metal1 to Metal4 and Via1 to Via3 | Metal2 to Metal4 and Via1 to Via3 differ; 51 layers unchanged | C8, `make eco-masks` |
+| setup, slow corner, with OCV | 0 ns or better | +0.184 ns (func, bist) | F27 (C8) |
+| setup in shift and capture, slow | 0 ns or better | sign-off reads 0 ns at the test input latches' D pins, which borrow 7.998 ns of 20.498 ns (`test_in_latch_evt_data3`); the stage after the latches has +30.453 ns, the worst `path delay` group (rst_n) +1.830 ns | F27 (C8); C8, `make eco-latch-paths` |
+| hold, every mode and corner, budgets at the pins | 0 ns or better | +0.004 ns (fast), +0.038 ns (slow); removal +0.243 ns (1.0: +0.244 ns) | F27 (C8) |
+| port skew | at most 1.2 ns | 0.049 ns | F27 (C8) |
+| clk skew at slow, final database | under 0.42 ns | 0.227 ns (every mode) | C8, `make check-clock` |
+| clock-pin slew at typical | at most 150 ps | 67 ps at the sinks (sign-off); 86.5 ps at the worst tree pin (`make check-clock`) | F27 (C8); C8 |
+| slew and capacitance | Liberty limits | pass, 37 of 37 items | F27 (C8) |
+| utilization of the free core | 52% within 1 point | 52.46% | C8, `make check-util` |
+| scan | 8 chains within one flop | 910 and 911 flops, 5,499 shifts and a capture matched | C8, `make scan-sim` |
+| memory BIST over SPI on the final netlist | all macros pass | `BIST_STATUS` 0x8000, no failing macro (behavioural SRAM models: an estimate); sign-off's `bist` run flags the faults planted in B0 and B1 (0x8030) on the final netlist | C8, `make bist-sim`; F27 (C8), gatesim |
+| spare groups | about 2%, every cell within 200 um | 3 used (group 60), 1,299 left: 1.90% (1.0: 1.90%), farthest cell 173.1 um from a complete group (1.0: 173.1 um), 62 of 62 groups complete | C8, `eco/check_spares.tcl` |
+| decap in every gap that fits one | no gap left | 0 gaps | C8, `make check-decap` |
+| signal wires above Metal5 | none | none | C8, `make check-top-layer` |
+| power on the workload | | 91.6 mW, clock 26.8 mW | F27 (C8) |
+| static IR drop at 1.25 times the workload power | under 24 mV per rail | VDD 8.0 mV, VSS 5.6 mV (sign-off's 6.39 and 4.47 mV times 1.25; 1.0: 6.43 and 4.46 mV) | F27 (C8) |
+| antennas | none | none | F27 (C8) |
+| LVS on the filled GDS with seal ring and pads | clean | 29 of 29 items | F27 (C8) |
+| ECO'd netlist against the patched RTL's synthesis (equiv) | every register and output | 6 of 6 items | F27 (C8) |
+| netlists against the patched RTL (rtl check) | every register and output | 6 of 6 items | F27 (C8) |
+| DRC on the filled GDS | clean | clean, 3 of 3 items (reported 6,086 s into the sign-off run) | F27 (C8) |
+| coverage | 90% of lines and branches | 99.2% and 97.9% | F27 (C8) |
+| mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30 (83.3%) and 17 of 20 (85%): open, the same draw and verdicts as 1.0's | F27 (C8) |
 
-Worst paths of F26, the same as F25's and F24's on 1.0 (from
+Worst paths of F27, the same as F26's, and F25's and F24's on 1.0 (from
 `timing/MODE/CORNER/setup.rpt` and the slack items):
 
     setup func slow   +0.184 ns  u_slot_binner.slot_end[1] -> u_slot_binner.scan_begin[18]
@@ -157,16 +151,22 @@ project's second solver was removed (`runs/r05_ir_solvers.rst`).
 
 ### Release 1.1
 
-Release 1.1 is not declared yet. It will be the ECO'd die on 1.0's base
-masks: the GDS to build is `build/eco1/flow/final.gds`, which `make
-signoff` writes after rebuilding 1.0's database, and whose Activ, GatPoly,
-Cont, Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
-1.0's (E1, `make eco-masks`). It is to rest on one `make signoff` of the
-ECO on a clean checkout, which has not run (about 4 h 40 min by C7's and
-E2's times). E1, F26 and E2 above were made on the build of C7, whose final
-netlist and DEF have C6's MD5. `make eco-views` writes the
-ECO'd die's hand-off views to `build/eco1/flow/views`, as `make views` does
-for 1.0.
+Release 1.1 is commit 002432b, and it rests on run C8, the `make signoff`
+of that commit on a clean checkout (sign-off F27, the project's checks
+beside it; `runs/r17_release_1_1_clean_run.rst`). Later commits change
+only the README, `runs/` and the documents' run names. It is the ECO'd die
+on 1.0's base masks. The GDS to build is `build/eco1/flow/final.gds`, which
+`make signoff` writes after it has rebuilt 1.0's database. Its Activ,
+GatPoly, Cont, Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 are 1.0's (C8, `make eco-masks`: only Metal2 to Metal4 and Via1
+to Via3 differ). It is not signed off. Sign-off gives OPEN, not PASS, and
+the two rows of `signoff/pending` under `ppmrx_chip_eco1` stand with their
+figures: the mutant score, 25 of 30 caught where 26 are needed (1.0's
+draw and verdicts), and routing's top-layer 'tool:' row for the 39 signal
+ports at their bond pads. Every project check passed in C8. No `--release`
+run was made for 1.1; its two open rows would fail under the release
+bars, as F23's did for 1.0. `make eco-views` writes the ECO'd die's
+hand-off views to `build/eco1/flow/views`, as `make views` does for 1.0.
 
 ### Release 1.0
 
@@ -288,7 +288,10 @@ beside F22 for its first hour); in C6, 2 h 46 min for the flow beside the
 alone; in C7, alone on the machine, 2 h 34 min and 1 h 24 min (DRC's group
 reported clean 5,019 s into the sign-off run). The ECO adds 20 min for its
 route, about 6 min for the GDS and 5 min for the views (E1), and its
-sign-off took 1 h 38 min in F26, with the project's checks and E2's ECO stage beside it. Two sign-off runs side by side on this 47 GB
+sign-off took 1 h 38 min in F26, with the project's checks and E2's ECO stage beside it.
+In C8, alone on the machine, the whole `make signoff` of release 1.1 took
+4 h 22 min: 2 h 8 min for 1.0's flow, 32 min for the ECO, its GDS,
+synthesis and views, and 1 h 41 min for sign-off (DRC clean 6,086 s in). Two sign-off runs side by side on this 47 GB
 machine ran it out of memory in C5: run them one at a time. The flow
 writes to `build/flow`, or to the folder that `FLOW=` names, and the ECO to
 `build/eco1`.
