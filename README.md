@@ -154,7 +154,8 @@ project's second solver was removed (`runs/r05_ir_solvers.rst`).
 Release 1.1 is commit 002432b, and it rests on run C8, the `make signoff`
 of that commit on a clean checkout (sign-off F27, the project's checks
 beside it; `runs/r17_release_1_1_clean_run.rst`). Later commits change
-only the README, `runs/` and the documents' run names. It is the ECO'd die
+only the README, `runs/`, the documents' run names and the reasons in
+`signoff/pending`. It is the ECO'd die
 on 1.0's base masks. The GDS to build is `build/eco1/flow/final.gds`, which
 `make signoff` writes after it has rebuilt 1.0's database. Its Activ,
 GatPoly, Cont, Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
