@@ -873,3 +873,13 @@ signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
      - clean
      - 1,045,022
      - ``r17_release_1_1_clean_run.rst``
+   * - ci23
+     - 92e0909
+     - ``.ci/run`` on a clean clone with an empty ``HOME``: 31 passed, 0 failed, 16 min, alone on the machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r17_release_1_1_clean_run.rst``
