@@ -247,18 +247,17 @@ models-bad:
 	  echo "sram-fault-model wrote a model from a core without port B reads"; exit 1; fi
 
 # SIGN-OFF
-signoff-front: models models-bad
+signoff-front: models models-bad bench-copy
 	signoff run signoff/ppmrx_chip.toml --only lock,design,bench --out $(SIGNOFF_OUT)
 
 signoff-early: $(FLOW)/place.odb
 	signoff run signoff/ppmrx_chip.toml --early $(FLOW)/place.odb
 
-# Release 1.0's whole sign-off on the final database and GDS and, beside
-# it, the project's own netlist simulations and physical checks, each with
-# its refusal of a bad input. Every part runs even when another fails; the
-# own checks' output follows sign-off's. make signoff signs off release
-# 1.1, the ECO'd die (eco/eco.mk).
-signoff-1.0: $(FLOW)/final.odb $(FLOW)/final.gds views models models-bad
+# The whole sign-off on the final database and GDS and, beside it, the
+# project's own netlist simulations and physical checks, each with its
+# refusal of a bad input. Every part runs even when another fails; the own
+# checks' output follows sign-off's.
+signoff: $(FLOW)/final.odb $(FLOW)/final.gds views models models-bad bench-copy
 	@mkdir -p $(FLOW)/logs
 	@status=0; \
 	$(MAKE) -k netsim netsim-bad check-physical check-physical-bad > $(FLOW)/logs/own_checks.log 2>&1 & own=$$!; \
@@ -266,6 +265,11 @@ signoff-1.0: $(FLOW)/final.odb $(FLOW)/final.gds views models models-bad
 	wait $$own || status=1; \
 	cat $(FLOW)/logs/own_checks.log; \
 	exit $$status
+
+# The bench and cases of the current RTL (tests/bench_copy.py)
+.PHONY: bench-copy
+bench-copy:
+	@python3 tests/bench_copy.py --out build/bench
 
 # NETLIST SIMULATIONS
 # Scan shift and capture, memory BIST and the four-state output check on a
@@ -469,15 +473,13 @@ unit:
 	FRONTEND_BUILD=build/unit/frontend python3 tests/unit/frontend/run_frontend.py
 	bash tests/unit/periph/run.sh
 
-ci: unit signoff-front eco-front place check check-bad signoff-early report image
+ci: unit signoff-front place check check-bad signoff-early report image
 	@passed=$$(cat $(FLOW)/logs/check_floorplan.log $(foreach mode,$(MODES),$(FLOW)/logs/check_$(mode).log) | grep -c '^PASS'); \
 	failed=$$(cat $(FLOW)/logs/check_floorplan.log $(foreach mode,$(MODES),$(FLOW)/logs/check_$(mode).log) | grep -c '^FAIL' || true); \
 	echo "ci: $$passed passed, $$failed failed"
 
 clean:
 	rm -rf $(FLOW)
-
-include eco/eco.mk
 
 # PAD TABLE
 # Pads and the empty corner of the integration notes, from the final DEF.

@@ -54,11 +54,11 @@
   "bench": {
     "top": "ppmrx_tb",
     "files": [
-      "tb/ppmrx_tb.sv"
+      "build/bench/tb/ppmrx_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

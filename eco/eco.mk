@@ -1,7 +1,11 @@
 # RELEASE 1.1
 # A metal-only ECO on release 1.0's final database (build/flow/final.odb).
 # The patched RTL, model, bench and cases live in a copy under build/ that
-# eco/make_copy.py writes from eco/patches; the frozen sources stay 1.0's.
+# eco/make_copy.py writes from eco/patches onto release 1.0's sources.
+# The Makefile includes this file, and make_copy.py applies, only at the
+# commits of release 1.1 (002432b to bfb36c7), where rtl/ and model/ hold
+# release 1.0's sources; later commits keep it for reference and build
+# the layout from the current RTL.
 
 ECO_SRC    := build/eco1/src
 ECO_SYNTH  := build/eco1/synth

@@ -96,7 +96,7 @@ RUNS = [
     dict(name="spi", seed=17, order=4, width=80, frames=4, timing=True, end_registers=True),
     dict(name="output", seed=18, order=4, width=80, frames=12, timing=True),
     dict(name="bist", seed=19, order=16, width=80, frames=10, timing=True),
-    dict(name="softreset", seed=20, order=16, width=80, frames=10, timing=True),
+    dict(name="softreset", seed=20, order=16, width=80, frames=19, timing=True, pauses=True),
     dict(name="sync", seed=21, order=16, width=80, frames=10, timing=True),
     dict(name="estimates", seed=22, order=4, width=320, frames=5, stream="burst", start_slot=20,
          end_slot=16800, profile=((0, 1.6, 0.1), (12510, 4.5, 5.5)), phase=0.3, iter_max=2,
@@ -107,9 +107,12 @@ RUN_DEFAULTS = dict(signal=6.0, background=0.04, phase=0.5, fill=False, dead_tim
                     report_rate=0.0, start_share=None, iter_max=6, sync=0x020C,
                     hist_window=0, control=1, metric_set=0x0014, steps=(), timing=False,
                     stream="channel", bit_errors=False, errors_from=None, first_estimates=False,
-                    end_registers=False, lock_lost=False)
+                    end_registers=False, lock_lost=False, pauses=False)
 TAIL_CYCLES = 100
 TAIL_SPREAD = 40                # the bench stops RUN within this many cycles of the model's tail
+STOP_READ_LEAD = 800            # the bench reads METRIC and STATUS at most this long before the last event
+STOP_LEAD = 22                  # and starts the RUN clear this long before it
+PAUSE_CYCLES = 1434             # RUN clear in the model's pauses
 FIRST_READ_UNITS = 200000       # 50 us for the bench to read the first estimates
 
 
@@ -230,9 +233,9 @@ def config_for(spec, changes):
                         changes=changes)
 
 
-def receive(spec, stream, changes, start_event=0):
+def receive(spec, stream, changes, start_event=0, writes=()):
     events = stream.events[start_event:]
-    die = model.run_die(config_for(spec, changes), events, TAIL_CYCLES)
+    die = model.run_die(config_for(spec, changes), events, TAIL_CYCLES, writes)
     die.decode_all()
     first_time = stream.times[start_event]
     for handover in die.handovers:
@@ -319,6 +322,21 @@ def run_case(spec, summary):
             if estimate_registers(model.run_die(config_for(spec, changes), stream.events, tail)) != registers:
                 raise SystemExit("%s: estimate registers change within %d cycles of the stream end"
                                  % (name, TAIL_SPREAD))
+
+        # From revision 1.1 the RUN clear at the end is an intake reset, so
+        # the bench reads METRIC and STATUS before it and takes lock as the
+        # write starts.
+        def stopped(lead):
+            stop = [(stream.events[-1][0] - lead, model.CONTROL, spec["control"] & ~1)]
+            return model.run_die(config_for(spec, changes), stream.events, 0, stop, "1.0")
+
+        early = stopped(STOP_READ_LEAD)
+        if estimate_registers(early)[2] != registers[2] or (early.estimates is None) != (die.estimates is None):
+            raise SystemExit("%s: METRIC or the estimates' state changes in the last %d cycles of the stream"
+                             % (name, STOP_READ_LEAD))
+        if stopped(STOP_LEAD).locked != die.locked:
+            raise SystemExit("%s: lock changes in the last %d cycles of the stream" % (name, STOP_LEAD))
+
     first = []
     if spec["first_estimates"]:
         first = first_estimate_registers(die)
@@ -334,6 +352,23 @@ def run_case(spec, summary):
             again = receive(spec, stream, changes, index)
             check_frames(name, again, stream)
             restarts.append(again.handovers[0].tx if again.handovers else None)
+
+    # RUN cleared and set again, which from revision 1.1 restarts the time base
+    pauses = []
+    if spec["pauses"]:
+        for share in (0.45, 0.75):
+            cycle = stream.events[int(share * len(stream.events))][0]
+            writes = [(cycle, model.CONTROL, spec["control"] & ~1),
+                      (cycle + PAUSE_CYCLES, model.CONTROL, spec["control"])]
+            paused = receive(spec, stream, changes, writes=writes)
+            check_frames(name, paused, stream)
+            if [event for event, _, _ in paused.lock_log] != ["gained", "lost", "gained"]:
+                raise SystemExit("%s: lock %s with a pause" % (name, paused.lock_log))
+            stopped = (cycle - stream.events[0][0]) * model.CYCLE_UNITS
+            after = [h.tx for h in paused.handovers if h.data_time > stopped]
+            if not after:
+                raise SystemExit("%s: no frame received after the pause at %d" % (name, cycle))
+            pauses.append(after[0])
 
     expected = die.output_bytes()
     frames = [f for f in stream.frames if f.start >= stream.start] if spec["timing"] else []
@@ -385,7 +420,8 @@ def run_case(spec, summary):
            events, photons, 100.0 * events / stream_cycles, stream_cycles, len(expected),
            len(frames), "".join(str(h.iterations) for h in die.handovers),
            " > ".join(modes_seen), core,
-           ("  restarts lock at tx %s" % restarts) if restarts else ""))
+           ("  restarts lock at tx %s" % restarts) if restarts else "")
+        + (("  pauses relock at tx %s" % pauses) if pauses else ""))
     summary.append("           lock at tx %d, erased slots %d, late events %d, largest stamp offset %d"
                    % (received[0], die.erased_slots, die.late_events, die.largest_offset))
     summary.append("           estimates (slot, bg, sp, scale, hit, erase, correction) %s"

@@ -284,3 +284,114 @@ def test_lock_and_decode_stream():
     for handover in handovers:
         tx = stream.frame_at(stream.first_time + handover.data_time)
         assert handover.data == stream.frames[tx].data
+
+
+# HOST REQUESTS
+def intake_starts(registers, writes):
+    """Writes in a row, one core cycle apart, and whether each started the intake reset."""
+    started = []
+    for address, value in writes:
+        started.append(model.INTAKE in registers.write(address, value))
+        registers.cycle()
+    return started
+
+
+def test_intake_reset_requests():
+    registers = model.Registers(0, "1.1")
+    writes = [(model.CONTROL, 0x0001), (model.CONTROL, 0x0005), (model.CONTROL, 0x0003),
+              (model.CONTROL, 0x0000)]
+    assert intake_starts(registers, writes) == [False, False, False, True]
+    registers.cycle(model.SOFT_RESET_CYCLES)
+    writes = [(model.CONTROL, 0x0000), (model.CONTROL, 0x0002), (model.SOFT_RESET, 0x0006),
+              (model.SOFT_RESET, 0x0001)]
+    assert intake_starts(registers, writes) == [False, False, False, True]
+    assert not registers.run and registers.override
+
+
+def test_intake_reset_on_1_0():
+    registers = model.Registers(1, "1.0")
+    assert intake_starts(registers, [(model.CONTROL, 0x0000)]) == [False]
+    assert registers.read(model.SOFT_RESET) == 0
+    assert intake_starts(registers, [(model.SOFT_RESET, 0x0001)]) == [True]
+
+
+def test_intake_reset_length():
+    # neither request restarts a pulse that the other started
+    registers = model.Registers(1, "1.1")
+    assert registers.write(model.CONTROL, 0x0000) == [model.INTAKE]
+    readings = []
+    for cycle in range(20):
+        if cycle == 6:
+            assert registers.write(model.SOFT_RESET, 0x0003) == [model.DECODER]
+        readings.append(registers.read(model.SOFT_RESET) & 1)
+        registers.cycle()
+    assert readings == [1] * 16 + [0] * 4
+    assert registers.write(model.SOFT_RESET, 0x0001) == [model.INTAKE]
+    assert registers.write(model.CONTROL, 0x0001) == []
+    assert registers.write(model.CONTROL, 0x0000) == []
+
+
+# RUN CLEARED AND SET AGAIN
+PAUSE_STREAM = []
+PAUSE_AT = 25000
+
+
+def pause_stream():
+    if not PAUSE_STREAM:
+        PAUSE_STREAM.append(channel.make_stream(6, [(16, 80)] * 4, 6.0, 0.04))
+    return PAUSE_STREAM[0]
+
+
+def pause_config():
+    return model.Config(next_mode=model.mode_word(16, 80), hist_window=0)
+
+
+def paused_die(revision, pause, soft_reset=False):
+    """A die whose host clears RUN in the second frame and sets it again pause cycles later."""
+    stream = pause_stream()
+    stop = stream.events[0][0] + PAUSE_AT
+    writes = [(stop, model.CONTROL, 0x0000), (stop + pause, model.CONTROL, 0x0001)]
+    if soft_reset:
+        writes.append((stop + pause // 2, model.SOFT_RESET, 0x0001))
+    die = model.run_die(pause_config(), stream.events, 100, writes, revision)
+    after = []
+    for handover in die.decode_all():
+        if handover.data_time >= (stop - stream.events[0][0]) * model.CYCLE_UNITS:
+            tx = stream.frame_at(stream.first_time + handover.data_time)
+            after.append(handover.data == stream.frames[tx].data)
+    return die, stop, after
+
+
+def test_run_clear_resets_intake():
+    stream = pause_stream()
+    stop = [(stream.events[0][0] + PAUSE_AT, model.CONTROL, 0x0000)]
+    die = model.run_die(pause_config(), stream.events, 0, stop, "1.1")
+    assert [event for event, _, _ in die.lock_log] == ["gained", "lost"]
+    assert die.estimates is None and die.frame == 0 and not die.started
+    assert die.registers.read(model.SOFT_RESET) == 0
+    die = model.run_die(pause_config(), stream.events, 0, stop, "1.0")
+    assert die.locked and die.estimates is not None and die.started
+
+
+def test_pause_relocks():
+    die, stop, after = paused_die("1.1", 1434)
+    assert [event for event, _, _ in die.lock_log] == ["gained", "lost", "gained"]
+    stopped = (stop - pause_stream().events[0][0]) * model.CYCLE_UNITS
+    window = (1 << 10) * 80
+    assert abs(die.lock_log[1][1] - stopped) < model.IDLE_LAG + 80
+    assert die.lock_log[2][1] > stopped + 1434 * model.CYCLE_UNITS + window
+    assert after == [True]
+    assert die.late_events == 0
+
+
+def test_pause_on_1_0():
+    # After 1,434 cycles (57,360 units, 24,592 modulo the 15-bit stamp) the
+    # stale reference runs about 8,200 units ahead of the stamps, so every
+    # event falls behind the open slot and lock is never found again.
+    die, _, after = paused_die("1.0", 1434)
+    assert die.late_events > 1000
+    assert after == [False]
+    assert die.lock_log[-1][0] == "lost"
+    die, _, after = paused_die("1.0", 1434, soft_reset=True)
+    assert after == [True]
+    assert die.late_events == 0
