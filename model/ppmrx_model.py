@@ -628,6 +628,7 @@ class Die:
         self.count = 0
         self.blind_start = 0
         self.blind_end = 0
+        self.blind_active = False
         self.pending_correction = None
         self.phase = 0
         self.slot_index = 0
@@ -714,6 +715,7 @@ class Die:
         if dead:
             self.blind_start = t
             self.blind_end = (t + self.config.dead_time) & TIME_MASK
+            self.blind_active = True
             return
         if self.count < 15:
             self.count += 1
@@ -741,6 +743,7 @@ class Die:
         self.count = 0
         self.blind_start = 0
         self.blind_end = 0
+        self.blind_active = False
         self.pending_correction = None
         self.histogram = [0] * 256
         self.counting = True
@@ -757,9 +760,8 @@ class Die:
         if scan_done:
             self.finish_scan()
 
-        centre = (self.start_time + self.width // 2) & TIME_MASK
-        erased = (time_diff(centre, self.blind_start) >= 0
-                  and time_diff(centre, self.blind_end) < 0)
+        erased = self.slot_erased()
+        self.closed_erased = erased
         count = self.count
         self.erased_slots += erased
         scale, hit_threshold, erase = self.scale_hit_erase()
@@ -823,6 +825,18 @@ class Die:
         self.apply_mode()
         if self.filling is not None and self.filling_done:
             self.hand_over()
+
+    # The blind interval of the latest dead-time report erases the slots
+    # whose middle lies in it, and ends at the first close whose middle is
+    # past it.
+    def slot_erased(self):
+        if not self.blind_active:
+            return False
+        centre = (self.start_time + self.width // 2) & TIME_MASK
+        if time_diff(centre, self.blind_end) >= 0:
+            self.blind_active = False
+            return False
+        return time_diff(centre, self.blind_start) >= 0
 
     def score(self, order):
         history = self.history

@@ -1,4 +1,4 @@
-// Event pad capture and the 16-entry asynchronous FIFO into the core clock.
+// Event pad capture and the 32-entry asynchronous FIFO into the core clock.
 module evt_intake (
   input  wire        evt_clk,
   input  wire        evt_rst_n,
@@ -18,7 +18,7 @@ module evt_intake (
 );
 
   // ENTRY STORAGE
-  reg [16:0] entry [0:15];
+  reg [16:0] entry [0:31];
 
   // CORE SIDE READY
   reg evt_ready;
@@ -32,16 +32,16 @@ module evt_intake (
 
   // EVENT SIDE
   wire       ready_sync;
-  wire [4:0] read_gray_sync;
+  wire [5:0] read_gray_sync;
   reg        capture_run;
   reg        capture_valid;
   reg [15:0] capture_data;
-  reg [4:0]  write_bin;
-  reg [4:0]  write_gray;
+  reg [5:0]  write_bin;
+  reg [5:0]  write_gray;
   reg        overflow_seen;
 
-  wire [4:0] write_bin_next = write_bin + 5'd1;
-  wire       full = (write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]});
+  wire [5:0] write_bin_next = write_bin + 6'd1;
+  wire       full = (write_gray == {~read_gray_sync[5:4], read_gray_sync[3:0]});
   wire       write_entry = capture_run & ~full;
 
   sync_bit u_ready_sync (
@@ -67,32 +67,32 @@ module evt_intake (
 
   always @(posedge evt_clk or negedge evt_rst_n) begin
     if (!evt_rst_n) begin
-      write_bin     <= 5'd0;
-      write_gray    <= 5'd0;
+      write_bin     <= 6'd0;
+      write_gray    <= 6'd0;
       overflow_seen <= 1'b0;
     end else if (capture_run) begin
       if (full) begin
         overflow_seen <= 1'b1;
       end else begin
         write_bin  <= write_bin_next;
-        write_gray <= write_bin_next ^ {1'b0, write_bin_next[4:1]};
+        write_gray <= write_bin_next ^ {1'b0, write_bin_next[5:1]};
       end
     end
   end
 
   always @(posedge evt_clk) begin
     if (write_entry)
-      entry[write_bin[3:0]] <= {capture_valid, capture_data};
+      entry[write_bin[4:0]] <= {capture_valid, capture_data};
   end
 
   // POINTER CROSSINGS
-  wire [4:0] write_gray_sync;
-  reg  [4:0] read_bin;
-  reg  [4:0] read_gray;
+  wire [5:0] write_gray_sync;
+  reg  [5:0] read_bin;
+  reg  [5:0] read_gray;
 
   genvar i;
   generate
-    for (i = 0; i < 5; i = i + 1) begin : g_pointer_sync
+    for (i = 0; i < 6; i = i + 1) begin : g_pointer_sync
       sync_bit u_write_sync (
         .clk   (clk),
         .rst_n (rst_n),
@@ -113,10 +113,11 @@ module evt_intake (
   // the first two). The refill depends on the registered fill only, and the
   // pops select among three shifted copies at the end, so the pop inputs
   // reach neither the read pointer nor the entry store.
-  reg  [4:0]  write_bin_sync;
+  reg  [5:0]  write_bin_sync;
 
   always @(*) begin
-    write_bin_sync[4] = write_gray_sync[4];
+    write_bin_sync[5] = write_gray_sync[5];
+    write_bin_sync[4] = write_bin_sync[5] ^ write_gray_sync[4];
     write_bin_sync[3] = write_bin_sync[4] ^ write_gray_sync[3];
     write_bin_sync[2] = write_bin_sync[3] ^ write_gray_sync[2];
     write_bin_sync[1] = write_bin_sync[2] ^ write_gray_sync[1];
@@ -127,18 +128,18 @@ module evt_intake (
   reg  [16:0] queue_data2;
   reg  [16:0] queue_data3;
 
-  wire [4:0]  stored = write_bin_sync - read_bin;
-  wire        stored_one = (stored != 5'd0);
-  wire        stored_two = (stored[4:1] != 4'd0);
-  wire [4:0]  read_bin_one = read_bin + 5'd1;
-  wire [16:0] entry_first = entry[read_bin[3:0]];
-  wire [16:0] entry_second = entry[read_bin_one[3:0]];
+  wire [5:0]  stored = write_bin_sync - read_bin;
+  wire        stored_one = (stored != 6'd0);
+  wire        stored_two = (stored[5:1] != 5'd0);
+  wire [5:0]  read_bin_one = read_bin + 6'd1;
+  wire [16:0] entry_first = entry[read_bin[4:0]];
+  wire [16:0] entry_second = entry[read_bin_one[4:0]];
 
   // refill from the entry store
   wire        load_two = stored_two & ~fill[2] & ~(fill[1] & fill[0]);
   wire        load_one = stored_one & ~fill[2] & ~load_two;
   wire [1:0]  loads = {load_two, load_one};
-  wire [4:0]  read_bin_next = read_bin + {3'd0, loads};
+  wire [5:0]  read_bin_next = read_bin + {4'd0, loads};
 
   // queue with the new entries behind the old ones
   reg  [16:0] merged [0:5];
@@ -168,20 +169,20 @@ module evt_intake (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_bin    <= 5'd0;
-      read_gray   <= 5'd0;
+      read_bin    <= 6'd0;
+      read_gray   <= 6'd0;
       fill        <= 3'd0;
       fifo_valid  <= 1'b0;
       fifo_valid2 <= 1'b0;
     end else if (intake_rst) begin
-      read_bin    <= 5'd0;
-      read_gray   <= 5'd0;
+      read_bin    <= 6'd0;
+      read_gray   <= 6'd0;
       fill        <= 3'd0;
       fifo_valid  <= 1'b0;
       fifo_valid2 <= 1'b0;
     end else begin
       read_bin    <= read_bin_next;
-      read_gray   <= read_bin_next ^ {1'b0, read_bin_next[4:1]};
+      read_gray   <= read_bin_next ^ {1'b0, read_bin_next[5:1]};
       fill        <= fill_next;
       fifo_valid  <= (fill_next != 3'd0);
       fifo_valid2 <= fill_next[2] | fill_next[1];

@@ -116,12 +116,20 @@ module slot_binner (
   endfunction
 
   // SLOT STATE
+  // The grid holds the ends of the next few slots, so that up to CLOSES
+  // slots close in one cycle with no adder on the decision path.
+  localparam integer CLOSES = 4;
+  localparam integer RECORDS = 8;
+
   reg        running;
   reg [23:0] slot_start;            // T
-  reg [23:0] slot_end;              // T + W
-  reg [23:0] slot_end_next;         // T + 2W
-  reg [23:0] slot_mid;              // T + W/2
+  reg [23:0] slot_end1;             // T + W
+  reg [23:0] slot_end2;             // T + 2W
+  reg [23:0] slot_end3;
+  reg [23:0] slot_end4;
+  reg [23:0] slot_end5;
   reg [3:0]  count;
+  reg        blind_active;
   reg [23:0] blind_start;
   reg [23:0] blind_end;
   reg        change_ready;
@@ -195,9 +203,9 @@ module slot_binner (
   // not wait for the take: an entry held for a close is at or past the
   // slot end, so the first test already covers it.
   wire [23:0] entry_after_a = entry_time - head_time;
-  wire [23:0] a_after_end = head_time - slot_end;
+  wire [23:0] a_after_end = head_time - slot_end1;
   wire [23:0] entry_after_b = entry_time - next_time;
-  wire [23:0] b_after_end = next_time - slot_end;
+  wire [23:0] b_after_end = next_time - slot_end1;
   wire        a_idle = entry_valid & head_valid & ~head_event &
                        (~entry_after_a[23] | (running & a_after_end[23]));
   wire        b_idle = next_valid & ~next_event &
@@ -348,8 +356,6 @@ module slot_binner (
   reg [13:0]  data_index;
   reg         in_data;
   reg [1:0]   misses;
-  reg         near_frame_end;
-  reg         near_marker_end;
 
   // CLOSE RECORD
   reg        record_valid;
@@ -364,6 +370,20 @@ module slot_binner (
   reg [3:0]  record_erase;
   reg        record_est;
   reg        record_window_end;
+
+  // RECORD QUEUE
+  // One entry a close cycle: the first slot's record and the erasure of
+  // the empty slots closed with it, which the frame position expands.
+  reg [22:0] records [0:RECORDS-1];
+  reg [2:0]  record_write;
+  reg [2:0]  record_read;
+  reg [3:0]  record_fill;           // entries
+  reg [5:0]  record_pending;        // closes not yet taken by the frame position
+  reg [1:0]  expand_left;           // empty slots of the entry being taken
+  reg [2:0]  expand_erased;
+  reg        expand_hit;
+  reg [1:0]  queued_order;          // mode of the closes in the queue
+  reg [9:0]  queued_width;
 
   // MARKER SCORE
   // The score of a closed slot uses the hits before it only, because no
@@ -411,9 +431,16 @@ module slot_binner (
 
   // CLOSE DECISION
   wire [23:0] from_start = entry_time - slot_start;
-  wire [23:0] from_end = entry_time - slot_end;
-  wire [23:0] from_end_next = entry_time - slot_end_next;
-  wire        close_due = running & entry_valid & ~from_end[23];
+  wire [23:0] from_end1 = entry_time - slot_end1;
+  wire [23:0] from_end2 = entry_time - slot_end2;
+  wire [23:0] from_end3 = entry_time - slot_end3;
+  wire [23:0] from_end4 = entry_time - slot_end4;
+  wire [23:0] from_end5 = entry_time - slot_end5;
+  wire        past_end2 = ~from_end2[23];
+  wire        past_end3 = ~from_end3[23];
+  wire        past_end4 = ~from_end4[23];
+  wire        past_end5 = ~from_end5[23];
+  wire        close_due = running & entry_valid & ~from_end1[23];
 
   // The estimates of a window take effect at the first close whose entry
   // is scan_delay units after the entry that ended the window. Closes wait
@@ -422,30 +449,52 @@ module slot_binner (
   wire        finish_time = scan_waiting & deadline_set & ~past_deadline[23];
   wire        finish_stall = finish_time & ~est_ready;
 
+  // The binner runs ahead of the frame position by the records still to be
+  // taken. An armed mode can apply only at a frame end or, when a missed
+  // marker drops lock, at a marker end, so those closes take the change
+  // path and the three before them close one at a time.
+  wire [13:0] last_position = frame_slots_last(order);
+  wire [13:0] marker_position = marker_slots_last(order);
+  wire        armed = mode_apply & ~mode_applied;
+  wire [13:0] close_position = position + {8'd0, record_pending} + {13'd0, record_valid};
+  wire [13:0] to_frame_end = last_position - close_position;
+  wire [13:0] to_marker_end = marker_position - close_position;
+  wire        at_change = (to_frame_end == 14'd0) | (to_marker_end == 14'd0);
+  wire        near_change = (to_frame_end < 14'd4) | (to_marker_end < 14'd4);
+  wire        hold_mode = armed & (~lock | at_change);
+
   // A close that may change the slot grid (estimates with their phase
-  // correction, or an armed mode) takes three cycles: set-up, decision and
-  // close. The decision sees the sync state after the previous close, so it
-  // knows whether this close gains or drops lock. An armed mode blocks
-  // sharing while unlocked or near a marker or frame end, which is wider
-  // than the exact test so that the pop path stays short.
-  wire hold_mode = mode_apply & ~mode_applied & (~lock | near_frame_end | near_marker_end);
-  wire combine = ~finish_time & ~hold_mode & ~change_ready & from_end_next[23];
+  // correction, or an armed mode) waits for an empty record queue and
+  // takes three cycles: set-up, decision and close. The decision sees the
+  // sync state after every earlier close, so it knows whether this close
+  // gains or drops lock.
   wire change_wanted = finish_time | hold_mode;
 
+  // Other closes go up to four a cycle, never across a window end, a
+  // counting restart or a possible mode change, and the entry is taken in
+  // the same cycle when it lies in the slot after them.
+  wire        window_free = counting ? (window_left >= 17'd4) : ~resume_pending;
+  wire        multiple = window_free & ~(armed & lock & near_change) & (record_fill != RECORDS);
+  wire [2:0]  closes = ~multiple ? 3'd1 : (past_end4 ? 3'd4 : (past_end3 ? 3'd3 : (past_end2 ? 3'd2 : 3'd1)));
+  wire        beyond = multiple ? past_end5 : past_end2;
+
   wire close_change = close_due & change_decided;
-  wire close_plain = close_due & ~change_ready & (combine | (~change_wanted & ~finish_stall));
-  wire prepare = close_due & ~change_ready & ~combine & ~finish_stall & change_wanted;
+  wire close_plain = close_due & ~change_ready & ~change_wanted & (record_fill != RECORDS);
+  wire prepare = close_due & ~change_ready & change_wanted & ~finish_stall & (record_pending == 6'd0);
   wire decide = change_ready & ~change_decided;
   wire close = close_change | close_plain;
   wire finishing = close_change & change_finish;
+  wire [2:0] closed = close_plain ? closes : {2'd0, close_change};
 
-  assign take = entry_valid & (~running | ~close_due | (close_plain & combine));
+  assign take = entry_valid & (~running | ~close_due | (close_plain & ~beyond));
 
   // ENTRY
   wire       start = take & ~running;
   wire       into_next = close & take;
   wire       late = running & ~into_next & from_start[23];
-  wire [9:0] phase = ~running ? 10'd0 : (into_next ? from_end[9:0] : from_start[9:0]);
+  wire [9:0] from_closed = (closed == 3'd1) ? from_end1[9:0] : ((closed == 3'd2) ? from_end2[9:0] :
+                           ((closed == 3'd3) ? from_end3[9:0] : from_end4[9:0]));
+  wire [9:0] phase = ~running ? 10'd0 : (into_next ? from_closed : from_start[9:0]);
   wire       photon = take & entry_event & ~entry_dead & ~late;
   wire       dead_report = take & entry_event & entry_dead & ~late;
 
@@ -467,28 +516,66 @@ module slot_binner (
   // forms the three candidate starts in parallel with the compares.
   // The slot end holds from the set-up to the change close, so it stands
   // in for the next start when no correction is applied.
-  wire [23:0] change_whole = change_finish ? change_corrected : slot_end;
+  wire [23:0] change_whole = change_finish ? change_corrected : slot_end1;
   wire [23:0] change_limited = change_above ? change_high : (change_below ? change_low : change_whole);
 
   // CHANGE DECISION
-  wire [13:0] last_position = frame_slots_last(order);
-  wire [13:0] marker_position = marker_slots_last(order);
+  // A miss count at or above the limit drops lock, so a limit lowered below
+  // the run already counted takes effect at the next miss.
   wire [1:0]  miss_count_last = (miss_limit == 2'd0) ? 2'd0 : miss_limit - 2'd1;
   wire        lock_after = lock ? ~((position == marker_position) & ~score_pass &
-                                    (misses == miss_count_last))
+                                    (misses >= miss_count_last))
                                 : ((est_valid | change_finish) & score_pass);
   wire [15:0] frame_following = frame_count + 16'd1;
-  wire        apply_final = mode_apply & ~mode_applied &
-                            (~lock_after | ((position == last_position) &
-                                            (frame_following == apply_frame)));
+  wire        apply_final = armed & (~lock_after | ((position == last_position) &
+                                                    (frame_following == apply_frame)));
 
   // ERASURE AND HIT
-  wire       settings_next = finishing | estimates_applied;
-  wire [3:0] hit_used = settings_next ? hit_next : hit_thr;
-  wire [23:0] mid_from_blind_start = slot_mid - blind_start;
-  wire [23:0] mid_from_blind_end = slot_mid - blind_end;
-  wire        erased = ~mid_from_blind_start[23] & mid_from_blind_end[23];
-  wire        hit = ~erased & (count >= hit_used);
+  // A dead-time report erases the slots whose middle lies in its interval,
+  // and the interval ends at the first close whose middle is past it, so
+  // that no later slot matches it modulo 2^24.
+  wire        settings_next = finishing | estimates_applied;
+  wire [3:0]  hit_used = settings_next ? hit_next : hit_thr;
+  wire [23:0] slot_mid0 = slot_start + {15'd0, width[9:1]};
+  wire [23:0] slot_mid1 = slot_end1 + {15'd0, width[9:1]};
+  wire [23:0] slot_mid2 = slot_end2 + {15'd0, width[9:1]};
+  wire [23:0] slot_mid3 = slot_end3 + {15'd0, width[9:1]};
+  wire [23:0] mid0_from_start = slot_mid0 - blind_start;
+  wire [23:0] mid1_from_start = slot_mid1 - blind_start;
+  wire [23:0] mid2_from_start = slot_mid2 - blind_start;
+  wire [23:0] mid3_from_start = slot_mid3 - blind_start;
+  wire [23:0] mid0_from_end = slot_mid0 - blind_end;
+  wire [23:0] mid1_from_end = slot_mid1 - blind_end;
+  wire [23:0] mid2_from_end = slot_mid2 - blind_end;
+  wire [23:0] mid3_from_end = slot_mid3 - blind_end;
+  wire [3:0]  erased = {4{blind_active}} &
+                       {~mid3_from_start[23] & mid3_from_end[23], ~mid2_from_start[23] & mid2_from_end[23],
+                        ~mid1_from_start[23] & mid1_from_end[23], ~mid0_from_start[23] & mid0_from_end[23]};
+  wire [3:0]  mid_passed = {~mid3_from_end[23], ~mid2_from_end[23], ~mid1_from_end[23], ~mid0_from_end[23]};
+  wire [3:0]  closed_mask = (closed == 3'd4) ? 4'b1111 : ((closed == 3'd3) ? 4'b0111 :
+                            ((closed == 3'd2) ? 4'b0011 : {3'd0, close}));
+  wire        blind_passed = |(mid_passed & closed_mask);
+  wire        empty_hit = (hit_used == 4'd0);
+  wire        hit_first = ~erased[0] & (count >= hit_used);
+
+  // GRID
+  wire [11:0] width_1 = {2'd0, width};
+  wire [11:0] width_2 = {1'd0, width, 1'b0};
+  wire [11:0] width_3 = width_1 + width_2;
+  wire [11:0] width_4 = {width, 2'b0};
+  wire [23:0] end_after1 = slot_end5 + {12'd0, width_1};
+  wire [23:0] end_after2 = slot_end5 + {12'd0, width_2};
+  wire [23:0] end_after3 = slot_end5 + {12'd0, width_3};
+  wire [23:0] end_after4 = slot_end5 + {12'd0, width_4};
+
+  // a new grid from the first event or from a change close
+  wire [23:0] grid_start = start ? entry_time : change_start;
+  wire [9:0]  grid_width = start ? width : change_width;
+  wire [11:0] grid_width_1 = {2'd0, grid_width};
+  wire [11:0] grid_width_2 = {1'd0, grid_width, 1'b0};
+  wire [11:0] grid_width_3 = grid_width_1 + grid_width_2;
+  wire [11:0] grid_width_4 = {grid_width, 2'b0};
+  wire [11:0] grid_width_5 = grid_width_4 + grid_width_1;
 
   wire [1:0] bin_shift = (width > 10'd512) ? 2'd2 : ((width > 10'd256) ? 2'd1 : 2'd0);
 
@@ -496,10 +583,13 @@ module slot_binner (
     if (!rst_n) begin
       running           <= 1'b0;
       slot_start        <= 24'd0;
-      slot_end          <= 24'd0;
-      slot_end_next     <= 24'd0;
-      slot_mid          <= 24'd0;
+      slot_end1         <= 24'd0;
+      slot_end2         <= 24'd0;
+      slot_end3         <= 24'd0;
+      slot_end4         <= 24'd0;
+      slot_end5         <= 24'd0;
       count             <= 4'd0;
+      blind_active      <= 1'b0;
       blind_start       <= 24'd0;
       blind_end         <= 24'd0;
       change_ready      <= 1'b0;
@@ -530,8 +620,7 @@ module slot_binner (
     end else if (intake_rst) begin
       running           <= 1'b0;
       count             <= 4'd0;
-      blind_start       <= 24'd0;
-      blind_end         <= 24'd0;
+      blind_active      <= 1'b0;
       change_ready      <= 1'b0;
       change_decided    <= 1'b0;
       counting          <= 1'b0;
@@ -547,9 +636,9 @@ module slot_binner (
       if (prepare) begin
         change_ready  <= 1'b1;
         change_finish <= finish_time;
-        change_corrected <= slot_end + {{13{correction[10]}}, correction};
-        change_high   <= slot_end + {17'd0, width[9:3]};
-        change_low    <= slot_end - {17'd0, width[9:3]};
+        change_corrected <= slot_end1 + {{13{correction[10]}}, correction};
+        change_high   <= slot_end1 + {17'd0, width[9:3]};
+        change_low    <= slot_end1 - {17'd0, width[9:3]};
         change_above  <= finish_time & above_limit;
         change_below  <= finish_time & below_limit;
         change_whole_value   <= correction;
@@ -567,22 +656,49 @@ module slot_binner (
       end
 
       // slot boundaries
-      if (start) begin
-        running       <= 1'b1;
-        slot_start    <= entry_time;
-        slot_end      <= entry_time + {14'd0, width};
-        slot_end_next <= entry_time + {13'd0, width, 1'b0};
-        slot_mid      <= entry_time + {15'd0, width[9:1]};
-      end else if (close_change) begin
-        slot_start    <= change_start;
-        slot_end      <= change_start + {14'd0, change_width};
-        slot_end_next <= change_start + {13'd0, change_width, 1'b0};
-        slot_mid      <= change_start + {15'd0, change_width[9:1]};
+      if (start | close_change) begin
+        running    <= 1'b1;
+        slot_start <= grid_start;
+        slot_end1  <= grid_start + {12'd0, grid_width_1};
+        slot_end2  <= grid_start + {12'd0, grid_width_2};
+        slot_end3  <= grid_start + {12'd0, grid_width_3};
+        slot_end4  <= grid_start + {12'd0, grid_width_4};
+        slot_end5  <= grid_start + {12'd0, grid_width_5};
       end else if (close_plain) begin
-        slot_start    <= slot_end;
-        slot_end      <= slot_end_next;
-        slot_end_next <= slot_end_next + {14'd0, width};
-        slot_mid      <= slot_mid + {14'd0, width};
+        case (closes)
+          3'd1: begin
+            slot_start <= slot_end1;
+            slot_end1  <= slot_end2;
+            slot_end2  <= slot_end3;
+            slot_end3  <= slot_end4;
+            slot_end4  <= slot_end5;
+            slot_end5  <= end_after1;
+          end
+          3'd2: begin
+            slot_start <= slot_end2;
+            slot_end1  <= slot_end3;
+            slot_end2  <= slot_end4;
+            slot_end3  <= slot_end5;
+            slot_end4  <= end_after1;
+            slot_end5  <= end_after2;
+          end
+          3'd3: begin
+            slot_start <= slot_end3;
+            slot_end1  <= slot_end4;
+            slot_end2  <= slot_end5;
+            slot_end3  <= end_after1;
+            slot_end4  <= end_after2;
+            slot_end5  <= end_after3;
+          end
+          default: begin
+            slot_start <= slot_end4;
+            slot_end1  <= slot_end5;
+            slot_end2  <= end_after1;
+            slot_end3  <= end_after2;
+            slot_end4  <= end_after3;
+            slot_end5  <= end_after4;
+          end
+        endcase
       end
 
       // photon count
@@ -593,8 +709,11 @@ module slot_binner (
 
       // dead-time report
       if (dead_report) begin
-        blind_start <= entry_time;
-        blind_end   <= entry_time + {14'd0, dead_time};
+        blind_active <= 1'b1;
+        blind_start  <= entry_time;
+        blind_end    <= entry_time + {14'd0, dead_time};
+      end else if (blind_passed) begin
+        blind_active <= 1'b0;
       end
 
       // histogram window
@@ -611,7 +730,7 @@ module slot_binner (
           window_left <= window_length - 17'd1;
           window_hw   <= hist_hw;
         end else if (counting & ~window_last) begin
-          window_left <= window_left - 17'd1;
+          window_left <= window_left - {14'd0, closed};
         end else if (resume_pending) begin
           resume_pending <= hist_resume;
           window_left    <= window_length - 17'd1;
@@ -662,7 +781,47 @@ module slot_binner (
     end
   end
 
+  // RECORD QUEUE WRITE
+  // {change, est, erase metric, scale, window end, hit, erased, count,
+  //  empty slots, their erasure, empty slot hit}
+  wire [3:0]  scale_now = settings_next ? scale_next : scale;
+  wire [3:0]  erase_now = settings_next ? erase_next : erase_metric;
+  wire        est_now = est_valid | settings_next;
+  wire [1:0]  empty_slots = closed[1:0] - 2'd1;
+  wire [22:0] record_new = {close_change, est_now, erase_now, scale_now, window_last, hit_first, erased[0], count,
+                            empty_slots, erased[3:1], empty_hit};
+  wire        record_push = close & ~intake_rst;
+  wire        record_pop = (record_fill != 4'd0) & (expand_left == 2'd0);
+  wire        record_take = record_pop | (expand_left != 2'd0);
+
+  always @(posedge clk) begin
+    if (record_push)
+      records[record_write] <= record_new;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_write   <= 3'd0;
+      record_read    <= 3'd0;
+      record_fill    <= 4'd0;
+      record_pending <= 6'd0;
+    end else if (intake_rst) begin
+      record_write   <= 3'd0;
+      record_read    <= 3'd0;
+      record_fill    <= 4'd0;
+      record_pending <= 6'd0;
+    end else begin
+      record_write   <= record_write + {2'd0, record_push};
+      record_read    <= record_read + {2'd0, record_pop};
+      record_fill    <= record_fill + {3'd0, record_push} - {3'd0, record_pop};
+      record_pending <= record_pending + {3'd0, closed} - {5'd0, record_take};
+    end
+  end
+
   // CLOSE RECORD
+  wire [22:0] record_head = records[record_read];
+  wire        record_change = record_head[22];
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid      <= 1'b0;
@@ -677,23 +836,47 @@ module slot_binner (
       record_erase      <= 4'd0;
       record_est        <= 1'b0;
       record_window_end <= 1'b0;
+      queued_order      <= 2'd3;
+      queued_width      <= 10'd80;
+      expand_left       <= 2'd0;
+      expand_erased     <= 3'd0;
+      expand_hit        <= 1'b0;
     end else if (intake_rst) begin
       record_valid      <= 1'b0;
       record_window_end <= 1'b0;
+      queued_order      <= order;
+      queued_width      <= width;
+      expand_left       <= 2'd0;
     end else begin
-      record_valid <= close;
-      if (close) begin
-        record_count      <= count;
-        record_erased     <= erased;
-        record_hit        <= hit;
-        record_order      <= order;
-        record_width      <= width;
-        record_next_order <= close_change ? change_order : order;
-        record_next_width <= close_change ? change_width : width;
-        record_scale      <= settings_next ? scale_next : scale;
-        record_erase      <= settings_next ? erase_next : erase_metric;
-        record_est        <= est_valid | settings_next;
-        record_window_end <= window_last;
+      record_valid <= record_take;
+      if (expand_left != 2'd0) begin
+        record_count      <= 4'd0;
+        record_erased     <= expand_erased[0];
+        record_hit        <= ~expand_erased[0] & expand_hit;
+        record_window_end <= 1'b0;
+        record_next_order <= queued_order;
+        record_next_width <= queued_width;
+        expand_left       <= expand_left - 2'd1;
+        expand_erased     <= {1'b0, expand_erased[2:1]};
+      end else if (record_pop) begin
+        record_count      <= record_head[9:6];
+        record_erased     <= record_head[10];
+        record_hit        <= record_head[11];
+        record_window_end <= record_head[12];
+        record_scale      <= record_head[16:13];
+        record_erase      <= record_head[20:17];
+        record_est        <= record_head[21];
+        record_order      <= queued_order;
+        record_width      <= queued_width;
+        record_next_order <= record_change ? change_order : queued_order;
+        record_next_width <= record_change ? change_width : queued_width;
+        expand_left       <= record_head[5:4];
+        expand_erased     <= record_head[3:1];
+        expand_hit        <= record_head[0];
+        if (record_change) begin
+          queued_order <= change_order;
+          queued_width <= change_width;
+        end
       end
     end
   end
@@ -702,7 +885,7 @@ module slot_binner (
   wire [13:0] record_marker_last = marker_slots_last(record_order);
   wire [13:0] record_frame_last = frame_slots_last(record_order);
   wire        marker_missed = lock & (position == record_marker_last) & ~score_pass;
-  wire        miss_drop = marker_missed & (misses == miss_count_last);
+  wire        miss_drop = marker_missed & (misses >= miss_count_last);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -713,8 +896,6 @@ module slot_binner (
       data_index     <= 14'd0;
       in_data        <= 1'b0;
       misses         <= 2'd0;
-      near_frame_end <= 1'b0;
-      near_marker_end <= 1'b0;
       lock_gained    <= 1'b0;
       lock_lost      <= 1'b0;
       frame_abort    <= 1'b0;
@@ -741,8 +922,6 @@ module slot_binner (
       data_index     <= 14'd0;
       in_data        <= 1'b0;
       misses         <= 2'd0;
-      near_frame_end <= 1'b0;
-      near_marker_end <= 1'b0;
       lock_gained    <= 1'b0;
       lock_lost      <= lock;
       frame_abort    <= lock;
@@ -763,8 +942,6 @@ module slot_binner (
       slot_data      <= 1'b0;
       frame_start    <= 1'b0;
       frame_end      <= 1'b0;
-      near_frame_end <= lock & (position >= last_position - 14'd4);
-      near_marker_end <= lock & (position >= marker_position - 14'd4) & (position <= marker_position);
 
       if (record_valid) begin
         hits              <= {hits[509:0], record_hit};

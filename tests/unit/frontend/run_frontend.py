@@ -79,11 +79,9 @@ class TracedDie(model.Die):
 
     def close_slot(self):
         count = self.count
-        centre = (self.start_time + self.width // 2) & model.TIME_MASK
-        erased = (model.time_diff(centre, self.blind_start) >= 0
-                  and model.time_diff(centre, self.blind_end) < 0)
         self.stored = None
         super().close_slot()
+        erased = self.closed_erased
         scale, _, erase = self.scale_hit_erase()
         metric = erase if erased else min(15, (count * scale) >> 2)
         self.trace.append((count, int(erased), self.history & 1, metric,

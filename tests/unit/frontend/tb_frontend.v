@@ -426,7 +426,7 @@ module tb_frontend;
       if (u_binner.close_change & u_binner.change_mode)
         $fdisplay(log, "M %0d %0d %0d", closes + 1, u_binner.change_order, u_binner.change_width);
       if (u_binner.close & ~intake_rst)
-        closes = closes + 1;
+        closes = closes + u_binner.closed;
       if (slot_valid) begin
         records = records + 1;
         $fdisplay(log, "S %0d %0d %0d %0d %0d %0d %0d", slot_count, slot_erased, slot_scale,
