@@ -85,29 +85,81 @@ pops entries in order and keeps a reference R:
 * An entry without an event carries the time ``t = R - 1024``. No later event
   can have an earlier time.
 
-If the FIFO was full when the evt side wrote, the entry is lost and the
-sticky overflow flag is set. The time base then slips by 40 units.
+The FIFO holds 32 entries. If it was full when the evt side wrote, the
+entry is lost and the sticky overflow flag is set. The time base then slips
+by 40 units. No legal stream fills it (see "Binner throughput").
 
 Slot binning
 ------------
 
 The binner holds the start time ``T`` of the current slot, its width ``W``
 (80 to 640 units), a 4-bit saturating photon count, and the blind interval
-``[B0, B1)`` of the latest dead-time report. When it starts (first event
-after a reset), ``T`` is the first event's time and the count is 0.
+``[B0, B1)`` of the latest dead-time report with a flag that says whether
+it is open. When it starts (first event after a reset), ``T`` is the first
+event's time, the count is 0 and no interval is open.
 
 For each entry with time ``t``, in order:
 
-1. While ``t - T >= W``, the slot closes: it is erased if
-   ``B0 <= T + W/2 < B1`` (integer ``W/2``), its count and erasure flag go to
-   the marker search and ``slot_metric``, ``T = T + W``, the count returns to
-   0. A pending mode change or phase correction is applied at this point
-   (see below). One slot closes a cycle, and the FIFO is not popped
-   meanwhile.
+1. While ``t - T >= W``, the slot closes: it is erased if the interval is
+   open and ``B0 <= T + W/2 < B1`` (integer ``W/2``), and the interval
+   closes if ``T + W/2 >= B1``. The count and erasure flag go to the marker
+   search and ``slot_metric``, ``T = T + W``, the count returns to 0. A
+   pending mode change or phase correction is applied at this point (see
+   below).
 2. A valid entry with ``t - T < 0`` is late and dropped.
 3. A photon event (dead flag 0) adds one to the count (saturating at 15) and
    its phase ``t - T`` goes to the histogram.
-4. A dead-time report sets ``B0 = t`` and ``B1 = t + DEAD_TIME``.
+4. A dead-time report sets ``B0 = t`` and ``B1 = t + DEAD_TIME`` and opens
+   the interval.
+
+An open interval lasts at most ``DEAD_TIME + W`` units, so the signed
+comparisons never see it again when the time base wraps.
+
+Binner throughput
+~~~~~~~~~~~~~~~~~
+
+The intake writes one entry every ``evt_clk`` cycle, 0.847 entries a core
+cycle. The binner takes one entry a cycle. In that cycle it can also close
+up to four slots, and it takes the entry into the slot after them. Entries
+without an event that can close no slot are dropped, two a cycle, and cost
+no binner cycle. Each close cycle writes one entry into a record queue of
+eight: the first slot's count, hit and erasure, and the erasure of up to
+three empty slots closed with it. The frame position and ``slot_metric``
+take one closed slot a cycle from the queue.
+
+A close that may change the grid takes three cycles (set-up, decision,
+close). These are the close that applies a window's results and, while a
+mode is armed, the frame-end close, the marker-end close and every close
+while unlocked. The decision must know whether this close gains or drops
+lock, so while unlocked, or when a marker end is still queued or is this
+close, it first waits until the queue is empty. The three closes before a
+frame end or a marker end go one a cycle while a mode is armed, as does
+every close across a window end or a counting restart.
+
+We size the binner for the worst legal stream at ``W = 80``:
+
+* An entry that lies ``J`` slots past the open slot costs ``ceil(J / 4)``
+  cycles, at most ``J / 4`` more than one.
+* Stamps follow real time within the 1,024-unit delay spread, so over N
+  entries at most ``N * 40 / W + 27`` slots close, N/2 at 20 ns. The extra
+  cycles are then at most N/8, and N entries need at most ``1.125 N + 7``
+  cycles against the ``1.181 N`` that arrive with them. The binner keeps up
+  with a margin of 4.7% of the core cycles.
+* An entry without an event stands for ``R - 1024`` and an event may be
+  1,024 units after R, so one entry closes at most ``(2048 + W) / W`` slots,
+  27 at 20 ns. Stamps are in time order, so the next jump of that size comes
+  at least 2,048 units (51 entries) later.
+* The longest wait is such a jump that ends at a close that must wait for
+  the queue: a marker end with a mode armed, or a window's results while
+  unlocked. The frame position takes the 27 queued closes one a cycle and
+  the change close takes three more. No entry is taken for 30 cycles, in
+  which 26 entries arrive. The core side holds 8 entries (the intake's read
+  queue and the binner's timed queue), and the pointer crossing hides up to
+  3 more from the evt side, so the FIFO needs 21 entries. It has 32. Such
+  waits come at most once a frame or once a window, so they never stack.
+
+A jump of 13 slots, the most that follows an event in every cycle at
+20 ns, fills four of the eight record queue entries.
 
 Phase histogram and estimates
 -----------------------------
@@ -170,8 +222,10 @@ closes, the score is the number of hits among the slots at offsets
   Before the estimates are valid, no search is made.
 * While locked, the frame position counts slots from 0 (first marker slot)
   to F(M) - 1. At position 16M - 1 the score is taken: below the threshold
-  counts a miss, and ``MISS_LIMIT`` misses in a row drop lock. A frame whose
-  marker was missed is still received.
+  counts a miss, and ``MISS_LIMIT`` misses in a row drop lock. The count is
+  compared as at or above the limit, so a limit written below the misses
+  already counted drops lock at the next miss. A frame whose marker was
+  missed is still received.
 * Data slot d of a frame (position 16M + d) has its metric stored at slot d
   of the buffer being filled.
 

@@ -464,11 +464,14 @@ module slot_binner (
   wire        hold_mode = armed & (~lock | at_change);
 
   // A close that may change the slot grid (estimates with their phase
-  // correction, or an armed mode) waits for an empty record queue and
-  // takes three cycles: set-up, decision and close. The decision sees the
-  // sync state after every earlier close, so it knows whether this close
-  // gains or drops lock.
+  // correction, or an armed mode) takes three cycles: set-up, decision and
+  // close. The decision must know whether this close gains or drops lock,
+  // so it first waits for the queued closes to be taken while unlocked or
+  // when a marker end is among them. While locked elsewhere, no queued
+  // close can change lock or the frame count.
   wire change_wanted = finish_time | hold_mode;
+  wire marker_ahead = (position <= marker_position) & (close_position >= marker_position);
+  wire settled = (record_pending == 6'd0) | (lock & ~marker_ahead);
 
   // Other closes go up to four a cycle, never across a window end, a
   // counting restart or a possible mode change, and the entry is taken in
@@ -480,7 +483,7 @@ module slot_binner (
 
   wire close_change = close_due & change_decided;
   wire close_plain = close_due & ~change_ready & ~change_wanted & (record_fill != RECORDS);
-  wire prepare = close_due & ~change_ready & change_wanted & ~finish_stall & (record_pending == 6'd0);
+  wire prepare = close_due & ~change_ready & change_wanted & ~finish_stall & settled;
   wire decide = change_ready & ~change_decided;
   wire close = close_change | close_plain;
   wire finishing = close_change & change_finish;
@@ -523,11 +526,11 @@ module slot_binner (
   // A miss count at or above the limit drops lock, so a limit lowered below
   // the run already counted takes effect at the next miss.
   wire [1:0]  miss_count_last = (miss_limit == 2'd0) ? 2'd0 : miss_limit - 2'd1;
-  wire        lock_after = lock ? ~((position == marker_position) & ~score_pass &
+  wire        lock_after = lock ? ~((close_position == marker_position) & ~score_pass &
                                     (misses >= miss_count_last))
                                 : ((est_valid | change_finish) & score_pass);
   wire [15:0] frame_following = frame_count + 16'd1;
-  wire        apply_final = armed & (~lock_after | ((position == last_position) &
+  wire        apply_final = armed & (~lock_after | ((close_position == last_position) &
                                                     (frame_following == apply_frame)));
 
   // ERASURE AND HIT
