@@ -124,10 +124,14 @@ Bring-up
 3. Read ``ID`` (0x5052) to check the SPI connection.
 4. Write ``NEXT_MODE`` with the transmitter's starting mode and arm it with
    ``APPLY_ARM``. While unlocked it applies at the next slot boundary.
-5. Set ``ITER_MAX``, ``DEAD_TIME``, ``SYNC``, ``HIST_WINDOW`` and
-   ``IRQ_MASK`` as needed, then write ``CONTROL`` with ``RUN`` set.
+5. Set ``ITER_MAX``, ``DEAD_TIME``, ``SYNC`` (threshold 14 at order 4),
+   ``HIST_WINDOW`` and ``IRQ_MASK`` as needed, then write ``CONTROL`` with
+   ``RUN`` set.
 6. After one histogram window the estimates are valid and the marker search
-   starts. ``lock`` rises at the end of the first marker found.
+   starts. ``lock`` rises at the end of the first slot whose marker score
+   reaches the ``SYNC`` threshold. At order 4 the reset threshold can lock
+   on data, and the misaligned frame is then decoded and sent (rates under
+   ``SYNC`` in "Seafloor-PPMRX interface", section Registers).
 
 A ``CONTROL`` write sets ``RUN`` and ``OVERRIDE`` every time, so a forced
 search while receiving is written as 0x0005 (with ``RUN``), not 0x0004.
@@ -140,7 +144,8 @@ transmitter would not follow. When ``REC_MODE`` starts to differ from
 ``MODE``, the die raises the recommended-mode interrupt. The firmware agrees
 a frame number with the far end over the uplink, then writes ``NEXT_MODE``,
 ``APPLY_AT`` (in the numbering of ``FRAME``) and ``APPLY_ARM``. Both ends
-switch at the first slot of that frame.
+switch at the first slot of that frame. Before a change to order 4, the
+firmware sets the ``SYNC`` threshold to 14.
 
 Port budgets by mode
 --------------------

@@ -285,15 +285,18 @@ only, W1C write one to clear. Bits not named read as 0.
      - RW
      - 0x0000
      - bit 0: write 1 to arm, with the values of ``NEXT_MODE`` and
-       ``APPLY_AT`` at that write. While unlocked, an armed mode applies at
-       the next slot boundary. While locked, it applies at the first slot of
-       frame ``APPLY_AT``. The bit reads 1 until the mode applies. Writing 0
-       has no effect
+       ``APPLY_AT`` at that write. While locked, an armed mode applies at
+       the first slot of frame ``APPLY_AT``, so an ``APPLY_AT`` already
+       passed applies when ``FRAME`` next reaches it. It also applies at the
+       first slot close that leaves lock low, which is the close whose
+       missed marker drops lock, or, while unlocked, the next slot boundary
+       unless that close gains lock. The bit reads 1 until the mode applies.
+       Writing 0 has no effect
    * - 0x07
      - ``FRAME``
      - RO
      - 0x0000
-     - number of the current frame, counted from 0 at lock
+     - number of the current frame, counted from 0 at lock, modulo 65,536
    * - 0x08
      - ``ITER_MAX``
      - RW
@@ -309,7 +312,11 @@ only, W1C write one to clear. Bits not named read as 0.
      - ``SYNC``
      - RW
      - 0x020C
-     - bits 4:0 marker score threshold (of 16), bits 9:8 ``MISS_LIMIT``,
+     - bits 4:0 marker score threshold (of 16). A host sets 14 at order 4,
+       where random data (a hit in one slot of four) scores 12 or more, the
+       reset value, once in 26,242 slots, so that the search locks on data
+       in about 15% of the frames searched. Data scores 14 or more once in
+       3.8 million slots (0.11% of frames). bits 9:8 ``MISS_LIMIT``,
        markers missed in a row that drop lock (0 is taken as 1 and reads back
        as 0)
    * - 0x0B
@@ -389,7 +396,10 @@ only, W1C write one to clear. Bits not named read as 0.
      - ``ITERATIONS``
      - RO
      - 0x0000
-     - iterations planned for the last codeword handed to the decoder
+     - iterations planned for the last codeword handed to the decoder. Set
+       within 32 core cycles of each hand-over. A decoder reset does not
+       change it, and a hand-over that a decoder reset meets before then
+       leaves it unchanged
    * - 0x18
      - ``BIST_CONTROL``
      - RW
@@ -416,8 +426,9 @@ then reads every word of the two-port macros through port B. It lasts
 throughout. It leaves every macro word at 0.
 
 * The intake, decoder and output soft resets are held from the start of
-  the test until it ends, so the codeword being decoded and the frame being
-  received are lost, lock is lost, and the output port sends nothing.
+  the test until one core cycle after ``BIST_STATUS`` bit 15 is set, so
+  the codeword being decoded and the frame being received are lost, lock
+  is lost, and the output port sends nothing.
 * Every functional memory enable is low from one cycle before each macro's
   ``BIST_EN`` rises until one cycle after it falls, so no functional access
   meets a BIST access on a macro.
@@ -466,6 +477,10 @@ request arrives, before that cycle's update.
        (revision 1.1)
      - the reset wins, ``STATUS`` bit 4 stays clear, as for an intake
        reset started by ``SOFT_RESET``
+   * - ``CONTROL`` write that clears ``RUN`` and sets ``FORCE_SEARCH`` while
+       a mode is armed (revision 1.1)
+     - the intake reset takes effect, and the armed mode applies at the
+       first slot close after ``RUN`` is set again
    * - ``BIST_CONTROL`` write of 1 while a test runs
      - no effect, the running test goes on
    * - ``FORCE_SEARCH`` and a marker found
@@ -485,10 +500,18 @@ Memories and buffers
   words, and inner and outer passes never overlap). The histogram forwards:
   an update of a bin that is still being written reads the new value, so no
   event is lost.
-* **Histogram read-modify-write.** Every photon event adds one to its bin,
+* **Histogram read-modify-write.** Every photon event in a window adds one to its bin,
   saturating at 2^32 - 1. Events that arrive during the scan at the end of a
   window (NB + 160 core cycles, at most 416) are binned into slots as usual
   but not added to the histogram.
+  After a chip reset, an intake reset or memory BIST, the histogram writes 0
+  to all 256 bins before it counts again. This clear takes 261 core cycles
+  from the end of the reset: the ``clk`` edge at which the core leaves a
+  chip reset, the end of the 16 cycles of an intake reset, or one core
+  cycle after ``BIST_STATUS`` bit 15 is set. No event is counted before the
+  first window, which starts with the first slot that opens 264 core cycles
+  or more after the end of the reset. A window whose scan a reset meets
+  gives no results.
 * **Metric buffers.** The writer and the decoder never use one macro in one
   cycle. A buffer whose owner flag is set is never written, and a frame
   whose turn falls on such a buffer is dropped (``DROPPED``).
@@ -529,9 +552,11 @@ Resets
        low, ``irq`` low, ``spi_miso`` low, within 1 ns of the fall
      - 50 ns. The clocks need not run while it is low. After it rises the
        core leaves reset at the second ``clk`` rising edge (third if ``rst_n``
-       rises at an edge), and nothing is accepted before
+       rises at an edge), and nothing is accepted before. The histogram
+       is cleared after it (see Histogram read-modify-write)
    * - intake soft reset
-     - event FIFO (both sides), time base, slot binner, histogram, sync
+     - event FIFO (both sides), time base, slot binner, histogram (cleared
+       after the reset, see Histogram read-modify-write), sync
        (back to search, frame number 0), the frame being filled (its buffer
        is not handed over), estimates back to not valid, so ``METRIC`` reads
        its reset value unless ``OVERRIDE`` is set. ``SIGNAL``, ``BACKGROUND``,

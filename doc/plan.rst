@@ -118,8 +118,8 @@ bins in use are NB = ceil(W / 2^k). A window is 2^(10+HW) closed slots. At
 the end of a window the histogram stops counting, ``mode_control`` reads the
 NB bins in order and clears them, and counting restarts with the next slot
 that opens after the scan. The scan is given NB + 160 core cycles: its
-results take effect at the first slot close whose entry time is at least
-``(NB + 160) * 8470 / 250`` units (truncated) after the time of the entry that
+results take effect at the first slot close whose entry reference R is at
+least ``(NB + 160) * 8470 / 250`` units (truncated) after the R of the entry that
 ended the window. Fixing this time, rather than using the results as soon as
 they are ready, keeps the model free of cycle timing. The scan gives, with all divisions truncating:
 
@@ -133,13 +133,14 @@ they are ready, keeps the model free of cycle timing. The scan gives, with all d
 * the metric scale ``scale = 1 + #{i : r >= SCALE_T[i]}``, where
   ``r = min(1023, (sp << 4) / max(bg, 1))`` and
   ``SCALE_T = 5, 10, 17, 24, 34, 45, 58, 73, 92, 114, 141, 173, 211, 258``;
-* the hit threshold ``hit = min(15, 1 + (3 * bg) >> 8)``;
+* the hit threshold ``hit = min(15, 1 + ((3 * bg) >> 8))``;
 * the erasure metric
   ``erase = min(15, ((bg + (sp >> m)) * scale) >> 10)``;
-* the phase correction ``c = (b* << k) + 2^k / 2 - W / 2``. While unlocked it
-  is applied whole; while locked it is clamped to ``[-W/8, W/8]``. It is
-  applied by ``T = T + c`` at the next slot close, and the slot after that
-  close starts at the corrected time;
+* the phase correction ``c = (b* << k) + 2^k / 2 - W / 2``. It is applied
+  by ``T = T + c`` at the close where the results take effect, clamped to
+  ``[-W/8, W/8]`` if lock is held after the score of the slot that closes
+  there and whole otherwise. The slot after that close starts at the
+  corrected time;
 * the recommended order: 4 if ``sp >= 4096``, else 8 if ``sp >= 2048``,
   else 16 if ``sp >= 1024``, else 32; the recommended width: W / 2 if
   ``bg >= 256`` and ``W >= 160``, 2W if ``bg < 26`` and ``sp < 512`` and
@@ -148,6 +149,13 @@ they are ready, keeps the model free of cycle timing. The scan gives, with all d
 ``SIGNAL`` and ``BACKGROUND`` show sp and bg. The estimates become valid at
 the end of the first window. Until then, scale is 4, hit is 1 and erase is
 0. With ``CONTROL.OVERRIDE`` set, the three values come from ``METRIC_SET``.
+The slot that closes where a window's results take effect already uses its
+scale, hit threshold and erasure metric, and after the first window it is
+the first slot searched.
+
+A window in which the slot width changes, including a change at its last
+slot close, gives estimates and a phase correction that are not specified.
+The windows after it are exact.
 
 Slot metrics
 ------------
@@ -203,8 +211,9 @@ data slot of a frame, ``slot_metric`` takes the next buffer in turn if its
 flag is clear, else it drops the frame (``DROPPED``, interrupt). When the
 last data slot is written, the flag is set and the buffer, with the frame's
 order, width and number, is handed to the decoder. The decoder clears the
-flag when it is done with the buffer or on a decoder reset. An intake reset
-drops only the buffer being filled.
+flag at the end of the codeword's last forward pass, after its last word is
+pushed, or on a decoder reset. An intake reset drops only the buffer being
+filled and keeps the turn, which has already passed to the other buffer.
 
 Code and mapping
 ----------------
