@@ -500,11 +500,10 @@ Memories and buffers
   words, and inner and outer passes never overlap). The histogram forwards:
   an update of a bin that is still being written reads the new value, so no
   event is lost.
-* **Histogram read-modify-write.** Every photon event in a window adds one to its bin,
-  saturating at 2^32 - 1. Events that arrive during the scan at the end of a
-  window (NB + 160 core cycles, at most 416) are binned into slots as usual
-  but not added to the histogram.
-  After a chip reset, an intake reset or memory BIST, the histogram writes 0
+* **Histogram read-modify-write.** Every photon event in a window adds one
+  to its bin, saturating at 2^32 - 1. Events that arrive during the scan at
+  the end of a window (NB + 160 core cycles, at most 416) are binned into
+  slots as usual but not added to the histogram. After a chip reset, an intake reset or memory BIST, the histogram writes 0
   to all 256 bins before it counts again. This clear takes 261 core cycles
   from the end of the reset: the ``clk`` edge at which the core leaves a
   chip reset, the end of the 16 cycles of an intake reset, or one core
