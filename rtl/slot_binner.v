@@ -130,8 +130,8 @@ module slot_binner (
   reg [23:0] slot_end5;
   reg [3:0]  count;
   reg        blind_active;
-  reg [23:0] blind_start;
-  reg [23:0] blind_end;
+  reg [12:0] blind_start;           // B0, low bits
+  reg [12:0] blind_end;             // B1, low bits
   reg        change_ready;
   reg        change_decided;
   reg [23:0] change_corrected;      // next start with the whole correction
@@ -202,14 +202,14 @@ module slot_binner (
   // more than one core cycle an event clock cycle. The slot end test does
   // not wait for the take: an entry held for a close is at or past the
   // slot end, so the first test already covers it.
-  wire [23:0] entry_after_a = entry_time - head_time;
-  wire [23:0] a_after_end = head_time - slot_end1;
-  wire [23:0] entry_after_b = entry_time - next_time;
-  wire [23:0] b_after_end = next_time - slot_end1;
+  wire [17:0] entry_after_a = entry_time[17:0] - head_time[17:0];
+  wire [17:0] a_after_end = head_time[17:0] - slot_end1[17:0];
+  wire [17:0] entry_after_b = entry_time[17:0] - next_time[17:0];
+  wire [17:0] b_after_end = next_time[17:0] - slot_end1[17:0];
   wire        a_idle = entry_valid & head_valid & ~head_event &
-                       (~entry_after_a[23] | (running & a_after_end[23]));
+                       (~entry_after_a[17] | (running & a_after_end[17]));
   wire        b_idle = next_valid & ~next_event &
-                       (~entry_after_b[23] | (running & b_after_end[23]));
+                       (~entry_after_b[17] | (running & b_after_end[17]));
   wire        want_entry = ~entry_valid | take;
   wire        load_a = want_entry & head_valid & ~a_idle;
   wire        load_b = want_entry & a_idle & next_valid & ~b_idle;
@@ -430,17 +430,20 @@ module slot_binner (
   wire       score_pass = score_passed[score_order];
 
   // CLOSE DECISION
-  wire [23:0] from_start = entry_time - slot_start;
-  wire [23:0] from_end1 = entry_time - slot_end1;
-  wire [23:0] from_end2 = entry_time - slot_end2;
-  wire [23:0] from_end3 = entry_time - slot_end3;
-  wire [23:0] from_end4 = entry_time - slot_end4;
-  wire [23:0] from_end5 = entry_time - slot_end5;
-  wire        past_end2 = ~from_end2[23];
-  wire        past_end3 = ~from_end3[23];
-  wire        past_end4 = ~from_end4[23];
-  wire        past_end5 = ~from_end5[23];
-  wire        close_due = running & entry_valid & ~from_end1[23];
+  // An entry's time lies within 2^14 units of R and the grid within a slot
+  // of an earlier entry's time, so 18-bit differences give the exact order
+  // for any stream, lost entries included.
+  wire [17:0] from_start = entry_time[17:0] - slot_start[17:0];
+  wire [17:0] from_end1 = entry_time[17:0] - slot_end1[17:0];
+  wire [17:0] from_end2 = entry_time[17:0] - slot_end2[17:0];
+  wire [17:0] from_end3 = entry_time[17:0] - slot_end3[17:0];
+  wire [17:0] from_end4 = entry_time[17:0] - slot_end4[17:0];
+  wire [17:0] from_end5 = entry_time[17:0] - slot_end5[17:0];
+  wire        past_end2 = ~from_end2[17];
+  wire        past_end3 = ~from_end3[17];
+  wire        past_end4 = ~from_end4[17];
+  wire        past_end5 = ~from_end5[17];
+  wire        close_due = running & entry_valid & ~from_end1[17];
 
   // The estimates of a window take effect at the first close whose entry
   // is scan_delay units after the entry that ended the window. Closes wait
@@ -494,7 +497,7 @@ module slot_binner (
   // ENTRY
   wire       start = take & ~running;
   wire       into_next = close & take;
-  wire       late = running & ~into_next & from_start[23];
+  wire       late = running & ~into_next & from_start[17];
   wire [9:0] from_closed = (closed == 3'd1) ? from_end1[9:0] : ((closed == 3'd2) ? from_end2[9:0] :
                            ((closed == 3'd3) ? from_end3[9:0] : from_end4[9:0]));
   wire [9:0] phase = ~running ? 10'd0 : (into_next ? from_closed : from_start[9:0]);
@@ -539,22 +542,25 @@ module slot_binner (
   // that no later slot matches it modulo 2^24.
   wire        settings_next = finishing | estimates_applied;
   wire [3:0]  hit_used = settings_next ? hit_next : hit_thr;
-  wire [23:0] slot_mid0 = slot_start + {15'd0, width[9:1]};
-  wire [23:0] slot_mid1 = slot_end1 + {15'd0, width[9:1]};
-  wire [23:0] slot_mid2 = slot_end2 + {15'd0, width[9:1]};
-  wire [23:0] slot_mid3 = slot_end3 + {15'd0, width[9:1]};
-  wire [23:0] mid0_from_start = slot_mid0 - blind_start;
-  wire [23:0] mid1_from_start = slot_mid1 - blind_start;
-  wire [23:0] mid2_from_start = slot_mid2 - blind_start;
-  wire [23:0] mid3_from_start = slot_mid3 - blind_start;
-  wire [23:0] mid0_from_end = slot_mid0 - blind_end;
-  wire [23:0] mid1_from_end = slot_mid1 - blind_end;
-  wire [23:0] mid2_from_end = slot_mid2 - blind_end;
-  wire [23:0] mid3_from_end = slot_mid3 - blind_end;
+  // While an interval is open, the middles tested lie within 4,096 units
+  // of it (a report is never late, and it lasts at most DEAD_TIME + W), so
+  // 13-bit differences give the exact order.
+  wire [12:0] slot_mid0 = slot_start[12:0] + {4'd0, width[9:1]};
+  wire [12:0] slot_mid1 = slot_end1[12:0] + {4'd0, width[9:1]};
+  wire [12:0] slot_mid2 = slot_end2[12:0] + {4'd0, width[9:1]};
+  wire [12:0] slot_mid3 = slot_end3[12:0] + {4'd0, width[9:1]};
+  wire [12:0] mid0_from_start = slot_mid0 - blind_start;
+  wire [12:0] mid1_from_start = slot_mid1 - blind_start;
+  wire [12:0] mid2_from_start = slot_mid2 - blind_start;
+  wire [12:0] mid3_from_start = slot_mid3 - blind_start;
+  wire [12:0] mid0_from_end = slot_mid0 - blind_end;
+  wire [12:0] mid1_from_end = slot_mid1 - blind_end;
+  wire [12:0] mid2_from_end = slot_mid2 - blind_end;
+  wire [12:0] mid3_from_end = slot_mid3 - blind_end;
   wire [3:0]  erased = {4{blind_active}} &
-                       {~mid3_from_start[23] & mid3_from_end[23], ~mid2_from_start[23] & mid2_from_end[23],
-                        ~mid1_from_start[23] & mid1_from_end[23], ~mid0_from_start[23] & mid0_from_end[23]};
-  wire [3:0]  mid_passed = {~mid3_from_end[23], ~mid2_from_end[23], ~mid1_from_end[23], ~mid0_from_end[23]};
+                       {~mid3_from_start[12] & mid3_from_end[12], ~mid2_from_start[12] & mid2_from_end[12],
+                        ~mid1_from_start[12] & mid1_from_end[12], ~mid0_from_start[12] & mid0_from_end[12]};
+  wire [3:0]  mid_passed = {~mid3_from_end[12], ~mid2_from_end[12], ~mid1_from_end[12], ~mid0_from_end[12]};
   wire [3:0]  closed_mask = (closed == 3'd4) ? 4'b1111 : ((closed == 3'd3) ? 4'b0111 :
                             ((closed == 3'd2) ? 4'b0011 : {3'd0, close}));
   wire        blind_passed = |(mid_passed & closed_mask);
@@ -593,8 +599,8 @@ module slot_binner (
       slot_end5         <= 24'd0;
       count             <= 4'd0;
       blind_active      <= 1'b0;
-      blind_start       <= 24'd0;
-      blind_end         <= 24'd0;
+      blind_start       <= 13'd0;
+      blind_end         <= 13'd0;
       change_ready      <= 1'b0;
       change_decided    <= 1'b0;
       change_corrected  <= 24'd0;
@@ -713,8 +719,8 @@ module slot_binner (
       // dead-time report
       if (dead_report) begin
         blind_active <= 1'b1;
-        blind_start  <= entry_time;
-        blind_end    <= entry_time + {14'd0, dead_time};
+        blind_start  <= entry_time[12:0];
+        blind_end    <= entry_time[12:0] + {3'd0, dead_time};
       end else if (blind_passed) begin
         blind_active <= 1'b0;
       end
