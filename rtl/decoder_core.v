@@ -17,7 +17,6 @@ module decoder_core #(
   output     [1:0]   owner_clear,
   output             dec_busy,
   output     [3:0]   iterations,
-  output             codeword_done,
 
   // output FIFO
   input              out_room,
@@ -116,7 +115,6 @@ module decoder_core #(
     .owner_clear    (owner_clear),
     .dec_busy       (dec_busy),
     .iterations     (iterations),
-    .codeword_done  (codeword_done),
     .push_valid     (push_valid),
     .push_data      (push_data),
     .push_first     (push_first),

@@ -19,7 +19,6 @@ module decoder_ctrl #(
   output reg [1:0]  owner_clear,
   output            dec_busy,
   output reg [3:0]  iterations,
-  output reg        codeword_done,
   output reg        push_valid,
   output reg [31:0] push_data,
   output reg        push_first,
@@ -192,18 +191,15 @@ module decoder_ctrl #(
       outer_start    <= 1'b0;
       outer_backward <= 1'b0;
       outer_last     <= 1'b0;
-      codeword_done  <= 1'b0;
     end else if (decoder_rst) begin
       state          <= IDLE;
       act_valid      <= 1'b0;
       iter           <= 4'd0;
       inner_start    <= 1'b0;
       outer_start    <= 1'b0;
-      codeword_done  <= 1'b0;
     end else begin
       inner_start   <= 1'b0;
       outer_start   <= 1'b0;
-      codeword_done <= 1'b0;
       case (state)
         IDLE: begin
           if (take_pending) begin
@@ -264,9 +260,8 @@ module decoder_ctrl #(
         end
         FINAL_FWD: begin
           if (outer_done) begin
-            act_valid     <= 1'b0;
-            codeword_done <= 1'b1;
-            state         <= IDLE;
+            act_valid <= 1'b0;
+            state     <= IDLE;
           end
         end
         default: begin

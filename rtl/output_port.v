@@ -11,6 +11,7 @@ module output_port (
   input             push_first,
   input             push_last,
   output reg        out_room,
+  output reg        codeword_pushed,    // last word of a codeword accepted
   output reg        fifo_men,
   output reg        fifo_wen,
   output reg        fifo_ren,
@@ -171,6 +172,17 @@ module output_port (
       out_room <= 1'b1;
     else
       out_room <= (used_words <= 9'd224);
+  end
+
+  // CODEWORD COUNT EVENT
+  // A codeword counts in the cycle its last word is accepted, when
+  // commit_ptr moves. The pulse is registered here because reg_file may be
+  // placed far from the FIFO.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      codeword_pushed <= 1'b0;
+    else
+      codeword_pushed <= push_accept & push_last;
   end
 
   // READ SIDE

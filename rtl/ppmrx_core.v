@@ -390,12 +390,12 @@ module ppmrx_core #(
   // DECODER
   wire         dec_busy;
   wire [3:0]   iterations;
-  wire         codeword_done;
   wire         out_room;
   wire         push_valid;
   wire [31:0]  push_data;
   wire         push_first;
   wire         push_last;
+  wire         codeword_pushed;
   wire         mr_en;
   wire         mr_buf;
   wire [8:0]   mr_addr;
@@ -436,7 +436,6 @@ module ppmrx_core #(
     .owner_clear   (owner_clear),
     .dec_busy      (dec_busy),
     .iterations    (iterations),
-    .codeword_done (codeword_done),
     .out_room      (out_room),
     .push_valid    (push_valid),
     .push_data     (push_data),
@@ -510,6 +509,7 @@ module ppmrx_core #(
     .push_first    (push_first),
     .push_last     (push_last),
     .out_room      (out_room),
+    .codeword_pushed (codeword_pushed),
     .fifo_men      (fifo_men),
     .fifo_wen      (fifo_wen),
     .fifo_ren      (fifo_ren),
@@ -585,7 +585,7 @@ module ppmrx_core #(
     .lock_lost      (lock_lost),
     .rec_change     (rec_change),
     .frame_dropped  (frame_dropped),
-    .codeword_done  (codeword_done),
+    .codeword_pushed (codeword_pushed),
     .run            (run),
     .override       (override),
     .force_search   (force_search),

@@ -40,7 +40,7 @@ module reg_file (
   input             lock_lost,
   input             rec_change,
   input             frame_dropped,
-  input             codeword_done,
+  input             codeword_pushed,
 
   // controls
   output reg        run,
@@ -267,7 +267,7 @@ module reg_file (
   reg  [5:0] irq_status;
   wire [5:0] irq_events;
 
-  assign irq_events = {codeword_done,
+  assign irq_events = {codeword_pushed,
                        bist_done & ~bist_done_last,
                        frame_dropped,
                        rec_change,
@@ -300,7 +300,7 @@ module reg_file (
     end else begin
       if (frame_dropped && dropped_count != 16'hFFFF)
         dropped_count <= dropped_count + 16'd1;
-      if (codeword_done)
+      if (codeword_pushed)
         decoded_count <= decoded_count + 16'd1;
     end
   end

@@ -28,7 +28,6 @@ module tb_decoder;
   wire [1:0]  owner_clear;
   wire        dec_busy;
   wire [3:0]  iterations;
-  wire        codeword_done;
   wire        push_valid;
   wire [31:0] push_data;
   wire        push_first;
@@ -55,7 +54,7 @@ module tb_decoder;
     .ho_valid (ho_valid), .ho_buf (ho_buf), .ho_order (ho_order),
     .ho_next_order (ho_next_order), .ho_next_width (ho_next_width),
     .iter_max (iter_max), .owner_clear (owner_clear), .dec_busy (dec_busy),
-    .iterations (iterations), .codeword_done (codeword_done),
+    .iterations (iterations),
     .out_room (out_room), .push_valid (push_valid), .push_data (push_data),
     .push_first (push_first), .push_last (push_last),
     .mr_en (mr_en), .mr_buf (mr_buf), .mr_addr (mr_addr), .mr_q (mr_q),
@@ -258,6 +257,14 @@ module tb_decoder;
     if (cycle == b1_due && !decoder_rst)
       compare_b1(b1_iter);
   end
+
+  // DECODER FINISH
+  // The control's last pass ends a codeword. The chip counts codewords at
+  // the output FIFO instead, which this test does not include.
+  reg codeword_done = 1'b0;
+
+  always @(posedge clk)
+    codeword_done <= dut.u_ctrl.finish & ~decoder_rst;
 
   // PUSH AND RELEASE MONITOR
   reg [31:0] pushed [0:31];

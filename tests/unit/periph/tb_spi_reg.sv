@@ -59,7 +59,7 @@ module tb_spi_reg;
   reg        lock_lost = 1'b0;
   reg        rec_change = 1'b0;
   reg        frame_dropped = 1'b0;
-  reg        codeword_done = 1'b0;
+  reg        codeword_pushed = 1'b0;
 
   wire        run;
   wire        override;
@@ -94,7 +94,7 @@ module tb_spi_reg;
     .phase_last (phase_last), .iterations (iterations),
     .bist_busy (bist_busy), .bist_done (bist_done), .bist_fail (bist_fail), .bist_reset (bist_reset),
     .fifo_overflow (fifo_overflow), .lock_gained (lock_gained), .lock_lost (lock_lost), .rec_change (rec_change),
-    .frame_dropped (frame_dropped), .codeword_done (codeword_done),
+    .frame_dropped (frame_dropped), .codeword_pushed (codeword_pushed),
     .run (run), .override (override), .force_search (force_search),
     .next_order (next_order), .next_width (next_width), .apply_at (apply_at), .apply_arm (apply_arm),
     .iter_max (iter_max), .dead_time (dead_time), .sync_thr (sync_thr), .miss_limit (miss_limit),
@@ -188,28 +188,28 @@ module tb_spi_reg;
     end
   endtask
 
-  localparam EVENT_LOCK_GAINED   = 0;
-  localparam EVENT_FRAME_DROPPED = 1;
-  localparam EVENT_CODEWORD_DONE = 2;
-  localparam EVENT_OVERFLOW      = 3;
-  localparam EVENT_REC_CHANGE    = 4;
+  localparam EVENT_LOCK_GAINED     = 0;
+  localparam EVENT_FRAME_DROPPED   = 1;
+  localparam EVENT_CODEWORD_PUSHED = 2;
+  localparam EVENT_OVERFLOW        = 3;
+  localparam EVENT_REC_CHANGE      = 4;
 
   task pulse(input integer which);
     begin
       @(negedge clk);
       case (which)
-        EVENT_LOCK_GAINED:   lock_gained = 1'b1;
-        EVENT_FRAME_DROPPED: frame_dropped = 1'b1;
-        EVENT_CODEWORD_DONE: codeword_done = 1'b1;
-        EVENT_REC_CHANGE:    rec_change = 1'b1;
-        default:             fifo_overflow = 1'b1;
+        EVENT_LOCK_GAINED:     lock_gained = 1'b1;
+        EVENT_FRAME_DROPPED:   frame_dropped = 1'b1;
+        EVENT_CODEWORD_PUSHED: codeword_pushed = 1'b1;
+        EVENT_REC_CHANGE:      rec_change = 1'b1;
+        default:               fifo_overflow = 1'b1;
       endcase
       @(negedge clk);
-      lock_gained   = 1'b0;
-      frame_dropped = 1'b0;
-      codeword_done = 1'b0;
-      rec_change    = 1'b0;
-      fifo_overflow = 1'b0;
+      lock_gained     = 1'b0;
+      frame_dropped   = 1'b0;
+      codeword_pushed = 1'b0;
+      rec_change      = 1'b0;
+      fifo_overflow   = 1'b0;
     end
   endtask
 
@@ -310,7 +310,7 @@ module tb_spi_reg;
     pulse(EVENT_LOCK_GAINED);
     pulse(EVENT_REC_CHANGE);
     pulse(EVENT_FRAME_DROPPED);
-    pulse(EVENT_CODEWORD_DONE);
+    pulse(EVENT_CODEWORD_PUSHED);
     check_reg(7'h0D, 16'h002D, "IRQ_STATUS events");
     expect_equal(irq, 1'b1, "irq with mask");
     spi_write(7'h0D, 16'h0021);
@@ -327,7 +327,7 @@ module tb_spi_reg;
     expect_equal(irq, 1'b0, "irq masked");
 
     // COUNTERS
-    for (i = 0; i < 3; i = i + 1) pulse(EVENT_CODEWORD_DONE);
+    for (i = 0; i < 3; i = i + 1) pulse(EVENT_CODEWORD_PUSHED);
     check_reg(7'h16, 16'h0004, "DECODED");
     check_reg(7'h15, 16'h0001, "DROPPED");
     @(negedge clk); frame_dropped = 1'b1;
