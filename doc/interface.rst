@@ -334,7 +334,7 @@ only, W1C write one to clear. Bits not named read as 0.
        lost (drop, ``FORCE_SEARCH``, intake reset or BIST while locked), bit
        2 ``REC_MODE`` starts to differ from ``MODE`` while the estimates are
        valid, bit 3 a frame found no free metric buffer, bit 4 BIST done,
-       bit 5 a codeword decoded (its last word is in the output FIFO)
+       bit 5 the last word of a codeword entered the output FIFO
    * - 0x0E
      - ``IRQ_MASK``
      - RW
@@ -384,7 +384,8 @@ only, W1C write one to clear. Bits not named read as 0.
      - ``DECODED``
      - RO
      - 0x0000
-     - codewords decoded, wrapping, cleared by ``rst_n`` only
+     - codewords whose last word entered the output FIFO (the events of
+       ``IRQ_STATUS`` bit 5), wrapping, cleared by ``rst_n`` only
    * - 0x17
      - ``ITERATIONS``
      - RO
@@ -502,7 +503,10 @@ Memories and buffers
 * **Push and resets.** Pushes are refused during a decoder or output reset.
   After an output reset, pushes are discarded until the first word of the
   next codeword. A decoder reset removes the words of the codeword being
-  pushed and keeps every codeword whose last word was already pushed.
+  pushed and keeps every codeword whose last word was already pushed. A
+  codeword counts in ``DECODED`` when its last word is accepted, so one
+  whose last word is refused or discarded is not counted, and one that an
+  output reset later removes from the FIFO stays counted.
 * **Hand-over and decoder reset.** A buffer handed over while the decoder is
   in reset is released at once. Its codeword is lost and counted nowhere.
 

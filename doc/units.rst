@@ -86,10 +86,10 @@ Decoder
 
 ``decoder_ctrl`` takes the hand-over, ``iter_max[3:0]``, and the output
 FIFO's ``out_room`` (at least 32 free words). It gives ``owner_clear``,
-``dec_busy``, ``iterations[3:0]`` (of the last hand-over), a
-``codeword_done`` pulse, and pushes ``push_valid``, ``push_data[31:0]``,
-``push_first``, ``push_last``. Inside the decoder, ``inner_app``,
-``outer_bcjr`` and ``interleaver`` drive the ports of B0, B1, C0 and C1.
+``dec_busy``, ``iterations[3:0]`` (of the last hand-over), and pushes
+``push_valid``, ``push_data[31:0]``, ``push_first``, ``push_last``. Inside
+the decoder, ``inner_app``, ``outer_bcjr`` and ``interleaver`` drive the
+ports of B0, B1, C0 and C1.
 
 Output port
 -----------
@@ -97,6 +97,9 @@ Output port
 ``output_port`` takes the pushes and ``decoder_rst`` (roll the write pointer
 back to the last complete codeword), drives the output FIFO macro and the
 pads' signals ``out_clk``, ``out_valid``, ``out_frame``, ``out_data[7:0]``.
+It gives ``reg_file`` a ``codeword_pushed`` pulse, registered one cycle after
+it accepts the last word of a codeword, which counts in ``DECODED`` and sets
+``IRQ_STATUS`` bit 5.
 
 Registers and test
 ------------------
