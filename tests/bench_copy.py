@@ -4,11 +4,13 @@ tb/ppmrx_tb.sv and tests/cases hold the bench and cases of release 1.0.
 The RUN-clear intake reset added in release 1.1 changed the bench's
 softreset run and its case; those changes are the tb/ and tests/cases/
 sections of eco/patches/30_bench.patch and eco/patches/40_cases.patch.
-This script copies the bench and the cases to build/bench and applies
-those sections there, so design.json's bench is the one of the current RTL.
-A section that does not apply cleanly stops it.
+Later changes are the patches in tb/patches, applied after them in name
+order. This script copies the bench and the cases to build/bench and
+applies all of these there, so design.json's bench is the one of the
+current RTL. A patch or section that does not apply cleanly stops it.
 """
 import argparse
+import glob
 import os
 import re
 import shutil
@@ -43,17 +45,19 @@ def main():
     shutil.copytree("tests/cases", os.path.join(args.out, "tests", "cases"))
 
     applied = 0
-    for patch in PATCHES:
-        for name, text in sections(patch):
-            result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-d", args.out],
-                                    input=text, capture_output=True, text=True)
-            if result.returncode != 0 or "FAILED" in result.stdout or "fuzz" in result.stdout:
-                sys.stdout.write(result.stdout + result.stderr)
-                sys.exit("bench_copy: %s of %s does not apply cleanly" % (name, patch))
-            applied += 1
-    if applied == 0:
+    own = sorted(glob.glob("tb/patches/*.patch"))
+    steps = [(name, patch, text) for patch in PATCHES for name, text in sections(patch)]
+    steps += [(patch, patch, open(patch).read()) for patch in own]
+    for name, patch, text in steps:
+        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-d", args.out],
+                                input=text, capture_output=True, text=True)
+        if result.returncode != 0 or "FAILED" in result.stdout or "fuzz" in result.stdout:
+            sys.stdout.write(result.stdout + result.stderr)
+            sys.exit("bench_copy: %s of %s does not apply cleanly" % (name, patch))
+        applied += 1
+    if applied == len(own):
         sys.exit("bench_copy: no bench or case section in " + " ".join(PATCHES))
-    print("bench_copy: %s written, %d file sections applied" % (args.out, applied))
+    print("bench_copy: %s written, %d patches or sections applied" % (args.out, applied))
 
 
 if __name__ == "__main__":
