@@ -49,7 +49,7 @@ Binner, histogram and mode control
 * ``phase_histogram`` to ``mode_control``: ``scan_start`` (from
   ``mode_control``), ``scan_valid``, ``scan_bin[7:0]``, ``scan_count[31:0]``,
   ``scan_done``; the histogram ignores ``hist_valid`` from ``scan_start``
-  until ``scan_done``.
+  until it has cleared the bins at or above NB after ``scan_done``.
 * ``slot_binner`` to ``mode_control``: ``slot_close`` (one cycle each slot
   close), ``window_end``, ``order[1:0]`` and ``width[9:0]`` of the slot that
   just opened. ``mode_control`` returns ``phase_corr[10:0]`` with

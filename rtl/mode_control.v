@@ -328,6 +328,8 @@ module mode_control #(
           end
         end
 
+        // The histogram clears the bins above NB for up to 89 cycles after
+        // scan_done. The 120 cycles of the steps below must cover that clear.
         STATE_SCAN: begin
           if (scan_finished)
             state <= STATE_WRAP_NEXT;

@@ -12,7 +12,7 @@ module phase_histogram (
   output reg  [31:0] scan_count,
   output reg         scan_done,
   output reg         ha_men,
-  output wire        ha_wen,
+  output reg         ha_wen,
   output reg         ha_ren,
   output reg  [7:0]  ha_addr,
   output wire [31:0] ha_din,
@@ -26,21 +26,20 @@ module phase_histogram (
   output wire [31:0] hb_bm
 );
 
-  // Port A only reads and port B only writes.
-  assign ha_wen = 1'b0;
+  // Port A reads, and writes zeros only in the wipe. Port B only writes.
   assign ha_din = 32'd0;
-  assign ha_bm  = 32'd0;
+  assign ha_bm  = 32'hFFFFFFFF;
   assign hb_ren = 1'b0;
   assign hb_bm  = 32'hFFFFFFFF;
 
-  localparam [1:0] STATE_CLEAR = 2'd0;
-  localparam [1:0] STATE_COUNT = 2'd1;
-  localparam [1:0] STATE_DRAIN = 2'd2;
-  localparam [1:0] STATE_SCAN  = 2'd3;
+  localparam [2:0] STATE_CLEAR = 3'd0;
+  localparam [2:0] STATE_COUNT = 3'd1;
+  localparam [2:0] STATE_DRAIN = 3'd2;
+  localparam [2:0] STATE_SCAN  = 3'd3;
+  localparam [2:0] STATE_WIPE  = 3'd4;
 
-  reg [1:0] state;
+  reg [2:0] state;
   reg       report;                 // scan results go to mode control
-  reg [8:0] length;
   reg [8:0] scan_address;
   reg [8:0] scan_limit;             // bins to read and clear
   reg [8:0] touched;                // bins counted into since the last clear
@@ -88,6 +87,18 @@ module phase_histogram (
 
   wire pipeline_busy = read_valid1 | read_valid2 | read_valid3 | hb_men;
   wire scan_sent = (scan_address == scan_limit);
+
+  // WIPE
+  // A width change within a window can leave counts at or above the NB of
+  // its scan, which reads only NB bins. Those bins are cleared after the
+  // scan from both ends, port B upward from NB and port A down from the top
+  // bin counted, in at most (256 - 80) / 2 + 1 cycles. The estimates take
+  // at least 120 cycles after scan_done and counting restarts only at the
+  // close that applies them, so no event arrives during the wipe.
+  wire [8:0] wipe_top = touched - 9'd1;
+  wire       wipe_low = (state == STATE_WIPE) & (scan_address < touched);
+  wire       wipe_high = wipe_low & (scan_address < wipe_top);
+
   wire scan_read = ((state == STATE_SCAN) | (state == STATE_CLEAR)) & ~scan_sent;
   wire count_read = (state == STATE_COUNT) & hist_valid;
 
@@ -99,11 +110,11 @@ module phase_histogram (
     if (!rst_n) begin
       state          <= STATE_CLEAR;
       report         <= 1'b0;
-      length         <= 9'd0;
       scan_address   <= 9'd0;
       scan_limit     <= 9'd256;
       touched        <= 9'd0;
       ha_men         <= 1'b0;
+      ha_wen         <= 1'b0;
       ha_ren         <= 1'b0;
       ha_addr        <= 8'd0;
       read_valid1    <= 1'b0;
@@ -134,6 +145,7 @@ module phase_histogram (
       scan_limit     <= 9'd256;
       touched        <= 9'd0;
       ha_men         <= 1'b0;
+      ha_wen         <= 1'b0;
       ha_ren         <= 1'b0;
       read_valid1    <= 1'b0;
       scan_tag1      <= 1'b0;
@@ -149,17 +161,22 @@ module phase_histogram (
     end else begin
       // read requests
       read_valid1 <= scan_read | count_read;
-      ha_men      <= scan_read | (count_read & ~read_skip);
+      ha_men      <= scan_read | (count_read & ~read_skip) | wipe_high;
+      ha_wen      <= wipe_high;
       ha_ren      <= scan_read | (count_read & ~read_skip);
       if (scan_read)
         ha_addr <= scan_address[7:0];
       else if (count_read)
         ha_addr <= hist_bin;
+      else if (wipe_high)
+        ha_addr <= wipe_top[7:0];
       scan_tag1 <= scan_read;
       if (count_read && {1'b0, hist_bin} >= touched)
         touched <= {1'b0, hist_bin} + 9'd1;
-      if (scan_read)
+      if (scan_read | wipe_low)
         scan_address <= scan_address + 9'd1;
+      if (wipe_high)
+        touched <= wipe_top;
 
       read_valid2 <= read_valid1;
       read_bin2   <= ha_addr;
@@ -170,10 +187,10 @@ module phase_histogram (
       scan_tag3   <= scan_tag2;
 
       // increment or clear
-      hb_men  <= read_valid3;
-      hb_wen  <= read_valid3;
-      hb_addr <= read_bin3;
-      hb_din  <= scan_tag3 ? 32'd0 : updated;
+      hb_men  <= read_valid3 | wipe_low;
+      hb_wen  <= read_valid3 | wipe_low;
+      hb_addr <= wipe_low ? scan_address[7:0] : read_bin3;
+      hb_din  <= (scan_tag3 | wipe_low) ? 32'd0 : updated;
 
       forward_valid2 <= hb_men;
       forward_bin2   <= hb_addr;
@@ -181,7 +198,7 @@ module phase_histogram (
       forward_count3 <= forward_count2;
 
       // results
-      scan_valid <= read_valid3 & scan_tag3 & report & ({1'b0, read_bin3} < length);
+      scan_valid <= read_valid3 & scan_tag3 & report;
       scan_bin   <= read_bin3;
       scan_count <= ha_q;
       scan_done  <= 1'b0;
@@ -191,8 +208,7 @@ module phase_histogram (
           if (scan_start) begin
             state      <= STATE_DRAIN;
             report     <= 1'b1;
-            length     <= scan_length;
-            scan_limit <= (scan_length > touched) ? scan_length : touched;
+            scan_limit <= scan_length;
           end
         end
         STATE_DRAIN: begin
@@ -201,11 +217,16 @@ module phase_histogram (
             scan_address <= 9'd0;
           end
         end
+        STATE_WIPE: begin
+          if (~wipe_low) begin
+            state   <= STATE_COUNT;
+            touched <= 9'd0;
+          end
+        end
         default: begin
           if (scan_sent & ~pipeline_busy) begin
-            state     <= STATE_COUNT;
+            state     <= STATE_WIPE;
             report    <= 1'b0;
-            touched   <= 9'd0;
             scan_done <= 1'b1;
           end
         end
