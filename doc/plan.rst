@@ -145,11 +145,13 @@ they are ready, keeps the model free of cycle timing. The scan gives, with all d
   ``bg >= 256`` and ``W >= 160``, 2W if ``bg < 26`` and ``sp < 512`` and
   ``W <= 320``, else W.
 
-A window that spans a width change can leave counts in bins at or above the
-NB of its scan. The scan reads only the NB bins, then clears those above
-them, two a cycle through both ports of the macro, while the estimates are
-computed. Read and clear end within NB + 100 core cycles of the window end,
-so every bin is zero before counting restarts.
+The scan uses the order and width of the window's last slot, also when a
+mode change applies at that slot's close. A window that spans a width change
+can leave counts in bins at or above the NB of its scan. The scan reads only
+the NB bins, then clears those above them, two a cycle through both ports of
+the macro, while the estimates are computed. Read and clear end within
+NB + 100 core cycles of the window end, so every bin is zero before counting
+restarts.
 
 ``SIGNAL`` and ``BACKGROUND`` show sp and bg. The estimates become valid at
 the end of the first window. Until then, scale is 4, hit is 1 and erase is

@@ -145,9 +145,27 @@ module mode_control #(
   // shift-and-add multiplication step
   wire [32:0] product_step = {acc[31:0], 1'b0} + (multiplier[8] ? {7'd0, multiplicand} : 33'd0);
 
+  // MODE OF THE CLOSED SLOT
+  // window_end comes two cycles after the window's last close, when a mode
+  // applied at that close has already changed order and width. The copies
+  // skip the cycle of mode_applied, so they give the scan the mode that the
+  // window's last slot was counted at.
+  reg [1:0] closed_order;
+  reg [9:0] closed_width;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_order <= 2'd3;
+      closed_width <= 10'd80;
+    end else if (!mode_applied) begin
+      closed_order <= order;
+      closed_width <= width;
+    end
+  end
+
   // window sizes
-  wire [1:0] width_shift = (width > 10'd512) ? 2'd2 : ((width > 10'd256) ? 2'd1 : 2'd0);
-  wire [9:0] width_round = width + ((10'd1 << width_shift) - 10'd1);
+  wire [1:0] width_shift = (closed_width > 10'd512) ? 2'd2 : ((closed_width > 10'd256) ? 2'd1 : 2'd0);
+  wire [9:0] width_round = closed_width + ((10'd1 << width_shift) - 10'd1);
   wire [9:0] width_bins_full = width_round >> width_shift;
   wire [8:0] width_bins = width_bins_full[8:0];
 
@@ -290,8 +308,8 @@ module mode_control #(
             state        <= STATE_DELAY_MUL;
             scan_start   <= 1'b1;
             scan_length  <= width_bins;
-            window_width <= width;
-            window_order <= order;
+            window_width <= closed_width;
+            window_order <= closed_order;
             hw           <= window_hw;
             bin_shift    <= width_shift;
             bin_range         <= width_bins;
