@@ -213,9 +213,9 @@ The slot that closes where a window's results take effect already uses its
 scale, hit threshold and erasure metric, and after the first window it is
 the first slot searched.
 
-A window in which the slot width changes, including a change at its last
-slot close, gives estimates and a phase correction that are not specified.
-The windows after it are exact.
+A window in which the slot width changes before its last slot close gives
+estimates and a phase correction that are not specified. The windows after
+it are exact.
 
 Slot metrics
 ------------
