@@ -131,9 +131,13 @@ module evt_intake (
   wire [5:0]  stored = write_bin_sync - read_bin;
   wire        stored_one = (stored != 6'd0);
   wire        stored_two = (stored[5:1] != 5'd0);
-  wire [5:0]  read_bin_one = read_bin + 6'd1;
-  wire [16:0] entry_first = entry[read_bin[4:0]];
-  wire [16:0] entry_second = entry[read_bin_one[4:0]];
+  // The two oldest entries always lie in different halves (even and odd
+  // addresses), so each half needs one 16-way read.
+  wire [3:0]  even_address = read_bin[4:1] + {3'd0, read_bin[0]};
+  wire [16:0] even_entry = entry[{even_address, 1'b0}];
+  wire [16:0] odd_entry = entry[{read_bin[4:1], 1'b1}];
+  wire [16:0] entry_first = read_bin[0] ? odd_entry : even_entry;
+  wire [16:0] entry_second = read_bin[0] ? even_entry : odd_entry;
 
   // refill from the entry store
   wire        load_two = stored_two & ~fill[2] & ~(fill[1] & fill[0]);
