@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import os
 import subprocess
 import sys
@@ -57,6 +58,16 @@ CASES = [
     ("o32_background", [(32, 80)] * 3, dict(signal=6.0, background=0.5), dict(hist_window=1)),
 ]
 
+# Registers that a timed write may set
+NEXT_MODE = 0x04
+APPLY_AT = 0x05
+APPLY_ARM = 0x06
+DEAD_TIME = 0x09
+SYNC = 0x0A
+HIST_WINDOW = 0x0B
+METRIC_SET = 0x13
+WRITABLE = (NEXT_MODE, APPLY_AT, APPLY_ARM, DEAD_TIME, SYNC, HIST_WINDOW, METRIC_SET)
+
 # Event share at which the intake is reset or the search forced. Events after
 # an intake reset come 600 cycles later, after the histogram clear.
 RESET_SHARE = 0.55
@@ -72,18 +83,46 @@ class TracedDie(model.Die):
         self.trace = []
         self.stored = None
         self.hold_units = hold_units
+        self.next_mode_written = config.next_mode
+        self.apply_at_written = 0
+        self.write_log = []
+
+    def host_write(self, address, value, relative):
+        """A register write as reg_file makes it. With relative, FRAME is added."""
+        if relative:
+            value = (value + self.frame) & 0xFFFF
+        self.write_log.append((address, value))
+        config = self.config
+        if address == NEXT_MODE:
+            self.next_mode_written = value
+        elif address == APPLY_AT:
+            self.apply_at_written = value
+        elif address == APPLY_ARM and value & 1:
+            self.next_mode = self.next_mode_written
+            self.apply_at = self.apply_at_written
+            self.armed = True
+        elif address == DEAD_TIME:
+            config.dead_time = value & 0x3FF
+        elif address == SYNC:
+            config.sync_threshold = value & 0x1F
+            config.miss_limit = ((value >> 8) & 3) or 1
+        elif address == HIST_WINDOW:
+            config.hist_window = value & 7
+        elif address == METRIC_SET:
+            config.metric_set = value
 
     def store_metric(self, slot, metric, when):
         self.stored = slot
         super().store_metric(slot, metric, when)
 
+    # The erasure flag is taken from the model's own count of erased slots,
+    # so that the trace follows the model's rule.
     def close_slot(self):
         count = self.count
-        centre = (self.start_time + self.width // 2) & model.TIME_MASK
-        erased = (model.time_diff(centre, self.blind_start) >= 0
-                  and model.time_diff(centre, self.blind_end) < 0)
+        erased_before = self.erased_slots
         self.stored = None
         super().close_slot()
+        erased = self.erased_slots - erased_before
         scale, _, erase = self.scale_hit_erase()
         metric = erase if erased else min(15, (count * scale) >> 2)
         self.trace.append((count, int(erased), self.history & 1, metric,
@@ -134,10 +173,18 @@ def build_case(name, modes, stream_options, registers):
     return stream, config, changes, hold, hold_units
 
 
-def run_model(stream, config, hold_units, events=None):
-    die = TracedDie(config, hold_units)
+def run_model(stream, config, hold_units, events=None, writes=()):
+    """The model fed with the stream. writes holds (event index, address,
+    value, relative) host writes, each made after the entry of its event."""
+    die = TracedDie(copy.copy(config), hold_units)
+    pending = sorted(writes, key=lambda write: write[0])
+    index = -1
     for valid, data in model.entries_from_events(stream.events if events is None else events):
         die.entry(valid, data)
+        if valid:
+            index += 1
+            while pending and pending[0][0] <= index:
+                die.host_write(*pending.pop(0)[1:])
     # the bench runs 400 event clock cycles after the last event
     for _ in range(TAIL_ENTRIES):
         die.entry(0)
@@ -169,12 +216,20 @@ def search_entry(stream, index):
     return stream.events[index][0] - stream.events[0][0]
 
 
-def write_case(base, stream, config, changes, hold, reset_at=0, search_at=0):
+def write_case(base, stream, config, changes, hold, reset_at=0, search_at=0, writes=()):
     words = [config.next_mode, config.dead_time,
              config.sync_threshold | (((config.miss_limit) & 3) << 8),
              config.hist_window, config.control, config.metric_set,
              len(stream.events) & 0xFFFF, len(changes), hold, reset_at, search_at,
-             0, len(stream.events) >> 16]
+             0, len(stream.events) >> 16, len(writes)]
+    if len(writes) > 64:
+        raise ValueError("more than 64 timed writes")
+    lines = []
+    for index, address, value, relative in sorted(writes, key=lambda write: write[0]):
+        if address not in WRITABLE:
+            raise ValueError("the bench cannot write register 0x%02x" % address)
+        lines.append((index << 32) | (int(relative) << 24) | (address << 16) | (value & 0xFFFF))
+    write_hex(base + ".wr", lines, 16)
     words += [0] * (16 - len(words))
     for apply_at, mode in changes:
         words += [apply_at, mode]
@@ -222,7 +277,7 @@ def run_bench(image, base):
 
 def parse_log(path):
     result = dict(slots=[], estimates=[], locks=[], modes=[], handovers=[],
-                  dropped=[], overflows=[], summary=None, reset=None, search=None)
+                  dropped=[], overflows=[], writes=[], summary=None, reset=None, search=None)
     with open(path) as handle:
         lines = handle.read().split("\n")
     index = 0
@@ -261,6 +316,8 @@ def parse_log(path):
                                len(result["estimates"]), len(result["locks"]))
         elif kind == "F":
             result["search"] = (int(fields[1]), int(fields[2]))
+        elif kind == "P":
+            result["writes"].append((int(fields[2]), int(fields[3])))
         elif kind == "X":
             result["summary"] = dict(zip(fields[1::2], map(int, fields[2::2])))
     return result

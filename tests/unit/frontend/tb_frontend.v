@@ -9,10 +9,12 @@ module tb_frontend;
   // cfg words: 0 NEXT_MODE before the stream, 1 DEAD_TIME, 2 SYNC,
   // 3 HIST_WINDOW, 4 CONTROL, 5 METRIC_SET, 6 and 12 events (low, high),
   // 7 mode changes N, 8 decoder hold cycles, 9 event index of an intake
-  // reset (0 none), 10 event index of a FORCE_SEARCH (0 none), 16.. N pairs
-  // APPLY_AT, NEXT_MODE
+  // reset (0 none), 10 event index of a FORCE_SEARCH (0 none), 13 timed
+  // writes N, 16.. N pairs APPLY_AT, NEXT_MODE
+  // wr lines: event index [63:32], FRAME added [24], address [22:16], value
   reg [15:0] cfg [0:31];
   reg [31:0] events [0:1048575];
+  reg [63:0] writes [0:63];
   reg [1023:0] case_name;
   reg [1023:0] log_name;
   integer log;
@@ -48,13 +50,13 @@ module tb_frontend;
   reg        apply_arm = 1'b0;
   reg [1:0]  owner_clear = 2'b00;
 
-  wire [9:0] dead_time = cfg[1][9:0];
-  wire [4:0] sync_thr = cfg[2][4:0];
-  wire [1:0] miss_limit = cfg[2][9:8];
-  wire [2:0] hist_hw = cfg[3][2:0];
-  wire [3:0] scale_set = cfg[5][3:0];
-  wire [3:0] hit_set = cfg[5][7:4];
-  wire [3:0] erase_set = cfg[5][11:8];
+  reg [9:0] dead_time;
+  reg [4:0] sync_thr;
+  reg [1:0] miss_limit;
+  reg [2:0] hist_hw;
+  reg [3:0] scale_set;
+  reg [3:0] hit_set;
+  reg [3:0] erase_set;
 
   // EVENT BUS
   reg        evt_valid = 1'b0;
@@ -492,8 +494,16 @@ module tb_frontend;
     end
   end
 
-  // MODE CHANGES
+  // MODE CHANGES AND TIMED WRITES
   // Each change is armed once lock is held and the previous one has applied.
+  // A timed write is made once its event has been presented, one a cycle,
+  // with reg_file's width limits and MISS_LIMIT 0 taken as 1.
+  integer    events_sent = -1;
+  integer    write_count = 0;
+  integer    write_next = 0;
+  integer    write_event;
+  reg [15:0] write_value;
+
   always @(posedge clk) begin
     apply_arm <= first_arm;
     if (first_arm) begin
@@ -511,6 +521,32 @@ module tb_frontend;
       apply_arm   <= 1'b1;
       changes_left = changes_left - 1;
       change_next = change_next + 1;
+    end
+    write_event = (write_next < write_count) ? writes[write_next][63:32] : -1;
+    if (rst_n && write_event >= 0 && events_sent >= write_event) begin
+      write_value = writes[write_next][15:0] + (writes[write_next][24] ? frame_number : 16'd0);
+      $fdisplay(log, "P %0d %0d %0d", records, writes[write_next][22:16], write_value);
+      case (writes[write_next][22:16])
+        7'h04: begin
+          next_order <= write_value[11:10];
+          next_width <= (write_value[9:0] < 10'd80) ? 10'd80 :
+                        ((write_value[9:0] > 10'd640) ? 10'd640 : write_value[9:0]);
+        end
+        7'h05: apply_at <= write_value;
+        7'h06: if (write_value[0]) apply_arm <= 1'b1;
+        7'h09: dead_time <= write_value[9:0];
+        7'h0A: begin
+          sync_thr   <= write_value[4:0];
+          miss_limit <= (write_value[9:8] == 2'd0) ? 2'd1 : write_value[9:8];
+        end
+        7'h0B: hist_hw <= write_value[2:0];
+        7'h13: begin
+          scale_set <= write_value[3:0];
+          hit_set   <= write_value[7:4];
+          erase_set <= write_value[11:8];
+        end
+      endcase
+      write_next = write_next + 1;
     end
   end
 
@@ -545,6 +581,16 @@ module tb_frontend;
       log_name = "frontend.log";
     $readmemh({case_name, ".cfg"}, cfg);
     $readmemh({case_name, ".evt"}, events);
+    write_count = cfg[13];
+    if (write_count > 0)
+      $readmemh({case_name, ".wr"}, writes);
+    dead_time  = cfg[1][9:0];
+    sync_thr   = cfg[2][4:0];
+    miss_limit = cfg[2][9:8];
+    hist_hw    = cfg[3][2:0];
+    scale_set  = cfg[5][3:0];
+    hit_set    = cfg[5][7:4];
+    erase_set  = cfg[5][11:8];
     log = $fopen(log_name, "w");
     hold_count[0] = 0;
     hold_count[1] = 0;
@@ -576,6 +622,7 @@ module tb_frontend;
       @(posedge evt_clk);
       #1000;
       evt_valid <= 1'b0;
+      events_sent = event_index;
       if (cfg[9] != 0 && event_index == cfg[9])
         reset_request = 1'b1;
       if (cfg[10] != 0 && event_index == cfg[10])
