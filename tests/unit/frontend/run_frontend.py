@@ -2,6 +2,7 @@
 import argparse
 import copy
 import os
+import random
 import subprocess
 import sys
 
@@ -452,6 +453,319 @@ def compare(name, die, rtl, prefix=False, buffers=True):
     return problems
 
 
+# HAND-MADE STREAMS
+# Times are in 250 ps units of the transmitter, whose frames follow each
+# other from time 0. The evt_clk cycle c presents its event at time 40 c
+# plus the clock phase. Every photon of a pulse has the stamp of the slot
+# middle.
+class HandStream(channel.Stream):
+    def __init__(self, seed, modes):
+        super().__init__()
+        self.seed = seed
+        self.delays = []
+        time = 0
+        for index, (order, width) in enumerate(modes):
+            data = channel.random_bytes(random.Random("%s-data-%d" % (seed, index)))
+            frame = channel.TxFrame(index, order, width, time, data)
+            self.frames.append(frame)
+            time = frame.end
+
+    def slot_time(self, frame, slot):
+        return self.frames[frame].start + slot * self.frames[frame].width
+
+    def event_at(self, time):
+        """Index of the last event stamped before time."""
+        return max(0, sum(1 for stamp in self.times if stamp < time) - 1)
+
+    @property
+    def entries(self):
+        return self.events[-1][0] - self.events[0][0] + 1
+
+
+def pulse_photons(stream, photons, start, end, blank_from=None, background=0.0):
+    """Photons of the pulses from start to end. photons is a count or a
+    function of a generator, background the photons in 80 units at random
+    times. Markers of frames from blank_from on stay dark."""
+    items = []
+    for frame in stream.frames:
+        rng = random.Random("%s-photons-%d" % (stream.seed, frame.index))
+        for symbol, pulse in enumerate(frame.pulses):
+            count = photons(rng) if callable(photons) else photons
+            if blank_from is not None and frame.index >= blank_from and symbol < 16:
+                continue
+            time = frame.start + (symbol * frame.order + pulse) * frame.width + frame.width // 2
+            if start <= time < end:
+                items += [(time, 0)] * count
+        rng = random.Random("%s-background-%d" % (stream.seed, frame.index))
+        time = frame.start
+        while background > 0:
+            time += rng.expovariate(background / 80.0)
+            if time >= frame.end:
+                break
+            if start <= time < end:
+                items.append((int(time), 0))
+    return items
+
+
+def present(stream, items, low, high=None, first=None, phase=0):
+    """Each event in the first free cycle at least low units after its stamp
+    (first units for the first event). An event that would come more than
+    high units after its stamp is lost in the front end."""
+    kept = []
+    for time, dead in sorted(items):
+        least = first if first is not None and not kept else low
+        cycle = -(-(time + least - phase) // model.CYCLE_UNITS)
+        if kept:
+            cycle = max(cycle, kept[-1][0] + 1)
+            if high is not None and cycle * model.CYCLE_UNITS + phase - time > high:
+                stream.lost += 1
+                continue
+        kept.append((cycle, time, dead))
+    offset = random.Random("%s-offset" % stream.seed).randrange(1 << 15)
+    base = kept[0][0]
+    stream.events = [(cycle - base + 40, (dead << 15) | ((time + offset) & model.STAMP_MASK))
+                     for cycle, time, dead in kept]
+    stream.times = [time for _, time, _ in kept]
+    stream.first_time = stream.times[0]
+    stream.photons = sum(1 for _, _, dead in kept if not dead)
+    stream.reports = len(kept) - stream.photons
+    stream.delays = [cycle * model.CYCLE_UNITS + phase - time for cycle, time, _ in kept]
+    check_legal(stream)
+    return stream
+
+
+def check_legal(stream):
+    """One event a cycle, stamps in time order, delays within 1,024 units."""
+    cycles = [cycle for cycle, _ in stream.events]
+    if any(later <= earlier for earlier, later in zip(cycles, cycles[1:])):
+        raise ValueError("%s: two events in one cycle" % stream.seed)
+    if any(later < earlier for earlier, later in zip(stream.times, stream.times[1:])):
+        raise ValueError("%s: stamps out of time order" % stream.seed)
+    spread = max(stream.delays) - min(stream.delays)
+    if spread > 1024:
+        raise ValueError("%s: delays spread over %d units" % (stream.seed, spread))
+
+
+def burst_stream(seed, size, spacing, duration):
+    """Bursts of size events with one stamp in consecutive cycles, the
+    stamps spacing units apart, so that every cycle carries an event."""
+    stream = HandStream(seed, [])
+    items = []
+    for burst in range(duration // spacing):
+        items += [(10000 + burst * spacing, 0)] * size
+    return present(stream, items, 100)
+
+
+def at_least_one(mean):
+    def draw(rng):
+        return max(1, channel.poisson(rng, mean))
+    return draw
+
+
+def lock_frame(stream, die):
+    """Transmitted frame whose marker gave the model's first lock."""
+    gained = next(entry for entry in die.lock_log if entry[0] == "gained")
+    time = stream.first_time + gained[1]
+    return min(stream.frames, key=lambda frame: abs(frame.data_start - frame.width - time)).index
+
+
+# RECEIVER LIMIT CASES
+class Case:
+    def __init__(self, stream, config, writes=(), checks=()):
+        self.stream = stream
+        self.config = config
+        self.writes = list(writes)
+        self.checks = list(checks)
+
+
+def no_overflow(die, rtl):
+    problems = []
+    if rtl["overflows"]:
+        problems.append("event FIFO overflow (STATUS bit 4) at close %d" % rtl["overflows"][0])
+    summary = rtl["summary"] or {}
+    if summary.get("stalls"):
+        problems.append("%d core cycles of closes stalled for scan results"
+                        % summary["stalls"])
+    return problems
+
+
+def same_writes(die, rtl):
+    if die.write_log != rtl["writes"]:
+        return ["register writes: model %s rtl %s" % (die.write_log, rtl["writes"])]
+    return []
+
+
+def case_pulses(name, order, width, photons, low, frames=None, slots=None, high=None,
+                first=None, phase=0, registers=None, arm=False):
+    """Pulses of several photons from 1,300 slots before the end of the
+    first frame, for the given frames or slots. With arm, NEXT_MODE equal to
+    MODE is armed for FRAME + 50 soon after lock."""
+    stream = HandStream(name, [(order, width)] * (frames or 2))
+    start = stream.slot_time(0, model.frame_slots(order) - 1300)
+    end = stream.frames[-1].end if slots is None else start + slots * width
+    present(stream, pulse_photons(stream, photons, start, end), low, high, first, phase)
+    config = model.Config(next_mode=model.mode_word(order, width), hist_window=0,
+                          **(registers or {}))
+    writes = []
+    if arm:
+        frame = lock_frame(stream, run_model(stream, config, None))
+        index = stream.event_at(stream.frames[frame].data_start + 1000 * width)
+        writes = [(index, NEXT_MODE, model.mode_word(order, width), False),
+                  (index, APPLY_AT, 50, True),
+                  (index, APPLY_ARM, 1, False)]
+    return Case(stream, config, writes, [no_overflow, same_writes])
+
+
+def case_burst(name, size, spacing):
+    stream = burst_stream(name, size, spacing, 30 * 4000)
+    config = model.Config(next_mode=model.mode_word(4, 80), hist_window=0)
+    return Case(stream, config, (), [no_overflow])
+
+
+def case_scan_width(name):
+    """Width 494 down to 131 at FRAME + 2 and back up at FRAME + 1, the
+    transmitter changing at the same frames. Background photons reach every
+    bin of the wide width, and the window that spans the way back up counts
+    into bins above the narrow width's."""
+    wide, narrow = (4, 494), (4, 131)
+
+    def make(modes):
+        stream = HandStream(name, modes)
+        start = stream.slot_time(0, model.frame_slots(4) - 1250)
+        end = stream.frames[-1].start + 1300 * stream.frames[-1].width
+        return present(stream, pulse_photons(stream, 5, start, end, background=0.05), 100,
+                       phase=20)
+
+    config = model.Config(next_mode=model.mode_word(*wide), hist_window=0, control=3,
+                          metric_set=0x0034)
+    probe = make([wide] * 3)
+    frame = lock_frame(probe, run_model(probe, config, None))
+    stream = make([wide] * (frame + 2) + [narrow, wide])
+    down = stream.event_at(stream.frames[frame].data_start + 200 * wide[1])
+    up = stream.event_at(stream.frames[frame + 2].start + 500 * narrow[1])
+    writes = [(down, NEXT_MODE, model.mode_word(*narrow), False),
+              (down, APPLY_AT, 2, True),
+              (down, APPLY_ARM, 1, False),
+              (up, NEXT_MODE, model.mode_word(*wide), False),
+              (up, APPLY_AT, 1, True),
+              (up, APPLY_ARM, 1, False)]
+    return Case(stream, config, writes, [no_overflow, same_writes])
+
+
+def case_dead_wrap(name):
+    """One dead-time report early in the stream, 2^24 + 500 units before the
+    middle of a marker pulse slot of the eighth frame."""
+    order, width = 4, 600
+    stream = HandStream(name, [(order, width)] * 8)
+    symbol = 5
+    last = stream.frames[7]
+    middle = last.start + (symbol * order + model.MARKER[symbol] % order) * width + width // 2
+    report = middle - (1 << 24) - 500
+    start = stream.slot_time(0, 1100)
+    end = last.data_start + 100 * width
+    photons = [item for item in pulse_photons(stream, 2, start, end)
+               if not report <= item[0] < report + 1023]
+    present(stream, photons + [(report, 1)], 100)
+    config = model.Config(next_mode=model.mode_word(order, width), hist_window=0, control=3,
+                          metric_set=0x0014, sync=0x0110, dead_time=1023)
+
+    def erasures(die, rtl):
+        problems = []
+        for who, flags, locks in (
+                ("model", [slot[1] for slot in die.trace],
+                 [(kind, index) for kind, _, index in die.lock_log]),
+                ("rtl", [slot[1] for slot in rtl["slots"]], rtl["locks"])):
+            erased = [index for index, flag in enumerate(flags) if flag]
+            if not erased:
+                problems.append("%s: the report erased no slot" % who)
+            elif erased[-1] - erased[0] > 1:
+                late = next(index for index in erased if index - erased[0] > 1)
+                problems.append("%s: slot %d erased %d slots after the report's blind interval, "
+                                "which holds at most two slot middles"
+                                % (who, late, late - erased[0]))
+            if [kind for kind, _ in locks] != ["gained"]:
+                problems.append("%s: locks %s, expected one gain and no loss" % (who, locks))
+        return problems
+
+    return Case(stream, config, (), [no_overflow, erasures])
+
+
+def case_miss_limit(name, limit, misses):
+    """Markers dark from the frame after lock on, MISS_LIMIT 3 lowered to
+    limit in the data after the first miss. misses dark markers are sent."""
+    order, width = 8, 80
+    config = model.Config(next_mode=model.mode_word(order, width), hist_window=0, sync=0x030C)
+
+    def make(frames, blank_from=None):
+        stream = HandStream(name, [(order, width)] * frames)
+        start = stream.slot_time(0, model.frame_slots(order) - 1300)
+        end = stream.frames[-1].data_start + 100 * width
+        photons = pulse_photons(stream, 3, start, end, blank_from)
+        return present(stream, photons, 100, phase=20)
+
+    probe = make(3)
+    frame = lock_frame(probe, run_model(probe, config, None))
+    stream = make(frame + misses + 1, frame + 1)
+    index = stream.event_at(stream.frames[frame + 1].data_start + 2000 * width)
+    writes = [(index, SYNC, 0x000C | (limit << 8), False)]
+    span = model.frame_slots(order)
+
+    def dropped_at_second_miss(die, rtl):
+        problems = []
+        for who, locks in (("model", [(kind, index) for kind, _, index in die.lock_log]),
+                           ("rtl", rtl["locks"])):
+            gained = [index for kind, index in locks if kind == "gained"]
+            lost = [index for kind, index in locks if kind == "lost"]
+            if not gained:
+                problems.append("%s: lock never gained" % who)
+                continue
+            expected = gained[0] + 2 * span
+            if not lost:
+                problems.append("%s: lock kept through %d missed markers, expected a drop at "
+                                "the second (close %d)" % (who, misses, expected))
+            elif lost[0] != expected:
+                seen = "missed marker %d" % ((lost[0] - gained[0]) // span) \
+                    if (lost[0] - gained[0]) % span == 0 else "close %d" % lost[0]
+                problems.append("%s: lock dropped at %s, expected at the second (close %d)"
+                                % (who, seen, expected))
+        return problems
+
+    return Case(stream, config, writes, [no_overflow, same_writes, dropped_at_second_miss])
+
+
+# name, builder
+LIMIT_CASES = [
+    ("pulse5_o4", lambda name: case_pulses(name, 4, 80, 5, 100, frames=3, phase=20)),
+    ("spread_o32", lambda name: case_pulses(name, 32, 80, at_least_one(1.0), 100, slots=8000,
+                                            high=140, first=1000, phase=20)),
+    ("armed_o8", lambda name: case_pulses(name, 8, 80, 4, 100, frames=5, phase=20, arm=True)),
+    ("burst4", lambda name: case_burst(name, 4, 160)),
+    ("burst20", lambda name: case_burst(name, 20, 800)),
+    ("scan_width", case_scan_width),
+    ("dead_wrap", case_dead_wrap),
+    ("miss_lowered", lambda name: case_miss_limit(name, 1, 5)),
+    ("miss_zero", lambda name: case_miss_limit(name, 0, 2)),
+]
+
+
+def run_limit_case(image, name, builder):
+    case = builder(name)
+    base = os.path.join(BUILD, name)
+    write_case(base, case.stream, case.config, [], DECODER_HOLD, writes=case.writes)
+    die = run_model(case.stream, case.config, None, writes=case.writes)
+    rtl = parse_log(run_bench(image, base))
+    problems = []
+    if rtl["summary"] is not None:
+        for check in case.checks:
+            problems += check(die, rtl)
+    problems += compare(name, die, rtl)
+    stream = case.stream
+    figures = "entries %d events %d (%.2f a cycle) slots %d locks %d hand-overs %d" % (
+        stream.entries, len(stream.events), len(stream.events) / stream.entries,
+        len(rtl["slots"]), len(rtl["locks"]), len(rtl["handovers"]))
+    return problems, figures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*")
@@ -508,6 +822,18 @@ def main():
                        len(rtl["slots"]), len(rtl["estimates"]), len(rtl["locks"]),
                        len(rtl["handovers"]), len(rtl["dropped"]),
                        summary.get("scan_latency"), summary.get("ready_margin")))
+        if problems:
+            failed += 1
+            print("FAIL %s: %s" % (name, figures))
+            for problem in problems[:8]:
+                print("  " + problem)
+        else:
+            passed += 1
+            print("PASS %s: %s" % (name, figures))
+    for name, builder in LIMIT_CASES:
+        if arguments.cases and name not in arguments.cases:
+            continue
+        problems, figures = run_limit_case(image, name, builder)
         if problems:
             failed += 1
             print("FAIL %s: %s" % (name, figures))
