@@ -47,6 +47,8 @@ run mbist_fault_hist_b tb_mbist "+fault_hist_b" $mbist_files
 core_files="tests/unit/periph/tb_core_bist.sv $(ls rtl/*.v | grep -v ppmrx_chip) $macros $cells"
 run core_bist tb_core_bist "" $core_files
 run core_bist_fault_c1 tb_core_bist "+fault_c1" $core_files
+run core_decoded tb_core_decoded "" tests/unit/periph/tb_core_decoded.sv \
+  $(ls rtl/*.v | grep -v ppmrx_chip) $macros $cells
 
 # the kit-rule assertions must fire on a violation
 vvp -n $out/tb_sram_wrappers.vvp +bad_bist > $out/sram_bad_bist.log 2>&1
