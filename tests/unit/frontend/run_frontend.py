@@ -773,6 +773,11 @@ def main():
     model.SCAN_OVERHEAD = SCAN_OVERHEAD
     image = compile_bench()
     passed = failed = 0
+    known = ["intake"] + [case[0] for case in CASES] + [case[0] for case in LIMIT_CASES]
+    for name in arguments.cases:
+        if name not in known:
+            failed += 1
+            print("FAIL %s: no such case" % name)
     if not arguments.cases or "intake" in arguments.cases:
         good, failures = run_intake_bench()
         if good:

@@ -14,10 +14,17 @@ mkdir -p $out
 passed=0
 failed=0
 
+# With test names given, only those run
+names=" $* "
+chosen() {
+  [ "$names" = "  " ] || [[ "$names" == *" $1 "* ]]
+}
+
 # name, top, plusargs, files
 run() {
   local name=$1 top=$2 args=$3
   shift 3
+  chosen $name || return 0
   if ! iverilog -g2012 -DFUNCTIONAL -o $out/$top.vvp -s $top "$@" > $out/$top.build.log 2>&1; then
     echo "FAIL $name: build, see $out/$top.build.log"
     failed=$((failed + 1))
@@ -51,15 +58,21 @@ run core_decoded tb_core_decoded "" tests/unit/periph/tb_core_decoded.sv \
   $(ls rtl/*.v | grep -v ppmrx_chip) $macros $cells
 
 # the kit-rule assertions must fire on a violation
-vvp -n $out/tb_sram_wrappers.vvp +bad_bist > $out/sram_bad_bist.log 2>&1
-vvp -n $out/tb_sram_wrappers.vvp +bad_collision > $out/sram_bad_collision.log 2>&1
-if grep -q "^ERROR" $out/sram_bad_bist.log && grep -q "^ERROR" $out/sram_bad_collision.log; then
-  echo "pass sram_assertions: both violations reported"
-  passed=$((passed + 1))
-else
-  echo "FAIL sram_assertions: a violation went unreported"
-  failed=$((failed + 1))
+if chosen sram_wrappers; then
+  vvp -n $out/tb_sram_wrappers.vvp +bad_bist > $out/sram_bad_bist.log 2>&1
+  vvp -n $out/tb_sram_wrappers.vvp +bad_collision > $out/sram_bad_collision.log 2>&1
+  if grep -q "^ERROR" $out/sram_bad_bist.log && grep -q "^ERROR" $out/sram_bad_collision.log; then
+    echo "pass sram_assertions: both violations reported"
+    passed=$((passed + 1))
+  else
+    echo "FAIL sram_assertions: a violation went unreported"
+    failed=$((failed + 1))
+  fi
 fi
 
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "FAIL no test named$names"
+  failed=1
+fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
