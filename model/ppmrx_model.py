@@ -761,7 +761,6 @@ class Die:
             self.finish_scan()
 
         erased = self.slot_erased()
-        self.closed_erased = erased
         count = self.count
         self.erased_slots += erased
         scale, hit_threshold, erase = self.scale_hit_erase()
