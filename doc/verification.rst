@@ -816,12 +816,12 @@ the F4 drop still rests on the previous one.
 Release 1.1
 -----------
 
-Release 1.1 changes one rule (*Seafloor-PPMRX interface*, Event bus): a
+Release 1.1 changed one rule (*Seafloor-PPMRX interface*, Event bus): a
 ``CONTROL`` write that clears ``RUN`` while it is set starts an intake soft
-reset. The frozen bench, model and cases stay 1.0's. The 1.1 versions are
-patches in ``eco/patches`` that ``eco/make_copy.py`` applies to a copy under
-``build/eco1/src``, and ``signoff/ppmrx_chip_eco1.toml`` runs the copy's
-bench.
+reset. The model and case generator carry it. ``tb/ppmrx_tb.sv`` and
+``tests/cases`` stay 1.0's, and ``tests/bench_copy.py`` writes the bench
+that sign-off runs to ``build/bench``: those files with the bench and case
+sections of ``eco/patches`` and then the patches in ``tb/patches``.
 
 * The model gains the register rule (``Registers``: which ``CONTROL`` and
   ``SOFT_RESET`` writes start the 16-cycle intake reset, for 1.0 and 1.1)
@@ -855,3 +855,66 @@ reset, BIST or forced search``; the other eleven runs pass there. With
 ends by clearing ``RUN``. The case for the change, 1.0's RTL through the
 same sequence with the pins recorded, is in
 ``runs/r16_eco_run_without_soft_reset.rst``.
+
+Intake throughput, window scan, dead time, DECODED and MISS_LIMIT
+-----------------------------------------------------------------
+
+Each case below failed on the RTL of release 1.1 and passes on the current
+one. The front-end cases (``tests/unit/frontend``) check the behaviour
+that the specification asks for before they compare every slot close with
+the model, since the model shared two of the faults. Their streams are
+built by hand and checked against the event bus rules (one event a cycle,
+stamps in time order, delays within 1,024 units), and timed register
+writes (``.wr``) are made in the bench and in the model after a given
+event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stream and check
+     - on release 1.1
+   * - ``pulse5_o4``
+     - order 4, W 80, five photons a pulse in five consecutive cycles
+       (0.63 events a cycle); no overflow, trace equal to the model
+     - ``event FIFO overflow (STATUS bit 4) at close 192``
+   * - ``spread_o32``
+     - order 32, W 80, Poisson photons, first event 1,000 units late
+     - overflow at close 36
+   * - ``armed_o8``
+     - order 8, W 80, four photons a pulse, ``NEXT_MODE`` equal to ``MODE``
+       armed for ``FRAME`` + 50 while locked
+     - overflow at close 7017
+   * - ``burst4``, ``burst20``
+     - 4 or 20 events with one stamp, stamps 160 or 800 units apart, an
+       event in every cycle for 30 us
+     - overflow at close 124 and 30
+   * - ``scan_width``
+     - order 4, W 494 to 131 at ``FRAME`` + 2 and back, with background;
+       no overflow, no stalled close, estimates equal to the model after
+       the change back
+     - overflow at close 10568, 59 cycles of stalled closes
+   * - ``dead_wrap``
+     - order 4, W 600, one dead-time report 2^24 + 500 units before a
+       marker pulse, ``SYNC`` threshold 16 with ``MISS_LIMIT`` 1; no slot
+       erased outside the report's interval, lock kept
+     - slot 28041 erased, lock lost 4.19 ms after the report
+   * - ``miss_lowered``, ``miss_zero``
+     - order 8, W 80, ``MISS_LIMIT`` 3, markers dark after lock,
+       ``MISS_LIMIT`` written to 1 (or 0) after the first miss; lock must
+       drop at the second miss
+     - lock dropped at the fifth miss, or kept
+
+``core_decoded`` (``tests/unit/periph``) drives ``ppmrx_core`` over SPI with
+the ``output`` stream and ``ITER_MAX`` 1. Decoder resets land 1, 4 and 6
+cycles before a codeword's first byte, and the codeword must leave whole
+with ``DECODED`` one higher and ``IRQ_STATUS`` bit 5 set. An output reset
+after 16 of 32 words are pushed must leave ``DECODED`` and bit 5 as they
+were. On release 1.1, 6 of its 26 checks fail (``DECODED increase: got 0
+want 1``). The top-level bench's ``output`` run expected the 1.1 behaviour
+after an output reset in mid-push, so ``tb/patches/50_decoded_at_fifo.patch``
+makes it count a codeword as kept only when bit 5 rises after the reset.
+
+The rst_n-to-pad figure is timed on the final layout at every corner by
+``make check-reset-out`` (see Physical checks).
+
