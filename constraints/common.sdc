@@ -172,8 +172,10 @@ if {!$test_clocking} {
 
   # The bound ends at the bond pads, beside the ports, because at the
   # out_valid and spi_miso ports the host's output budget would be
-  # subtracted from it. The pad ring places the bond pads, so the layout
-  # flow's first stages have none and take no bound here.
+  # subtracted from it. OpenSTA warns that a bond pad pin is no endpoint
+  # (STA-1551) and ends the bounded paths there all the same. The pad ring
+  # places the bond pads, so the layout flow's first stages have none and
+  # take no bound here.
   set reset_bond_pads [get_pins -quiet -of_objects [get_nets -of_objects $reset_pad_outputs] -filter "direction == input"]
   if {[llength $reset_bond_pads]} {
     # The 16 mA pad alone takes about 3.5 ns of the bound at the slow
