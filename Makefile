@@ -382,8 +382,8 @@ PHYSICAL    := $(FLOW)/physical
 .PHONY: check-physical check-physical-bad check-util check-spares check-decap check-tm2 check-top-layer check-clock check-views \
         check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad check-clock-bad check-views-bad
 
-check-physical: check-util check-spares check-decap check-tm2 check-top-layer check-clock check-views
-check-physical-bad: check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad check-clock-bad check-views-bad
+check-physical: check-util check-spares check-decap check-tm2 check-top-layer check-clock check-views check-reset-out
+check-physical-bad: check-util-bad check-spares-bad check-decap-bad check-tm2-bad check-top-layer-bad check-clock-bad check-views-bad check-reset-out-bad
 
 check-util check-spares check-decap: check-%: $(FLOW)/final.odb
 	$(call run,check_$*,$(OPENROAD) tests/physical/check_$*.tcl)
@@ -461,8 +461,8 @@ check-top-layer-bad: $(FLOW)/final.odb
 
 
 # RESET ASSERTION AT THE PINS
-# rst_n to the out_valid, lock, irq and spi_miso pads through the clears, in
-# the functional mode at each corner, on RESET_DB (the final database unless
+# rst_n to the out_valid, lock, irq and spi_miso pads through their reset
+# gates, with the clear arcs on, in the functional mode at each corner, on RESET_DB (the final database unless
 # given) with its extracted or estimated parasitics. No prerequisite, so
 # that naming a placed database never starts the flow.
 RESET_DB      ?= $(FLOW)/final.odb
@@ -483,8 +483,8 @@ check-reset-out:
 	if [ $$failed -ne 0 ]; then echo "FAIL rst_n to the pads on $(RESET_DB)"; exit 1; fi; \
 	echo "PASS rst_n to the pads on $(RESET_DB) at $(RESET_CORNERS)"
 
-# The check must refuse a bound cut below the path and a register whose
-# clear is open, each for that reason.
+# The check must refuse a bound cut below the path and a reset gate whose
+# rst_n input is open, each for that reason.
 check-reset-out-bad:
 	@mkdir -p $(PHYSICAL) $(FLOW)/logs
 	@CHECK_DB=$(RESET_DB) BAD_DB=$(PHYSICAL)/bad_reset_out.odb BAD_SDC=$(PHYSICAL)/bad_reset_out.sdc \
@@ -495,10 +495,10 @@ check-reset-out-bad:
 	  { echo "reset_out refused the low bound for another reason"; tail -5 $(FLOW)/logs/check_bad_reset_bound.log; exit 1; }
 	@grep -h "^FAIL" $(FLOW)/logs/check_bad_reset_bound.log
 	@if env RESET_CORNER=slow RESET_DB=$(PHYSICAL)/bad_reset_out.odb $(OPENROAD) flow/reset_out.tcl \
-	  > $(FLOW)/logs/check_bad_reset_clear.log 2>&1; then echo "reset_out passed an open clear"; exit 1; fi
-	@grep -q "^FAIL reset_out slow irq: no path" $(FLOW)/logs/check_bad_reset_clear.log || \
-	  { echo "reset_out refused the open clear for another reason"; tail -5 $(FLOW)/logs/check_bad_reset_clear.log; exit 1; }
-	@grep -h "^FAIL" $(FLOW)/logs/check_bad_reset_clear.log
+	  > $(FLOW)/logs/check_bad_reset_gate.log 2>&1; then echo "reset_out passed an open reset gate"; exit 1; fi
+	@grep -q "^FAIL reset_out slow irq: no path" $(FLOW)/logs/check_bad_reset_gate.log || \
+	  { echo "reset_out refused the open reset gate for another reason"; tail -5 $(FLOW)/logs/check_bad_reset_gate.log; exit 1; }
+	@grep -h "^FAIL" $(FLOW)/logs/check_bad_reset_gate.log
 	@echo "refusals: 2 passed, 0 failed"
 
 

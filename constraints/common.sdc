@@ -131,71 +131,22 @@ set_max_delay -ignore_clock_latency 8.0 -to [get_ports {irq lock}]
 # No hold relation exists at an unclocked receiver.
 set_false_path -hold -to [get_ports {irq lock}]
 
-# RESET ASSERTION AT THE PINS
-# The Seafloor-PPMRX interface (section Resets) has out_valid, lock, irq and
-# spi_miso low within 8 ns of the rst_n fall. The path runs through
-# asynchronous clears: the second stage of the clk reset synchronizer, the
-# register behind each pad, and for spi_miso also frames_enabled of the SPI
-# slave. OpenSTA times clear and preset arcs only while
-# sta_preset_clear_arcs_enabled is set, and then on every register. The test
-# modes leave them off, because there the tester holds rst_n while the
-# clocks run.
-set ::sta_preset_clear_arcs_enabled [expr {!$test_clocking}]
-if {!$test_clocking} {
-  # Registers on the path, and every other one with a clear or preset
-  set reset_pad_outputs [get_pins {u_pad_n15_out_valid/pad u_pad_e14_lock/pad u_pad_e12_irq/pad u_pad_e11_spi_miso/pad}]
-  set reset_pad_inputs [get_pins {u_pad_n15_out_valid/c2p u_pad_e14_lock/c2p u_pad_e12_irq/c2p u_pad_e11_spi_miso/c2p}]
-  set reset_pad_registers [get_cells -of_objects [get_fanin -to $reset_pad_inputs -startpoints_only -flat]]
-  set reset_chain [concat $reset_pad_registers \
-    [get_cells {u_core.u_clk_reset.rst_stage2* u_core.u_spi_slave.u_frames_enabled}]]
-  set reset_chain_names [lmap cell $reset_chain {get_full_name $cell}]
-  set other_cleared {}
-  set preset_registers {}
-  foreach pin [all_registers -async_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $pin lib_pin_name] eq "SET_B"} {
-      lappend preset_registers $cell
-    } elseif {[get_full_name $cell] ni $reset_chain_names} {
-      lappend other_cleared $cell
-    }
-  }
-
-  # Every other clear arc, and every preset arc, stays untimed as by default:
-  # a path that passes an asynchronous pin and then a register output runs
-  # through such an arc. set_disable_timing would do the same, but the
-  # resizer drops it from every register whose cell it swaps.
-  set_false_path -through [get_pins -of_objects $other_cleared -filter "lib_pin_name == RESET_B"] \
-    -through [get_pins -of_objects $other_cleared -filter "direction == output"]
-  # Preset arcs, as above
-  set_false_path -through [get_pins -of_objects $preset_registers -filter "lib_pin_name == SET_B"] \
-    -through [get_pins -of_objects $preset_registers -filter "direction == output"]
-
-  # The bound ends at the bond pads, beside the ports, because at the
-  # out_valid and spi_miso ports the host's output budget would be
-  # subtracted from it. OpenSTA warns that a bond pad pin is no endpoint
-  # (STA-1551) and ends the bounded paths there all the same. The pad ring
-  # places the bond pads, so the layout flow's first stages have none and
-  # take no bound here.
-  set reset_bond_pads [get_pins -quiet -of_objects [get_nets -of_objects $reset_pad_outputs] -filter "direction == input"]
-  if {[llength $reset_bond_pads]} {
-    # The 16 mA pad alone takes about 3.5 ns of the bound at the slow
-    # corner with the board load.
-    set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n] -to $reset_bond_pads
-  }
-  # The same paths at the ports, bounded at the bond pads above
-  set_false_path -setup -from [get_ports rst_n] -to [get_ports {out_valid spi_miso}]
-  # While rst_n is low every register is held in reset, so none captures
-  # what passes these clears. The asynchronous pins keep their recovery and
-  # removal checks.
-  set capture_pins [get_pins -filter "lib_pin_name != RESET_B && lib_pin_name != SET_B" [all_registers -data_pins]]
-  set_false_path -through [get_pins -of_objects $reset_chain -filter "lib_pin_name == RESET_B"] -to $capture_pins
-  # Clocked sources reach these clears only with edges that no pin samples.
-  # rst_stage2 falls only through its own clear, frames_enabled keeps its
-  # value at every spi_sclk edge, and spi_cs_n clears spi_miso as it rises
-  # at the end of a frame, after the host's last sample.
-  set_false_path -from [all_clocks] -through [get_pins -of_objects $reset_pad_registers -filter "lib_pin_name == RESET_B"] \
-    -to [get_ports {out_valid lock irq spi_miso}]
+# RESET AT THE PINS
+# out_valid, lock, irq and spi_miso pass an AND with rst_n at the chip top,
+# and the Seafloor-PPMRX interface (section Resets) has them low within 8 ns
+# of the rst_n fall. The bound ends at the bond pads beside the ports,
+# because at the out_valid and spi_miso ports the host's output budget
+# would be taken from it. OpenSTA warns that a bond pad pin is no endpoint
+# (STA-1551) and ends the bounded paths there all the same. The pad ring
+# places the bond pads, so the flow's first stages have none and take no
+# bound here.
+set reset_pads [get_pins -quiet {u_pad_n15_out_valid/pad u_pad_e14_lock/pad u_pad_e12_irq/pad u_pad_e11_spi_miso/pad}]
+set reset_bond_pads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $reset_pads] -filter "direction == input"]
+if {[llength $reset_bond_pads]} {
+  set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n] -to $reset_bond_pads
 }
+# The same paths at the ports, bounded at the bond pads above
+set_false_path -setup -from [get_ports rst_n] -to [get_ports {out_valid spi_miso}]
 
 # CROSSINGS
 if {!$test_clocking} {

@@ -552,7 +552,8 @@ Resets
    * - ``rst_n`` low
      - everything: registers to their reset values, all units, both FIFO
        sides, SPI logic, buffer owner flags. ``out_valid`` low, ``lock``
-       low, ``irq`` low, ``spi_miso`` low, within 1 ns of the fall
+       low, ``irq`` low, ``spi_miso`` low, within 8 ns of the fall with
+       5 pF on each pin
      - 50 ns. The clocks need not run while it is low. After it rises the
        core leaves reset at the second ``clk`` rising edge (third if ``rst_n``
        rises at an edge), and nothing is accepted before. The histogram

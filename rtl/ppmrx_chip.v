@@ -25,6 +25,7 @@ module ppmrx_chip (
   wire [15:0] evt_data_core;
   wire        out_clk_core;
   wire        out_valid_core;
+  wire        out_valid_pad;
   wire        out_frame_core;
   wire [7:0]  out_data_core;
   wire [7:0]  out_data_pad;
@@ -32,8 +33,11 @@ module ppmrx_chip (
   wire        spi_cs_n_core;
   wire        spi_mosi_core;
   wire        spi_miso_core;
+  wire        spi_miso_pad;
   wire        irq_core;
+  wire        irq_pad;
   wire        lock_core;
+  wire        lock_pad;
   wire        rst_n_core;
   wire        scan_en_core;
   wire        test_mode_core;
@@ -85,7 +89,7 @@ module ppmrx_chip (
   sg13g2_IOPadOut16mA u_pad_n12_out_data6 (.pad(out_data[6]), .c2p(out_data_pad[6]));
   (* keep *) sg13g2_IOPadIOVss   u_pad_n13_iovss ();
   sg13g2_IOPadOut16mA u_pad_n14_out_data7 (.pad(out_data[7]), .c2p(out_data_pad[7]));
-  sg13g2_IOPadOut16mA u_pad_n15_out_valid (.pad(out_valid), .c2p(out_valid_core));
+  sg13g2_IOPadOut16mA u_pad_n15_out_valid (.pad(out_valid), .c2p(out_valid_pad));
   sg13g2_IOPadOut16mA u_pad_n16_out_frame (.pad(out_frame), .c2p(out_frame_core));
 
   // EAST EDGE
@@ -100,10 +104,10 @@ module ppmrx_chip (
   sg13g2_IOPadIn      u_pad_e08_spi_cs_n (.pad(spi_cs_n), .p2c(spi_cs_n_core));
   sg13g2_IOPadIn      u_pad_e09_spi_mosi (.pad(spi_mosi), .p2c(spi_mosi_core));
   (* keep *) sg13g2_IOPadIOVss   u_pad_e10_iovss ();
-  sg13g2_IOPadOut16mA u_pad_e11_spi_miso (.pad(spi_miso), .c2p(spi_miso_core));
-  sg13g2_IOPadOut16mA u_pad_e12_irq (.pad(irq), .c2p(irq_core));
+  sg13g2_IOPadOut16mA u_pad_e11_spi_miso (.pad(spi_miso), .c2p(spi_miso_pad));
+  sg13g2_IOPadOut16mA u_pad_e12_irq (.pad(irq), .c2p(irq_pad));
   (* keep *) sg13g2_IOPadIOVdd   u_pad_e13_iovdd ();
-  sg13g2_IOPadOut16mA u_pad_e14_lock (.pad(lock), .c2p(lock_core));
+  sg13g2_IOPadOut16mA u_pad_e14_lock (.pad(lock), .c2p(lock_pad));
 
   // SOUTH EDGE
   (* keep *) sg13g2_IOPadIOVdd   u_pad_s00_iovdd ();
@@ -141,6 +145,15 @@ module ppmrx_chip (
     .scan_en   (scan_en_core),
     .test_mode (test_mode_core)
   );
+
+  // RESET AT THE PINS
+  // These four go low as rst_n falls through one gate each, since the path
+  // through the reset synchronizer's clear and the reset tree to their
+  // registers is longer than the interface allows.
+  sg13g2_and2_1 u_reset_gate_out_valid (.A(out_valid_core), .B(rst_n_core), .X(out_valid_pad));
+  sg13g2_and2_1 u_reset_gate_spi_miso (.A(spi_miso_core), .B(rst_n_core), .X(spi_miso_pad));
+  sg13g2_and2_1 u_reset_gate_irq (.A(irq_core), .B(rst_n_core), .X(irq_pad));
+  sg13g2_and2_1 u_reset_gate_lock (.A(lock_core), .B(rst_n_core), .X(lock_pad));
 
   // SCAN CHAIN TAILS
   // Scan flops and chains are inserted after synthesis, so the RTL has no

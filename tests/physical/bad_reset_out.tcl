@@ -9,8 +9,8 @@ if {[info exists ::env(BAD_SDC)]} { set bad_sdc $::env(BAD_SDC) }
 file mkdir [file dirname $output] [file dirname $bad_sdc]
 
 # BOUND BELOW THE PATH
-# The functional constraints with the rst_n bound at the bond pads cut to 2 ns,
-# below the path at every corner.
+# The functional constraints with the rst_n bound at the bond pads cut to
+# 2 ns, below the path at every corner.
 set handle [open constraints/common.sdc]
 set constraints [read $handle]
 close $handle
@@ -22,16 +22,14 @@ puts $handle "set sdc_mode func"
 puts $handle $constraints
 close $handle
 
-# OPEN CLEAR
-# The register that drives the irq pad loses its clear, so no path from
-# rst_n reaches that pad.
+# OPEN GATE
+# The irq pad's reset gate loses its rst_n input, so no path from rst_n
+# passes it.
 read_db $database
-read_timing {slow}
-set driver [get_fanin -to [get_pins u_pad_e12_irq/c2p] -startpoints_only -flat]
-if {[llength $driver] != 1} { error "no single register behind the irq pad" }
-set register [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-set clear [$register findITerm RESET_B]
-if {$clear eq "NULL" || [$clear getNet] eq "NULL"} { error "[$register getName] has no connected RESET_B" }
-$clear disconnect
+set gate [[ord::get_db_block] findInst u_reset_gate_irq]
+if {$gate eq "NULL"} { error "no u_reset_gate_irq" }
+set input [$gate findITerm B]
+if {$input eq "NULL" || [$input getNet] eq "NULL"} { error "u_reset_gate_irq has no connected B" }
+$input disconnect
 write_db $output
-puts "bad_reset_out: bound of 2.0 ns in $bad_sdc, [$register getName]/RESET_B open in $output"
+puts "bad_reset_out: bound of 2.0 ns in $bad_sdc, u_reset_gate_irq/B open in $output"
