@@ -16,7 +16,7 @@ SIGNOFF_OUT := build/signoff/ci
 RTL_FILES   := $(shell python3 flow/rtl_files.py 2>/dev/null)
 SDC_FILES   := $(wildcard constraints/*.sdc)
 
-.PHONY: signoff views gds cases unit all synth floorplan pads macros scan pdn place spares cts hold route eco final report image check check-floorplan check-bad signoff-front signoff-early ci clean FORCE
+.PHONY: signoff views gds cases unit all synth floorplan pads macros scan pdn place spares cts hold route eco final report image routed-image check check-floorplan check-bad signoff-front signoff-early ci clean FORCE
 all: place
 
 # STAMPS
@@ -187,6 +187,9 @@ $(FLOW)/reports/place_summary.txt: $(FLOW)/place.odb flow/report.tcl
 $(FLOW)/placed.png: $(FLOW)/reports/place_summary.txt flow/image.py
 	$(call run,image,klayout -zz -rd layout=$(FLOW)/place.def -rd image=$@ -r flow/image.py)
 
+$(FLOW)/routed.png: $(FLOW)/final.def flow/routed_image.py
+	$(call run,routed_image,klayout -zz -rd layout=$(FLOW)/final.def -rd image=$@ -r flow/routed_image.py)
+
 synth:     $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
 pads:      $(FLOW)/pads.odb
@@ -202,6 +205,7 @@ eco:       $(FLOW)/eco_slew.odb
 final:     $(FLOW)/final.odb
 report:    $(FLOW)/reports/place_summary.txt
 image:     $(FLOW)/placed.png
+routed-image: $(FLOW)/routed.png
 gds:       $(FLOW)/final.gds
 
 # CHECKS

@@ -360,10 +360,8 @@ pads' own current is left out.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.0's final database to
-``build/flow/views``, and ``make eco-views`` those of the ECO'd die of
-release 1.1 to ``build/eco1/flow/views``, with the same names (none of them
-is committed). A 1.1 die takes the second set:
+``make views`` writes the views of the final database to
+``build/flow/views`` (none of them is committed):
 
 * ``ppmrx_chip.gds``: the filled GDS with seal ring and pads;
 * ``ppmrx_chip.lef``: the abstract, its occupied layers bloated;
@@ -381,10 +379,7 @@ board's driving cell, so that no other corner's delays enter it. Its SPEF is
 that corner's extraction: the kit's extraction rules and cut resistances,
 with the capacitance scaled as sign-off scales it, 1.12 at slow (maximum
 RC), 1.0 at typical and 0.88 at fast (minimum RC), written in the SPEF's
-``*C_UNIT`` line (``flow/parasitics.tcl``, shared with the ECO). Views made
-before commit f123ac6 (among them those of f41fb55, run C4) had the nominal
-extraction under all three names; the slow model's clock insertion then read
-about 50 ps short and the fast one's about 20 ps long. ``make check-views``
+``*C_UNIT`` line (``flow/parasitics.tcl``). ``make check-views``
 reads the folder and fails unless each model carries its corner's voltage
 and temperature, each SPEF its corner's scale, and every clock-tree and
 clock-to-output value is ordered slow, typical, fast.
@@ -403,11 +398,10 @@ Known limits
   frame, so a host always reads them as 0.
 * Revision 1.0 only: clearing ``CONTROL.RUN`` stops the event intake, but
   the time base keeps its reference, so the intake must be reset with
-  ``SOFT_RESET`` bit 0 before ``RUN`` is set again. Revision 1.1 (the ECO'd
-  die of release 1.1) starts that reset itself on the ``CONTROL`` write that
-  clears ``RUN``, and its bench sets ``RUN`` again with no other write (see
-  "Seafloor-PPMRX interface", section Event bus). A host written for both
-  revisions keeps the 1.0 sequence.
+  ``SOFT_RESET`` bit 0 before ``RUN`` is set again. Later revisions start
+  that reset themselves on the ``CONTROL`` write that clears ``RUN`` (see
+  "Seafloor-PPMRX interface", section Event bus). ``ID`` reads 0x5052 on
+  every revision, so a host written for all of them keeps the 1.0 sequence.
 * The die is not signed off. Sign-off gives OPEN with two rows of
   ``signoff/pending`` for each revision (run F24, inside the closing ``make
   signoff`` C6, for 1.0, and run F27, inside the ``make signoff`` C8 of

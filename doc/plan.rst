@@ -531,8 +531,8 @@ placement and timing repair, 51.4% of those rows, against the 52% rule.
 RTL freeze outline
 ~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at the commit that carries this section. The outline
-follows from the utilization rule: the rows left by the macros, their halos
+The outline was fixed when release 1.0's RTL was frozen, and every later
+release keeps it. It follows from the utilization rule: the rows left by the macros, their halos
 and the empty corner must be the standard-cell area divided by 0.52. The
 cell area is measured on the routed database of run R3 and counts every
 standard cell but decap and fill, including the clock tree, hold and repair

@@ -146,7 +146,7 @@ eco-checks-bad: eco-views
 # The ECO'd die with the patched cells marked, for runs/routed.png.
 eco-image: $(ECO_FLOW)/final.odb
 	$(call eco_run,image,klayout -zz -rd layout=$(ECO_FLOW)/final.def -rd cells=$(ECO_FLOW)/reports/eco_cells.txt \
-	  -rd image=$(ECO_FLOW)/routed.png -r eco/image.py)
+	  -rd image=$(ECO_FLOW)/routed.png -r flow/routed_image.py)
 
 # SIGN-OFF
 # Release 1.1 is the ECO'd die: sign-off on its database and GDS with the

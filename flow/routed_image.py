@@ -1,5 +1,5 @@
-# ECO'd die as a PNG: klayout -zz -rd layout=DEF -rd cells=ECO_CELLS -rd image=PNG -r eco/image.py
-# ECO_CELLS holds one line per patched cell (instance master x_um y_um).
+# Routed die as a PNG: klayout -zz -rd layout=DEF [-rd cells=CELLS] -rd image=PNG -r flow/routed_image.py
+# CELLS, if given, holds one line per cell to mark (instance master x_um y_um).
 import math
 import os
 import sys
@@ -19,7 +19,7 @@ config.lef_files = [platform + name for name in ("sg13g2_tech.lef", "sg13g2_stdc
 config.lef_files += [macros + name for name in sorted(os.listdir(macros)) if name.startswith("RM_IHPSG13_")]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 1       # LEF geometry, since no GDS is read
-config.instance_property_name = 1      # instance names, for the patched cells
+config.instance_property_name = 1      # instance names, for the marked cells
 
 view = pya.LayoutView()
 view.load_layout(layout, options, True)
@@ -34,7 +34,7 @@ def pad_cell(name):
     return name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad_"))
 
 
-# PATCHED CELLS
+# MARKED CELLS
 # Places are taken from the layout, not from the list
 places = {}
 core = pya.Box()
@@ -47,7 +47,7 @@ for inst in top.each_inst():
     if name is not None:
         places[name] = inst.bbox().center()
 
-patched = []
+marked = []
 if "cells" in globals() and cells:
     with open(cells) as handle:
         for line in handle:
@@ -55,9 +55,9 @@ if "cells" in globals() and cells:
             if not fields:
                 continue
             if fields[0] not in places:
-                print("image.py: %s is not in %s" % (fields[0], layout), file=sys.stderr)
+                print("routed_image.py: %s is not in %s" % (fields[0], layout), file=sys.stderr)
                 sys.exit(1)
-            patched.append((fields[0], places[fields[0]]))
+            marked.append((fields[0], places[fields[0]]))
 
 # Pin labels of the pads and the DEF would cover the pad ring
 for cell in chip.each_cell():
@@ -70,7 +70,7 @@ for cell in chip.each_cell():
 # Cells within 100 um of each other share one ring and one number. The
 # list goes into the empty southeast corner.
 clusters = []
-for name, point in patched:
+for name, point in marked:
     cluster = next((entry for entry in clusters if entry["centre"].distance(point) * dbu < 100.0), None)
     if cluster is None:
         cluster = {"cells": []}
@@ -79,9 +79,9 @@ for name, point in patched:
     points = [place for _, place in cluster["cells"]]
     cluster["centre"] = pya.Point(sum(place.x for place in points) // len(points), sum(place.y for place in points) // len(points))
 
-ring_layer = chip.layer(pya.LayerInfo(10000, 0, "eco_ring"))
-text_layer = chip.layer(pya.LayerInfo(10001, 0, "eco_text"))
-back_layer = chip.layer(pya.LayerInfo(10002, 0, "eco_back"))
+ring_layer = chip.layer(pya.LayerInfo(10000, 0, "mark_ring"))
+text_layer = chip.layer(pya.LayerInfo(10001, 0, "mark_text"))
+back_layer = chip.layer(pya.LayerInfo(10002, 0, "mark_back"))
 
 
 def um(value):
@@ -114,13 +114,13 @@ for number, cluster in enumerate(clusters, 1):
     top.shapes(back_layer).insert(box.enlarged(um(8.0), um(8.0)))
 
 corner = pya.Box(die.left + die.width() * 2 // 3, core.bottom, core.right, die.top - die.height() * 2 // 3)
-lines = ["ECO cells"]
+lines = ["marked cells"]
 for number, cluster in enumerate(clusters, 1):
     lines += ["%d  %s" % (number, name) for name, _ in cluster["cells"]]
 margin = 25.0
 height = min(30.0, (corner.width() * dbu - 2 * margin) / (max(len(line) for line in lines)),
              (corner.height() * dbu - 2 * margin) / (1.5 * len(lines)))
-if patched:
+if marked:
     legend = pya.Box()
     y = corner.top - um(margin)
     for line in lines:
@@ -144,4 +144,4 @@ view.set_config("min-inst-label-size", "100000")
 view.max_hier()
 view.zoom_box(pya.DBox(die.left * dbu, die.bottom * dbu, die.right * dbu, die.top * dbu))
 view.save_image(image, size, size)
-print("image.py: %d patched cells in %d places, written to %s" % (len(patched), len(clusters), image))
+print("routed_image.py: %d marked cells in %d places, written to %s" % (len(marked), len(clusters), image))
