@@ -42,6 +42,7 @@ $(eval $(call stamp,cts,flow/cts.tcl flow/setup.tcl,CLOCK TREE))
 $(eval $(call stamp,hold,flow/hold.tcl flow/setup.tcl $(SDC_FILES),CLOCK TREE))
 $(eval $(call stamp,route,flow/route.tcl flow/setup.tcl,ROUTING))
 $(eval $(call stamp,eco,flow/eco.tcl flow/setup.tcl $(SDC_FILES),ROUTING))
+$(eval $(call stamp,eco_cap,flow/eco_cap.tcl flow/setup.tcl $(SDC_FILES),ROUTING))
 
 # run STAGE, COMMAND: log, time and keep the log's tail on failure
 define run
@@ -134,7 +135,15 @@ $(FLOW)/eco_size_slow.spef: $(FLOW)/eco_size.odb flow/extract.tcl flow/parasitic
 $(FLOW)/eco_slew.odb: $(FLOW)/eco_size.odb $(FLOW)/eco_size_slow.spef $(FLOW)/stamps/eco.sum
 	$(call run,eco_slew,env ECO_STAGE=slew $(OPENROAD) flow/eco.tcl)
 
-$(FLOW)/final.odb: $(FLOW)/eco_slew.odb flow/final.tcl
+# Buffers at macro output pins over their capacitance limit on the slow
+# extraction of the slew session's database
+$(FLOW)/eco_slew_slow.spef: $(FLOW)/eco_slew.odb flow/extract.tcl flow/parasitics.tcl
+	$(call run,extract_slew_slow,env EXTRACT_STAGE=eco_slew EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
+
+$(FLOW)/eco_cap.odb: $(FLOW)/eco_slew.odb $(FLOW)/eco_slew_slow.spef $(FLOW)/stamps/eco_cap.sum
+	$(call run,eco_cap,$(OPENROAD) flow/eco_cap.tcl)
+
+$(FLOW)/final.odb: $(FLOW)/eco_cap.odb flow/final.tcl
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 # flow/final.tcl writes final.def beside final.odb
@@ -201,7 +210,7 @@ spares:    $(FLOW)/spares.odb
 cts:       $(FLOW)/cts.odb
 hold:      $(FLOW)/hold_shift_fast.odb
 route:     $(FLOW)/route.odb
-eco:       $(FLOW)/eco_slew.odb
+eco:       $(FLOW)/eco_cap.odb
 final:     $(FLOW)/final.odb
 report:    $(FLOW)/reports/place_summary.txt
 image:     $(FLOW)/placed.png
