@@ -569,6 +569,59 @@ for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
 }
 step_done "latency balancing"
 
+# TEST-MODE BALANCE
+# The passes above take each mux's test-mode depth from its functional input
+# (A0 to X standing in for A1 to X), which left the SPI domain one step
+# early in test mode (run R19: 0.17 ns under the clk mean at the tree
+# stage, clk skew 0.482 ns at slow in shift and capture on the final
+# database). Here test mode is timed itself: test_mode is set, each mux's
+# functional input cut and its test input joined, and the mean register
+# arrival behind each mux is compared with that of the registers on clk.
+# Whole delay steps go in front of the mux's test input while its domain is
+# early by half a step or more. Functional timing is set back afterwards.
+proc register_mean {net} {
+  global tree_sinks
+  set tree_sinks {}
+  collect_sinks $net
+  set sum 0.0
+  set count 0
+  foreach sink $tree_sinks {
+    lassign $sink iterm kind
+    if {$kind ne "register"} continue
+    set value [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+    if {$value eq "" || ![string is double -strict $value] || abs($value) > 1e6} continue
+    set sum [expr {$sum + $value}]
+    incr count
+  }
+  if {$count == 0} { utl::error FLW 79 "no timed register below [$net getName] in test mode" }
+  return [list [expr {$sum / $count}] $count]
+}
+set mux_cells [get_cells [lmap mux $muxes { $mux getName }]]
+set_case_analysis 1 [get_ports test_mode]
+set_disable_timing -from A0 -to X $mux_cells
+unset_disable_timing -from A1 -to X $mux_cells
+estimate_parasitics -placement
+lassign [register_mean $source_net] clk_test_mean clk_test_count
+foreach mux $muxes {
+  lassign [register_mean [[$mux findITerm X] getNet]] mean count
+  set steps [expr {int(floor(($clk_test_mean - $mean) / $delay_step + 0.5))}]
+  utl::info FLW 78 [format "test mode: %s %d registers at %.3f ns against clk's %d at %.3f ns, %d delay buffers" \
+    [$mux getName] $count $mean $clk_test_count $clk_test_mean [expr {max($steps, 0)}]]
+  if {$steps > 0} { insert_delay [$mux findITerm A1] $steps }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach mux $muxes {
+  lassign [register_mean [[$mux findITerm X] getNet]] mean count
+  utl::info FLW 69 [format "test mode after: %s at %.3f ns" [$mux getName] $mean]
+}
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+unset_disable_timing -from A0 -to X $mux_cells
+set_disable_timing -from A1 -to X $mux_cells
+estimate_parasitics -placement
+step_done "test-mode balance"
+
 # BRANCH REPORT
 read_arrivals
 set sums 0.0
