@@ -572,13 +572,14 @@ step_done "latency balancing"
 # TEST-MODE BALANCE
 # The passes above take each mux's test-mode depth from its functional input
 # (A0 to X standing in for A1 to X), which left the SPI domain one step
-# early in test mode (run R19: 0.17 ns under the clk mean at the tree
-# stage, clk skew 0.482 ns at slow in shift and capture on the final
-# database). Here test mode is timed itself: test_mode is set, each mux's
-# functional input cut and its test input joined, and the mean register
-# arrival behind each mux is compared with that of the registers on clk.
-# Whole delay steps go in front of the mux's test input while its domain is
-# early by half a step or more. Functional timing is set back afterwards.
+# early in test mode: clk skew 0.482 ns at slow in shift and capture on
+# run R18's final database, and the SPI domain 0.17 ns under the clk mean
+# at the tree stage of its repeat R19. Here test mode is timed itself:
+# test_mode is set, each mux's functional input cut and its test input
+# joined, and the mean register arrival behind each mux is compared with
+# that of the registers on clk. Whole delay steps go in front of the mux's
+# test input while its domain is early by half a step or more. Functional
+# timing is set back afterwards.
 proc register_mean {net} {
   global tree_sinks
   set tree_sinks {}
