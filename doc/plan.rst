@@ -28,7 +28,7 @@ The die is one flat level, ``ppmrx_chip``, which holds the pad ring and
    * - unit
      - function
    * - ``evt_intake``
-     - pad capture on ``evt_clk``, 16-entry asynchronous FIFO to ``clk``
+     - pad capture on ``evt_clk``, 32-entry asynchronous FIFO to ``clk``
    * - ``slot_binner``
      - time base, dead-time correction, slot boundaries, per-slot photon
        counts, marker search and frame position
@@ -136,7 +136,7 @@ close, it first waits until the queue is empty. The three closes before a
 frame end or a marker end go one a cycle while a mode is armed, as does
 every close across a window end or a counting restart.
 
-We size the binner for the worst legal stream at ``W = 80``:
+The binner is sized for the worst legal stream at ``W = 80``:
 
 * An entry that lies ``J`` slots past the open slot costs ``ceil(J / 4)``
   cycles, at most ``J / 4`` more than one.
