@@ -635,6 +635,13 @@ and muxes as sinks where the placer left them. Registers then arrived from
   registers in test mode through a latch open while the registers' clock
   is high, selected by ``test_mode`` (see the integration notes, Test
   mode), so their hold is a check between two cells on one leaf net.
+* The balancing above takes a mux's test-mode depth from its functional
+  input. A last pass then times test mode itself (``test_mode`` set, each
+  mux's test input joined) and puts whole delay steps in front of a mux
+  test input while its domain's mean register arrival is half a step or
+  more ahead of the ``clk`` registers' mean. Without it the SPI domain
+  arrived 0.17 ns early at the tree stage (run R19), and ``clk`` skew in
+  shift and capture read 0.482 ns at slow on the final database (R18).
 * The leaf buffers, each driving one cluster of at most eight sinks, are
   ``sg13g2_buf_4``. Left to choose, the tree builder made all 1,156 of them
   ``sg13g2_buf_16`` (52,436 um2, run R8). With the smaller leaves the clock
