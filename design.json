@@ -63,7 +63,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=modestep",
+      "+test=modestep +then=armed_drop",
       "+test=resets",
       "+test=reset_min",
       "+test=late_clk",
@@ -72,7 +72,7 @@
       "+test=bist +sram_fault_b1=37:16:1:read_b +sram_fault_b0=300:8:1:write_a",
       "+test=softreset",
       "+test=sync",
-      "+test=lowlight",
+      "+test=lowlight +then=fifo_dense",
       "+test=estimates"
     ]
   },

@@ -8,6 +8,8 @@ Later changes are the patches in tb/patches, applied after them in name
 order. This script copies the bench and the cases to build/bench and
 applies all of these there, so design.json's bench is the one of the
 current RTL. A patch or section that does not apply cleanly stops it.
+The cases of release 1.2 are then generated from the model into the
+copy (tests/gen_cases.py --later).
 """
 import argparse
 import glob
@@ -57,6 +59,13 @@ def main():
         applied += 1
     if applied == len(own):
         sys.exit("bench_copy: no bench or case section in " + " ".join(PATCHES))
+
+    cases = os.path.join(args.out, "tests", "cases")
+    result = subprocess.run([sys.executable, "tests/gen_cases.py", "--later", "--out", cases],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.stdout.write(result.stdout + result.stderr)
+        sys.exit("bench_copy: the cases of release 1.2 were not generated")
     print("bench_copy: %s written, %d patches or sections applied" % (args.out, applied))
 
 

@@ -107,8 +107,54 @@ RUN_DEFAULTS = dict(signal=6.0, background=0.04, phase=0.5, fill=False, dead_tim
                     report_rate=0.0, start_share=None, iter_max=6, sync=0x020C,
                     hist_window=0, control=1, metric_set=0x0014, steps=(), timing=False,
                     stream="channel", bit_errors=False, errors_from=None, first_estimates=False,
-                    end_registers=False, lock_lost=False, pauses=False)
+                    end_registers=False, lock_lost=False, pauses=False, modes=None,
+                    changes=(), gaps=(), after_gap=None, locks=None, trace=False)
 TAIL_CYCLES = 100
+
+
+# RELEASE 1.2 RUNS
+# tests/bench_copy.py writes these into the bench copy (--later), since
+# tests/cases keeps the cases of release 1.0.
+def dark_stream_end(modes, gaps, tail_slots=5):
+    """Slots of the first width from time 0 to just past the last frame."""
+    time = 0
+    for index, (order, width) in enumerate(modes):
+        time += model.frame_slots(order) * width + (gaps[index] if index < len(gaps) else 0)
+    return time // modes[0][1] + tail_slots
+
+
+DENSE_STAGES = [(4, 80), (8, 80), (4, 80)]
+DENSE_MODES = [DENSE_STAGES[0]] + DENSE_STAGES
+DENSE_GAPS = [0] + [16 * order * width for order, width in DENSE_STAGES[:-1]]
+
+STAGES = [(4, 80), (8, 112), (16, 80), (32, 112), (4, 80)]
+STAGE_MODES = [STAGES[0]] + STAGES
+STAGE_GAPS = [0] + [16 * order * width for order, width in STAGES[:-1]]
+
+LATER_RUNS = [
+    # Several photons a pulse with background, an event in most evt_clk
+    # cycles, and a mode armed for a frame never reached, so that every
+    # frame end and marker end while locked is a change close. A dark marker
+    # then drops lock, and the first pulse after it jumps the binner over
+    # the 13 slots that the idle entries left open, so the change close at
+    # the marker end waits for the record queue while the event FIFO fills.
+    # The width stays 80, so every window's estimates are exact.
+    dict(name="fifo_dense", seed=41, order=4, width=80, stream="burst",
+         modes=DENSE_MODES, gaps=DENSE_GAPS, start_slot=model.frame_slots(4) - 1300,
+         end_slot=dark_stream_end(DENSE_MODES, DENSE_GAPS), profile=((0, 5.0, 0.5),), phase=0.5,
+         after_gap=(800, 1.0),
+         changes=[(60, mode) for mode in DENSE_STAGES[1:]], sync=0x010E, iter_max=2,
+         locks=["gained", "lost"] * 2 + ["gained"], end_registers=True, trace=True),
+    # A frame at each order after lock, then a dark marker with MISS_LIMIT 1
+    # while the next mode is armed for a frame never reached. The mode
+    # applies where the missed marker drops lock, and the transmitter
+    # changes there, so the next frame starts in the new mode.
+    dict(name="armed_drop", seed=42, order=4, width=80, stream="burst",
+         modes=STAGE_MODES, gaps=STAGE_GAPS, start_slot=model.frame_slots(4) - 1300,
+         end_slot=dark_stream_end(STAGE_MODES, STAGE_GAPS), profile=((0, 5.0, 0.05),),
+         phase=0.5, changes=[(100, mode) for mode in STAGES[1:]], sync=0x010E, iter_max=2,
+         locks=["gained", "lost"] * 4 + ["gained"], end_registers=True, trace=True),
+]
 TAIL_SPREAD = 40                # the bench stops RUN within this many cycles of the model's tail
 STOP_READ_LEAD = 800            # the bench reads METRIC and STATUS at most this long before the last event
 STOP_LEAD = 22                  # and starts the RUN clear this long before it
@@ -119,7 +165,8 @@ FIRST_READ_UNITS = 200000       # 50 us for the bench to read the first estimate
 def stream_for(spec, modes):
     if spec["stream"] == "burst":
         return burst_stream(spec["seed"], modes, spec["start_slot"], spec["end_slot"],
-                            spec["profile"], spec["phase"])
+                            spec["profile"], spec["phase"], gaps=spec["gaps"],
+                            after_gap=spec["after_gap"])
     if spec["stream"] == "photons":
         return photon_stream(spec, modes)
     return channel.make_stream(spec["seed"], modes, spec["signal"], spec["background"],
@@ -133,7 +180,10 @@ def stream_for(spec, modes):
 # the latency, and an event that would wait past the allowed delay spread
 # is lost, as in a front end whose queue is full. profile holds (first
 # slot, photons a pulse, background photons a slot) from the stream start.
-def burst_stream(seed, modes, start_slot, end_slot, profile, phase, latency=200, spread=900):
+# gaps holds dark time in units after each frame, where the transmitter
+# sends nothing.
+def burst_stream(seed, modes, start_slot, end_slot, profile, phase, latency=200, spread=900,
+                 gaps=(), after_gap=None):
     layout = random.Random("%s-layout" % seed)
     stream = channel.Stream()
     time = 0
@@ -141,7 +191,7 @@ def burst_stream(seed, modes, start_slot, end_slot, profile, phase, latency=200,
         data = channel.random_bytes(random.Random("%s-data-%d" % (seed, index)))
         frame = channel.TxFrame(index, order, width, time, data)
         stream.frames.append(frame)
-        time = frame.end
+        time = frame.end + (gaps[index] if index < len(gaps) else 0)
     width = modes[0][1]
     start = start_slot * width
     end = end_slot * width
@@ -163,12 +213,22 @@ def burst_stream(seed, modes, start_slot, end_slot, profile, phase, latency=200,
                 at = slot_start + phase * frame.width - 2.0 + 4.0 * rng.random()
                 if start <= at < end:
                     photons.append(at)
+    dark = [(frame.end, frame.end + gap) for frame, gap in zip(stream.frames, gaps) if gap]
     rng = random.Random("%s-background" % seed)
     at = start
     while at < end:
         at += rng.expovariate(level(at)[1] / width)
-        if at < end:
+        if at < end and not any(low <= at < high for low, high in dark):
             photons.append(at)
+    # after_gap holds a length in units and background photons a slot that
+    # follow the end of every gap
+    if after_gap:
+        rng = random.Random("%s-after-gap" % seed)
+        for _, high in dark:
+            at = high + rng.expovariate(after_gap[1] / width)
+            while at < high + after_gap[0]:
+                photons.append(at)
+                at += rng.expovariate(after_gap[1] / width)
     photons.sort()
     stream.photons = len(photons)
 
@@ -299,6 +359,9 @@ def run_case(spec, summary):
             count = (upto - apply_at) if upto is not None else spec["after"]
             modes += [(step_order, width)] * count
             changes.append((apply_at, model.mode_word(step_order, width)))
+    elif spec["modes"]:
+        modes = spec["modes"]
+        changes = [(apply_at, model.mode_word(*mode)) for apply_at, mode in spec["changes"]]
     else:
         modes = [(order, width)] * spec["frames"]
     stream = stream_for(spec, modes)
@@ -311,8 +374,15 @@ def run_case(spec, summary):
     if received != list(range(received[0], complete)):
         raise SystemExit("%s: frames %s received of %d" % (name, received, complete))
     changes_of_lock = [event for event, _, _ in die.lock_log]
-    if changes_of_lock != (["gained", "lost"] if spec["lock_lost"] else ["gained"]):
+    locks = spec["locks"] or (["gained", "lost"] if spec["lock_lost"] else ["gained"])
+    if changes_of_lock != locks:
         raise SystemExit("%s: lock %s" % (name, changes_of_lock))
+    if spec["locks"]:
+        # every armed mode applies at the close whose missed marker drops lock
+        lost = [slot for event, _, slot in die.lock_log if event == "lost"]
+        applied = [slot for slot, _, _, _ in die.mode_log[1:]]
+        if applied != lost:
+            raise SystemExit("%s: modes applied at closes %s, lock lost at %s" % (name, applied, lost))
 
     # estimate registers at the end, which must not depend on when RUN clears
     registers = []
@@ -394,6 +464,11 @@ def run_case(spec, summary):
         previous = cycle
     write_hex(base + ".evt", lines, 8)
     write_hex(base + ".exp", expected, 3)
+    if spec["trace"]:
+        trace = estimate_trace(config_for(spec, changes), stream.events)
+        words[30] = len(trace)
+        write_hex(base + ".cfg", words, 4)
+        write_hex(base + ".est", trace, 6)
     frm = os.path.join(CASES, name + ".frm")
     if frames:
         write_hex(frm, [byte for frame in frames for byte in frame.data], 2)
@@ -431,16 +506,72 @@ def run_case(spec, summary):
                    % [c for c in die.correction_log if c[1]])
 
 
+# ESTIMATE TRACE
+# The values that SIGNAL, BACKGROUND and PHASE take in turn, from their reset
+# value of 0, one a window. Words are {unspecified, register, value}, where
+# register 0 is SIGNAL, 1 BACKGROUND and 2 PHASE, and unspecified marks a
+# window in which the slot width changed before its last close, whose
+# estimates the specification leaves open.
+class WindowDie(model.Die):
+    def __init__(self, config):
+        super().__init__(config)
+        self.window_start = 0
+        self.windows = []
+
+    def close_slot(self):
+        counting = self.counting
+        super().close_slot()
+        if self.counting and not counting:
+            self.window_start = self.slot_index
+
+    def start_scan(self):
+        self.windows.append((self.window_start, self.slot_index))
+        super().start_scan()
+
+
+def estimate_trace(config, events):
+    die = WindowDie(config)
+    for valid, data in model.entries_from_events(events):
+        die.entry(valid, data)
+    for _ in range(TAIL_CYCLES):
+        die.entry(0)
+    changed = []
+    width = None
+    for slot, _, _, mode_width in die.mode_log:
+        if width is not None and mode_width != width:
+            changed.append(slot)
+        width = mode_width
+    words = [(register << 16) for register in range(3)]
+    corrections = [value for _, value, _ in die.correction_log]
+    for index, (_, estimates) in enumerate(die.estimate_log):
+        first, last = die.windows[index]
+        open_ = any(first < slot < last for slot in changed)
+        values = (min(estimates.sp, 0xFFFF), min(estimates.bg, 0xFFFF), corrections[index] & 0xFFFF)
+        for register, value in enumerate(values):
+            words.append((int(open_) << 20) | (register << 16) | value)
+    return words
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", action="append", help="decoder, or a run name")
+    parser.add_argument("--out", help="folder of the cases, tests/cases by default")
+    parser.add_argument("--later", action="store_true",
+                        help="the runs of later releases, which the bench copy generates")
     args = parser.parse_args()
+    global CASES
+    if args.out:
+        CASES = args.out
     os.makedirs(CASES, exist_ok=True)
     summary = []
     start = time.time()
-    if not args.only or "decoder" in args.only:
+    if args.later:
+        for spec in LATER_RUNS:
+            if not args.only or spec["name"] in args.only:
+                run_case(spec, summary)
+    elif not args.only or "decoder" in args.only:
         decoder_cases(summary)
-    for spec in RUNS:
+    for spec in [] if args.later else RUNS:
         if not args.only or spec["name"] in args.only:
             run_case(spec, summary)
     for line in summary:
