@@ -41,6 +41,12 @@ Every file is read with ``$readmemh``, one hexadecimal word a line.
      - the model's decoded 127 bytes of every transmitted frame, frame after
        frame, for runs in which a reset makes the set of sent codewords depend
        on timing
+   * - ``RUN.est``
+     - for the cases of release 1.2, the values that ``SIGNAL``,
+       ``BACKGROUND`` and ``PHASE`` take in turn, from their reset value,
+       one a window: ``{open, register, value[15:0]}`` with register 0, 1
+       or 2 in bits 19:16 and bit 20 set for a window whose estimates the
+       specification leaves open. cfg word 30 gives the number of lines
 
 A mode change is armed by the testbench after ``lock`` rises and after the
 previous change has applied: it writes ``NEXT_MODE``, ``APPLY_AT`` and
@@ -205,6 +211,59 @@ Runs
        its marker is missed and lock drops. Exact bytes, ``lock`` low and
        ``IRQ_STATUS`` lock gained and lost at the end
      - as generated
+
+Cases of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The design check allows twelve runs, and the list above uses them all. The
+cases of release 1.2 therefore follow an existing run: ``+then=NAME`` pulses
+``rst_n`` low for 200 ns once the run has drained and then runs case NAME
+with the output monitor started afresh. ``tests/bench_copy.py`` generates
+these cases from the model into the bench copy (``tests/gen_cases.py
+--later``), since ``tests/cases`` keeps the cases of release 1.0.
+
+In both cases the bench arms, after every lock, the mode that the case gives
+for a frame that is never reached, so the mode can apply only where a
+missed marker drops lock (``MISS_LIMIT`` 1, threshold 14). The transmitter
+sends nothing for the length of that marker and starts its next frame in the
+new mode where the marker ends. After each drop, ``APPLY_ARM`` must read 0
+and ``MODE`` the armed mode. Throughout the stream the bench reads
+``SIGNAL``, ``BACKGROUND`` and ``PHASE`` in turn, about one read every
+2.2 us, and the sequence of values that each register takes must be the
+model's, window by window (``RUN.est``). A window in which the slot width
+changes before its last close may take any value, since the specification
+leaves its estimates open. Exact bytes, ``DECODED``, the estimates at the end
+and the overflow flag are checked as in the other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - steps and checks
+     - frames
+   * - ``test=lowlight +then=fifo_dense``
+     - order 4 at 20 ns, 5 photons a pulse and 0.5 background photons a
+       slot, an event in 74% of the ``evt_clk`` cycles, so every frame end
+       and marker end is a change close while locked. Two dark markers
+       take the die to order 8 and back to order 4 at the same width, so
+       every window is exact. Idle entries leave the grid 1,024 units
+       behind during a dark marker, and the first pulse after it closes
+       about 13 slots at once, so the marker-end close waits for the record
+       queue. The first 800 units after each dark marker carry 1.0
+       background photons a slot, which keeps the event FIFO full of events
+       during that wait
+     - 4 (3 codewords)
+   * - ``test=modestep +then=armed_drop``
+     - one frame at each order, 4 at 20 ns, 8 at 28 ns, 16 at 20 ns and
+       32 at 28 ns, then order 4 at 20 ns, each after a dark marker, with 5
+       photons a pulse and 0.05 background photons a slot. Each width
+       changes by 32 units, so a mode applied one close late shifts the
+       slot grid by 32 units against the transmitter
+     - 6 (5 codewords)
+
+With its case, ``lowlight`` simulates 1.9 ms and ``modestep`` 2.1 ms, about
+half of each in the added case, in 1.5 and 2.3 s of wall time on the RTL
+(run h1, below).
 
 In test mode every clock is ``clk`` and every asynchronous reset comes
 from ``rst_n``, so ``spi_cs_n`` clears nothing and the SPI frame logic counts
@@ -374,6 +433,55 @@ run also passed on C5's final netlist from three random starts (run gt1, a
 hand-built copy of sign-off's gate-level build with the new model), and
 sign-off's gatesim ran it on the synthesis and final netlists from every
 start in F23 and F24 (24 of 24 items).
+
+Release 1.2 left three survivors in logic that it changed (all draw
+numbers of run so4, below): 18, the second entry of the event FIFO
+(``fifo_data2`` takes ``merged[3]`` in a cycle without a pop), 27, the marker
+end on the change path (``marker_position`` read 32 slots early in
+``to_marker_end``), and 28, the clear of ``touched`` at the end of the
+histogram wipe. Run h1 made each change by hand in a copy of ``rtl/`` and
+built the bench copy of commit c3bec11 with the Verilator command of
+sign-off's bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - h1
+     - ``test=lowlight +then=fifo_dense``
+     - ``test=modestep +then=armed_drop``
+   * - unchanged RTL
+     - pass
+     - pass
+   * - 18
+     - fails, ``SIGNAL of window 6: read 0x03a2 after 0x0958, the model
+       gives 0x03a4`` and ``BACKGROUND of window 11: read 0x00dc after
+       0x0079, the model gives 0x00db``
+     - pass
+   * - 27
+     - fails, ``SIGNAL of window 5: read 0x04ac after 0x038a, the model
+       gives 0x0958``
+     - fails, ``estimates at the end of the stream: register 0x10 reads
+       0x03c0, expected 0x03bc`` and ``SIGNAL of window 32: read 0x03ba
+       after 0x019d, the model gives 0x03be``
+   * - 28
+     - pass
+     - pass
+
+Mutant 18 needs a no-pop cycle while the FIFO holds events. Before the
+background after each dark marker was added, the FIFO held only idle
+entries during the wait at the marker end, and 18 passed ``fifo_dense``.
+With mutant 27 the close that drops lock is a plain one, so the armed mode
+applies a close or more later and the new grid starts 32 units off, which
+the next windows' phase and signal show.
+
+Mutant 28 is not visible at the pins. Without the clear, ``touched`` keeps
+the point where the two ports of the last wipe met, so later wipes also
+write 0 to bins above NB that already read 0. A wipe still ends within
+(256 - 80) / 2 + 1 = 89 cycles of ``scan_done``, and counting restarts
+only at the close that applies the estimates, at least 120 cycles after
+``scan_done`` (``mode_control``), so no count and no scan read changes.
+This was read from the RTL of ``phase_histogram`` and ``slot_binner``;
+both new runs, which wipe bins at every width change, pass with it.
 
 The other survivors change nothing that the pins show in specified use.
 They stay listed. ``make bist-sim-mutants`` (Netlist simulations below)
