@@ -374,6 +374,11 @@ draw and 70% of the second (26 of 30 and 14 of 20).
        as 1.0's; F27 inside the clean ``make signoff`` C8)
      - 25 of 30 (83.3%), 1 equivalent, 1 set aside
      - 17 of 20 (85%), 4 equivalent
+   * - so4 (release 1.2 at 853b48c: ``signoff run signoff/ppmrx_chip.toml
+       --only lock,design,bench,coverage,mutants``)
+     - 25 of 30 (83.3%), 2 equivalent, 1 set aside; 23 of 30 before the
+       cases of release 1.2
+     - 18 of 20 (90%), 5 equivalent
 
 Run so1 was made with the group-select copies in ``inner_app``, so its
 control numbers above 100 differ from those of front3. The ``all`` bar is
