@@ -669,15 +669,15 @@ STAGE=route`` writes ``build/netsim/route.v`` from ``build/flow/route.odb``.
 Results
 ~~~~~~~
 
-On the final netlist of run C1, inside its ``make signoff`` on a clean
-clone (commit 2111d57; ``build/flow/logs/own_checks.log`` of the clone).
-Runs C4, C5 and C6 (``make signoff`` on clean clones of f41fb55, f123ac6
-and 24b58fe, same layout) gave the same results, and their ``netsim-bad`` also flagged the port B read fault in
-B1 alone (0x8020) and the lost write in B0 alone (0x8010), with both
-missed on the changed collar copies of ``bist-sim-mutants``.
-``flow/final.tcl`` renames the nets that share a name with a spare tie cell,
-which Verilog does not allow. The same runs on R11's netlist (``make
-netsim FLOW=build/flow11``) passed with the same figures.
+On the final netlist of release 1.2's layout, run R20
+(``build/flow/logs/own_checks.log``, ``make -k netsim netsim-bad
+check-physical check-physical-bad`` beside sign-off's early run F30). Its
+``netsim-bad`` also flagged the port B read fault in B1 alone (0x8020) and
+the lost write in B0 alone (0x8010), with both missed on the changed
+collar copies of ``bist-sim-mutants`` (``BIST_STATUS flags no macro``).
+``flow/final.tcl`` renames the nets that share a name with a spare tie
+cell, which Verilog does not allow. Release 1.0's figures (run C1, and C4
+to C6 on the same layout) follow in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -685,19 +685,22 @@ netsim FLOW=build/flow11``) passed with the same figures.
    * - run
      - result
    * - ``scan-sim``
-     - pass. Chains of 910 and 911 flops (7,410 scan flops with 124
-       spares), lengths measured, 5,499 shifts at 25 MHz matched at every
-       flop and scan-out pad, and one capture clock matched the Liberty
-       evaluation at all 7,286 chain flops and through the unload
+     - pass. Chains of 965 and 966 flops (7,845 scan flops with 124
+       spares; 1.0: 910 and 911, 7,410), lengths measured, 5,829 shifts at
+       25 MHz (1.0: 5,499) matched at every flop and scan-out pad, and one
+       capture clock matched the Liberty evaluation at all 7,721 chain
+       flops (1.0: 7,286) and through the unload
    * - ``bist-sim``
      - pass. ``BIST_STATUS`` 0x8000 by core cycle 5,934, no failing macro
+       (1.0 the same)
    * - ``xsim``
-     - pass. No unknown output in 7,857 samples, RTL and netlist
+     - pass. No unknown output in 7,856 samples of the RTL and 7,857 of
+       the netlist
    * - ``--swap 3:400``
-     - fail as required. Chain 3 with 1,390 shift mismatches
+     - fail as required. Chain 3 with 1,861 shift mismatches
    * - ``--cut 5:600``
-     - fail as required. Chain 5 measured 3,765 long with 3,812 shift
-       mismatches; chains 4, 6 and 7 mismatch too
+     - fail as required. Chain 5 measured 3,939 long with 4,191 shift
+       mismatches; every other chain mismatches too
    * - ``--force-capture 2:300``
      - fail as required. Chain 2 captured one flop wrong
    * - ``--fault a2:37:17``
@@ -726,50 +729,61 @@ each and fails if a check passes it.
 
    * - check
      - rule
-     - C6 (make signoff, clean clone; C1, C4, C5 and R11 the same)
-     - refused input (C1)
+     - R20, release 1.2 (release 1.0: C6, make signoff on a clean clone)
+     - refused input (R20)
    * - ``check-util``
      - standard cells, spares and diodes included, 52% of the core left by
        macros, halos and the corner, within 1 point
-     - pass, 52.46%
-     - 10% more cell area: 57.71%
+     - fail, 56.18% (1,119,120 um2 over 1,991,965 um2); 1.0: pass, 52.46%
+     - 10% more cell area: 61.80%
    * - ``check-spares``
      - 1.5 to 2.5% of the cells in spare groups with every kind, inputs
        tied; every cell within 200 um of every kind of one group
-     - pass, 1.90%, farthest cell 173.1 um
-     - groups near the middle removed: 1.75%, 384.0 um
+     - pass, 1.78%, farthest cell 188.4 um (1.0: 1.90%, 173.1 um)
+     - spares within 350 um of a cell in the middle removed: 1.64%,
+       381.6 um, group 34 left without its multiplexer
    * - ``check-decap``
      - no empty gap that fits ``sg13g2_decap_4``
-     - pass, 0 gaps, 71,773 decap cells
-     - 10 decap cells removed: 5 gaps
+     - pass, 0 gaps, 65,721 decap cells (1.0: 71,773)
+     - 10 decap cells removed: 3 gaps
    * - ``check-tm2``
      - TM2.bR on the GDS: 5 um beside a TopMetal2 line wider than 5 um over
        more than 50 um, rings and straps included
-     - pass, 0 places in 255 shapes
+     - pass, 0 places in 255 shapes (1.0 the same)
      - a 2 um line added 3 um from a strap: 1 place
    * - ``check-top-layer``
      - no signal wire above Metal5 in the routed DEF (bond pads are cells)
-     - pass
+     - pass (1.0 the same)
      - a segment moved to TopMetal1: net ``_00002_``
    * - ``check-clock``
      - at every corner and mode on the final database with the views'
        SPEF: clk skew at slow under 0.42 ns, macro branches 0.6 to 1.0 ns
        ahead of the clk mean at slow, every clock-tree pin at most 150 ps
        at typical, fanout at most 8
-     - pass, clk skew 0.227 ns (0.226 on C4's nominal views); worst tree pin
-       86.5 ps at typical (R9S: 7 pins over,
-       worst 216.5 ps)
+     - pass, clk skew 0.295 ns (func, bist) and 0.360 ns (shift, capture;
+       R18, before the tree's test-mode pass: 0.482 ns); worst tree pin
+       86.6 ps at typical (1.0: 0.227 ns, 86.5 ps)
      - one register moved onto the hub tap and A0's clock pin onto a
-       register leaf: clk skew 3.358 ns, A0 -0.066 ns ahead
+       register leaf: clk skew 4.766 ns, A0 0.001 ns ahead
    * - ``check-views``
      - hand-off views: each corner's Liberty model carries its voltage and
        temperature, each SPEF its capacitance scale (1.12, 1.0, 0.88), and
        the 84 values of the clock-tree and clock-to-output arcs are ordered
        slow > typical > fast
-     - pass (C5, C6); C4's views fail it, with the nominal SPEF under every
-       corner's name (run V1)
+     - pass (1.0 the same; C4's views failed it, with the nominal SPEF under
+       every corner's name, run V1)
      - fast model with the typical delays and a nominal fast SPEF: the
-       scale and all 84 arc values flagged
+       scale and the arc values flagged
+   * - ``check-reset-out``
+     - ``rst_n`` to the bond pads of ``out_valid``, ``lock``, ``irq`` and
+       ``spi_miso`` through each pad's AND gate, with the clear arcs on, at
+       most 8 ns at slow, typical and fast
+     - pass: slow 5.391 to 5.876 ns, typical 3.057 to 3.401 ns, fast 2.020
+       to 2.276 ns (through the registers' clears 8.576 to 11.551 ns at
+       slow); not in 1.0
+     - bound cut to 2 ns and the ``irq`` gate's ``rst_n`` input cut: every
+       slow path flagged, and ``no path from rst_n through
+       u_reset_gate_irq``
 
 In run R3 the utilization read 57.76% at the trial outline and the
 farthest cell 211.5 um from a spare group; both were fixed in later runs.
