@@ -227,7 +227,8 @@ pins, and ``rst_n`` drives every asynchronous reset directly.
        release of ``rst_n``. ``spi_cs_n`` clears nothing
 
 There are eight chains, balanced within one flop and stitched by location
-after placement. In runs R5, C4, C5 and C6 they hold 910 and 911 flops (7,286 in all). The
+after placement. In release 1.2's layout (runs R20 and R21) they hold 965 and 966 flops
+(7,721 in all; release 1.0's, runs R5 and C4 to C6: 910 and 911, 7,286). The
 flop order of each chain is written by the flow to
 ``build/flow/reports/scan_chains.txt``, and the tester patterns must be
 built from that file of the database that is taped out. Each chain enters
@@ -285,8 +286,9 @@ with a last read pass through port B of the two-port macros.
 The test stops reception for its length. The frame being received and the
 codeword being decoded are lost, the output port sends nothing, and lock is
 lost. Reception starts again by itself with a new search for lock, and the
-RW registers keep their values. On the final netlists of runs R5, C4, C5 and C6
-the test read ``BIST_STATUS`` 0x8000 (``make bist-sim``). In C4, C5 and C6, with one
+RW registers keep their values. On the final netlists of runs R5, C4, C5, C6,
+R20 and R21 the test read ``BIST_STATUS`` 0x8000 (``make bist-sim``). In C4 to C6,
+R20 and R21, with one
 memory cell of A2 stuck in its SRAM model it read 0x8004, with one bit of
 B1's port B read data stuck 0x8020, and with a B0 cell that loses port A
 writes 0x8010 (``make netsim-bad``). These runs use the kit's behavioural
@@ -337,19 +339,18 @@ IR drop
      - VSS
      - limit
      - source
-   * - static drop at the workload power (91.6 mW at typical, 28.8 mW of
+   * - static drop at the workload power (97.6 mW at typical, 28.8 mW of
        it in the pads)
-     - 6.43 mV (0.54%)
-     - 4.46 mV (0.37%)
+     - 6.97 mV (0.58%)
+     - 5.14 mV (0.43%)
      - 1.6%
-     - ``signoff`` ir check, run F24 inside the closing ``make signoff`` C6,
-       and F21 to F23 on C5's build of the same layout (F19 on C4's gave
-       6.43 and 4.47 mV)
+     - ``signoff`` ir check, run F32 on release 1.2's layout R21
+       (release 1.0: 6.43 and 4.46 mV at 91.6 mW, F24)
    * - static drop at 1.25 times the workload power
-     - 8.0 mV (0.67%)
-     - 5.6 mV (0.47%)
+     - 8.7 mV (0.73%)
+     - 6.4 mV (0.54%)
      - 24 mV (2%)
-     - run F24 scaled by 1.25
+     - run F32 scaled by 1.25
 
 Both figures run from the ten core supply pads to the cells. Static drop
 follows the load current, so the second row is the first scaled by 1.25.
@@ -402,11 +403,13 @@ Known limits
   that reset themselves on the ``CONTROL`` write that clears ``RUN`` (see
   "Seafloor-PPMRX interface", section Event bus). ``ID`` reads 0x5052 on
   every revision, so a host written for all of them keeps the 1.0 sequence.
-* The die is not signed off. Sign-off gives OPEN with two rows of
-  ``signoff/pending`` for each revision (run F24, inside the closing ``make
-  signoff`` C6, for 1.0, and run F27, inside the ``make signoff`` C8 of
-  release 1.1, for the ECO'd die): the mutant
-  score of the benches, 25 of 30 caught where 26 are needed, and routing's
+* The die is not signed off. Sign-off of release 1.2 (run F32 on layout
+  R21) gives OPEN with two rows of ``signoff/pending``: the mutant score of
+  the benches, 25 of 30 caught where 26 are needed, and routing's
   top-layer item, which lists the 39 signal ports because their bond pads
   are TopMetal2 (a 'tool:' row; no signal wire lies above Metal5). Timing,
-  drop, DRC and LVS pass.
+  drop, DRC and LVS pass. The project's utilization check fails: the
+  standard cells fill 56.18% of the free core against 52% within 1 point,
+  since release 1.2's logic grew on the die outline that the locked
+  limits hold. Releases 1.0 and 1.1 gave OPEN with the same two rows (runs
+  F24 and F27).

@@ -379,6 +379,10 @@ draw and 70% of the second (26 of 30 and 14 of 20).
      - 25 of 30 (83.3%), 2 equivalent, 1 set aside; 23 of 30 before the
        cases of release 1.2
      - 18 of 20 (90%), 5 equivalent
+   * - F32 (release 1.2 at 3ea9f97: the whole sign-off with ``--record``
+       on layout R21)
+     - 25 of 30 (83.3%), 2 equivalent, 1 set aside
+     - 18 of 20 (90%), 5 equivalent
 
 Run so1 was made with the group-select copies in ``inner_app``, so its
 control numbers above 100 differ from those of front3. The ``all`` bar is
@@ -671,7 +675,9 @@ Results
 
 On the final netlist of release 1.2's layout, run R20
 (``build/flow/logs/own_checks.log``, ``make -k netsim netsim-bad
-check-physical check-physical-bad`` beside sign-off's early run F30). Its
+check-physical check-physical-bad`` beside sign-off's early run F30), and
+again on R21, the same layout rebuilt from an empty build folder, beside
+sign-off run F32, with the same figures. Its
 ``netsim-bad`` also flagged the port B read fault in B1 alone (0x8020) and
 the lost write in B0 alone (0x8010), with both missed on the changed
 collar copies of ``bist-sim-mutants`` (``BIST_STATUS flags no macro``).
@@ -729,8 +735,8 @@ each and fails if a check passes it.
 
    * - check
      - rule
-     - R20, release 1.2 (release 1.0: C6, make signoff on a clean clone)
-     - refused input (R20)
+     - R20 and R21, release 1.2 (release 1.0: C6, make signoff on a clean clone)
+     - refused input (R20 and R21)
    * - ``check-util``
      - standard cells, spares and diodes included, 52% of the core left by
        macros, halos and the corner, within 1 point

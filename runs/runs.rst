@@ -9,15 +9,10 @@ standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
 ``build/flow2`` and ``build/flow3``; F runs are sign-off runs on them.
 
 ``runs/signoff.csv`` is generated: it holds the figures that sign-off's
-``record`` check compares within 2%, written by ``signoff run
-signoff/ppmrx_chip.toml -D flow=build/flow11 --only
-size,placement,structure,parasitics,slack,corners,clocks,electrical,power,ir,bench,goals,record
---record`` on R11 (run r11rec, part of F15), and for the figures of
-routing, constrained and exceptions by ``signoff run
-signoff/ppmrx_chip.toml -D flow=build/flow11 --only
-routing,constrained,exceptions --record`` (run r11rec2), which the
-``--release`` run on R11 had found missing. The rows of
-``ppmrx_chip_eco1`` (release 1.1) were written by ``signoff run
+``record`` check compares within 2%. The rows of ``ppmrx_chip`` (release
+1.2) were written by ``signoff run signoff/ppmrx_chip.toml -D
+flow=build/flow --record`` on R20 (run F31), and those of
+``ppmrx_chip_eco1`` (release 1.1) by ``signoff run
 signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
 
 .. list-table::
@@ -883,3 +878,173 @@ signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
      - 
      - 
      - ``r17_release_1_1_clean_run.rst``
+   * - st
+     - f32c387 (1.1) and 3fb71ca
+     - stress streams on the front-end bench, a throwaway copy with a monitor of the entries held: cases A, B and C of the throughput defect, bursts of 4 to 26 events with one stamp, order 32 with delays swinging 1,024 units; every one overflowed on 1.1, peaks of 5 to 16 entries on 1.2 with the slot trace equal to the model's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r18_release_1_2.rst``
+   * - P18a
+     - 3fb71ca
+     - ``make place``, 24-bit close tests
+     - -0.108
+     - 
+     - not run
+     - not routed
+     - not run
+     - 998,771
+     - ``r18_release_1_2.rst``
+   * - P18b
+     - after 39e04b2 and 9805e6d
+     - ``make place``: window scan and DECODED mends merged, 18-bit close tests, the FIFO read from even and odd halves
+     - +0.035
+     - 
+     - not run
+     - not routed
+     - not run
+     - 974,445
+     - ``r18_release_1_2.rst``
+   * - P18c
+     - d9d3c76
+     - ``make place`` with the reset gates and their bound; ``make check-reset-out`` on it: 5.756 to 6.156 ns at slow through the gates
+     - +0.198
+     - 
+     - not run
+     - not routed
+     - not run
+     - 972,972
+     - ``r18_release_1_2.rst``
+   * - R18
+     - d9d3c76, 3e80821
+     - ``make gds views`` from P18c (73.5 min, detailed routing 0 violations), then the capacitance session of 3e80821 (one ``u_c1`` output pin buffered, 350 s)
+     - +0.033
+     - 0
+     - +0.013 (fast)
+     - 0
+     - 
+     - 
+     - ``r18_release_1_2.rst``
+   * - F28
+     - d9d3c76
+     - sign-off with ``--record`` on R18 before the capacitance session, stopped after ``ir``: ``electrical`` failed on ``u_c1`` ``A_DOUT[19]``, 77.4 fF where 64 fF is allowed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r18_release_1_2.rst``
+   * - F29
+     - 3e80821
+     - sign-off with ``--record`` on R18 with the capacitance session; ended with the session after ``lvs``: every group judged passed but the two open rows, ``electrical`` 37 of 37, ``lvs`` 29 of 29. ``make check-physical`` beside it failed utilization (56.18%) and shift-mode clk skew (0.482 ns)
+     - +0.033
+     - 0
+     - +0.013 (fast)
+     - 0
+     - 
+     - 
+     - ``r18_release_1_2.rst``
+   * - R19
+     - 3e80821
+     - the flow from synthesis on a new machine with an empty build folder; stopped in detailed routing once its tree stage had shown the SPI domain 0.17 ns early in shift mode
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r18_release_1_2.rst``
+   * - mut
+     - b2856fa
+     - ``signoff run --only mutants``: 23 of 30 caught, 18 of 20 in control
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r18_release_1_2.rst``
+   * - R20
+     - b2856fa
+     - ``make gds views``, synthesis to spares from R19 and the tree onward again with its test-mode pass: detailed routing 0 violations, two ``u_c1`` output pins buffered by the capacitance session; 86 min from the tree to the views; final netlist MD5 ``09a195c2...``, DEF ``fd8b206a...``
+     - +0.055
+     - 0
+     - +0.016 (fast)
+     - 0
+     - 
+     - 
+     - ``r18_release_1_2.rst``
+   * - F30
+     - b2856fa
+     - ``signoff run --only slack,electrical,clocks,corners,parasitics`` on R20: 5 of 5 passed; setup +0.055 ns at slow, hold +0.018 ns (func) and output hold +0.016 ns (``out_frame``) at fast
+     - +0.055
+     - 0
+     - +0.016 (fast)
+     - 
+     - 
+     - 
+     - ``r18_release_1_2.rst``
+   * - h1
+     - 853b48c
+     - the bench's new cases ``fifo_dense`` and ``armed_drop`` on hand-made copies of the RTL with sign-off mutants 18 and 27: both fail; mutant 28 changes nothing at the pins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r18_release_1_2.rst``
+   * - so4
+     - e606fff
+     - ``signoff run --only mutants`` with the new cases: 25 of 30 caught (18 and 27 now caught), 18 of 20 in control
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r18_release_1_2.rst``
+   * - F31
+     - ad04e98
+     - the whole sign-off with ``--record`` on R20. When last read, 22 groups had passed and routing had failed only on its 'tool:' row, with mutants, ir, drc, lvs, rtl, record and goals still running; its verdict was not read before the session ended, and its report was lost with the machine. ``runs/signoff.csv`` holds the figures it recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r18_release_1_2.rst``
+   * - ci25
+     - 3ea9f97
+     - ``.ci/run`` on a clean clone with an empty ``HOME``: 31 passed, 0 failed, 579 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r18_release_1_2.rst``
+   * - R21
+     - 3ea9f97
+     - ``make gds views`` from synthesis with an empty build folder on a new machine, 4,990 s: detailed routing 1,249 s with 0 violations, two ``u_c1`` output pins buffered by the capacitance session, 0 antenna nets; final netlist and DEF of R20's MD5. Own checks beside F32: all pass but utilization (56.18%), every refusal fails
+     - +0.055
+     - 0
+     - +0.016 (fast)
+     - 0
+     - clean
+     - 1,119,120
+     - ``r18_release_1_2.rst``
+   * - F32
+     - 3ea9f97
+     - the whole sign-off with ``--record`` on R21, 55 min: SIGNOFF OPEN, 27 passed, open mutants (25 of 30; 18 of 20 in control) and routing's 'tool:' row (the 39 signal ports at their bond pads); the same 16 recorded figures as F31
+     - +0.055
+     - 0
+     - +0.016 (fast)
+     - 0
+     - clean
+     - 1,119,120
+     - ``r18_release_1_2.rst``
