@@ -368,3 +368,6 @@ starts again.
 
 ci25, ``.ci/run`` on a clean clone of 3ea9f97 with an empty ``HOME``,
 printed ``ci: 31 passed, 0 failed`` in 579 s.
+
+ci26, the same on a clean clone of 1a18860 (R21 and F32's records and
+documents), printed ``ci: 31 passed, 0 failed`` in 350 s.

@@ -1048,3 +1048,13 @@ signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
      - clean
      - 1,119,120
      - ``r18_release_1_2.rst``
+   * - ci26
+     - 1a18860
+     - ``.ci/run`` on a clean clone with an empty ``HOME``: 31 passed, 0 failed, 350 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r18_release_1_2.rst``

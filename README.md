@@ -185,7 +185,7 @@ Release 1.0 is commit 24b58fe, and it rests on run C6, the `make signoff`
 of that commit on a clean checkout (sign-off F24, OPEN with the same two
 rows; C7 repeated it at ab73963 with the same layout and figures).
 `signoff run --release` on its build (run F23) gave FAIL on the two open
-rows alone (`runs/r15_tool_row_again.rst`).
+rows alone (`runs/r14_bist_faults_in_bench.rst`).
 
 ## Layout of the repository
 
@@ -225,7 +225,7 @@ locked bench and cases with the patches of `tb/patches`, in `build/bench`),
 `signoff run signoff/ppmrx_chip.toml --only lock,design,bench`, the flow
 through placement, the floorplan and design checks with their refusal of a
 broken database, and `signoff run --early` on the placed database. Run
-ci25 took 579 s («CI26»).
+ci26, on a clean clone of 1a18860 with an empty `HOME`, took 350 s.
 
 `make signoff` builds the layout from the committed files (synthesis,
 floorplan, pads, macros, scan, power grid, placement, spares, clock tree,
