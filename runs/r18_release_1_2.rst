@@ -8,7 +8,8 @@ and views at d9d3c76, then the capacitance session of 3e80821), F28 and F29
 before and after the clock tree's test-mode pass), F30 and F31 (sign-off of
 R20), mut, h1 and so4 (the mutant score, and the bench cases that catch
 mutants 18 and 27), ci25 (CI on a clean clone), R21 and F32 (the layout
-rebuilt from an empty build folder and its whole sign-off), 2026-12-29.
+rebuilt from an empty build folder and its whole sign-off), ci26 and lp1
+(the latch paths of shift and capture on R21), 2026-12-29.
 
 Release 1.1 driven at its pins with legal input lost events, overran the
 window scan, erased slots again 2^24 units after a dead-time report, counted
@@ -371,3 +372,24 @@ printed ``ci: 31 passed, 0 failed`` in 579 s.
 
 ci26, the same on a clean clone of 1a18860 (R21 and F32's records and
 documents), printed ``ci: 31 passed, 0 failed`` in 350 s.
+
+Latch paths in shift and capture
+--------------------------------
+
+Sign-off reads 0 ns of setup at the scan and test input latches in shift
+and capture, since their D pins borrow through the open latch. Run lp1
+ran release 1.1's report script on R21 by hand (``env FLOW_DIR=build/flow
+REPORT_MODE=shift openroad -no_init -exit eco/latch_paths.tcl``, then
+``capture``), with the same figures in both modes:
+
+    shift slow: 27 latches
+    Endpoint: scan_in_latch_3 (positive level-sensitive latch clocked by clk)
+    max time borrow                        20.102
+    actual time borrow                      6.580
+    u_core.u_evt_intake.capture_data[4]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)   45.346   14.375   30.971 (MET)
+    u_core.u_spi_slave.shift_out[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)    7.670    6.991    0.679 (MET)
+
+The stage after the latches has 30.971 ns of slack, and the worst path of
+the ``rst_n`` bound 0.679 ns (1.1: 7.998 ns borrowed, 30.453 ns and
+1.830 ns, run C8).
+

@@ -1058,3 +1058,13 @@ signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
      - 
      - 
      - ``r18_release_1_2.rst``
+   * - lp1
+     - fad618a
+     - ``eco/latch_paths.tcl`` on R21 by hand, shift and capture at slow: the latches borrow at most 6.580 ns of 20.102 ns, the stage after them +30.971 ns, the ``rst_n`` bound +0.679 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r18_release_1_2.rst``

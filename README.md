@@ -118,7 +118,7 @@ netlist and DEF), whose own checks gave the same figures.
 | logic cells, buffers and ties aside | planned 46,184 (first synthesis, LANES 16) | 52,094 (1.1: 49,140) | F32 |
 | die area | 7,068,000 to 7,098,000 um2 | 7,083,050 um2 (2,661.4 um) | F32 |
 | setup, slow corner, with OCV | 0 ns or better | +0.055 ns (func, bist) | F32 |
-| setup in shift and capture, slow | 0 ns or better | sign-off reads 0 ns at the scan and test input latches' D pins, which borrow at most 6.580 ns of 20.102 ns in the report's latch paths (`scan_in_latch_3`); the rst_n paths of the shift report +0.679 ns | F32 |
+| setup in shift and capture, slow | 0 ns or better | sign-off reads 0 ns at the scan and test input latches' D pins, which borrow at most 6.580 ns of 20.102 ns (`scan_in_latch_3`); the stage after the latches has +30.971 ns, the worst `path delay` group (rst_n) +0.679 ns | F32; lp1, `eco/latch_paths.tcl` on R21 |
 | hold, every mode and corner, budgets at the pins | 0 ns or better | +0.016 ns (fast, `out_frame` at its pin), +0.018 ns (fast, inside), +0.050 ns (slow) | F32 |
 | `rst_n` to `out_valid`, `lock`, `irq` and `spi_miso` at their pads, 5 pF | at most 8 ns (interface, Resets) | 5.876 ns slow, 3.401 ns typical, 2.276 ns fast; sign-off's `output_setup` against the bound +2.187 ns at slow | R21, `make check-reset-out`; F32 |
 | port skew | at most 1.2 ns in test modes, 0.5 ns for `evt_clk` | 0.173 ns (shift, `clk`), 0.104 ns (`evt_clk`) | F32 |
