@@ -553,6 +553,11 @@ die area from the rule              7,083,169 um2
 Run R4 and later are built at this outline, with the macro rows and
 columns above in the same order as at the trial outline.
 
+Release 1.2 keeps the outline, which the locked limits hold at 7,068,000
+to 7,098,000 um2, with more logic: its standard cells fill 56.18% of the
+free rows (runs R20 and R21, ``make check-util``), which misses the 52%
+rule by more than its point. The miss is listed in ``signoff/pending``.
+
 Power grid
 ----------
 
