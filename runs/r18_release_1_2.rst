@@ -8,8 +8,9 @@ and views at d9d3c76, then the capacitance session of 3e80821), F28 and F29
 before and after the clock tree's test-mode pass), F30 and F31 (sign-off of
 R20), mut, h1 and so4 (the mutant score, and the bench cases that catch
 mutants 18 and 27), ci25 (CI on a clean clone), R21 and F32 (the layout
-rebuilt from an empty build folder and its whole sign-off), ci26 and lp1
-(the latch paths of shift and capture on R21), 2026-12-29.
+rebuilt from an empty build folder and its whole sign-off), ci26, lp1
+(the latch paths of shift and capture on R21) and C9 (``make signoff`` on
+a clean clone), 2026-12-29.
 
 Release 1.1 driven at its pins with legal input lost events, overran the
 window scan, erased slots again 2^24 units after a dead-time report, counted
@@ -392,4 +393,20 @@ REPORT_MODE=shift openroad -no_init -exit eco/latch_paths.tcl``, then
 The stage after the latches has 30.971 ns of slack, and the worst path of
 the ``rst_n`` bound 0.679 ns (1.1: 7.998 ns borrowed, 30.453 ns and
 1.830 ns, run C8).
+
+C9: make signoff on a clean clone
+---------------------------------
+
+``make signoff`` on a clean clone of fad618a (the flow inputs of 3ea9f97)
+with an empty build folder and an empty ``HOME`` took 8,521 s: the flow
+5,275 s, then sign-off with the project's checks beside it (DRC clean
+3,231 s in). The final netlist and DEF have R21's MD5, every project
+check gave R21's figures with every refusal failing, and ``record``
+compared F32's figures:
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN ppmrx_chip (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults
+    FAIL utilization: 56.18% (73244 cells, 1119120 um2 over 1991965 um2 left by macros, 20 um halos and the corner; 56.63% of the rows), rule 52% within 1 point
+
+``make signoff`` exits 2, from ``make check-util``.
 

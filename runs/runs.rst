@@ -1068,3 +1068,13 @@ signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
      - 
      - 
      - ``r18_release_1_2.rst``
+   * - C9
+     - fad618a
+     - ``make signoff`` on a clean clone with an empty build folder and an empty ``HOME``, 8,521 s (flow 5,275 s): final netlist and DEF of R21's MD5; sign-off SIGNOFF OPEN, 28 passed (record 18 of 18), open mutants (25 of 30) and routing's 'tool:' row; project checks as on R21, utilization 56.18% the one failure
+     - +0.055
+     - 0
+     - +0.016 (fast)
+     - 0
+     - clean
+     - 1,119,120
+     - ``r18_release_1_2.rst``

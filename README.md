@@ -86,6 +86,16 @@ The project's checks, from `build/flow/logs/own_checks.log`:
 
 Every refusal failed as it should.
 
+Run C9 repeated it all as `make signoff` on a clean clone of fad618a
+(the flow inputs of 3ea9f97) with an empty build folder and an empty
+`HOME`, in 2 h 22 min (flow 5,275 s, sign-off DRC clean 3,231 s in). Its
+final netlist and DEF have R21's MD5, every project check gave R21's
+figures, and sign-off, which now compared the recorded figures, gave:
+
+    SIGNOFF OPEN ppmrx_chip (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults
+
+`make signoff` exits 2 there, since `make check-util` fails.
+
 Open:
 
 - the mutant score: 25 of 30 caught, where 26 are needed; 18 of 20 in
