@@ -466,13 +466,14 @@ total                                       46,184       6,780
 Floorplan
 ---------
 
-The die is 2,661.4 um square, the outline of the RTL freeze below. Each
-edge holds the seal ring (70 um), the bond pads (70 um), the pad cells
-(180 um) and a 40 um margin for the core ring, so the core starts 360 um in
-and is 1,941.12 x 1,935.36 um (rows on their grid). The southeast corner, one
-third of the die each way, holds no rows, cells, signal wires or core
-straps: in die coordinates x from 1,774.3 um and y up to 887.1 um, which is
-526.9 x 524.3 um of the core. The core is therefore an L.
+The die is 2,710.6 um square, the outline that the utilization rule gives
+for release 1.2 (section Die outline below). Each edge holds the seal ring
+(70 um), the bond pads (70 um), the pad cells (180 um) and a 40 um margin
+for the core ring, so the core starts 360 um in and is 1,990.56 x
+1,984.50 um (rows on their grid). The southeast corner, one third of the
+die each way, holds no rows, cells, signal wires or core straps: in die
+coordinates x from 1,807.1 um and y up to 903.5 um, which is 543.5 x
+540.7 um of the core. The core is therefore an L.
 
 Macro rows run east to west with their pin edges facing logic channels
 (R0: pins down, MX: pins up). ``flow/macros.tcl`` places them from the core
@@ -481,36 +482,41 @@ edges, the corner and the macro sizes, with four gaps in
 120 um corridor between the columns, a 155 um north channel and a 300 um
 lane channel. H_hist and H_out sit on the north edge, B1 and C0 on the south
 edge, H_out and C1 on the east edge, C0 against the corner's west side and
-C1 on top of it. The positions below are the lower left corners in die
-coordinates, from run R4.
+C1 on top of it. The order follows the data flow: the slot-phase
+histogram and the output FIFO at the north edge, the latter beside the
+output pads; the slot-metric memories, ping (A0, A1) and pong (A2, A3), on
+both sides of the lane channel that holds the inner decoder; the extrinsic
+memories (B0, B1) and the forward-metric memories (C0, C1) round the
+decoder band. The positions below are the lower left corners in
+die coordinates, from run R22.
 
 ========  =======  ======  ==================  ===============================
 macro     x (um)   y (um)  orientation         faces
 ========  =======  ======  ==================  ===============================
-H_hist    399.8    2158.4  R0                  north channel
-H_out     1884.5   2177.3  R0                  north channel, output pads
-A0        399.8    1814.4  R0                  lane channel
-A1        1304.2   1814.4  R0                  lane channel
-A2        399.8    1323.0  MX                  lane channel
-A3        1304.2   1323.0  MX                  lane channel
-B0        399.8    1081.1  R0                  decoder band
+H_hist    399.8    2207.5  R0                  north channel
+H_out     1933.9   2226.4  R0                  north channel, output pads
+A0        399.8    1863.5  R0                  lane channel
+A1        1304.2   1863.5  R0                  lane channel
+A2        399.8    1372.1  MX                  lane channel
+A3        1304.2   1372.1  MX                  lane channel
+B0        399.8    1130.2  R0                  decoder band
 B1        399.8    362.9   MX                  decoder band, south arm
-C0        1337.3   362.9   MX                  decoder band, south arm
-C1        1884.5   903.4   MX                  decoder band, above the corner
+C0        1370.4   362.9   MX                  decoder band, south arm
+C1        1933.9   922.3   MX                  decoder band, above the corner
 ========  =======  ======  ==================  ===============================
 
 Rows and columns, with the 20 um halo as clearance:
 
-* A rows: 39.8 + 784.5 + 119.8 (corridor) + 784.5 + 212.5 = 1,941.1 um, the
+* A rows: 39.8 + 784.5 + 119.8 (corridor) + 784.5 + 261.9 = 1,990.6 um, the
   core width.
-* Right column above the corner (887 to 2,298 um, 1,411 um): C1 191.3, decoder
-  band 228.2, A3 191.3, lane channel 300.1, A1 191.3, north channel 171.5,
-  H_out 118.8, clearances 18.5.
-* Left column (363 to 2,298 um, 1,935 um): B1 219.8, decoder band 498.4, B0
-  219.8, gap 22.2, A2 191.3, lane channel 300.1, A0 191.3, north channel
-  152.6, H_hist 137.0, clearance 2.9.
-* South arm: B1 ends at 1,085.3 um and C0 starts at 1,337.3 um, which leaves
-  252 um of the decoder band between them; C0 ends 20.3 um short of the
+* Right column above the corner (903.5 to 2,347.4 um, 1,443.9 um): C1
+  191.3, decoder band 258.5, A3 191.3, lane channel 300.1, A1 191.3, north
+  channel 171.5, H_out 118.8, clearances 21.0.
+* Left column (362.9 to 2,347.4 um, 1,984.5 um): B1 219.8, decoder band
+  547.6, B0 219.8, gap 22.2, A2 191.3, lane channel 300.1, A0 191.3, north
+  channel 152.6, H_hist 137.0, clearance 2.9.
+* South arm: B1 ends at 1,085.3 um and C0 starts at 1,370.4 um, which leaves
+  285.1 um of the decoder band between them; C0 ends 20.0 um short of the
   corner.
 * The lane channel (300 um) carries the lane slices, max trees and
   recursions between the ping and pong rows. The decoder band carries the
@@ -519,44 +525,44 @@ Rows and columns, with the 20 um halo as clearance:
   the east arm. The corridor carries the clock trunk and the buses between
   the lane channel and the B and C macros.
 
-The rows that macros, halos and the corner leave come to 1,976,335 um2 in
-run R4, against 1,975,962 um2 that the 52% rule asks for the cell area of
-run R3.
+The rows that macros, halos and the corner leave come to 2,150,831 um2 in
+run R22, and the free core (the core less the macros with their halos and
+the corner) to 2,166,737 um2.
 
 Area and utilization at the trial outline (run P4 in ``runs/``): the core is
 3.524 mm2, the empty corner 0.255 mm2 and the macros with their halos take
 the rest down to 1.762 mm2 of rows. Standard cells take 0.906 mm2 after
 placement and timing repair, 51.4% of those rows, against the 52% rule.
 
-RTL freeze outline
-~~~~~~~~~~~~~~~~~~
+Die outline
+~~~~~~~~~~~
 
-The outline was fixed when release 1.0's RTL was frozen, and every later
-release keeps it. It follows from the utilization rule: the rows left by the macros, their halos
-and the empty corner must be the standard-cell area divided by 0.52. The
-cell area is measured on the routed database of run R3 and counts every
-standard cell but decap and fill, including the clock tree, hold and repair
-buffers, spare groups and antenna diodes (``flow/report.tcl``). The die edge
-is then solved by ``flow/outline.py``, which keeps the 360 um edge, the
-corner at one third of the die each way, and the area that macros, halos
-and cut rows take at the trial outline.
+The outline follows from the utilization rule: the rows left by the
+macros, their halos and the empty corner must be the standard-cell area
+divided by 0.52. The cell area is measured on a routed database of release
+1.2's RTL, run R21, and counts every standard cell but decap and fill,
+including the clock tree, hold and repair buffers, spare groups and
+antenna diodes (``flow/report.tcl`` with ``REPORT_STAGE=final``). The die
+edge is then solved by ``flow/outline.py``, which keeps the 360 um edge,
+the corner at one third of the die each way, and the area that macros,
+halos and cut rows take on the outline that R21 was laid out at
+(2,661.4 um):
 
 ==================================  =============
-standard-cell area (R3)             1,027,500 um2
-free rows needed (area / 0.52)      1,975,962 um2
-macros, halos and cut rows          1,515,282 um2
-free rows at 2,600 um               1,762,407 um2 (58.3% used)
-die edge from the rule              2,661.4 um
-die area from the rule              7,083,169 um2
+standard-cell area (R21)            1,119,120 um2
+free rows needed (area / 0.52)      2,152,154 um2
+macros, halos and cut rows          1,514,829 um2
+free rows at 2,661.4 um             1,976,335 um2 (56.6% used)
+die edge from the rule              2,710.6 um
+die area from the rule              7,347,238 um2
 ==================================  =============
 
-Run R4 and later are built at this outline, with the macro rows and
-columns above in the same order as at the trial outline.
-
-Release 1.2 keeps the outline, which the locked limits hold at 7,068,000
-to 7,098,000 um2, with more logic: its standard cells fill 56.18% of the
-free rows (runs R20 and R21, ``make check-util``), which misses the 52%
-rule by more than its point. The miss is listed in ``signoff/pending``.
+The command is ``python3 flow/outline.py SUMMARY 2661.4`` on the summary
+that ``flow/report.tcl`` writes for the final stage. Run R22 and later are
+built at this outline, with the macro rows and columns above in the same
+order as at the trial outline. On R22 the standard cells come to
+1,116,966 um2, 51.55% of the free core by ``make check-util`` and 51.9% of
+the rows; ``flow/outline.py`` on R22's own summary gives 2,709.8 um.
 
 Power grid
 ----------

@@ -16,7 +16,7 @@ set synth_flatten_modules {sram_* clock_gate clock_mux sync_bit reset_sync}
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # FLOORPLAN
-set die_size          2661.4           ;# from the RTL freeze outline, doc/plan.rst
+set die_size          2710.6           ;# from the release 1.2 outline, doc/plan.rst
 set io_sealring       70.0
 set io_bondpad        70.0
 set io_length         180.0

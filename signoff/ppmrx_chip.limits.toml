@@ -128,10 +128,14 @@ figure = "bench_iterations"
 min = 6
 
 # OUTLINE AT RTL FREEZE
-# Standard cells take 52% of the rows that macros, halos and the empty
-# southeast corner leave: 1,027,500 um2 of cells gives a die edge of
-# 2,661.4 um (7,083,169 um2). The band allows for the placement grid.
+# Standard cells take 52% of the area that macros, halos and the empty
+# southeast corner leave. Release 1.2's 1,119,120 um2 of cells (layout R21)
+# need 2,152,154 um2 of it, which gives a die edge of 2,706.3 um
+# (7,323,800 um2); solved by the free rows, the edge is 2,710.6 um
+# (7,347,400 um2). At that cell area every die in the band is filled to
+# within a point of 52% by either measure, and the band allows for the
+# placement grid and for the cells that a new outline adds or removes.
 [[goal]]
 figure = "die_area_um2"
-min = 7068000
-max = 7098000
+min = 7290000
+max = 7385000

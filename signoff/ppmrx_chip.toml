@@ -152,8 +152,8 @@ reason = "read handshake: read data is loaded within 8 clk cycles of the synchro
 [power]
 workload = "test=workload"
 # Feed points on the straps of the ten core supply pads, at the pad end,
-# on a finger of each strap
-sources.VDD = [["TopMetal2", 300.0, 1211.0], ["TopMetal2", 681.0, 300.0], ["TopMetal2", 1403.0, 300.0],
-               ["TopMetal2", 617.0, 2361.0], ["TopMetal2", 2361.0, 1080.0]]
-sources.VSS = [["TopMetal2", 320.0, 1469.0], ["TopMetal1", 537.0, 320.0], ["TopMetal1", 1114.0, 320.0],
-               ["TopMetal1", 736.0, 2341.0], ["TopMetal2", 2341.0, 1331.0]]
+# on a finger of each strap, as flow/power_sources.tcl prints them
+sources.VDD = [["TopMetal2", 300.0, 1229.0], ["TopMetal2", 690.0, 300.0], ["TopMetal2", 1429.0, 300.0],
+               ["TopMetal2", 625.0, 2411.0], ["TopMetal2", 2411.0, 1106.0]]
+sources.VSS = [["TopMetal2", 320.0, 1503.0], ["TopMetal1", 545.0, 320.0], ["TopMetal1", 1130.0, 320.0],
+               ["TopMetal1", 750.0, 2391.0], ["TopMetal2", 2391.0, 1362.0]]

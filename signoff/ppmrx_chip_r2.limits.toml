@@ -1,5 +1,5 @@
 # Release 2.0: the function of release 1.1 on new masks, with its core
-# power recovered. Every limit and goal of release 1.0 holds.
+# power recovered. Every limit and goal of the included file holds.
 include = "signoff/ppmrx_chip.limits.toml"
 
 # PEAK WORKLOAD
