@@ -143,7 +143,11 @@ $(FLOW)/eco_slew_slow.spef: $(FLOW)/eco_slew.odb flow/extract.tcl flow/parasitic
 $(FLOW)/eco_cap.odb: $(FLOW)/eco_slew.odb $(FLOW)/eco_slew_slow.spef $(FLOW)/stamps/eco_cap.sum
 	$(call run,eco_cap,$(OPENROAD) flow/eco_cap.tcl)
 
-$(FLOW)/final.odb: $(FLOW)/eco_cap.odb flow/final.tcl
+# Hold at fast last, in a session of its own (flow/eco_cap.tcl, ECO_CORNER=fast)
+$(FLOW)/eco_hold_fast.odb: $(FLOW)/eco_cap.odb $(FLOW)/stamps/eco_cap.sum
+	$(call run,eco_hold_fast,env ECO_CORNER=fast $(OPENROAD) flow/eco_cap.tcl)
+
+$(FLOW)/final.odb: $(FLOW)/eco_hold_fast.odb flow/final.tcl
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 # flow/final.tcl writes final.def beside final.odb
@@ -210,7 +214,7 @@ spares:    $(FLOW)/spares.odb
 cts:       $(FLOW)/cts.odb
 hold:      $(FLOW)/hold_shift_fast.odb
 route:     $(FLOW)/route.odb
-eco:       $(FLOW)/eco_cap.odb
+eco:       $(FLOW)/eco_hold_fast.odb
 final:     $(FLOW)/final.odb
 report:    $(FLOW)/reports/place_summary.txt
 image:     $(FLOW)/placed.png
