@@ -179,6 +179,19 @@ if {$changed > 0} {
   detailed_route -output_drc $report_dir/eco_cap_${corner}_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
   set violations [check_antennas -report_file $report_dir/antenna_eco_cap_$corner.rpt]
   utl::info FLW 122 "after the $corner session's route: $violations nets over the antenna ratio"
+  # Rounds of repair and detailed route, as in the sizing and slew sessions
+  # of flow/eco.tcl (R23: one rerouted net, u_core.c0_din[11], at a ratio of
+  # 265 after the slow session's route).
+  for {set round 1} {$round <= $antenna_rounds && $violations > 0} {incr round} {
+    remove_fillers
+    repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
+    detailed_placement
+    filler_placement $filler_cells
+    connect_supplies
+    detailed_route -output_drc $report_dir/eco_cap_${corner}_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+    set violations [check_antennas -report_file $report_dir/antenna_eco_cap_${corner}_$round.rpt]
+    utl::info FLW 129 "after antenna round $round: $violations nets over the antenna ratio"
+  }
   if {$violations > 0} { utl::error FLW 123 "$violations nets over the antenna ratio after the $corner session" }
 }
 save_stage [expr {$corner eq "slow" ? "eco_cap" : "eco_hold_fast"}]
