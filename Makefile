@@ -43,6 +43,7 @@ $(eval $(call stamp,hold,flow/hold.tcl flow/setup.tcl $(SDC_FILES),CLOCK TREE))
 $(eval $(call stamp,route,flow/route.tcl flow/setup.tcl,ROUTING))
 $(eval $(call stamp,eco,flow/eco.tcl flow/setup.tcl $(SDC_FILES),ROUTING))
 $(eval $(call stamp,eco_cap,flow/eco_cap.tcl flow/setup.tcl $(SDC_FILES),ROUTING))
+$(eval $(call stamp,eco_out,flow/eco_out.tcl flow/setup.tcl $(SDC_FILES),ROUTING))
 
 # run STAGE, COMMAND: log, time and keep the log's tail on failure
 define run
@@ -147,7 +148,11 @@ $(FLOW)/eco_cap.odb: $(FLOW)/eco_slew.odb $(FLOW)/eco_slew_slow.spef $(FLOW)/sta
 $(FLOW)/eco_hold_fast.odb: $(FLOW)/eco_cap.odb $(FLOW)/stamps/eco_cap.sum
 	$(call run,eco_hold_fast,env ECO_CORNER=fast $(OPENROAD) flow/eco_cap.tcl)
 
-$(FLOW)/final.odb: $(FLOW)/eco_hold_fast.odb flow/final.tcl
+# Output ports' hold at fast behind repair buffers (flow/eco_out.tcl)
+$(FLOW)/eco_out.odb: $(FLOW)/eco_hold_fast.odb $(FLOW)/stamps/eco_out.sum
+	$(call run,eco_out,$(OPENROAD) flow/eco_out.tcl)
+
+$(FLOW)/final.odb: $(FLOW)/eco_out.odb flow/final.tcl
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 # flow/final.tcl writes final.def beside final.odb
@@ -214,7 +219,7 @@ spares:    $(FLOW)/spares.odb
 cts:       $(FLOW)/cts.odb
 hold:      $(FLOW)/hold_shift_fast.odb
 route:     $(FLOW)/route.odb
-eco:       $(FLOW)/eco_hold_fast.odb
+eco:       $(FLOW)/eco_out.odb
 final:     $(FLOW)/final.odb
 report:    $(FLOW)/reports/place_summary.txt
 image:     $(FLOW)/placed.png

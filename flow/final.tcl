@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage eco_hold_fast {slow}
+load_stage eco_out {slow}
 
 # NET NAMES
 # A spare tie cell and its net share a name in the database, which Verilog
