@@ -17,11 +17,10 @@ Pads
 
 The pad table is generated from the final DEF of the flow by
 ``make pad-table`` (``flow/pad_table.py``), so every coordinate follows the
-outline of the layout it was made from. The table below comes from run R5
-at the 2,661.4 um outline that the utilization rule gives ("RTL freeze
-outline" in the specification); the script on the final DEF of run C5, the
-closing ``make signoff`` (f123ac6), gives the same table, the source path
-aside, as it did on C4's (f41fb55). It must be generated again from the database that is taped out.
+outline of the layout it was made from. The table below comes from run R22
+at the 2,710.6 um outline that the utilization rule gives for release 1.2
+("Die outline" in the specification). It must be generated again from the
+database that is taped out.
 
 Pad instances are named ``u_pad_<edge><order>_<function>``, and the script
 refuses a DEF in which a pad sits elsewhere than its name says. The bond
@@ -227,8 +226,8 @@ pins, and ``rst_n`` drives every asynchronous reset directly.
        release of ``rst_n``. ``spi_cs_n`` clears nothing
 
 There are eight chains, balanced within one flop and stitched by location
-after placement. In release 1.2's layout (runs R20 and R21) they hold 965 and 966 flops
-(7,721 in all; release 1.0's, runs R5 and C4 to C6: 910 and 911, 7,286). The
+after placement. In release 1.2's layout (run R22) they hold 965 and 966
+flops (7,721 in all). The
 flop order of each chain is written by the flow to
 ``build/flow/reports/scan_chains.txt``, and the tester patterns must be
 built from that file of the database that is taped out. Each chain enters
@@ -286,9 +285,8 @@ with a last read pass through port B of the two-port macros.
 The test stops reception for its length. The frame being received and the
 codeword being decoded are lost, the output port sends nothing, and lock is
 lost. Reception starts again by itself with a new search for lock, and the
-RW registers keep their values. On the final netlists of runs R5, C4, C5, C6,
-R20 and R21 the test read ``BIST_STATUS`` 0x8000 (``make bist-sim``). In C4 to C6,
-R20 and R21, with one
+RW registers keep their values. On the final netlist of run R22 the test
+read ``BIST_STATUS`` 0x8000 (``make bist-sim``). With one
 memory cell of A2 stuck in its SRAM model it read 0x8004, with one bit of
 B1's port B read data stuck 0x8020, and with a B0 cell that loses port A
 writes 0x8010 (``make netsim-bad``). These runs use the kit's behavioural
@@ -323,10 +321,8 @@ What may be in the core part of the corner:
   corner's edges. Only the core ring runs along its south and east sides,
   outside the core.
 
-The last rows of the table give what the DEF of run R5 holds there: no row,
-cell, supply wire or signal wire. On the final databases of runs C4
-and C5, ``tests/check_floorplan.tcl`` (``CHECK_DB`` set to it) finds no
-instance or row in the corner; its wires were not counted there.
+The last rows of the table give what the final DEF of run R22 holds there:
+no row, cell, supply wire or signal wire.
 
 IR drop
 -------
@@ -339,18 +335,18 @@ IR drop
      - VSS
      - limit
      - source
-   * - static drop at the workload power (97.6 mW at typical, 28.8 mW of
+   * - static drop at the workload power (97.0 mW at typical, 28.8 mW of
        it in the pads)
-     - 6.97 mV (0.58%)
-     - 5.14 mV (0.43%)
+     - 9.53 mV (0.79%)
+     - 5.17 mV (0.43%)
      - 1.6%
-     - ``signoff`` ir check, run F32 on release 1.2's layout R21
+     - ``signoff`` ir check, run F34 on release 1.2's layout R23
        (release 1.0: 6.43 and 4.46 mV at 91.6 mW, F24)
    * - static drop at 1.25 times the workload power
-     - 8.7 mV (0.73%)
-     - 6.4 mV (0.54%)
+     - 11.9 mV (0.99%)
+     - 6.5 mV (0.54%)
      - 24 mV (2%)
-     - run F32 scaled by 1.25
+     - run F34 scaled by 1.25
 
 Both figures run from the ten core supply pads to the cells. Static drop
 follows the load current, so the second row is the first scaled by 1.25.
@@ -403,13 +399,12 @@ Known limits
   that reset themselves on the ``CONTROL`` write that clears ``RUN`` (see
   "Seafloor-PPMRX interface", section Event bus). ``ID`` reads 0x5052 on
   every revision, so a host written for all of them keeps the 1.0 sequence.
-* The die is not signed off. Sign-off of release 1.2 (run F32 on layout
-  R21) gives OPEN with two rows of ``signoff/pending``: the mutant score of
+* The die is not signed off. Sign-off of release 1.2 (run F34 on layout
+  R23) gives OPEN with two rows of ``signoff/pending``: the mutant score of
   the benches, 25 of 30 caught where 26 are needed, and routing's
   top-layer item, which lists the 39 signal ports because their bond pads
   are TopMetal2 (a 'tool:' row; no signal wire lies above Metal5). Timing,
-  drop, DRC and LVS pass. The project's utilization check fails: the
-  standard cells fill 56.18% of the free core against 52% within 1 point,
-  since release 1.2's logic grew on the die outline that the locked
-  limits hold. Releases 1.0 and 1.1 gave OPEN with the same two rows (runs
-  F24 and F27).
+  drop, DRC and LVS pass, and so do the project's checks. ``make
+  signoff`` has not yet been run on a clean checkout of this layout.
+  Releases 1.0 and 1.1 gave OPEN with the same two rows (runs F24 and
+  F27).

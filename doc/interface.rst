@@ -553,9 +553,9 @@ Resets
      - everything: registers to their reset values, all units, both FIFO
        sides, SPI logic, buffer owner flags. ``out_valid`` low, ``lock``
        low, ``irq`` low, ``spi_miso`` low, within 8 ns of the fall with
-       5 pF on each pin (measured at most 5.876 ns at the slow corner,
-       2.276 ns at the fast one, on release 1.2's layout, runs R20 and
-       R21, ``make check-reset-out``)
+       5 pF on each pin (measured at most 5.741 ns at the slow corner,
+       2.198 ns at the fast one, on release 1.2's layout, run R23,
+       ``make check-reset-out``)
      - 50 ns. The clocks need not run while it is low. After it rises the
        core leaves reset at the second ``clk`` rising edge (third if ``rst_n``
        rises at an edge), and nothing is accepted before. The histogram

@@ -488,7 +488,7 @@ output pads; the slot-metric memories, ping (A0, A1) and pong (A2, A3), on
 both sides of the lane channel that holds the inner decoder; the extrinsic
 memories (B0, B1) and the forward-metric memories (C0, C1) round the
 decoder band. The positions below are the lower left corners in
-die coordinates, from run R22.
+die coordinates, from runs R22 and R23.
 
 ========  =======  ======  ==================  ===============================
 macro     x (um)   y (um)  orientation         faces
@@ -526,7 +526,7 @@ Rows and columns, with the 20 um halo as clearance:
   the lane channel and the B and C macros.
 
 The rows that macros, halos and the corner leave come to 2,150,831 um2 in
-run R22, and the free core (the core less the macros with their halos and
+runs R22 and R23, and the free core (the core less the macros with their halos and
 the corner) to 2,166,737 um2.
 
 Area and utilization at the trial outline (run P4 in ``runs/``): the core is
@@ -560,9 +560,10 @@ die area from the rule              7,347,238 um2
 The command is ``python3 flow/outline.py SUMMARY 2661.4`` on the summary
 that ``flow/report.tcl`` writes for the final stage. Run R22 and later are
 built at this outline, with the macro rows and columns above in the same
-order as at the trial outline. On R22 the standard cells come to
-1,116,966 um2, 51.55% of the free core by ``make check-util`` and 51.9% of
-the rows; ``flow/outline.py`` on R22's own summary gives 2,709.8 um.
+order as at the trial outline. On R23, release 1.2's layout, the standard
+cells come to 1,117,044 um2, 51.55% of the free core by ``make
+check-util`` and 51.9% of the rows; ``flow/outline.py`` on R23's own
+summary gives 2,709.9 um.
 
 Power grid
 ----------
@@ -758,3 +759,26 @@ the next larger buffer until the pin is under it, then routes the changed
 nets (run R11: 5 drivers, 18 nets; F15 passes every slew and capacitance
 item). Macro inputs are the only pins whose Liberty slew limit (0.5952 ns
 at slow) lies far below the cells' (2.5074 ns).
+
+A capacitance session then reads the slow extraction of the slew
+database. Each macro output pin over its Liberty capacitance limit gets a
+``sg13g2_buf_2`` beside it that takes the net's loads, and each macro input
+pin that sizing left over 85% of the slew limit gets a ``sg13g2_buf_4``
+beside it that drives that pin alone (run R23: four C1 data outputs, and
+the inputs ``A_BIST_ADDR[7]`` of A1 and A2, ``A_BIST_EN`` of A2 and C0 and
+``A_ADDR[6]`` of A3; the BIST address net of all ten macros reached A2 at
+0.689 ns behind its largest driver). The slew session's faster drivers can break hold at slow
+(R22: C1's ``A_DIN[12]`` at -0.055 ns), so the same session repairs hold
+at slow on that extraction. The changed nets are routed again, with
+antenna rounds as above.
+
+Two sessions at fast close the ECO stage. The first repairs hold at fast on
+global-route estimates (``flow/eco_cap.tcl`` with ``ECO_CORNER=fast``),
+since sizing, slew and the slow hold repair come after the four hold
+sessions. The second (``flow/eco_out.tcl``) serves the output ports, which
+are timed against ``out_clk`` at its own pin: where a port's data path runs
+through a repair buffer, ``repair_timing -hold`` adds nothing there
+(RSZ-0064), so the session steps that buffer down through weaker buffers and
+delay gates until the port has 0.08 ns of hold in the flow. The margin
+covers the 0.027 ns by which sign-off read ``out_frame`` worse than the flow
+in R22; the output ports have over 6 ns of setup slack at slow.

@@ -383,6 +383,10 @@ draw and 70% of the second (26 of 30 and 14 of 20).
        on layout R21)
      - 25 of 30 (83.3%), 2 equivalent, 1 set aside
      - 18 of 20 (90%), 5 equivalent
+   * - F33 and F34 (release 1.2 at its own outline: the whole sign-off
+       with ``--record`` on layouts R22 and R23)
+     - 25 of 30 (83.3%), 2 equivalent, 1 set aside
+     - 18 of 20 (90%), 5 equivalent
 
 Run so1 was made with the group-select copies in ``inner_app``, so its
 control numbers above 100 differ from those of front3. The ``all`` bar is
@@ -673,11 +677,8 @@ STAGE=route`` writes ``build/netsim/route.v`` from ``build/flow/route.odb``.
 Results
 ~~~~~~~
 
-On the final netlist of release 1.2's layout, run R20
-(``build/flow/logs/own_checks.log``, ``make -k netsim netsim-bad
-check-physical check-physical-bad`` beside sign-off's early run F30), and
-again on R21, the same layout rebuilt from an empty build folder, beside
-sign-off run F32, with the same figures. Its
+On the final netlist of release 1.2's layout, run R23 (``make -k netsim
+netsim-bad check-physical check-physical-bad`` beside sign-off run F34). Its
 ``netsim-bad`` also flagged the port B read fault in B1 alone (0x8020) and
 the lost write in B0 alone (0x8010), with both missed on the changed
 collar copies of ``bist-sim-mutants`` (``BIST_STATUS flags no macro``).
@@ -691,7 +692,7 @@ to C6 on the same layout) follow in brackets.
    * - run
      - result
    * - ``scan-sim``
-     - pass. Chains of 965 and 966 flops (7,845 scan flops with 124
+     - pass. Chains of 965 and 966 flops (7,855 scan flops with 134
        spares; 1.0: 910 and 911, 7,410), lengths measured, 5,829 shifts at
        25 MHz (1.0: 5,499) matched at every flop and scan-out pad, and one
        capture clock matched the Liberty evaluation at all 7,721 chain
@@ -703,12 +704,14 @@ to C6 on the same layout) follow in brackets.
      - pass. No unknown output in 7,856 samples of the RTL and 7,857 of
        the netlist
    * - ``--swap 3:400``
-     - fail as required. Chain 3 with 1,861 shift mismatches
+     - fail as required. Chain 3 with 1,495 shift mismatches and two
+       captured flops wrong
    * - ``--cut 5:600``
-     - fail as required. Chain 5 measured 3,939 long with 4,191 shift
+     - fail as required. Chain 5 measured 3,948 long with 4,191 shift
        mismatches; every other chain mismatches too
    * - ``--force-capture 2:300``
-     - fail as required. Chain 2 captured one flop wrong
+     - fail as required. Chain 2 captured one flop wrong (and 665 shift
+       mismatches)
    * - ``--fault a2:37:17``
      - fail as required. ``BIST_STATUS`` 0x8004, A2 alone flagged
    * - ``--force-x irq``
@@ -735,27 +738,28 @@ each and fails if a check passes it.
 
    * - check
      - rule
-     - R20 and R21, release 1.2 (release 1.0: C6, make signoff on a clean clone)
-     - refused input (R20 and R21)
+     - R23, release 1.2 (release 1.0: C6, make signoff on a clean clone)
+     - refused input (R23)
    * - ``check-util``
      - standard cells, spares and diodes included, 52% of the core left by
        macros, halos and the corner, within 1 point
-     - fail, 56.18% (1,119,120 um2 over 1,991,965 um2); 1.0: pass, 52.46%
-     - 10% more cell area: 61.80%
+     - pass, 51.55% (1,117,044 um2 over 2,166,737 um2); 1.0: 52.46%
+     - 10% more cell area: 56.71%
    * - ``check-spares``
      - 1.5 to 2.5% of the cells in spare groups with every kind, inputs
        tied; every cell within 200 um of every kind of one group
-     - pass, 1.78%, farthest cell 188.4 um (1.0: 1.90%, 173.1 um)
-     - spares within 350 um of a cell in the middle removed: 1.64%,
-       381.6 um, group 34 left without its multiplexer
+     - pass, 1,407 spares in 67 groups, 1.92%, farthest cell 181.6 um
+       (1.0: 1.90%, 173.1 um)
+     - spares within 350 um of a cell in the middle removed: 1.77%,
+       381.6 um
    * - ``check-decap``
      - no empty gap that fits ``sg13g2_decap_4``
-     - pass, 0 gaps, 65,721 decap cells (1.0: 71,773)
+     - pass, 0 gaps, 79,636 decap cells (1.0: 71,773)
      - 10 decap cells removed: 3 gaps
    * - ``check-tm2``
      - TM2.bR on the GDS: 5 um beside a TopMetal2 line wider than 5 um over
        more than 50 um, rings and straps included
-     - pass, 0 places in 255 shapes (1.0 the same)
+     - pass, 0 places in 257 shapes (1.0: 255)
      - a 2 um line added 3 um from a strap: 1 place
    * - ``check-top-layer``
      - no signal wire above Metal5 in the routed DEF (bond pads are cells)
@@ -766,11 +770,10 @@ each and fails if a check passes it.
        SPEF: clk skew at slow under 0.42 ns, macro branches 0.6 to 1.0 ns
        ahead of the clk mean at slow, every clock-tree pin at most 150 ps
        at typical, fanout at most 8
-     - pass, clk skew 0.295 ns (func, bist) and 0.360 ns (shift, capture;
-       R18, before the tree's test-mode pass: 0.482 ns); worst tree pin
-       86.6 ps at typical (1.0: 0.227 ns, 86.5 ps)
+     - pass, clk skew 0.251 ns in every mode; worst tree pin 86.7 ps at
+       typical (1.0: 0.227 ns, 86.5 ps)
      - one register moved onto the hub tap and A0's clock pin onto a
-       register leaf: clk skew 4.766 ns, A0 0.001 ns ahead
+       register leaf: clk skew 5.062 ns, A0 -0.133 ns ahead
    * - ``check-views``
      - hand-off views: each corner's Liberty model carries its voltage and
        temperature, each SPEF its capacitance scale (1.12, 1.0, 0.88), and
@@ -784,8 +787,8 @@ each and fails if a check passes it.
      - ``rst_n`` to the bond pads of ``out_valid``, ``lock``, ``irq`` and
        ``spi_miso`` through each pad's AND gate, with the clear arcs on, at
        most 8 ns at slow, typical and fast
-     - pass: slow 5.391 to 5.876 ns, typical 3.057 to 3.401 ns, fast 2.020
-       to 2.276 ns (through the registers' clears 8.576 to 11.551 ns at
+     - pass: slow 5.343 to 5.741 ns, typical 3.041 to 3.268 ns, fast 2.042
+       to 2.198 ns (through the registers' clears 9.534 to 10.922 ns at
        slow); not in 1.0
      - bound cut to 2 ns and the ``irq`` gate's ``rst_n`` input cut: every
        slow path flagged, and ``no path from rst_n through
@@ -793,6 +796,8 @@ each and fails if a check passes it.
 
 In run R3 the utilization read 57.76% at the trial outline and the
 farthest cell 211.5 um from a spare group; both were fixed in later runs.
+Release 1.2 is laid out at the outline that its own cell area gives
+("Seafloor-PPMRX specification", section Die outline).
 
 ``check-clock`` times each corner on the SPEF of the hand-off views. Up to
 run C4 those SPEFs were the nominal extraction at every corner, so its slow

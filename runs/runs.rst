@@ -11,7 +11,7 @@ standard-cell area without decap and fill. Runs R1 to R3 are flow runs on
 ``runs/signoff.csv`` is generated: it holds the figures that sign-off's
 ``record`` check compares within 2%. The rows of ``ppmrx_chip`` (release
 1.2) were written by ``signoff run signoff/ppmrx_chip.toml -D
-flow=build/flow --record`` on R20 (run F31), and those of
+flow=build/flow --record`` on R23 (run F34), and those of
 ``ppmrx_chip_eco1`` (release 1.1) by ``signoff run
 signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
 
@@ -1078,3 +1078,63 @@ signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
      - clean
      - 1,119,120
      - ``r18_release_1_2.rst``
+   * - R22
+     - 3c33571
+     - ``make gds views`` at the 2,710.6 um outline from the floorplan on (synthesis of R21's RTL kept), 5,100 s: routing 1,299 s with 0 violations; ``make check-util`` 51.55%
+     - not kept
+     - 0
+     - -0.055 (slow)
+     - 0
+     - clean
+     - 1,116,966
+     - ``r19_release_1_2_outline.rst``
+   * - F33
+     - 3c33571
+     - the whole sign-off with ``--record`` on R22: SIGNOFF FAIL, 25 passed, failed slack (C1 ``A_DIN[12]`` hold -0.055 ns at slow, ``out_frame`` output hold -0.025 ns at fast) and electrical (A2 ``A_BIST_ADDR[7]`` 0.689 ns at slow); open mutants and routing
+     - not kept
+     - 0
+     - -0.055 (slow)
+     - 0
+     - clean
+     - 1,116,966
+     - ``r19_release_1_2_outline.rst``
+   * - R23
+     - 3756e8f
+     - R22's build folder brought forward by ``make gds views``: the capacitance session with five input-pin buffers, one hold buffer at slow and one antenna round; the fast hold session (no change); the output-hold session (``out_frame`` 0.002 to 0.117 ns at fast in the flow). Own checks beside F34: all pass, utilization 51.55%, every refusal fails
+     - +0.147
+     - 0
+     - +0.013 (fast)
+     - 0
+     - clean
+     - 1,117,044
+     - ``r19_release_1_2_outline.rst``
+   * - F34
+     - 3756e8f
+     - the whole sign-off with ``--record`` on R23, 64 min: SIGNOFF OPEN, 27 passed, open mutants (25 of 30; 18 of 20 in control) and routing's 'tool:' row; 16 figures written
+     - +0.147
+     - 0
+     - +0.013 (fast)
+     - 0
+     - clean
+     - 1,117,044
+     - ``r19_release_1_2_outline.rst``
+   * - lp2
+     - 3756e8f
+     - ``eco/latch_paths.tcl`` by hand on R23, shift and capture at slow: borrow at most 6.330 of 20.342 ns, stage after the latches +31.592 ns, worst path delay group path +1.727 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r19_release_1_2_outline.rst``
+   * - ci27
+     - 3756e8f
+     - ``.ci/run`` on a clean clone with an empty ``HOME``: 31 passed, 0 failed, 457 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r19_release_1_2_outline.rst``
