@@ -1138,3 +1138,13 @@ signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
      - 
      - 
      - ``r19_release_1_2_outline.rst``
+   * - ci28
+     - f9b3cb9
+     - ``.ci/run`` on a clean clone with an empty ``HOME``: 31 passed, 0 failed, 448 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r19_release_1_2_outline.rst``
