@@ -73,7 +73,7 @@
       "+test=softreset",
       "+test=sync",
       "+test=lowlight +then=fifo_dense",
-      "+test=estimates"
+      "+test=estimates +then=outer_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -222,7 +222,7 @@ with the output monitor started afresh. ``tests/bench_copy.py`` generates
 these cases from the model into the bench copy (``tests/gen_cases.py
 --later``), since ``tests/cases`` keeps the cases of release 1.0.
 
-In both cases the bench arms, after every lock, the mode that the case gives
+In ``fifo_dense`` and ``armed_drop`` the bench arms, after every lock, the mode that the case gives
 for a frame that is never reached, so the mode can apply only where a
 missed marker drops lock (``MISS_LIMIT`` 1, threshold 14). The transmitter
 sends nothing for the length of that marker and starts its next frame in the
@@ -234,6 +234,22 @@ model's, window by window (``RUN.est``). A window in which the slot width
 changes before its last close may take any value, since the specification
 leaves its estimates open. Exact bytes, ``DECODED``, the estimates at the end
 and the overflow flag are checked as in the other runs.
+
+In ``outer_reset`` the bench follows every hand-over and makes a decoder
+reset in iteration 1 of the codewords that word 31 of ``RUN.cfg`` flags (bit
+n for hand-over n), in the middle of the outer forward pass and of the outer
+backward pass in turn. The offsets come from the decoder schedule
+("Seafloor-PPMRX specification", section Decoder schedule: inner passes of
+S(M) * max(1, M / 16) cycles, outer passes of 1,024), taken from the
+bracketed hand-over, which is known to about 240
+cycles either way. Those codewords push no word and are not sent; the
+generator leaves them out of ``RUN.exp``, and ``STATUS`` must read the
+decoder idle after each reset. Each reset codeword is followed by a frame
+at 1.5 photons a pulse, below the decoding threshold, whose codeword,
+decoded with bit errors, must equal the model's bit for bit, that is,
+decode from the state that ``rst_n`` leaves. Exact bytes, ``DECODED`` and
+the estimates at the end are checked as in the other runs; the case has no
+estimate trace and no armed mode.
 
 .. list-table::
    :header-rows: 1
@@ -260,10 +276,20 @@ and the overflow flag are checked as in the other runs.
        changes by 32 units, so a mode applied one close late shifts the
        slot grid by 32 units against the transmitter
      - 6 (5 codewords)
+   * - ``test=estimates +then=outer_reset``
+     - order 8 at 40 ns, low background, dead-time reports. Transmitted
+       frames 1 to 9 (frame 0 is the one in which the stream starts) come
+       at 2 photons a pulse, except frames 3, 5, 7 and 9 at 1.5, which the
+       model decodes with 115, 95, 207 and 176 bit errors of 1,016.
+       Decoder resets in the outer forward pass of frame 2's codeword, the
+       outer backward pass of frame 4's, the forward pass of frame 6's and
+       the backward pass of frame 8's
+     - 10 (9 codewords, 5 sent)
 
 With its case, ``lowlight`` simulates 1.9 ms and ``modestep`` 2.1 ms, about
 half of each in the added case, in 1.5 and 2.3 s of wall time on the RTL
-(run h1, below).
+(run h1, below). ``estimates`` with ``outer_reset`` simulates 3.8 ms, 2.3 ms
+of it in the added case, in 3.1 s (run or1, below).
 
 In test mode every clock is ``clk`` and every asynchronous reset comes
 from ``rst_n``, so ``spi_cs_n`` clears nothing and the SPI frame logic counts
@@ -590,6 +616,57 @@ on copies of it whose BIST collar is changed as mutants 6 and 110 change it.
      - ``slot_binner``, bit 7 of ``window_length - 1`` stuck at 1
      - equivalent. A window is at least 1,024 slots, so that bit is always
        set
+
+Outer decoder tags in a decoder reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A one-line fault outside the sign-off draws, ``tag_d3`` of ``outer_bcjr``
+left out of the decoder-reset clear (line 159 of ``rtl/outer_bcjr.v``),
+passed every test of ``make ci`` at be24a29. A decoder reset that lands in
+an outer pass then leaves a valid request tag in ``tag_d3``. The outer
+decoder's gated clock stops when the reset ends, and the tag moves on at
+the start of the next outer pass, which is the first pass of the next
+codeword and always one that stores metrics. Its step runs one extra
+add-compare-select step on stale branch metrics before step 0, so state 2
+starts with the sum of two stale a-priori LLRs in place of the unreached
+value, and its store is overwritten later in the pass. The decoded bytes
+change only where the decode is marginal and the stale start favours state
+2. Run pm1 (``python3 tests/stale_start.py outer_reset lowlight
+estimates``, an analysis script that decodes each codeword of those cases
+in the model again with state 2 of iteration 1's forward pass started at
+-240 to 240) gives: every start below 0 changes no codeword; starts above 0
+change the four codewords of ``outer_reset`` decoded with errors by 161,
+134, 221 and 184 bits, ``lowlight``'s sixth by 267 and the first two of
+``estimates`` by 3 and 1 bits, and leave every error-free codeword and
+``estimates``' third (466 bit errors) as they were. The bench's earlier
+decoder resets do not show it: with a probe on the decoder control (seed
+1), the reset of ``resets`` lands in the inner forward pass of iteration
+1, and that of ``softreset`` in the last forward pass, after which every
+codeword decodes without error.
+
+Two tests now fail with the fault, on a hand-made copy of ``rtl/`` with
+line 159 emptied and the rest unchanged:
+
+* The decoder's unit testbench (``tests/unit/decoder``, in ``make unit``)
+  makes a decoder reset 300 cycles into each outer pass in turn (forward,
+  backward, last backward, last forward) and then decodes a codeword on
+  the other buffer, whose B0 and B1 images after every iteration and
+  whose 32 words must be the model's. Run ud1: the unchanged RTL passes
+  12 of 12 runs; with the fault 10 of 12 fail, first on a B1 image of
+  iteration 1 (``B1 iteration 1 word 0 is f8fb0ef7, expected f8fb0ef1``
+  in ``dec_o32`` at LANES 16). The two that pass are the case with equal
+  slot metrics, whose a-priori LLRs are all 0, at LANES 16 and 8.
+* The bench's ``outer_reset`` case, at the pins. Run or1, with the
+  Verilator command of sign-off's bench and ``+test=estimates
+  +then=outer_reset`` from seeds 1 to 7: the unchanged RTL passes from
+  every seed; with the fault every seed fails, from seeds 1 to 5 at the
+  codeword after the first reset (``byte 127 (codeword 1 byte 0): got
+  frame 1 data 0x4a, expected frame 1 data 0x08``) and from seeds 6 and 7
+  only at the codeword after the fourth. One reset alone catches the
+  fault after frame 2's or frame 8's codeword and misses it after frame
+  4's or frame 6's (each run as the only reset of the case, seed 1), so
+  the pin-level catch rests on the sign of stale data and is not certain
+  for other timings; the unit test does not depend on it.
 
 Netlist simulations
 -------------------

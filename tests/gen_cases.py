@@ -108,7 +108,8 @@ RUN_DEFAULTS = dict(signal=6.0, background=0.04, phase=0.5, fill=False, dead_tim
                     hist_window=0, control=1, metric_set=0x0014, steps=(), timing=False,
                     stream="channel", bit_errors=False, errors_from=None, first_estimates=False,
                     end_registers=False, lock_lost=False, pauses=False, modes=None,
-                    changes=(), gaps=(), after_gap=None, locks=None, trace=False)
+                    changes=(), gaps=(), after_gap=None, locks=None, trace=False,
+                    decoder_resets=())
 TAIL_CYCLES = 100
 
 
@@ -154,6 +155,17 @@ LATER_RUNS = [
          end_slot=dark_stream_end(STAGE_MODES, STAGE_GAPS), profile=((0, 5.0, 0.05),),
          phase=0.5, changes=[(100, mode) for mode in STAGES[1:]], sync=0x010E, iter_max=2,
          locks=["gained", "lost"] * 4 + ["gained"], end_registers=True, trace=True),
+    # The bench makes a decoder reset in an outer pass of iteration 1 of the
+    # codewords of frames 2, 4, 6 and 8 (cfg word 31 flags them by hand-over
+    # number), so those codewords are not sent and are left out of RUN.exp.
+    # Each is followed by a frame at 1.5 photons a pulse, below the decoding
+    # threshold, whose codeword, decoded with bit errors, must equal the
+    # model's bit for bit: it starts from the state that rst_n leaves only if
+    # the reset cleared every request tag in the outer decoder's pipeline.
+    dict(name="outer_reset", seed=46, order=8, width=160, frames=10, start_share=0.6,
+         signal=(2.0, 2.0, 2.0, 1.5, 2.0, 1.5, 2.0, 1.5, 2.0, 1.5), background=0.02,
+         phase=0.25, bit_errors=True, dead_time=200, decoder_resets=(2, 4, 6, 8),
+         end_registers=True),
 ]
 TAIL_SPREAD = 40                # the bench stops RUN within this many cycles of the model's tail
 STOP_READ_LEAD = 800            # the bench reads METRIC and STATUS at most this long before the last event
@@ -440,7 +452,16 @@ def run_case(spec, summary):
                 raise SystemExit("%s: no frame received after the pause at %d" % (name, cycle))
             pauses.append(after[0])
 
-    expected = die.output_bytes()
+    # codewords that a decoder reset removes, by hand-over number
+    reset_mask = 0
+    for tx in spec["decoder_resets"]:
+        found = [index for index, handover in enumerate(die.handovers) if handover.tx == tx]
+        if not found or found[0] >= 16:
+            raise SystemExit("%s: no hand-over of frame %d to reset" % (name, tx))
+        reset_mask |= 1 << found[0]
+    decoded = die.output_bytes()
+    expected = [word for index in range(len(die.handovers)) if not reset_mask >> index & 1
+                for word in decoded[index * model.DATA_BYTES:(index + 1) * model.DATA_BYTES]]
     frames = [f for f in stream.frames if f.start >= stream.start] if spec["timing"] else []
     base = os.path.join(CASES, name)
     words = [model.mode_word(order, width), spec["iter_max"], spec["dead_time"],
@@ -452,7 +473,8 @@ def run_case(spec, summary):
     words += [(1 if registers else 0) | (2 if first else 0)]
     words += registers or [0] * 5
     words += first or [0] * 5
-    words += [0] * (32 - len(words))
+    words += [0] * (31 - len(words))
+    words += [reset_mask]
     write_hex(base + ".cfg", words, 4)
     lines = []
     previous = 0

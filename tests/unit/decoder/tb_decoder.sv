@@ -366,6 +366,46 @@ module tb_decoder;
     end
   endfunction
 
+  // Decoder reset 300 cycles into an outer pass (0 forward, 1 backward,
+  // 2 last backward, 3 last forward; passes 0 and 1 of iteration 1), then
+  // codeword number done on the other buffer. With one iteration a case
+  // has no pass 0 or 1, and the reset lands in pass 2 or 3.
+  task automatic reset_in_pass(input integer pass, input integer done);
+    reg [3:0] target;
+    integer   waited;
+    begin
+      target = (case_iters == 1 && pass < 2) ? ST_FINAL_BWD + pass[3:0] : ST_OUTER_FWD + pass[3:0];
+      clear_capture();
+      hand_over(1'b1);
+      waited = 0;
+      while (dut.u_ctrl.state != target && waited < 200000) begin
+        @(posedge clk);
+        waited = waited + 1;
+      end
+      if (dut.u_ctrl.state != target)
+        fail($sformatf("outer pass %0d not reached", pass));
+      repeat (300) @(posedge clk);
+      if (dut.u_ctrl.state != target)
+        fail($sformatf("outer pass %0d ended before the reset", pass));
+      @(negedge clk);
+      decoder_rst = 1'b1;
+      repeat (16) @(negedge clk);
+      decoder_rst = 1'b0;
+      repeat (50) @(posedge clk);
+      if (released != 2'b10)
+        fail($sformatf("decoder reset in outer pass %0d released %b", pass, released));
+      if (dec_busy)
+        fail($sformatf("busy after a decoder reset in outer pass %0d", pass));
+      if (done_count != done - 1)
+        fail($sformatf("codeword finished across a decoder reset in outer pass %0d", pass));
+      repeat (2000) @(posedge clk);
+      clear_capture();
+      hand_over(1'b0);
+      wait_done(done, 200000);
+      check_output($sformatf("after a decoder reset in outer pass %0d", pass));
+    end
+  endtask
+
   // TEST SEQUENCE
   string prefix;
   integer k;
@@ -485,6 +525,12 @@ module tb_decoder;
     hand_over(1'b0);
     wait_done(5, 200000);
     check_output("after decoder reset");
+
+    // decoder reset in each outer pass, with request tags in the outer
+    // decoder's pipeline; the next codeword's B0 and B1 images and words
+    // must be those of a codeword decoded after rst_n
+    for (k = 0; k < 4; k = k + 1)
+      reset_in_pass(k, 6 + k);
 
     // iteration count from the next frame's mode
     iter_max = 4'd15;

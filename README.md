@@ -198,7 +198,7 @@ rows alone (`runs/r14_bist_faults_in_bench.rst`).
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), unit ports, integration notes, verification plan, design review table |
 | `rtl/` | Verilog, one module per file; `ppmrx_chip` is the top |
 | `model/` | bit-accurate Python reference model, transmitter and channel |
-| `tests/` | case generator and generated cases, model tests, unit testbenches, floorplan, design, physical and netlist checks |
+| `tests/` | case generator and generated cases, model tests, unit testbenches, floorplan, design, physical and netlist checks, and an analysis of stale outer-decoder starts (`stale_start.py`) |
 | `tb/` | top-level self-checking testbench, its patches and the SRAM fault model |
 | `constraints/` | SDC for the modes `func`, `bist`, `shift` and `capture` |
 | `flow/` | Tcl flow library for yosys and OpenROAD, one script a stage |
