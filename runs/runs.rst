@@ -1148,3 +1148,53 @@ signoff/ppmrx_chip_eco1.toml --record`` on E1 (run F26).
      - 
      - 
      - ``r19_release_1_2_outline.rst``
+   * - ud1
+     - 232f505
+     - ``make -C tests/unit/decoder`` with a decoder reset in each outer pass: 12 of 12 pass on the RTL, 10 of 12 fail with ``tag_d3`` left out of the decoder-reset clear
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r20_outer_tag_clear.rst``
+   * - or1
+     - 232f505
+     - bench ``+test=estimates +then=outer_reset``, seeds 1 to 7, Verilator command of sign-off's bench: the RTL passes from every seed, the copy with the ``tag_d3`` fault fails from every seed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r20_outer_tag_clear.rst``
+   * - pm1
+     - 232f505
+     - ``python3 tests/stale_start.py outer_reset lowlight estimates``: a stale start above 0 for state 2 changes 1 to 267 bits of codewords decoded with errors, none below 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r20_outer_tag_clear.rst``
+   * - sf1
+     - 232f505
+     - ``signoff run --only lock,design,bench`` with the case ``outer_reset``: 3 passed, bench 17 of 17 in 410 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r20_outer_tag_clear.rst``
+   * - ci29
+     - 232f505
+     - ``.ci/run`` on a clean clone with an empty ``HOME``: 31 passed, 0 failed, 404 s; unit tests and bench 17 of 17 with the case ``outer_reset``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r20_outer_tag_clear.rst``
