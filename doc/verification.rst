@@ -620,9 +620,11 @@ on copies of it whose BIST collar is changed as mutants 6 and 110 change it.
 Outer decoder tags in a decoder reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A one-line fault outside the sign-off draws, ``tag_d3`` of ``outer_bcjr``
-left out of the decoder-reset clear (line 159 of ``rtl/outer_bcjr.v``),
-passed every test of ``make ci`` at be24a29. A decoder reset that lands in
+A one-line fault, ``tag_d3`` of ``outer_bcjr`` left out of the
+decoder-reset clear (line 159 of ``rtl/outer_bcjr.v``), passed every test
+of ``make ci`` at be24a29. Whether sign-off's draws contain it was not
+looked up, and sign-off's ``mutants`` check was not run again.
+A decoder reset that lands in
 an outer pass then leaves a valid request tag in ``tag_d3``. The outer
 decoder's gated clock stops when the reset ends, and the tag moves on at
 the start of the next outer pass, which is the first pass of the next

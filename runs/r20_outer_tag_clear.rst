@@ -112,5 +112,6 @@ Open
 
 The pin-level catch rests on the sign of stale a-priori data at the reset,
 so another bench timing may miss it; the unit testbench's B0 and B1
-images do not depend on it. The sign-off mutant draws do not contain this
-fault, so the mutant score is unchanged and was not run again.
+images do not depend on it. Whether sign-off's mutant draws contain this
+fault was not looked up, and sign-off's ``mutants`` check was not run
+again.
