@@ -620,34 +620,22 @@ on copies of it whose BIST collar is changed as mutants 6 and 110 change it.
 Outer decoder tags in a decoder reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A one-line fault, ``tag_d3`` of ``outer_bcjr`` left out of the
-decoder-reset clear (line 159 of ``rtl/outer_bcjr.v``), passed every test
-of ``make ci`` at be24a29. Whether sign-off's draws contain it was not
-looked up, and sign-off's ``mutants`` check was not run again.
-A decoder reset that lands in
-an outer pass then leaves a valid request tag in ``tag_d3``. The outer
-decoder's gated clock stops when the reset ends, and the tag moves on at
-the start of the next outer pass, which is the first pass of the next
-codeword and always one that stores metrics. Its step runs one extra
-add-compare-select step on stale branch metrics before step 0, so state 2
-starts with the sum of two stale a-priori LLRs in place of the unreached
-value, and its store is overwritten later in the pass. The decoded bytes
-change only where the decode is marginal and the stale start favours state
-2. Run pm1 (``python3 tests/stale_start.py outer_reset lowlight
-estimates``, an analysis script that decodes each codeword of those cases
-in the model again with state 2 of iteration 1's forward pass started at
--240 to 240) gives: every start below 0 changes no codeword; starts above 0
-change the four codewords of ``outer_reset`` decoded with errors by 161,
-134, 221 and 184 bits, ``lowlight``'s sixth by 267 and the first two of
-``estimates`` by 3 and 1 bits, and leave every error-free codeword and
-``estimates``' third (466 bit errors) as they were. The bench's earlier
-decoder resets do not show it: with a probe on the decoder control (seed
-1), the reset of ``resets`` lands in the inner forward pass of iteration
-1, and that of ``softreset`` in the last forward pass, after which every
-codeword decodes without error.
+The fault: ``tag_d3`` of ``outer_bcjr`` left out of the decoder-reset clear
+(line 159 of ``rtl/outer_bcjr.v``). A decoder reset that lands in an outer
+pass can then leave a valid request tag in ``tag_d3``. The tag moves on when
+the outer decoder's gated clock next runs, at the start of the next
+codeword's first outer pass, a pass that stores metrics: the forward pass
+of iteration 1, or the last backward pass where iteration 1 is the last.
 
-Two tests now fail with the fault, on a hand-made copy of ``rtl/`` with
-line 159 emptied and the rest unchanged:
+* A stale request that is not its pass's last adds one add-compare-select
+  step from stale data before step 0. From the start metrics that step
+  gives the sum of the two stale code-bit LLRs to state 2 in a forward
+  pass and to state 1 in a backward pass.
+* A stale last request, whose end flag is set, ends the next codeword's
+  first outer pass after that step, whatever the channel.
+
+Two tests fail with the fault, on a copy of ``rtl/`` with line 159 emptied
+and the rest unchanged:
 
 * The decoder's unit testbench (``tests/unit/decoder``, in ``make unit``)
   makes a decoder reset 300 cycles into each outer pass in turn (forward,
@@ -667,8 +655,11 @@ line 159 emptied and the rest unchanged:
   only at the codeword after the fourth. One reset alone catches the
   fault after frame 2's or frame 8's codeword and misses it after frame
   4's or frame 6's (each run as the only reset of the case, seed 1), so
-  the pin-level catch rests on the sign of stale data and is not certain
-  for other timings; the unit test does not depend on it.
+  the pin-level catch rests on the stale data and is not certain for
+  other timings; the unit test does not depend on it.
+
+Both tests reset in the middle of a pass, so they make only the first
+case. No test resets at a pass's last request.
 
 Netlist simulations
 -------------------

@@ -9,9 +9,14 @@ before the commit.
 The fault: ``tag_d3`` of ``outer_bcjr`` left out of the decoder-reset clear
 (``rtl/outer_bcjr.v`` line 159, ``tag_d3 <= {TW{1'b0}};`` made an empty
 statement), in a hand-made copy of ``rtl/`` with every other line as it is.
-At be24a29 it passed every test of ``make ci``. Why it shows only in a
-marginal decode is in the verification plan, section Outer decoder tags in
-a decoder reset.
+At be24a29 it passed every test of ``make ci``. What the fault does is in
+the verification plan, section Outer decoder tags in a decoder reset: a
+stale request that is not its pass's last adds one step from stale data,
+and a stale last request ends the next codeword's first outer pass after
+that step, whatever the channel. Run pm1 models only the first case, in a
+forward pass; there its figures change decoded bits only in codewords
+decoded with errors. They say nothing of a stale last request, which no
+run of this record made.
 
 ud1
 ---
@@ -68,7 +73,8 @@ four. The run with seed 1 simulates 3.8 ms in 3.1 s of wall time.
 A probe on the decoder control (a bench copy with a ``$display`` of the
 control state at each decoder reset, seed 1) placed the decoder reset of
 ``resets`` in the inner forward pass of iteration 1 and that of
-``softreset`` in the last forward pass of iteration 6.
+``softreset`` in the last forward pass of iteration 6; every codeword
+after either reset decodes without error in those cases.
 
 pm1
 ---
@@ -89,6 +95,10 @@ and 240:
     estimates    hand-over 2 (frame 3, 2 iterations,  466 bit errors): bits changed   0   0   0   0   0   0   0   0   0
 
 Every error-free codeword of the three cases is unchanged at every start.
+The script starts state 2 of iteration 1's forward pass, as a stale
+request that is not its pass's last does in a forward pass; it does not
+model a backward first pass, whose stale step gives the sum to state 1,
+nor a stale last request.
 
 sf1
 ---
@@ -109,6 +119,9 @@ of 17) with the new test and case included.
 
 Open
 ----
+
+Both tests reset in the middle of a pass; no test resets at a pass's last
+request, where the fault ends the next codeword's first outer pass.
 
 The pin-level catch rests on the sign of stale a-priori data at the reset,
 so another bench timing may miss it; the unit testbench's B0 and B1
